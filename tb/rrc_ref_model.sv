@@ -591,7 +591,14 @@ package rrc_ref_model_pkg;
             fail($sformatf("%s hit slot %0d, but %s is in slot %0d", request.name(), slot, request.row.name(), request.row.slot));
         end else if (kind === KIND_MISS && slot === 6'd0 && error === 1'b0) begin
           free_misses++;
-          if (request.row.first_hit >= 0 && request.time_in > request.row.first_hit) mark_gone(request.row, now, "acquire missed after a hit");
+          if (request.row.first_hit >= 0 && request.time_in > request.row.first_hit) begin
+            // Only the ring's tail evicts a row, so a row too young for the
+            // tail to have reached it must still hit
+            if (must_be_present(request.row))
+              fail($sformatf("%s: %s missed though too few pages were opened since it began for the ring to reach it",
+                             request.name(), request.row.name()));
+            mark_gone(request.row, now, "acquire missed after a hit");
+          end
         end else begin
           fail($sformatf("%s: got %s slot %0d error %0b, expected a hit or a miss with error 0", request.name(), kind_name(kind), slot, error));
         end

@@ -714,6 +714,7 @@ module rrc_tb;
   // Poll once more for every written row that was never seen sealed
   task automatic final_polls();
     rrc_item item;
+    rrc_item gone[$];
     rrc_row row;
     int lost;
     int checked;
@@ -732,6 +733,17 @@ module rrc_tb;
       end
     end
     note($sformatf("final polls: %0d rows not seen sealed during traffic, %0d lost", checked, lost));
+
+    // Rows known to have left the cache must miss, from any port
+    for (int i = 0; i < model.all_rows.size(); i++) begin
+      row = model.all_rows[i];
+      if (row.epoch != model.epoch || row.gone_time < 0 || !model.by_tag.exists(row.tag)) continue;
+      if (model.by_tag[row.tag] != row) continue;
+      gone.push_back(fetch[gone.size() % PORTS].send(OP_ACQUIRE, row.tag, 0, 0, PURPOSE_TEST));
+    end
+    foreach (gone[i]) wait_item(gone[i]);
+    foreach (gone[i]) if (gone[i].hit) request(i % PORTS, OP_RELEASE, 0, gone[i].answer_slot, 0, item);
+    note($sformatf("final polls: %0d rows known to have left the cache acquired again", gone.size()));
   endtask
 
   // Print the traffic so far
@@ -787,10 +799,13 @@ module rrc_tb;
   endtask
 
   // Read a slot, let the ring give it to a new row, then read that row
-  // through the same half. Port 0 only acquires and releases in between, so
-  // any half header it kept from the old row would show as wrong data.
+  // through the same half. Port 0 does nothing in between, so any half header
+  // it kept from the old row would show as wrong data. Port 1 finds the new
+  // row, and port 0 sends its acquire and read back to back, so that the read
+  // meets the acquire that must clear the kept half.
   task automatic slot_reuse_check(input int rounds);
     rrc_item item;
+    rrc_item first_read;
     rrc_row old_row;
     int slot;
     int hit_slot;
@@ -847,15 +862,19 @@ module rrc_tb;
         end
         tried[tag] = 1;
         tries++;
-        request(0, OP_ACQUIRE, tag, 0, 0, item);
+        request(1, OP_ACQUIRE, tag, 0, 0, item);
         if (!item.hit) continue;
         hit_slot = item.answer_slot;
         if (hit_slot == slot && model.binding[slot] != old_row) begin
-          request(0, OP_READ, 0, slot, (tile / 16) * 16 + fetch[0].random.range(0, 15), item);
+          item = fetch[0].send(OP_ACQUIRE, tag, 0, 0, PURPOSE_TEST);
+          first_read = fetch[0].send(OP_READ, 0, slot, (tile / 16) * 16 + fetch[0].random.range(0, 15), PURPOSE_TEST);
+          wait_item(first_read);
+          if (!item.hit || item.answer_slot != slot) fail($sformatf("port 0: acquire of tag 0x%04h did not hit slot %0d as port 1's did", tag, slot));
           request(0, OP_READ, 0, slot, tile, item);
+          request(0, OP_RELEASE, 0, slot, 0, item);
           found = 1;
         end
-        request(0, OP_RELEASE, 0, hit_slot, 0, item);
+        request(1, OP_RELEASE, 0, hit_slot, 0, item);
       end
       note($sformatf("slot %0d reused by a new row after %0d cycles and read through the same half", slot, edges - started));
     end
@@ -911,6 +930,130 @@ module rrc_tb;
     check_status("end of traffic");
     reg_expect(ADDR_CONTROL, 32'b0, 32'hffff_ffff, "CONTROL");
     $display("FIGURE cycles %0d", edges);
+  endtask
+
+  // Keep the ports from first_port on reading until told to stop
+  bit streaming;
+  int stream_slot;
+  int stream_tiles[$];
+
+  task automatic stream_reads(input int first_port = 0);
+    rrc_item item;
+    int pick;
+    pick = 0;
+    while (streaming) begin
+      for (int p = first_port; p < PORTS; p++) begin
+        if (fetch[p].outstanding() < 4) begin
+          item = fetch[p].send(OP_READ, 0, stream_slot, stream_tiles[pick % stream_tiles.size()], PURPOSE_TEST);
+          pick++;
+        end
+      end
+      @(posedge clk);
+    end
+    for (int p = first_port; p < PORTS; p++) while (fetch[p].outstanding() > 0) @(posedge clk);
+  endtask
+
+  // Write a row of one-segment tiles on producer k and hold its last beat in
+  // bank 3 behind reads of reader_slot from ports 1 to 3. Tile t of such a
+  // row lies in bank t mod 4, and a next row, when given, starts in bank 0
+  // and must not wait for the held beat. Port 0 polls the row meanwhile; a
+  // hit must already read back the held beat.
+  task automatic hold_last_beat(input int k, input int reader_slot, input rrc_plan next);
+    rrc_plan row_plan;
+    rrc_item item;
+    int rows_before;
+    int polls;
+    bit sealed;
+    longint last_edge;
+    longint waited;
+
+    // Stop before the last beat and let the queues drain
+    row_plan = make_plan(k, LENGTHS_ONE);
+    producers[k].pause_tile = TILES - 1;
+    producers[k].plans.push_back(row_plan);
+    while (producers[k].row == null || producers[k].tile != TILES - 1) @(posedge clk);
+    wait_edges(40);
+
+    // Hold bank 3, then send the last beat
+    stream_tiles = '{3, 7, 11, 15};
+    stream_slot = reader_slot;
+    streaming = 1;
+    fork
+      stream_reads(1);
+    join_none
+    wait_edges(30);
+    if (next != null) producers[k].plans.push_back(next);
+    rows_before = producers[k].rows_done;
+    producers[k].pause_tile = -1;
+    while (producers[k].rows_done == rows_before) @(posedge clk);
+    last_edge = edges;
+
+    // The next row's first beat needs no wait
+    if (next != null) begin
+      while (!model.by_tag.exists(next.tag) || model.by_tag[next.tag].first_time < last_edge) begin
+        @(posedge clk);
+        if (edges - last_edge > 200) break;
+      end
+      waited = edges - last_edge;
+      note($sformatf("producer %0d: next row began %0d cycles after the last beat of the row before", k, waited));
+      if (waited > 12)
+        fail($sformatf("producer %0d: first beat of the next row waited %0d cycles behind a row still being stored", k, waited));
+    end
+
+    // Poll while the reads go on
+    sealed = 0;
+    polls = 0;
+    while (!sealed && edges - last_edge < 150) begin
+      request(0, OP_ACQUIRE, row_plan.tag, 0, 0, item);
+      polls++;
+      sealed = item.hit;
+      if (sealed) begin
+        request(0, OP_READ, 0, item.answer_slot, TILES - 1, item);
+        request(0, OP_RELEASE, 0, item.answer_slot, 0, item);
+      end
+    end
+    if (sealed) note($sformatf("producer %0d: row 0x%04h sealed and read back after %0d polls with its last beat behind reads of bank 3", k, row_plan.tag, polls));
+    else note($sformatf("producer %0d: row 0x%04h not sealed after %0d polls with its last beat behind reads of bank 3", k, row_plan.tag, polls));
+    streaming = 0;
+    wait_edges(1);
+    for (int p = 1; p < PORTS; p++) while (fetch[p].outstanding() > 0) @(posedge clk);
+
+    // Once the reads stop, the row seals with every beat
+    if (!sealed) begin
+      acquire_until_hit(0, row_plan.tag, item);
+      request(0, OP_READ, 0, item.answer_slot, TILES - 1, item);
+      request(0, OP_RELEASE, 0, item.answer_slot, 0, item);
+    end
+    while (producers[k].busy()) @(posedge clk);
+  endtask
+
+  // A reader row of one-segment tiles from producer 0, held by ports 1 to 3
+  task automatic hold_reader_row(output rrc_plan reader_plan, output int slot);
+    rrc_item item;
+    reader_plan = make_plan(0, LENGTHS_ONE);
+    write_row(0, reader_plan);
+    acquire_until_hit(1, reader_plan.tag, item);
+    slot = item.answer_slot;
+    for (int p = 2; p < PORTS; p++) request(p, OP_ACQUIRE, reader_plan.tag, 0, 0, item);
+  endtask
+
+  // Each producer streams its next row while the last beat of the row before
+  // waits to be stored, in both row parities
+  task automatic closing_overlap();
+    rrc_plan reader_plan;
+    rrc_item item;
+    int slot;
+    hold_reader_row(reader_plan, slot);
+    for (int k = 0; k < PORTS; k++) begin
+      for (int round = 0; round < 2; round++) begin
+        hold_last_beat(k, slot, make_plan(k, LENGTHS_ONE));
+        while (producers[k].busy()) @(posedge clk);
+
+        // One more row, so that the next round starts with the other parity
+        if (round == 0) write_row(k, make_plan(k, LENGTHS_ONE));
+      end
+    end
+    for (int p = 1; p < PORTS; p++) request(p, OP_RELEASE, 0, slot, 0, item);
   endtask
 
   // Four producers on the same bank, then four ports on one half row
@@ -997,6 +1140,8 @@ module rrc_tb;
       foreach (fetch[p]) while (fetch[p].outstanding() > 0) @(posedge clk);
       report_traffic($sformatf("four ports on half %0d", half));
     end
+    closing_overlap();
+    report_traffic("next rows streamed behind rows being stored");
     check_status("end of conflicts");
   endtask
 
@@ -1166,11 +1311,13 @@ module rrc_tb;
 
   // A producer pauses mid-row while the ring wraps
   task automatic test_cancel();
-    rrc_plan plan;
-    rrc_row row;
+    localparam int PAUSED = 2;
+    rrc_plan plan[PAUSED];
+    rrc_row row[PAUSED];
     rrc_item item;
     longint started;
-    int earlier;
+    int earlier[PAUSED];
+    bit waiting;
     power_up();
     foreach (fetch[p]) begin
       fetch[p].max_held = 2;
@@ -1180,57 +1327,73 @@ module rrc_tb;
       fetch[p].poll_interval = 6;
     end
 
-    // Open a long row on producer 0 and stop at tile 4
-    plan = make_plan(0, LENGTHS_LONG);
-    producers[0].pause_tile = 4;
-    producers[0].plans.push_back(plan);
-    wait_edges(100);
-    row = producers[0].row;
-    if (row == null || producers[0].tile != 4) begin
-      fail("producer 0 did not reach its pause");
-      finish_run();
+    // Open a long row on producers 0 and 1 and stop them at tiles 4 and 9
+    for (int k = 0; k < PAUSED; k++) begin
+      plan[k] = make_plan(k, LENGTHS_LONG);
+      producers[k].pause_tile = 4 + 5 * k;
+      producers[k].plans.push_back(plan[k]);
     end
-    note($sformatf("%s paused at tile 4 after %0d beats", row.name(), row.accepted));
+    wait_edges(150);
+    for (int k = 0; k < PAUSED; k++) begin
+      row[k] = producers[k].row;
+      if (row[k] == null || producers[k].tile != producers[k].pause_tile) begin
+        fail($sformatf("producer %0d did not reach its pause", k));
+        finish_run();
+      end
+      note($sformatf("%s paused at tile %0d after %0d beats", row[k].name(), producers[k].pause_tile, row[k].accepted));
+    end
 
     // Let the other producers wrap the ring
     auto_poll = 1;
-    for (int p = 1; p < PORTS; p++) begin
-      producers[p].length_mode = LENGTHS_TWO;
+    for (int p = PAUSED; p < PORTS; p++) begin
+      producers[p].length_mode = p == PORTS - 1 ? LENGTHS_ONE : LENGTHS_TWO;
       producers[p].auto_rows = 1;
     end
     foreach (fetch[p]) fetch[p].auto_mode = 1;
     started = edges;
-    while (!row.cancelled) begin
+    do begin
       @(posedge clk);
+      waiting = 0;
+      foreach (row[k]) if (!row[k].cancelled) waiting = 1;
       if (edges - started > 15000) begin
-        fail($sformatf("%s was not overrun by the ring (count %0d)", row.name(), row.ring_count));
+        foreach (row[k]) if (!row[k].cancelled) fail($sformatf("%s was not overrun by the ring (count %0d)", row[k].name(), row[k].ring_count));
         finish_run();
       end
-    end
-    report_traffic($sformatf("ring passed the paused row after %0d cycles", edges - started));
+    end while (waiting);
+    report_traffic($sformatf("ring passed the paused rows after %0d cycles", edges - started));
     wait_edges(100);
     reg_expect(ADDR_STATUS, 32'h4, 32'h4, "STATUS.ROW_CANCEL after the cancel");
 
-    // Finish the cancelled row, then write more rows
-    earlier = producers[0].rows_done;
-    producers[0].pause_tile = -1;
+    // Finish the cancelled rows, then write more rows
+    for (int k = 0; k < PAUSED; k++) begin
+      earlier[k] = producers[k].rows_done;
+      producers[k].pause_tile = -1;
+    end
     started = edges;
-    while (producers[0].rows_done == earlier) begin
-      @(posedge clk);
-      if (edges - started > 3000) begin
-        fail("the beats of the cancelled row were not accepted");
-        finish_run();
+    for (int k = 0; k < PAUSED; k++) begin
+      while (producers[k].rows_done == earlier[k]) begin
+        @(posedge clk);
+        if (edges - started > 3000) begin
+          fail($sformatf("the beats of producer %0d's cancelled row were not accepted", k));
+          finish_run();
+        end
       end
     end
-    note("rest of the cancelled row accepted");
-    producers[0].length_mode = LENGTHS_MIXED;
-    producers[0].auto_rows = 1;
-    wait_edges(2500);
-    for (int k = 0; k < 4; k++) begin
-      request(k, OP_ACQUIRE, plan.tag, 0, 0, item);
-      if (item.hit) fail("the cancelled row hit");
+    note("rest of the cancelled rows accepted");
+    for (int k = 0; k < PAUSED; k++) begin
+      producers[k].length_mode = LENGTHS_MIXED;
+      producers[k].auto_rows = 1;
     end
-    if (producers[0].rows_done - earlier < 3) fail("producer 0 wrote too few rows after the cancel");
+    wait_edges(2500);
+    for (int p = 0; p < PORTS; p++) begin
+      foreach (plan[k]) begin
+        request(p, OP_ACQUIRE, plan[k].tag, 0, 0, item);
+        if (item.hit) fail($sformatf("the cancelled row of producer %0d hit", k));
+      end
+    end
+    for (int k = 0; k < PAUSED; k++) begin
+      if (producers[k].rows_done - earlier[k] < 3) fail($sformatf("producer %0d wrote too few rows after the cancel", k));
+    end
     report_traffic("after the cancel");
     drain();
     final_polls();
@@ -1243,33 +1406,53 @@ module rrc_tb;
   // Read freshly sealed rows while other ports saturate the banks
   task automatic test_seal_race();
     rrc_plan plan;
+    rrc_plan reader_plan;
+    rrc_plan held[3];
     rrc_item item;
     rrc_item last;
+    rrc_reference entry;
     int slot;
     int polls;
     int total_polls;
+    int producer;
     power_up();
 
-    // Keep ports 1 to 3 reading the long tiles of one held row each
-    auto_poll = 1;
+    // The first row of producers 1 to 3, each with its last beat held
+    // behind reads
+    hold_reader_row(reader_plan, slot);
+    for (int k = 1; k < PORTS; k++) hold_last_beat(k, slot, null);
+    for (int p = 1; p < PORTS; p++) request(p, OP_RELEASE, 0, slot, 0, item);
+    report_traffic("first rows sealed behind reads");
+
+    // Ports 1 to 3 each hold one row of producers 0 to 2 and read its long
+    // tiles without pause
+    for (int k = 0; k < 3; k++) begin
+      held[k] = make_plan(k, LENGTHS_HALF_LONG);
+      producers[k].plans.push_back(held[k]);
+    end
+    for (int k = 0; k < 3; k++) begin
+      acquire_until_hit(k + 1, held[k].tag, item);
+      entry = new(item.answer_slot, held[k].tag, 1, 0);
+      fetch[k + 1].held.push_back(entry);
+    end
     for (int p = 1; p < PORTS; p++) begin
-      fetch[p].auto_mode = 1;
       fetch[p].keep_references = 1;
       fetch[p].share = 0;
       fetch[p].read_percent = 100;
       fetch[p].tile_high = 15;
       fetch[p].max_outstanding = 8;
-      fetch[p].poll_interval = 4;
-      void'(producers[p].add_row(LENGTHS_HALF_LONG));
+      fetch[p].auto_mode = 1;
     end
-    wait_edges(600);
+    wait_edges(300);
     report_traffic("reads saturating");
 
-    // Poll each new row from its first beat and read all of it at once
+    // Poll each new row from its first beat and read all of it at once, with
+    // the rows rotating over the producers
     total_polls = 0;
-    for (int r = 0; r < 6; r++) begin
-      plan = make_plan(0, LENGTHS_QUARTER_LONG);
-      producers[0].plans.push_back(plan);
+    for (int r = 0; r < 8; r++) begin
+      producer = (r + 3) % PORTS;
+      plan = make_plan(producer, LENGTHS_QUARTER_LONG);
+      producers[producer].plans.push_back(plan);
       polls = 0;
       wait_edges(2);
       forever begin
@@ -1277,17 +1460,18 @@ module rrc_tb;
         polls++;
         if (item.hit) break;
         if (polls > 2000) begin
-          fail($sformatf("row 0x%04h not sealed under saturated reads", plan.tag));
+          fail($sformatf("row 0x%04h of producer %0d not sealed under saturated reads", plan.tag, producer));
           finish_run();
         end
       end
       total_polls += polls;
       slot = item.answer_slot;
-      for (int t = 0; t < TILES; t++) last = fetch[0].send(OP_READ, 0, slot, t, PURPOSE_TEST);
+      for (int t = TILES - 1; t >= 0; t--) last = fetch[0].send(OP_READ, 0, slot, t, PURPOSE_TEST);
       last = fetch[0].send(OP_RELEASE, 0, slot, 0, PURPOSE_TEST);
       wait_item(last, 6000);
+      note($sformatf("producer %0d row 0x%04h read from slot %0d right after its seal, %0d polls", producer, plan.tag, slot, polls));
     end
-    note($sformatf("six rows read right after their seal, %0d polls", total_polls));
+    note($sformatf("eight rows read right after their seal, %0d polls", total_polls));
     report_traffic("seal race");
     drain();
     final_polls();
@@ -1337,19 +1521,6 @@ module rrc_tb;
     request(port, OP_RELEASE, 0, slot, 0, item);
   endtask
 
-  // Keep every port reading one tile until told to stop
-  bit streaming;
-  int stream_slot;
-
-  task automatic stream_reads();
-    rrc_item item;
-    while (streaming) begin
-      foreach (fetch[p]) if (fetch[p].outstanding() < 4) item = fetch[p].send(OP_READ, 0, stream_slot, 0, PURPOSE_TEST);
-      @(posedge clk);
-    end
-    foreach (fetch[p]) while (fetch[p].outstanding() > 0) @(posedge clk);
-  endtask
-
   // Write-one-to-clear of ECC_CORR against reads that set it
   task automatic w1c_against_events();
     rrc_plan plan;
@@ -1374,6 +1545,7 @@ module rrc_tb;
 
     // Clear while reads set the bit in nearly every cycle
     stream_slot = slot;
+    stream_tiles = '{0};
     for (int round = 0; round < 4; round++) begin
       streaming = 1;
       fork
@@ -1651,6 +1823,14 @@ module rrc_tb;
     core_reset_release(0.85);
     wait_edges(1200);
     report_traffic("after the short reset");
+
+    // Pulses of rst_n that span one rising edge, each at another phase
+    for (int k = 0; k < 3; k++) begin
+      core_reset_assert(0.55 + 0.15 * k);
+      core_reset_release(0.6 + 0.1 * k);
+      wait_edges(700);
+      report_traffic($sformatf("after a reset over one edge, pulse %0d", k));
+    end
 
     // Reset with the synchronizers bypassed
     test_mode = 1;

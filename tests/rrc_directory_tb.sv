@@ -1459,7 +1459,12 @@ module rrc_directory_tb;
   // Fill the ring and let it evict, wait and revoke
   task automatic test_ring();
     int first;
+    int second;
     int slot_first;
+    int slot_second;
+    int prober;
+    bit first_checked;
+    bit second_checked;
     int slot;
     int id;
     int held_row;
@@ -1468,24 +1473,33 @@ module rrc_directory_tb;
     int wait_run;
     int spare_page;
     int target;
-    int reuse_checks;
     int race_hits;
     int race_misses;
     int since;
 
     start_producers(0);
 
-    // Ports 0 and 3 keep the first row's low half in their buffers
+    // Ports 0, 1 and 3 keep the first row's low half in their buffers, port 2
+    // the second row's
     first = new_row(0, 4);
+    second = new_row(0, 4);
     producer_queue[0].push_back(first);
+    producer_queue[0].push_back(second);
     wait_rows(400);
     wait_sealed(first, 100);
+    wait_sealed(second, 100);
     acquire(0, first, slot_first);
+    acquire(1, first, slot);
     acquire(3, first, slot);
+    acquire(2, second, slot_second);
     id = send(0, int'(OP_READ), 0, slot_first, 4, 1'b1);
     id = send(0, int'(OP_RELEASE), 0, slot_first, 0, 1'b1);
+    id = send(1, int'(OP_READ), 0, slot_first, 6, 1'b0);
+    id = send(1, int'(OP_RELEASE), 0, slot_first, 0, 1'b0);
     id = send(3, int'(OP_READ), 0, slot_first, 5, 1'b0);
     id = send(3, int'(OP_RELEASE), 0, slot_first, 0, 1'b0);
+    id = send(2, int'(OP_READ), 0, slot_second, 7, 1'b0);
+    id = send(2, int'(OP_RELEASE), 0, slot_second, 0, 1'b0);
     wait_ports(100);
 
     // Hold an old row so that the ring fills and waits
@@ -1518,34 +1532,54 @@ module rrc_directory_tb;
     while (row_gone_edge[held_row] == FAR) @(step_done);
     $display("  held row's page granted again %0d edges after its release", row_gone_edge[held_row] - wait_run);
 
-    // A new row in the first row's slot: port 0 reads after its acquire has answered, port 3
-    // right behind its acquire; neither may use the old half in its buffer
+    // A new row in the first row's slot: port 0 reads after its acquire has answered, ports 1
+    // and 3 right behind their acquires; none may use the old half in its buffer. Port 2 finds
+    // the new row. Then port 2 reads right behind its acquire of a new row in the second row's
+    // slot, which port 1 finds.
     $display("phase: header buffer after slot reuse");
-    reuse_checks = 0;
-    while (reuse_checks == 0) begin
+    first_checked = 1'b0;
+    second_checked = 1'b0;
+    while (!(first_checked && second_checked)) begin
       if (sealed_rows.size() > 0) begin
         target = sealed_rows[sealed_rows.size() - 1];
+        prober = first_checked ? 1 : 2;
         if (row_slot_seen[target] == NONE && row_gone_edge[target] == FAR) begin
-          acquire(1, target, slot);
+          acquire(prober, target, slot);
           if (slot != NONE) begin
-            id = send(1, int'(OP_RELEASE), 0, slot, 0, 1'b0);
-            wait_port(1, 100);
-            if (slot == slot_first) begin
+            id = send(prober, int'(OP_RELEASE), 0, slot, 0, 1'b0);
+            wait_port(prober, 100);
+            if (slot == slot_first && !first_checked) begin
               id = send(0, int'(OP_ACQUIRE), row_tag_value[target], 0, 0, 1'b0);
+              id = send(1, int'(OP_ACQUIRE), row_tag_value[target], 0, 0, 1'b0);
+              id = send(1, int'(OP_READ), 0, slot, 6, 1'b0);
               id = send(3, int'(OP_ACQUIRE), row_tag_value[target], 0, 0, 1'b0);
               id = send(3, int'(OP_READ), 0, slot, 5, 1'b0);
               wait_port(0, 100);
               id = send(0, int'(OP_READ), 0, slot, 4, 1'b0);
               id = send(0, int'(OP_RELEASE), 0, slot, 0, 1'b0);
+              id = send(1, int'(OP_RELEASE), 0, slot, 0, 1'b0);
               id = send(3, int'(OP_RELEASE), 0, slot, 0, 1'b0);
               wait_ports(100);
-              reuse_checks++;
+              first_checked = 1'b1;
+              $display("  slot %0d reused at edge %0d, read by ports 0, 1 and 3", slot, edge_count);
+            end else if (slot == slot_second && !second_checked) begin
+              // Port 2's own acquire would have emptied its buffer
+              if (prober != 2) begin
+                id = send(2, int'(OP_ACQUIRE), row_tag_value[target], 0, 0, 1'b0);
+                id = send(2, int'(OP_READ), 0, slot, 7, 1'b0);
+                id = send(2, int'(OP_RELEASE), 0, slot, 0, 1'b0);
+                wait_ports(100);
+                $display("  slot %0d reused at edge %0d, read by port 2", slot, edge_count);
+              end else begin
+                $display("  slot %0d reused at edge %0d and found by port 2 itself; its check is skipped", slot, edge_count);
+              end
+              second_checked = 1'b1;
             end
           end
         end
       end
       @(step_done);
-      if (edge_count > 40000) fail("no row reused the first row's slot");
+      if (edge_count > 40000) fail("no row reused the first and second rows' slots");
     end
 
     // An idle producer's spare reaches the tail and is revoked
@@ -1614,6 +1648,16 @@ module rrc_directory_tb;
     wait_rows(20000);
   endtask
 
+  // A producer may open a row in a spare page that it took long ago and that
+  // the ring has since brought near the tail. The row is then cancelled before
+  // it reaches the point under test, so let it drain and start another.
+  task automatic restart_slow_row(input int slow, inout int retries);
+    $display("  row %0d cancelled early at edge %0d, starting another", slow, row_cancel_edge[slow]);
+    retries++;
+    if (retries > 4) fail("slow rows keep being cancelled early");
+    while (row_drained_edge[slow] == FAR) @(step_done);
+  endtask
+
   // Cancel an open row at the tail, one just after its last tile, and one crossing a page_link
   task automatic test_cancel();
     int slow;
@@ -1623,14 +1667,51 @@ module rrc_directory_tb;
     int start_edge;
     int closed;
     int in_flight;
+    int attempt;
+    int retries;
+    int cancels_before;
 
+    retries = 0;
     start_producers(0);
     for (int k = 0; k < 4; k++) begin
       producer_drain_delay[k] = 40;
     end
 
-    // A slow long row reaches the tail while its producer still writes it
-    $display("phase: cancel of a row being written");
+    // A slow long row of producers 3, 2 and 1 in turn reaches the tail while its producer still
+    // writes it and the other producers wrap the ring
+    for (int k = 3; k > 0; k--) begin
+      $display("phase: cancel of a row being written by producer %0d", k);
+      cancels_before = cancels_writing;
+      slow = new_row(k, 1);
+      producer_queue[k].push_back(slow);
+      producer_gap[k] = 80;
+      cycles(100);
+      feeding = 1'b1;
+      for (int j = 0; j < 4; j++) begin
+        if (j != k) begin
+          fork
+            automatic int feeder = j;
+            feed_producer(feeder, 0, 0);
+          join_none
+        end
+      end
+      while (cancels_writing == cancels_before) begin
+        @(step_done);
+        if (edge_count > 60000) fail($sformatf("slow row of producer %0d never cancelled", k));
+      end
+      $display("  row cancelled at edge %0d after %0d pages", row_cancel_edge[slow], row_page_count[slow]);
+      while (row_drained_edge[slow] == FAR) @(step_done);
+      producer_gap[k] = 0;
+      id = send(0, int'(OP_ACQUIRE), row_tag_value[slow], 0, 0, 1'b1);
+      wait_port(0, 100);
+      feeding = 1'b0;
+      wait_rows(20000);
+    end
+    feeding = 1'b1;
+
+    // The same for producer 0, whose later phases need producer 1 fed all along
+    $display("phase: cancel of a row being written by producer 0");
+    cancels_before = cancels_writing;
     slow = new_row(0, 1);
     producer_queue[0].push_back(slow);
     producer_gap[0] = 80;
@@ -1640,9 +1721,9 @@ module rrc_directory_tb;
       feed_producer(2, 0, 30);
       feed_producer(3, 0, 30);
     join_none
-    while (cancels_writing == 0) begin
+    while (cancels_writing == cancels_before) begin
       @(step_done);
-      if (edge_count > 30000) fail("slow row never cancelled");
+      if (edge_count > 60000) fail("slow row never cancelled");
     end
     $display("  row cancelled at edge %0d after %0d pages", row_cancel_edge[slow], row_page_count[slow]);
     while (row_drained_edge[slow] == FAR) @(step_done);
@@ -1657,13 +1738,18 @@ module rrc_directory_tb;
     quiet_producers();
     producer_no_start[1] = 1'b0;
     closed = 0;
-    for (int attempt = 0; attempt < 2; attempt++) begin
+    attempt = 0;
+    while (attempt < 2) begin
       slow = new_row(0, 1);
       producer_queue[0].push_back(slow);
       while (producer_row[0] != slow) @(step_done);
       first_page = row_pages[slow][0];
       start_edge = edge_count;
-      while (!(producer_tile[0] == 31 && producer_beat[0] == 11)) @(step_done);
+      while (!(producer_tile[0] == 31 && producer_beat[0] == 11) && row_cancel_edge[slow] == FAR) @(step_done);
+      if (row_cancel_edge[slow] != FAR) begin
+        restart_slow_row(slow, retries);
+        continue;
+      end
       producer_pause[0] = 1'b1;
       while (!producer_spare_valid[0]) @(step_done);
       wait_tail(first_page, start_edge, 8000);
@@ -1672,6 +1758,7 @@ module rrc_directory_tb;
       producer_pause[0] = 1'b0;
       cycles(60);
       if (row_cancel_edge[slow] == FAR) closed++;
+      attempt++;
     end
     $display("  last-tile race: %0d closed, %0d cancelled after the last beat", closed, cancels_finished);
     if (cancels_finished == 0 || closed == 0) fail("cancel against the last tile not exercised both ways");
@@ -1679,14 +1766,19 @@ module rrc_directory_tb;
     // Producer 0 stops at a page crossing; its page_link arrives just before or just after the cancel
     $display("phase: cancel against a page_link");
     in_flight = 0;
-    for (int attempt = 0; attempt < 2; attempt++) begin
+    attempt = 0;
+    while (attempt < 2) begin
       slow = new_row(0, 1);
       producer_no_link[0] = 1'b1;
       producer_queue[0].push_back(slow);
       while (producer_row[0] != slow) @(step_done);
       first_page = row_pages[slow][0];
       start_edge = edge_count;
-      while (!(producer_offset[0] == 32 && producer_spare_valid[0])) @(step_done);
+      while (!(producer_offset[0] == 32 && producer_spare_valid[0]) && row_cancel_edge[slow] == FAR) @(step_done);
+      if (row_cancel_edge[slow] != FAR) begin
+        restart_slow_row(slow, retries);
+        continue;
+      end
       wait_tail(first_page, start_edge, 8000);
       wait_open(1, 200);
       cycles(attempt);
@@ -1695,6 +1787,7 @@ module rrc_directory_tb;
       if (row_cancel_edge[slow] == FAR || row_page_count[slow] != 2) fail("row at a page crossing not cancelled with both pages");
       if (producer_use_edge[0] >= row_cancel_edge[slow]) in_flight++;
       while (row_drained_edge[slow] == FAR) @(step_done);
+      attempt++;
     end
     if (in_flight == 0) fail("no page_link arrived after its row's cancel");
     feeding = 1'b0;
@@ -1704,10 +1797,14 @@ module rrc_directory_tb;
     end
     wait_rows(20000);
 
-    // Rows written after all this still seal and read back
-    slow = new_row(2, 3);
-    producer_queue[2].push_back(slow);
-    wait_rows(4000);
+    // Rows written after all this still seal and read back. Producer 2's
+    // spare page may be old enough for the ring to cancel its first row.
+    do begin
+      slow = new_row(2, 3);
+      producer_queue[2].push_back(slow);
+      wait_rows(4000);
+      if (row_cancel_edge[slow] != FAR) restart_slow_row(slow, retries);
+    end while (row_cancel_edge[slow] != FAR);
     wait_sealed(slow, 200);
     acquire(3, slow, slot);
     for (int t = 0; t < 32; t++) begin

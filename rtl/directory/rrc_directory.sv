@@ -193,6 +193,7 @@ module rrc_directory
   // Reference counts
   logic [3:0][5:0] lookup_slot;
   logic [3:0][3:0] lookup_count;
+  logic [3:0]      head_counted;
   logic [3:0]      increment;
   logic [3:0]      decrement;
   logic [63:0]     slot_idle;
@@ -203,6 +204,8 @@ module rrc_directory
     .scan_en     (scan_en),
     .lookup_slot (lookup_slot),
     .lookup_count(lookup_count),
+    .head_slot   (head_slot),
+    .head_counted(head_counted),
     .increment   (increment),
     .decrement   (decrement),
     .slot_idle   (slot_idle)
@@ -263,6 +266,7 @@ module rrc_directory
   logic [3:0][3:0]   read_entry;
   logic [1:0][239:0] half_data;
   logic [1:0][14:0]  half_entry;
+  logic [1:0][3:0]   half_bank;
 
   for (genvar p = 0; p < PORTS; p++) begin : g_read
     assign read_half[p] = head_tile[p][4];
@@ -287,11 +291,12 @@ module rrc_directory
     .read_entry   (read_entry),
     .read_grant   (read_grant),
     .half_data    (half_data),
-    .half_entry   (half_entry)
+    .half_entry   (half_entry),
+    .half_bank    (half_bank)
   );
 
   // Read pipelines
-  logic [3:0]       bank_request;
+  logic [3:0][3:0]  bank_want;
   logic [3:0][10:0] bank_address;
   logic [3:0]       bank_grant;
 
@@ -312,13 +317,15 @@ module rrc_directory
       .read_grant     (read_grant[p]),
       .half_data      (half_data),
       .half_entry     (half_entry),
+      .half_bank      (half_bank),
       .lookup_slot    (lookup_slot[p]),
       .lookup_count   (lookup_count[p]),
+      .head_counted   (head_counted[p]),
       .slot_sealed    (slot_sealed),
       .increment      (increment[p]),
       .decrement      (decrement[p]),
       .acquire_hold   (acquire_hold[p]),
-      .bank_request   (bank_request[p]),
+      .bank_want      (bank_want[p]),
       .bank_address   (bank_address[p]),
       .bank_grant     (bank_grant[p]),
       .link_page      (link_page[p]),
@@ -338,7 +345,7 @@ module rrc_directory
     .clk      (clk),
     .rst      (rst),
     .hold     (hold),
-    .request  (bank_request),
+    .want     (bank_want),
     .address  (bank_address),
     .write_due(write_due),
     .grant    (bank_grant),

@@ -5,7 +5,7 @@ module rrc_directory_arbiter
   input  logic             clk,
   input  logic             rst,
   input  logic             hold,
-  input  logic [3:0]       request,
+  input  logic [3:0][3:0]  want,
   input  logic [3:0][10:0] address,
   input  logic [3:0]       write_due,
   output logic [3:0]       grant,
@@ -15,33 +15,60 @@ module rrc_directory_arbiter
 );
 
   logic [1:0] pointer [BANKS];
-  logic [1:0] pick [BANKS];
-  logic [3:0] granted;
+  logic [3:0] ahead [BANKS][PORTS];
+  logic [3:0] free [PORTS];
+  logic [3:0] winner [BANKS];
 
-  // Pick the first request at or after a pointer
-  function automatic logic [1:0] rotate4(input logic [3:0] bits, input logic [1:0] first);
-    rotate4 = first;
-    for (int i = 3; i >= 0; i--) begin
-      if (bits[2'(first + 2'(i))]) rotate4 = 2'(first + 2'(i));
-    end
+  function automatic logic [1:0] encode4(input logic [3:0] bits);
+    encode4 = {bits[3] || bits[2], bits[3] || bits[1]};
   endfunction
+
+  // Mark the ports that come before each port in a bank's round robin, which starts at its pointer
+  for (genvar b = 0; b < BANKS; b++) begin : g_order
+    for (genvar p = 0; p < PORTS; p++) begin : g_port
+      for (genvar q = 0; q < PORTS; q++) begin : g_other
+        assign ahead[b][p][q] = 2'(q - pointer[b]) < 2'(p - pointer[b]);
+      end
+    end
+  end
+
+  // Grant a port the bank that it wants unless the bank has a write due or a port before it wants
+  // the bank. A port wants one bank at most.
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        free[p][b] = !write_due[b];
+        for (int q = 0; q < PORTS; q++) begin
+          free[p][b] = free[p][b] && !(want[q][b] && ahead[b][p][q]);
+        end
+      end
+      grant[p] = |(want[p] & free[p]);
+    end
+  end
 
   // Round robin in each bank; write_due empties the bank's next read slot
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
-    logic [3:0] wanted;
+    logic granted;
+    logic [8:0] address_bits;
 
     for (genvar p = 0; p < PORTS; p++) begin : g_port
-      assign wanted[p] = request[p] && address[p][1:0] == 2'(b);
+      assign winner[b][p] = grant[p] && want[p][b];
     end
 
-    assign pick[b] = rotate4(wanted, pointer[b]);
-    assign granted[b] = |wanted && !write_due[b];
+    assign granted = |winner[b];
+
+    always_comb begin
+      address_bits = '0;
+      for (int p = 0; p < PORTS; p++) begin
+        address_bits = address_bits | (address[p][10:2] & {9{winner[b][p]}});
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (rst) begin
         pointer[b] <= '0;
-      end else if (granted[b]) begin
-        pointer[b] <= pick[b] + 2'd1;
+      end else if (granted) begin
+        pointer[b] <= encode4(winner[b]) + 2'd1;
       end
     end
 
@@ -52,19 +79,9 @@ module rrc_directory_arbiter
         rd_addr[9*b +: 9] <= '0;
         rd_port[2*b +: 2] <= '0;
       end else begin
-        rd_valid[b] <= granted[b] && !hold;
-        rd_addr[9*b +: 9] <= granted[b] && !hold ? address[pick[b]][10:2] : 9'd0;
-        rd_port[2*b +: 2] <= granted[b] && !hold ? pick[b] : 2'd0;
-      end
-    end
-  end
-
-  // Return the grants to the ports
-  always_comb begin
-    grant = '0;
-    for (int b = 0; b < BANKS; b++) begin
-      if (granted[b]) begin
-        grant[pick[b]] = 1'b1;
+        rd_valid[b] <= granted && !hold;
+        rd_addr[9*b +: 9] <= granted && !hold ? address_bits : 9'd0;
+        rd_port[2*b +: 2] <= granted && !hold ? encode4(winner[b]) : 2'd0;
       end
     end
   end

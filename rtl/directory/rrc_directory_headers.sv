@@ -19,14 +19,15 @@ module rrc_directory_headers
   input  logic [3:0][3:0]   read_entry,
   output logic [3:0]        read_grant,
   output logic [1:0][239:0] half_data,
-  output logic [1:0][14:0]  half_entry
+  output logic [1:0][14:0]  half_entry,
+  output logic [1:0][3:0]   half_bank
 );
 
   logic [PORTS-1:0][1:0][15:0][14:0] half_register;
   logic [PORTS-1:0][1:0]             write_pending;
   logic [PORTS-1:0][1:0][5:0]        write_slot;
   logic [1:0][1:0]                   read_pointer;
-  logic [1:0][3:0]                   fetch_entry;
+  logic [1:0][15:0]                  fetch_select;
   logic [1:0][1:0]                   writer;
   logic [1:0][1:0]                   reader;
   logic [1:0]                        read_now;
@@ -127,7 +128,8 @@ module rrc_directory_headers
       .rdata(read_data)
     );
 
-    // Remember the entry that the reading port wants
+    // Remember the entry that the reading port wants, one-hot, so that the entry select after the
+    // macro is a single AND-OR
     always_ff @(posedge clk) begin
       if (rst) begin
         read_pointer[h] <= '0;
@@ -138,11 +140,25 @@ module rrc_directory_headers
 
     always_ff @(posedge clk) begin
       if (read_now[h]) begin
-        fetch_entry[h] <= read_entry[reader[h]];
+        fetch_select[h] <= 16'b1 << read_entry[reader[h]];
       end
     end
 
-    assign half_entry[h] = half_data[h][15*fetch_entry[h] +: 15];
+    // Decode the bank of every entry ahead of the entry select, for the bank arbitration
+    logic [15:0][3:0] entry_bank;
+
+    for (genvar e = 0; e < 16; e++) begin : g_bank
+      assign entry_bank[e] = 4'b0001 << read_data[16*e +: 2];
+    end
+
+    always_comb begin
+      half_entry[h] = '0;
+      half_bank[h] = '0;
+      for (int e = 0; e < 16; e++) begin
+        half_entry[h] = half_entry[h] | (half_data[h][15*e +: 15] & {15{fetch_select[h][e]}});
+        half_bank[h] = half_bank[h] | (entry_bank[e] & {4{fetch_select[h][e]}});
+      end
+    end
   end
 
   // Grant each port the macro of its half

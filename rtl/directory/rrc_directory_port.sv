@@ -17,13 +17,15 @@ module rrc_directory_port
   input  logic              read_grant,
   input  logic [1:0][239:0] half_data,
   input  logic [1:0][14:0]  half_entry,
+  input  logic [1:0][3:0]   half_bank,
   output logic [5:0]        lookup_slot,
   input  logic [3:0]        lookup_count,
+  input  logic              head_counted,
   input  logic [63:0]       slot_sealed,
   output logic              increment,
   output logic              decrement,
   output logic              acquire_hold,
-  output logic              bank_request,
+  output logic [3:0]        bank_want,
   output logic [10:0]       bank_address,
   input  logic              bank_grant,
   output logic [5:0]        link_page,
@@ -47,6 +49,7 @@ module rrc_directory_port
   logic [4:0]  request_tile;
   logic        request_found;
   logic        request_from_macro;
+  logic        request_counted;
   logic        entry_valid;
   logic [14:0] entry;
 
@@ -75,16 +78,21 @@ module rrc_directory_port
   logic        next_half;
   logic        acquire_ahead;
   logic        buffer_hit;
-  logic        request_free;
+  logic        head_ready;
+  logic        stage_open;
+  logic        stage_granted;
   logic        request_leave;
   logic        advance;
-  logic        counted;
+  logic        entry_counted;
   logic        sealed_now;
   logic        acquire_hit;
   logic        segment_ready;
   logic [14:0] entry_now;
   logic        credit_ok;
   logic [10:0] burst_next;
+  logic        bank_request;
+  logic        macro_turn;
+  logic [1:0]  early_bank;
   logic        answer_ready;
   logic        issue;
   logic [1:0]  answer_kind;
@@ -103,16 +111,32 @@ module rrc_directory_port
 
   // The macro is read even if stage 3 stays busy; the half then waits in the buffer
   assign read_request = head_valid && head_op == OP_READ && !buffer_hit;
-  assign request_free = !request_valid || request_leave;
-  assign advance = head_valid && request_free && (!read_request || read_grant);
+  assign head_ready = head_valid && (!read_request || read_grant);
+
+  // Split the advance so that the bank grant, which arrives last, passes one gate
+  assign stage_open = !request_valid || (!burst_busy && answer_ready);
+  assign stage_granted = request_valid && !burst_busy;
+  assign advance = head_ready && (stage_open || (stage_granted && bank_grant));
   assign pop = advance;
+
+  // Only this port's answers change its core's counts, and only as the stage 3 request leaves, so a
+  // request takes its reference test on entry, through the count that the leaving request writes
+  always_comb begin
+    entry_counted = head_counted;
+    if (request_slot == head_slot) begin
+      if (increment) begin
+        entry_counted = 1'b1;
+      end else if (decrement) begin
+        entry_counted = lookup_count != 4'd1;
+      end
+    end
+  end
 
   // Stage 3: reference, header entry and candidate
   assign lookup_slot = request_slot;
-  assign counted = lookup_count != 4'd0;
   assign sealed_now = slot_sealed[request_slot];
   assign acquire_hit = request_found && sealed_now && lookup_count != 4'(MAX_REFS);
-  assign segment_ready = request_valid && request_op == OP_READ && counted;
+  assign segment_ready = request_valid && request_op == OP_READ && request_counted;
   assign acquire_hold = request_valid && request_op == OP_ACQUIRE && request_found;
   assign credit_ok = credits != '0;
 
@@ -133,6 +157,13 @@ module rrc_directory_port
 
   assign bank_request = credit_ok && (burst_busy || segment_ready);
   assign bank_address = burst_busy ? burst_next : entry_now[10:0];
+
+  // Take the wanted bank of a header macro entry decoded, so that the macro's output passes one gate here
+  assign macro_turn = !burst_busy && !entry_valid && request_from_macro;
+  assign early_bank = burst_busy ? burst_next[1:0] : entry_valid ? entry[1:0] : buffer[15*request_tile[3:0] +: 2];
+  assign bank_want = (bank_request && !macro_turn ? 4'b0001 << early_bank : 4'b0000)
+                     | (bank_request && macro_turn && !request_tile[4] ? half_bank[0] : 4'b0000)
+                     | (bank_request && macro_turn && request_tile[4] ? half_bank[1] : 4'b0000);
   assign answer_ready = credit_ok && !burst_busy && request_valid && !segment_ready;
   assign issue = bank_grant || answer_ready;
   assign request_leave = !burst_busy && request_valid && issue;
@@ -154,7 +185,7 @@ module rrc_directory_port
       OP_RELEASE: begin
         answer_kind = KIND_RELEASE;
         answer_slot = request_slot;
-        answer_error = !counted;
+        answer_error = !request_counted;
       end
       default: begin
         answer_error = 1'b1;
@@ -163,7 +194,7 @@ module rrc_directory_port
   end
 
   assign increment = answer_ready && request_op == OP_ACQUIRE && acquire_hit;
-  assign decrement = answer_ready && request_op == OP_RELEASE && counted;
+  assign decrement = answer_ready && request_op == OP_RELEASE && request_counted;
 
   // Stage 3 register
   always_ff @(posedge clk) begin
@@ -183,6 +214,7 @@ module rrc_directory_port
       request_tile <= head_tile;
       request_found <= match_found;
       request_from_macro <= read_request;
+      request_counted <= entry_counted;
     end else begin
       entry <= entry_now;
     end

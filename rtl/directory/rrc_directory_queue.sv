@@ -25,11 +25,32 @@ module rrc_directory_queue
   logic [POINTER_BITS-1:0] read_pointer;
   logic [POINTER_BITS:0]   fill;
   logic [REQ_DEPTH-1:0][ENTRY_BITS-1:0] entry;
+  logic [ENTRY_BITS-1:0]                 pushed;
+  logic [ENTRY_BITS-1:0]                 head;
+  logic [ENTRY_BITS-1:0]                 stay_head;
+  logic [ENTRY_BITS-1:0]                 next_head;
+  logic [POINTER_BITS-1:0]               next_pointer;
 
+  assign pushed = {push_op, push_tag, push_slot, push_tile};
   assign head_valid = fill != '0;
-  assign {head_op, head_tag, head_slot, head_tile} = entry[read_pointer];
+  assign {head_op, head_tag, head_slot, head_tile} = head;
 
-  // Pointers and fill level; the credit protocol keeps pushes within REQ_DEPTH
+  // Copy the entry that the read pointer will name after this edge into a head register, so that
+  // stage 2 starts from a flop. Reset writes every entry, as the entry gates show.
+  assign next_pointer = read_pointer + POINTER_BITS'(1);
+  assign stay_head = rst || (push && write_pointer == read_pointer) ? pushed : entry[read_pointer];
+  assign next_head = rst || (push && write_pointer == next_pointer) ? pushed : entry[next_pointer];
+
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      head <= next_head;
+    end else begin
+      head <= stay_head;
+    end
+  end
+
+  // Pointers and fill level; the credit protocol keeps pushes within REQ_DEPTH. The pop arrives last,
+  // so it only selects between two counts.
   always_ff @(posedge clk) begin
     if (rst) begin
       write_pointer <= '0;
@@ -37,8 +58,12 @@ module rrc_directory_queue
       fill <= '0;
     end else begin
       write_pointer <= write_pointer + POINTER_BITS'(push);
-      read_pointer <= read_pointer + POINTER_BITS'(pop);
-      fill <= fill + (POINTER_BITS+1)'(push) - (POINTER_BITS+1)'(pop);
+      if (pop) begin
+        read_pointer <= next_pointer;
+        fill <= fill + (POINTER_BITS+1)'(push) - (POINTER_BITS+1)'(1);
+      end else begin
+        fill <= fill + (POINTER_BITS+1)'(push);
+      end
     end
   end
 
@@ -54,7 +79,7 @@ module rrc_directory_queue
     );
 
     always_ff @(posedge gated_clk) begin
-      entry[i] <= {push_op, push_tag, push_slot, push_tile};
+      entry[i] <= pushed;
     end
   end
 

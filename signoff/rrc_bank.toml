@@ -57,3 +57,13 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after floorplan and chains are stitched after global placement"
+
+# Port budgets at the partition's edge, in every mode. The top registers
+# every signal that crosses the slice, so each side keeps a share of the
+# period counted from the mean clock arrival.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.600]
+output_ns = [0.0, 0.595]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10

@@ -58,3 +58,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after floorplan and chains are stitched after global placement"
+
+# Budgets of the ports that the specification leaves open: scan, test mode
+# and resets in func mode, and every port in the test modes, whose 10 ns
+# clocks leave 2 ns each way. scan_in of the core clock keeps the write
+# ports' budget.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.470]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10

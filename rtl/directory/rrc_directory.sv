@@ -297,6 +297,7 @@ module rrc_directory
 
   // Read pipelines
   logic [3:0][3:0]  bank_want;
+  logic [3:0]       bank_fresh;
   logic [3:0][10:0] bank_address;
   logic [3:0]       bank_grant;
 
@@ -326,6 +327,7 @@ module rrc_directory
       .decrement      (decrement[p]),
       .acquire_hold   (acquire_hold[p]),
       .bank_want      (bank_want[p]),
+      .bank_fresh     (bank_fresh[p]),
       .bank_address   (bank_address[p]),
       .bank_grant     (bank_grant[p]),
       .link_page      (link_page[p]),
@@ -346,6 +348,7 @@ module rrc_directory
     .rst      (rst),
     .hold     (hold),
     .want     (bank_want),
+    .fresh    (bank_fresh),
     .address  (bank_address),
     .write_due(write_due),
     .grant    (bank_grant),

@@ -6,6 +6,7 @@ module rrc_directory_arbiter
   input  logic             rst,
   input  logic             hold,
   input  logic [3:0][3:0]  want,
+  input  logic [3:0]       fresh,
   input  logic [3:0][10:0] address,
   input  logic [3:0]       write_due,
   output logic [3:0]       grant,
@@ -33,13 +34,21 @@ module rrc_directory_arbiter
   end
 
   // Grant a port the bank that it wants unless the bank has a write due or a port before it wants
-  // the bank. A port wants one bank at most.
+  // the bank. A port wants one bank at most. A fresh want, whose bank is decoded from the header
+  // macro's output in this cycle, yields to every other want and among fresh wants to the lower
+  // port, so that no other port's grant waits for the macro.
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
       for (int b = 0; b < BANKS; b++) begin
         free[p][b] = !write_due[b];
         for (int q = 0; q < PORTS; q++) begin
-          free[p][b] = free[p][b] && !(want[q][b] && ahead[b][p][q]);
+          if (q != p) begin
+            if (fresh[p]) begin
+              free[p][b] = free[p][b] && !(want[q][b] && (!fresh[q] || q < p));
+            end else begin
+              free[p][b] = free[p][b] && !(want[q][b] && !fresh[q] && ahead[b][p][q]);
+            end
+          end
         end
       end
       grant[p] = |(want[p] & free[p]);

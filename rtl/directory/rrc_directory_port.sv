@@ -26,6 +26,7 @@ module rrc_directory_port
   output logic              decrement,
   output logic              acquire_hold,
   output logic [3:0]        bank_want,
+  output logic              bank_fresh,
   output logic [10:0]       bank_address,
   input  logic              bank_grant,
   output logic [5:0]        link_page,
@@ -161,6 +162,7 @@ module rrc_directory_port
   // Take the wanted bank of a header macro entry decoded, so that the macro's output passes one gate here
   assign macro_turn = !burst_busy && !entry_valid && request_from_macro;
   assign early_bank = burst_busy ? burst_next[1:0] : entry_valid ? entry[1:0] : buffer[15*request_tile[3:0] +: 2];
+  assign bank_fresh = macro_turn;
   assign bank_want = (bank_request && !macro_turn ? 4'b0001 << early_bank : 4'b0000)
                      | (bank_request && macro_turn && !request_tile[4] ? half_bank[0] : 4'b0000)
                      | (bank_request && macro_turn && request_tile[4] ? half_bank[1] : 4'b0000);

@@ -53,6 +53,8 @@ module rrc_directory_ring
   logic [PAGES-1:0][5:0] page_owner;
   logic [PAGES-1:0][5:0] page_next;
   logic [5:0]            head;
+  logic [PAGES-1:0]      head_hot;
+  logic [PAGES-1:0]      page_free;
   logic [5:0]            tail;
 
   // Producer context
@@ -130,7 +132,13 @@ module rrc_directory_ring
 
   // Grant the head page, producers in order 0 to 3
   assign wants = page_request & ~spare_valid;
-  assign head_free = page_state[head] == PAGE_FREE;
+  // Select the head page through a one-hot copy of the pointer, because the eviction decision
+  // waits for head_free
+  for (genvar p = 0; p < PAGES; p++) begin : g_free
+    assign page_free[p] = page_state[p] == PAGE_FREE;
+  end
+
+  assign head_free = |(head_hot & page_free);
   assign grant_valid = |wants && head_free;
   assign grant_producer = lowest4(wants);
   assign need = |wants && !head_free;
@@ -210,7 +218,7 @@ module rrc_directory_ring
   logic [PAGES-1:0] last_hit [4];
   logic [PAGES-1:0] spare_hit [4];
 
-  assign grant_hit = PAGES'(grant_valid) << head;
+  assign grant_hit = head_hot & {PAGES{grant_valid}};
   assign tail_hit = PAGES'(tail_dead) << tail;
 
   always_comb begin
@@ -303,9 +311,11 @@ module rrc_directory_ring
   always_ff @(posedge clk) begin
     if (rst) begin
       head <= '0;
+      head_hot <= PAGES'(1);
       tail <= '0;
     end else begin
       head <= head + 6'(grant_valid);
+      head_hot <= grant_valid ? {head_hot[PAGES-2:0], head_hot[PAGES-1]} : head_hot;
       tail <= tail + 6'(tail_dead || |give_back);
     end
   end

@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before any design work, by
 working concrete cases through it. A second reading of the plan added the
 cases S1 to S6. Each row gives the failing case, how serious it is, the fix
 that is now in the specification, and the test or run that covers it. The
-Status column says whether that test or run exists and what it showed.
+verification plan and the run records say which of those tests and runs
+have been run and what they showed.
 
 R1 to R10: first review
 -----------------------

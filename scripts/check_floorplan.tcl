@@ -1,8 +1,4 @@
 # Floorplan and scan check of a placed partition
-#
-# openroad -no_splash -no_init -exit scripts/check_floorplan.tcl, with LEVEL
-# (rrc_bank or rrc_directory), ODB (the database to check) and optionally
-# DAMAGE (macro_flip, pin_side, chain_cut or halo) to check a broken copy.
 
 set level $::env(LEVEL)
 set odb $::env(ODB)

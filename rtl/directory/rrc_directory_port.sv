@@ -51,6 +51,7 @@ module rrc_directory_port
   logic        request_found;
   logic        request_from_macro;
   logic        request_counted;
+  logic [1:0]  request_bank;
   logic        entry_valid;
   logic [14:0] entry;
 
@@ -68,6 +69,7 @@ module rrc_directory_port
   logic         fetch_valid;
   logic [5:0]   fetch_slot;
   logic         fetch_half;
+  logic [239:0] next_buffer;
 
   logic [CREDIT_BITS-1:0] credits;
 
@@ -101,7 +103,10 @@ module rrc_directory_port
   logic        answer_error;
   logic [10:0] issued;
 
-  // Stage 2: look up the buffer as it will be after this edge
+  // Stage 2: look up the buffer as it will be after this edge, and take the bank of a buffered
+  // entry from it, so that the bank request in stage 3 starts from a register
+  assign next_buffer = fetch_valid ? half_data[fetch_half] : buffer;
+
   assign next_valid = fetch_valid || buffer_valid;
   assign next_slot = fetch_valid ? fetch_slot : buffer_slot;
   assign next_half = fetch_valid ? fetch_half : buffer_half;
@@ -114,9 +119,11 @@ module rrc_directory_port
   assign read_request = head_valid && head_op == OP_READ && !buffer_hit;
   assign head_ready = head_valid && (!read_request || read_grant);
 
-  // Split the advance so that the bank grant, which arrives last, passes one gate
+  // Split the advance so that the bank grant, which arrives last, passes one gate. A request whose
+  // entry comes from the header macro in this cycle is granted too late to make room, so the next
+  // request waits a cycle behind it.
   assign stage_open = !request_valid || (!burst_busy && answer_ready);
-  assign stage_granted = request_valid && !burst_busy;
+  assign stage_granted = request_valid && !burst_busy && !macro_turn;
   assign advance = head_ready && (stage_open || (stage_granted && bank_grant));
   assign pop = advance;
 
@@ -161,7 +168,7 @@ module rrc_directory_port
 
   // Take the wanted bank of a header macro entry decoded, so that the macro's output passes one gate here
   assign macro_turn = !burst_busy && !entry_valid && request_from_macro;
-  assign early_bank = burst_busy ? burst_next[1:0] : entry_valid ? entry[1:0] : buffer[15*request_tile[3:0] +: 2];
+  assign early_bank = burst_busy ? burst_next[1:0] : entry_valid ? entry[1:0] : request_bank;
   assign bank_fresh = macro_turn;
   assign bank_want = (bank_request && !macro_turn ? 4'b0001 << early_bank : 4'b0000)
                      | (bank_request && macro_turn && !request_tile[4] ? half_bank[0] : 4'b0000)
@@ -217,6 +224,7 @@ module rrc_directory_port
       request_found <= match_found;
       request_from_macro <= read_request;
       request_counted <= entry_counted;
+      request_bank <= next_buffer[15*head_tile[3:0] +: 2];
     end else begin
       entry <= entry_now;
     end

@@ -296,8 +296,9 @@ module rrc_directory
   );
 
   // Read pipelines
-  logic [3:0][3:0]  bank_want;
-  logic [3:0]       bank_fresh;
+  logic [3:0][3:0]  bank_want_early;
+  logic [3:0][3:0]  bank_want_fresh;
+  logic [3:0]       bank_grant_early;
   logic [3:0][10:0] bank_address;
   logic [3:0]       bank_grant;
 
@@ -326,10 +327,11 @@ module rrc_directory
       .increment      (increment[p]),
       .decrement      (decrement[p]),
       .acquire_hold   (acquire_hold[p]),
-      .bank_want      (bank_want[p]),
-      .bank_fresh     (bank_fresh[p]),
+      .bank_want_early(bank_want_early[p]),
+      .bank_want_fresh(bank_want_fresh[p]),
       .bank_address   (bank_address[p]),
       .bank_grant     (bank_grant[p]),
+      .bank_grant_early(bank_grant_early[p]),
       .link_page      (link_page[p]),
       .link_next      (link_next[p]),
       .response_credit(rsp_credit[p]),
@@ -347,11 +349,12 @@ module rrc_directory
     .clk      (clk),
     .rst      (rst),
     .hold     (hold),
-    .want     (bank_want),
-    .fresh    (bank_fresh),
+    .want_early (bank_want_early),
+    .want_fresh (bank_want_fresh),
     .address  (bank_address),
     .write_due(write_due),
     .grant    (bank_grant),
+    .grant_early(bank_grant_early),
     .rd_valid (rd_valid),
     .rd_addr  (rd_addr),
     .rd_port  (rd_port)

@@ -5,11 +5,12 @@ module rrc_directory_arbiter
   input  logic             clk,
   input  logic             rst,
   input  logic             hold,
-  input  logic [3:0][3:0]  want,
-  input  logic [3:0]       fresh,
+  input  logic [3:0][3:0]  want_early,
+  input  logic [3:0][3:0]  want_fresh,
   input  logic [3:0][10:0] address,
   input  logic [3:0]       write_due,
   output logic [3:0]       grant,
+  output logic [3:0]       grant_early,
   output logic [3:0]       rd_valid,
   output logic [35:0]      rd_addr,
   output logic [7:0]       rd_port
@@ -17,7 +18,9 @@ module rrc_directory_arbiter
 
   logic [1:0] pointer [BANKS];
   logic [3:0] ahead [BANKS][PORTS];
-  logic [3:0] free [PORTS];
+  logic [3:0] free_early [PORTS];
+  logic [3:0] free_fresh [PORTS];
+  logic [3:0] want [PORTS];
   logic [3:0] winner [BANKS];
 
   function automatic logic [1:0] encode4(input logic [3:0] bits);
@@ -35,23 +38,24 @@ module rrc_directory_arbiter
 
   // Grant a port the bank that it wants unless the bank has a write due or a port before it wants
   // the bank. A port wants one bank at most. A fresh want, whose bank is decoded from the header
-  // macro's output in this cycle, yields to every other want and among fresh wants to the lower
-  // port, so that no other port's grant waits for the macro.
+  // macro's output in this cycle, yields to every early want and among fresh wants to the lower
+  // port. Early wants never see fresh ones, so that the early grants, which move the request
+  // queues, start from registers.
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
+      want[p] = want_early[p] | want_fresh[p];
       for (int b = 0; b < BANKS; b++) begin
-        free[p][b] = !write_due[b];
+        free_early[p][b] = !write_due[b];
+        free_fresh[p][b] = !write_due[b];
         for (int q = 0; q < PORTS; q++) begin
           if (q != p) begin
-            if (fresh[p]) begin
-              free[p][b] = free[p][b] && !(want[q][b] && (!fresh[q] || q < p));
-            end else begin
-              free[p][b] = free[p][b] && !(want[q][b] && !fresh[q] && ahead[b][p][q]);
-            end
+            free_early[p][b] = free_early[p][b] && !(want_early[q][b] && ahead[b][p][q]);
+            free_fresh[p][b] = free_fresh[p][b] && !want_early[q][b] && !(want_fresh[q][b] && q < p);
           end
         end
       end
-      grant[p] = |(want[p] & free[p]);
+      grant_early[p] = |(want_early[p] & free_early[p]);
+      grant[p] = grant_early[p] || |(want_fresh[p] & free_fresh[p]);
     end
   end
 

@@ -18,14 +18,16 @@ module rrc_directory_counts
   logic [PORTS-1:0][SLOTS-1:0]      counted;
   logic [PORTS-1:0][SLOTS-1:0]      write;
   logic [PORTS-1:0][3:0]            updated;
-  logic [PORTS-1:0][SLOTS-1:0]      counted_next;
-  logic [PORTS-1:0]                 updated_counted;
+  logic [PORTS-1:0][SLOTS-1:0]      raised;
+  logic [SLOTS-1:0]                 idle_before;
+  logic [SLOTS-1:0]                 raised_before;
 
   // Each core writes back its looked-up count; reset clears every count through the same gates
   for (genvar c = 0; c < PORTS; c++) begin : g_core
     assign lookup_count[c] = count[c][lookup_slot[c]];
     assign head_counted[c] = counted[c][head_slot[c]];
     assign write[c] = SLOTS'(increment[c] || decrement[c]) << lookup_slot[c];
+    assign raised[c] = SLOTS'(increment[c]) << lookup_slot[c];
 
     always_comb begin
       if (rst) begin
@@ -36,9 +38,6 @@ module rrc_directory_counts
         updated[c] = lookup_count[c] - 4'd1;
       end
     end
-
-    // An acquire never writes more than MAX_REFS, so only a release can write zero
-    assign updated_counted[c] = !rst && (increment[c] || lookup_count[c] != 4'd1);
 
     for (genvar s = 0; s < SLOTS; s++) begin : g_slot
       logic gated_clk;
@@ -55,16 +54,19 @@ module rrc_directory_counts
       end
 
       assign counted[c][s] = count[c][s] != 4'd0;
-      assign counted_next[c][s] = write[c][s] || rst ? updated_counted[c] : counted[c][s];
     end
   end
 
-  // Flag slots that no core references, from the counts after this edge, so
-  // that the eviction decision starts from a register
+  // Flag slots that no core references. The flag is registered from the counts of the cycle before,
+  // which keeps the look-up and count update out of the eviction path. A slot whose count rose at the
+  // last edge is taken as referenced, and one that fell to zero waits a cycle to be evicted.
   for (genvar s = 0; s < SLOTS; s++) begin : g_idle
     always_ff @(posedge clk) begin
-      slot_idle[s] <= !(counted_next[0][s] || counted_next[1][s] || counted_next[2][s] || counted_next[3][s]);
+      idle_before[s] <= !(counted[0][s] || counted[1][s] || counted[2][s] || counted[3][s]);
+      raised_before[s] <= raised[0][s] || raised[1][s] || raised[2][s] || raised[3][s];
     end
+
+    assign slot_idle[s] = idle_before[s] && !raised_before[s];
   end
 
 endmodule

@@ -25,10 +25,11 @@ module rrc_directory_port
   output logic              increment,
   output logic              decrement,
   output logic              acquire_hold,
-  output logic [3:0]        bank_want,
-  output logic              bank_fresh,
+  output logic [3:0]        bank_want_early,
+  output logic [3:0]        bank_want_fresh,
   output logic [10:0]       bank_address,
   input  logic              bank_grant,
+  input  logic              bank_grant_early,
   output logic [5:0]        link_page,
   input  logic [5:0]        link_next,
   input  logic              response_credit,
@@ -124,7 +125,7 @@ module rrc_directory_port
   // request waits a cycle behind it.
   assign stage_open = !request_valid || (!burst_busy && answer_ready);
   assign stage_granted = request_valid && !burst_busy && !macro_turn;
-  assign advance = head_ready && (stage_open || (stage_granted && bank_grant));
+  assign advance = head_ready && (stage_open || (stage_granted && bank_grant_early));
   assign pop = advance;
 
   // Only this port's answers change its core's counts, and only as the stage 3 request leaves, so a
@@ -169,10 +170,9 @@ module rrc_directory_port
   // Take the wanted bank of a header macro entry decoded, so that the macro's output passes one gate here
   assign macro_turn = !burst_busy && !entry_valid && request_from_macro;
   assign early_bank = burst_busy ? burst_next[1:0] : entry_valid ? entry[1:0] : request_bank;
-  assign bank_fresh = macro_turn;
-  assign bank_want = (bank_request && !macro_turn ? 4'b0001 << early_bank : 4'b0000)
-                     | (bank_request && macro_turn && !request_tile[4] ? half_bank[0] : 4'b0000)
-                     | (bank_request && macro_turn && request_tile[4] ? half_bank[1] : 4'b0000);
+  assign bank_want_early = bank_request && !macro_turn ? 4'b0001 << early_bank : 4'b0000;
+  assign bank_want_fresh = (bank_request && macro_turn && !request_tile[4] ? half_bank[0] : 4'b0000)
+                           | (bank_request && macro_turn && request_tile[4] ? half_bank[1] : 4'b0000);
   assign answer_ready = credit_ok && !burst_busy && request_valid && !segment_ready;
   assign issue = bank_grant || answer_ready;
   assign request_leave = !burst_busy && request_valid && issue;

@@ -19,6 +19,8 @@ module rrc_directory_arbiter
   logic [1:0] pointer [BANKS];
   logic [3:0] ahead [BANKS][PORTS];
   logic [3:0] free_early [PORTS];
+  logic [3:0] clear;
+  logic [3:0] blocked;
   logic [3:0] free_fresh [PORTS];
   logic [3:0] want [PORTS];
   logic [3:0] winner [BANKS];
@@ -40,12 +42,13 @@ module rrc_directory_arbiter
   // the bank. A port wants one bank at most. A fresh want, whose bank is decoded from the header
   // macro's output in this cycle, yields to every early want and among fresh wants to the lower
   // port. Early wants never see fresh ones, so that the early grants, which move the request
-  // queues, start from registers.
+  // queues, start from registers. write_due arrives late from the banks and blocks an early grant
+  // in the last gate.
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
       want[p] = want_early[p] | want_fresh[p];
       for (int b = 0; b < BANKS; b++) begin
-        free_early[p][b] = !write_due[b];
+        free_early[p][b] = 1'b1;
         free_fresh[p][b] = !write_due[b];
         for (int q = 0; q < PORTS; q++) begin
           if (q != p) begin
@@ -54,7 +57,9 @@ module rrc_directory_arbiter
           end
         end
       end
-      grant_early[p] = |(want_early[p] & free_early[p]);
+      clear[p] = |(want_early[p] & free_early[p]);
+      blocked[p] = |(want_early[p] & write_due);
+      grant_early[p] = clear[p] && !blocked[p];
       grant[p] = grant_early[p] || |(want_fresh[p] & free_fresh[p]);
     end
   end

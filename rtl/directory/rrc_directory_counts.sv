@@ -18,16 +18,15 @@ module rrc_directory_counts
   logic [PORTS-1:0][SLOTS-1:0]      counted;
   logic [PORTS-1:0][SLOTS-1:0]      write;
   logic [PORTS-1:0][3:0]            updated;
-  logic [PORTS-1:0][SLOTS-1:0]      raised;
   logic [SLOTS-1:0]                 idle_before;
-  logic [SLOTS-1:0]                 raised_before;
+  logic [PORTS-1:0]                 raised_valid;
+  logic [PORTS-1:0][5:0]            raised_slot;
 
   // Each core writes back its looked-up count; reset clears every count through the same gates
   for (genvar c = 0; c < PORTS; c++) begin : g_core
     assign lookup_count[c] = count[c][lookup_slot[c]];
     assign head_counted[c] = counted[c][head_slot[c]];
     assign write[c] = SLOTS'(increment[c] || decrement[c]) << lookup_slot[c];
-    assign raised[c] = SLOTS'(increment[c]) << lookup_slot[c];
 
     always_comb begin
       if (rst) begin
@@ -60,13 +59,26 @@ module rrc_directory_counts
   // Flag slots that no core references. The flag is registered from the counts of the cycle before,
   // which keeps the look-up and count update out of the eviction path. A slot whose count rose at the
   // last edge is taken as referenced, and one that fell to zero waits a cycle to be evicted.
+  always_ff @(posedge clk) begin
+    raised_valid <= increment;
+    raised_slot <= lookup_slot;
+  end
+
   for (genvar s = 0; s < SLOTS; s++) begin : g_idle
+    logic raised;
+
     always_ff @(posedge clk) begin
       idle_before[s] <= !(counted[0][s] || counted[1][s] || counted[2][s] || counted[3][s]);
-      raised_before[s] <= raised[0][s] || raised[1][s] || raised[2][s] || raised[3][s];
     end
 
-    assign slot_idle[s] = idle_before[s] && !raised_before[s];
+    always_comb begin
+      raised = 1'b0;
+      for (int c = 0; c < PORTS; c++) begin
+        raised = raised || (raised_valid[c] && raised_slot[c] == 6'(s));
+      end
+    end
+
+    assign slot_idle[s] = idle_before[s] && !raised;
   end
 
 endmodule

@@ -85,19 +85,21 @@ proc ::rrc::floorplan::blockage {x1 y1 x2 y2 soft} {
   return $blockage
 }
 
-# List the ports matching a glob, buses in bit order
+# List the ports matching a glob, buses in bit order. A pattern that ends in
+# [HIGH:LOW] takes only those bits of each bus that it matches.
 proc ::rrc::floorplan::ports_matching {pattern} {
   set found {}
+  set range [regexp {^(.*)\[(\d+):(\d+)\]$} $pattern -> pattern high low]
   foreach bterm [[ord::get_db_block] getBTerms] {
     set name [$bterm getName]
     if {[$bterm getSigType] in {POWER GROUND}} {
       continue
     }
     if {[regexp {^(.*)\[(\d+)\]$} $name -> base bit]} {
-      if {[string match $pattern $base]} {
+      if {[string match $pattern $base] && (!$range || ($bit >= $low && $bit <= $high))} {
         lappend found [list $base $bit $name]
       }
-    } elseif {[string match $pattern $name]} {
+    } elseif {!$range && [string match $pattern $name]} {
       lappend found [list $name -1 $name]
     }
   }

@@ -42,9 +42,8 @@ set answers [get_ports {rsp_valid* rsp_kind* rsp_slot* rsp_last* rsp_error*}]
 set_output_delay {*}$outside -max 595 $answers
 set_output_delay {*}$outside -min 0 $answers
 
-# A returned credit can be spent in the cycle it arrives, so the top drives
-# rsp_credit straight from a register and the issue logic keeps 513 ps
-set_input_delay {*}$outside -max 400 [get_ports rsp_credit*]
+# Credits returned by the response ports
+set_input_delay {*}$outside -max 600 [get_ports rsp_credit*]
 set_input_delay {*}$outside -min 0 [get_ports rsp_credit*]
 
 # Read commands to the banks

@@ -26,8 +26,10 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 export SYNTH_REPEATABLE_BUILD = 1
 
 # Floorplan
-export DIE_AREA = 0 0 88.884 218.16
-export CORE_AREA = 1.08 1.08 87.804 217.08
+# The core is sized for 54% from the placed area of cells, taps and macros
+# (10,507 um2 / 0.54 = 19,456 um2, 216 um tall, so 90.07 um wide)
+export DIE_AREA = 0 0 92.232 218.16
+export CORE_AREA = 1.08 1.08 91.152 217.08
 export POST_FLOORPLAN_TCL = flow/rrc_directory/floorplan.tcl
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.0
@@ -40,5 +42,16 @@ export IO_PLACER_V = M5
 # Placement
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = flow/common/stitch.tcl
+export POST_RESIZE_TCL = flow/rrc_directory/repair.tcl
 export POST_DETAIL_PLACE_TCL = flow/common/connect.tcl
 export SKIP_REPORT_METRICS = 0
+
+# Clock tree
+# The port budgets follow the built tree, so the flow's own repair after the
+# tree is skipped and clock.tcl reads the constraints again before repairing.
+export SKIP_CTS_REPAIR_TIMING = 1
+# Balance the levels below the clock gates against the ungated leaves, since
+# most registers sit behind a gate and the port registers must stay near the
+# mean arrival that the port budgets count from
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels
+export POST_CTS_TCL = flow/common/clock.tcl

@@ -17,16 +17,13 @@ namespace eval ::rrc::level {
   # Keep-out around every macro, in um (rows are cut to it)
   variable halo 1.0
 
-  # Pin sides by interface: side layer {from to} patterns
-  variable pin_sides {
-    east  M4 {4.0 214.0} {req_valid req_op req_tag req_slot req_tile req_credit
-                          rsp_valid rsp_kind rsp_slot rsp_last rsp_error rsp_credit}
-    west  M4 {52.0 165.0} {rd_valid rd_addr rd_port write_due
-                          page_req row_open row_tag page_link hdr_valid hdr_tile hdr_start
-                          hdr_length row_stored cancel_drained revoke_ack revoke_kept
-                          page_grant page_id cancel cancel_row revoke}
-    north M5 {40.0 84.0} {clk rst_n test_mode scan_en scan_in scan_out alive page_wait}
-  }
+  # Buses carry one field per bank, producer or port: name and field width
+  variable bank_fields {rd_valid 1 rd_addr 9 rd_port 2 write_due 1}
+  variable producer_fields {page_req 1 row_open 1 row_tag 16 page_link 1 hdr_valid 1 hdr_tile 5
+                            hdr_start 11 hdr_length 4 row_stored 1 cancel_drained 1 revoke_ack 1
+                            revoke_kept 1 page_grant 1 page_id 6 cancel 1 cancel_row 1 revoke 1}
+  variable port_fields {req_valid 1 req_op 2 req_tag 16 req_slot 6 req_tile 5 req_credit 1
+                        rsp_valid 1 rsp_kind 2 rsp_slot 6 rsp_last 1 rsp_error 1 rsp_credit 1}
 
   # Scan
   variable chains 4
@@ -34,4 +31,31 @@ namespace eval ::rrc::level {
   variable scan_out {scan_out[%d]}
   variable scan_enable scan_en
   variable async_ports {rst_n}
+}
+
+# Pin patterns of field k of every bus in a field list
+proc ::rrc::level::fields {widths k} {
+  set patterns {}
+  foreach {name width} $widths {
+    lappend patterns [format {%s[%d:%d]} $name [expr {$width * ($k + 1) - 1}] [expr {$width * $k}]]
+  }
+  return $patterns
+}
+
+namespace eval ::rrc::level {
+  # Pin sides by interface: side layer {from to} patterns, south to north on
+  # the west and east edges. The read commands of the banks and the messages
+  # of the write-port units arrive through the channel between the bank rows,
+  # at the middle of the west edge, with the north banks 0 and 2 above and the
+  # south banks 1 and 3 below. The request and response units of the top are
+  # stacked port 3 to port 0 from south to north along the east strip.
+  variable pin_sides [list \
+    west M4 {52.0 165.0} [concat \
+      [fields $bank_fields 1] [fields $bank_fields 3] \
+      [fields $producer_fields 3] [fields $producer_fields 2] \
+      [fields $producer_fields 1] [fields $producer_fields 0] \
+      [fields $bank_fields 2] [fields $bank_fields 0]] \
+    east M4 {4.0 214.0} [concat \
+      [fields $port_fields 3] [fields $port_fields 2] [fields $port_fields 1] [fields $port_fields 0]] \
+    north M5 {40.0 84.0} {clk rst_n test_mode scan_en scan_in scan_out alive page_wait}]
 }

@@ -1,0 +1,92 @@
+rrc_directory placement
+=======================
+
+The directory was placed at 943 ps on its outline of 92.232 x 218.16 um
+(core 90.072 x 216.0 um, sized for 54% from the placed area of cells, taps
+and both header macros). Timing is at the slow corner with placement
+parasitics and an ideal clock, from ``make directory-report``. Four runs
+were needed. Each run's worst paths pointed at a loop in the read issue
+logic, and each fix went into the RTL.
+
+Runs
+----
+
+========================================== ======== ========== ===== ======== ======== =====
+RTL                                        WNS ps   TNS ps     hold  overflow cells um2 util
+========================================== ======== ========== ===== ======== ======== =====
+91357cc, first placement                   -165.3   -88,499.7  -8.2  0        7,312.2  54.0%
+4fc4e45, fresh reads yield, bank register  -178.8   -125,677.1 -3.2  0        7,352.8  54.2%
+ca24447, early and fresh wants split       -113.6   (repair)   n/a   n/a      n/a      n/a
+8420bbc, write_due in the last gate        -43.8    -15,557.3  -0.2  0        7,250.2  53.7%
+========================================== ======== ========== ===== ======== ======== =====
+
+The third row is the resizer's last line at placement. That run was
+stopped before its report, because its worst paths were already known.
+
+Cause and fix
+-------------
+
+In the first run, 449 of the failing endpoints started at the header
+macros. A read whose entry leaves a header macro decodes its bank from the
+macro's output (240 ps clock to output), and the round robin of every bank
+then waited for it. The grant of each port moved its request queue, so the
+path ran from the macro through the arbiter to the queue pop of another
+port::
+
+    239.8  239.8 v u_headers/g_macro[1].u_sram/u_macro/rd_out[145]
+    ...
+    772.4        ^ g_port[0].u_port/_3178_/Y   (grant of port 0)
+   1055.3        v g_queue[0].u_queue/_1257_/Y (fill of queue 0)
+                   slack -165.3
+
+A second family ran from the ring's head pointer through the 64-way select
+of the head page's state to the eviction decision and the slot table
+(-108 ps). The ring now selects the head page through a one-hot copy of
+the pointer.
+
+The second run gave a read whose bank comes from the macro (a fresh want)
+the lowest priority and took the bank of a buffered entry from a register.
+Its worst path still ran from the macro to another port's queue, because
+the fresh and early wants shared one net, and the timer cannot see that
+the early grant ignores a fresh want. The third run split the wants and
+grants into early and fresh signals and let the request queues move on the
+early grant alone. It also registered the slots' idle flags from the counts
+of the cycle before, with a slot raised at the last edge taken as
+referenced, which took the count look-up out of the eviction decision.
+
+The third run's worst path came from write_due, which arrives 400 ps after
+the clock and then passed the whole round robin (-113 ps). write_due now
+blocks the early grant in its last gate. The count look-up to the raised
+flags (-49 ps) was cut by registering the increment and slot instead of
+the decoded flags.
+
+Result
+------
+
+The fourth run is within the 47 ps allowed at placement. Its worst paths
+are port paths with the least internal budget::
+
+    slack_ps delay_ps stages  start          end
+       -43.8    922.2      7  rsp_credit[0]  g_port[0].u_port/credits[3]$_SDFF_PP1_/D
+       -41.6    920.7     14  write_due[2]   g_port[2].u_port/lookup_slot[2]$_DFFE_PP_/D
+
+The trial global route (M2 to M5, 25% adjustment) has no overflow, with M2
+at 39% and M3 at 48%. The floorplan check passes 6 of 6 (utilization
+53.7%, both macros in place, no cell within 1 um of a macro, 454 ports on
+their sides, 4 chains of 2,042 to 2,043 flops, signals and 34 supply pins
+on M5). The Vt mix is 65.1% RVT and 34.9% LVT, with no SLVT.
+
+Each change kept the directory bench (14 of 14) and the top bench (15 of
+15) passing. The bank arbitration rule for fresh reads is in the
+specification. The workload figure moved from 3.545 to 3.608 segments a
+cycle with the second run's RTL and to 3.588 with the third, where a fresh
+read no longer makes room in stage 3 on its own grant. The cause of the
+gain was not analysed.
+
+Not checked here: the clock tree, hold at the fast corner, and the
+rsp_credit budget of 600 ps in the directory's constraints, which the
+top's constraints must give back when the top's own paths are timed.
+
+.. image:: rrc_directory_place.png
+   :width: 240
+   :alt: rrc_directory placed, header macros at the west ends

@@ -200,7 +200,17 @@ Plusargs                    What the run does and checks
                             the same cycle, so every beat meets the others in
                             one bank. All rows are read back. Then all four
                             ports read short tiles of one half row, then the
-                            other half, back to back. Last, each producer in
+                            other half, back to back. Then every port holds
+                            two rows of one-segment tiles and reads them in
+                            turn, each port from its own bank, so that every
+                            read needs the header SRAM. For 600 cycles on
+                            each half all four ports read, then ports 0, 2
+                            and 3, and every reading port must have reads
+                            answered while the others keep that SRAM busy.
+                            Then single reads follow every pair of last and
+                            next reading port on each half, each needing the
+                            header SRAM, and each must answer in exactly the
+                            uncontended 9 cycles. Last, each producer in
                             turn writes a row of one-segment tiles whose last
                             beat, in bank 3, waits behind reads of bank 3 from
                             ports 1 to 3. The next row's first beat, for bank
@@ -213,9 +223,13 @@ Plusargs                    What the run does and checks
                             reference, 15 acquires and a sixteenth on every
                             port, a release by another port, and reads
                             between the last releases in request order.
-+test=ring_full +seed=5     The fetch units keep every row, so the ring fills
-                            and every producer stalls. STATUS.PAGE_WAIT must
-                            read 1. rsp2 is held not ready for 1,500 cycles,
++test=ring_full +seed=5     First, producers 0 and 1 each write one row, and
+                            port 0 alone holds the second, so that the tail
+                            evicts the first row and must stop at the second.
+                            The fetch units then keep every row, so the ring
+                            fills and every producer stalls. STATUS.PAGE_WAIT
+                            must read 1, and the held row must read back
+                            whole. rsp2 is held not ready for 1,500 cycles,
                             and every other port must hand out at least 375
                             segments meanwhile. Then all rows are released and
                             the ring must wrap.
@@ -290,26 +304,31 @@ cycles                     Length of the workload run in clk cycles.
 Results on the RTL
 ------------------
 
-With WQ_DEPTH 1, all eleven runs take 4.3 s together on the build machine
-(sign-off bench check, 15 of 15 items passed).
+With WQ_DEPTH 1, all eleven runs take about 4 s of simulation together on the
+build machine (sign-off bench check, 15 of 15 items passed).
 
 =========================== ======= =============================================
 Run                         Result  Notes
 =========================== ======= =============================================
-+test=workload +seed=1      pass    segments_per_cycle 3.545 (goal 3.95 missed),
++test=workload +seed=1      pass    segments_per_cycle 3.588 (goal 3.95 missed),
                                     read_latency_cycles 9, every answer right,
                                     49 gone rows missed again
 +test=mixed +seed=2         pass    slot reuse seen twice
-+test=conflict +seed=3      pass    768 aligned beats in 242 cycles; every next
-                                    row began 2 cycles after the last beat of a
-                                    row that was not yet sealed
++test=conflict +seed=3      pass    768 aligned beats in 242 cycles; 147 to 148
+                                    reads per port in 600 cycles of header
+                                    contention (197 to 198 with three ports);
+                                    every single read after any pair of ports
+                                    took 9 cycles; every next row began 2
+                                    cycles after the last beat of a row that
+                                    was not yet sealed
 +test=requests +seed=4      pass
-+test=ring_full +seed=5     pass    about 1,060 segments on each other port
-                                    while rsp2 was held
-+test=cancel +seed=6        pass    paused rows overrun after 1,562 cycles, 154
++test=ring_full +seed=5     pass    held row in slot 1 read back whole with the
+                                    ring full; about 1,060 segments on each
+                                    other port while rsp2 was held
++test=cancel +seed=6        pass    paused rows overrun after 1,566 cycles, 153
                                     gone rows missed again
 +test=seal_race +seed=7     pass    first rows not sealed while their last beat
-                                    waited; 182 polls for 8 rows
+                                    waited; 185 polls for 8 rows
 +test=ecc +seed=8           pass
 +test=registers +seed=9     pass
 +test=core_reset +seed=10   pass
@@ -350,22 +369,32 @@ with the benches as described here:
 Level          30 drawn        20 in control   By the level's own bench alone
                (need 26)       (need 14)
 ============== =============== =============== ==============================
-rrc_top        25 caught       14 caught       the same (no extra bench)
+rrc_top        26 caught       15 caught       the same (no extra bench)
 rrc_bank       26 caught       20 caught       23 of 30, 18 of 20
 rrc_directory  27 caught       15 caught       22 of 30, 13 of 20
 ============== =============== =============== ==============================
 
-The five survivors of the top's drawn set, and why no port test catches them:
+Two mutants that survived earlier draws are now caught. The
+header read pointer mutant of the directory (bit 1 of the high-half SRAM's
+pointer held at 1 in one step of the round robin) sometimes points the SRAM at
+a port that has no read waiting, which wastes a cycle. The conflict run times
+single uncontended reads after every pair of last and next reading port and
+fails a read that takes 10 cycles instead of 9. The idle flag of slot 1 held
+high in the reference counts lets the tail evict a row that a core still
+holds. The tail stops at the first held row, so the ring_full run holds only
+the ring's second row (slot 1), and reading it back with the ring full gives
+another row's data. The four survivors of the top's drawn set, and why no
+port test catches them:
 
 * rrc_apb_bridge, respond stuck at 1: PRDATA is reloaded outside the cycle in
   which PREADY is high. The interface does not say what PRDATA holds then.
-* rrc_secded_decoder in bank 2, one column constant of word 0 changed to an
-  even weight: only a double error with that syndrome shows it, and CONTROL
-  injects only check bits 0 and 1 of word 0 (syndrome 3, not a column).
-* rrc_directory_headers, read pointer of the high-half SRAM held at 2 or 3:
-  ports 2 and 3 are served before ports 0 and 1 on that SRAM. The interface
-  bounds only uncontended latency and gives no order between ports on one
-  header SRAM.
+* rrc_secded_decoder in bank 2, the column of data bit 0 of word 0 changed
+  from 7 to 6: only an error in that data bit (syndrome 7, then flagged as
+  uncorrectable) or a double error with syndrome 6 shows it, and CONTROL
+  injects only check bits 0 and 1 of word 0 (syndrome 1 or 3). Errors written
+  into the SRAM models through bind taps catch it, but the sign-off's design
+  check rejects a bench that reaches inside the design, so the bench has no
+  such backdoor.
 * rrc_top, partitions_alive stuck at 1: every level synchronizes rst_n through
   the same three stages, so in simulation they leave reset on the same edge.
 * rrc_write_port of producer 2, the parity test of a cancel of the closing
@@ -382,7 +411,7 @@ entry be read in the cycle of its write.
 The top's survivors of the control set are the slot table's stored bit of slot 16
 held to one cycle (the stored report always comes after both header halves),
 the write port's closing_valid toggling (row_stored moves by one cycle at
-most), two owner-register enables of one page each in the ring, the cancel
+most), the owner-register enable of one page in the ring, the cancel
 decision with the last-tile hold removed (the row is then cancelled as it
 ends, which the interface allows), and the write port's header fields loaded
 in every cycle (the directory reads them only with hdr_valid).
@@ -409,6 +438,9 @@ What the bench does not check
 * apb_prdata outside the access cycle in which apb_pready is high, and the
   order in which one header SRAM serves the reads of several ports. The
   interface states neither.
+* A latency bound under contention, which the interface does not give. The
+  conflict run checks only that every reading port has answers within 600
+  cycles while the others keep its header SRAM busy.
 * Errors outside check bits 0 and 1 of word 0, which CONTROL cannot inject.
   The decoder's other columns and words are reached only by the bank bench's
   clean data.

@@ -1056,6 +1056,73 @@ module rrc_tb;
     for (int p = 1; p < PORTS; p++) request(p, OP_RELEASE, 0, slot, 0, item);
   endtask
 
+  // Every port reads alternately from two rows of one-segment tiles in one
+  // header half, so that each read needs the header SRAM. Port p reads only
+  // bank (p + 2) mod 4, so that the ports meet nowhere but at that SRAM.
+  task automatic header_contention(input int slots[2], input int half, input int cycles, input bit [PORTS-1:0] active = '1);
+    int earlier[PORTS];
+    int served[PORTS];
+    int pick[PORTS];
+    rrc_item item;
+    longint stop;
+    foreach (fetch[p]) begin
+      earlier[p] = fetch[p].segments;
+      pick[p] = p;
+    end
+    stop = edges + cycles;
+    while (edges < stop) begin
+      foreach (fetch[p]) begin
+        if (active[p] && fetch[p].outstanding() < 12) begin
+          item = fetch[p].send(OP_READ, 0, slots[pick[p] % 2], half * 16 + 4 * fetch[p].random.range(0, 3) + (p + 2) % BANKS,
+                               PURPOSE_TEST);
+          pick[p]++;
+        end
+      end
+      @(posedge clk);
+    end
+
+    // Count what each port got while the others kept the SRAM busy
+    foreach (fetch[p]) served[p] = fetch[p].segments - earlier[p];
+    note($sformatf("header half %0d shared by ports %b for %0d cycles: %0d %0d %0d %0d reads answered", half, active, cycles,
+                   served[0], served[1], served[2], served[3]));
+    foreach (fetch[p]) begin
+      if (active[p] && served[p] == 0) fail($sformatf("port %0d got no answer in %0d cycles of header contention on half %0d", p, cycles, half));
+    end
+    foreach (fetch[p]) while (fetch[p].outstanding() > 0) @(posedge clk);
+  endtask
+
+  // Single reads that each need the header SRAM, with every pair of last
+  // and next reading port on both halves. Nothing else runs, so each read
+  // must answer in the uncontended 9 cycles whatever the SRAM's reader
+  // pointer holds.
+  task automatic header_pointer_sweep(input int slots[2]);
+    rrc_item item;
+    int turn[PORTS][2];
+    int latency;
+    int worst;
+    int port;
+    worst = 0;
+    foreach (turn[p, h]) turn[p][h] = 0;
+    for (int half = 0; half < 2; half++) begin
+      for (int last = 0; last < PORTS; last++) begin
+        for (int next = 0; next < PORTS; next++) begin
+          for (int k = 0; k < 2; k++) begin
+            port = k == 0 ? last : next;
+            request(port, OP_READ, 0, slots[turn[port][half] % 2], half * 16 + fetch[port].random.range(0, 15), item);
+            turn[port][half]++;
+            latency = int'(item.time_first - item.time_in);
+            if (latency > worst) worst = latency;
+            if (latency != 9)
+              fail($sformatf("port %0d: uncontended read of header half %0d after port %0d took %0d cycles, expected 9", port, half,
+                             last, latency));
+            wait_edges(5);
+          end
+        end
+      end
+    end
+    note($sformatf("header SRAM reads after every pair of ports: uncontended latency up to %0d cycles", worst));
+  endtask
+
   // Four producers on the same bank, then four ports on one half row
   task automatic test_conflict();
     rrc_plan plans[PORTS][$];
@@ -1063,7 +1130,9 @@ module rrc_tb;
     rrc_item last;
     rrc_row row;
     rrc_plan plan;
+    rrc_plan pair_plans[2];
     int slot;
+    int pair[2];
     longint started;
     longint beats_before;
     bit busy;
@@ -1140,6 +1209,25 @@ module rrc_tb;
       foreach (fetch[p]) while (fetch[p].outstanding() > 0) @(posedge clk);
       report_traffic($sformatf("four ports on half %0d", half));
     end
+
+    // Two rows held by every port, read in turn from one header half
+    for (int k = 0; k < 2; k++) begin
+      pair_plans[k] = make_plan(k + 1, LENGTHS_ONE);
+      write_row(k + 1, pair_plans[k]);
+      acquire_until_hit(0, pair_plans[k].tag, item);
+      pair[k] = item.answer_slot;
+      for (int p = 1; p < PORTS; p++) request(p, OP_ACQUIRE, pair_plans[k].tag, 0, 0, item);
+    end
+    for (int half = 0; half < 2; half++) begin
+      header_contention(pair, half, 600);
+      header_contention(pair, half, 600, 4'b1101);
+    end
+    header_pointer_sweep(pair);
+    foreach (fetch[p]) begin
+      request(p, OP_RELEASE, 0, pair[0], 0, item);
+      request(p, OP_RELEASE, 0, pair[1], 0, item);
+    end
+
     closing_overlap();
     report_traffic("next rows streamed behind rows being stored");
     check_status("end of conflicts");
@@ -1242,7 +1330,20 @@ module rrc_tb;
     int held;
     logic [15:0] first_tag;
     rrc_item item;
+    rrc_item last;
+    rrc_plan early[2];
+    int kept_slot;
     power_up();
+
+    // The ring's first two rows, the second held by port 0 alone, so that
+    // the tail evicts the first and must stop at the second
+    for (int k = 0; k < 2; k++) begin
+      early[k] = make_plan(k, LENGTHS_ONE);
+      write_row(k, early[k]);
+    end
+    acquire_until_hit(0, early[1].tag, item);
+    kept_slot = item.answer_slot;
+    note($sformatf("row 0x%04h held by port 0 in slot %0d at the start of the ring", early[1].tag, kept_slot));
     first_tag = board.next_tag;
     foreach (fetch[p]) begin
       fetch[p].max_held = 200;
@@ -1272,6 +1373,10 @@ module rrc_tb;
     report_traffic($sformatf("ring full, %0d references held", held));
     reg_expect(ADDR_STATUS, 32'h8, 32'hffff_fff8, "STATUS with the ring full");
 
+    // The held row is still whole
+    for (int t = 0; t < TILES; t++) last = fetch[0].send(OP_READ, 0, kept_slot, t, PURPOSE_TEST);
+    wait_item(last);
+
     // Hold port 2 not ready while the others stream
     foreach (fetch[p]) begin
       fetch[p].read_percent = 100;
@@ -1288,6 +1393,7 @@ module rrc_tb;
     fetch[2].ready_low = 0;
 
     // Release everything and let the ring wrap
+    request(0, OP_RELEASE, 0, kept_slot, 0, item);
     foreach (fetch[p]) begin
       fetch[p].keep_references = 0;
       fetch[p].max_held = 3;

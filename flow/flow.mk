@@ -42,6 +42,7 @@ $(1)_rtl = $$(sort $$(wildcard rtl/common/*.sv rtl/$(1)/*.sv))
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-global-place $(1)-place $(1)-report $(1)-picture
 .PHONY: ci-$(1)-place $(1)-check-floorplan $(1)-check-floorplan-damaged
+.PHONY: $(1)-cts $(1)-global-route $(1)-route $(1)-final
 
 # Synthesis
 build/rrc_$(1)/synth.key: flow-force
@@ -121,6 +122,30 @@ $(1)-check-floorplan-damaged: build/rrc_$(1)/results/3_place.odb
 	    { echo "check_floorplan failed without naming $$$$check"; exit 1; }; \
 	  grep "^FAIL" build/rrc_$(1)/reports/damaged_$$$$damage.txt; \
 	done
+
+# Clock tree
+build/rrc_$(1)/results/4_cts.odb: build/rrc_$(1)/results/3_place.odb flow/common/clock.tcl
+	$$(call flow_orfs,$(1)) do-4_1_cts do-4_cts
+
+$(1)-cts: build/rrc_$(1)/results/4_cts.odb
+
+# Global route, judged before detailed routing starts
+build/rrc_$(1)/results/5_1_grt.odb: build/rrc_$(1)/results/4_cts.odb
+	$$(call flow_orfs,$(1)) do-5_1_grt
+
+$(1)-global-route: build/rrc_$(1)/results/5_1_grt.odb
+
+# Detailed route and fill cells
+build/rrc_$(1)/results/5_route.odb: build/rrc_$(1)/results/5_1_grt.odb
+	$$(call flow_orfs,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(1)-route: build/rrc_$(1)/results/5_route.odb
+
+# Metal fill, final reports and GDS
+build/rrc_$(1)/results/6_final.gds: build/rrc_$(1)/results/5_route.odb
+	$$(call flow_orfs,$(1)) do-finish do-gds
+
+$(1)-final: build/rrc_$(1)/results/6_final.gds
 
 $(1)-picture: build/rrc_$(1)/results/3_place.odb
 	LEVEL_DIR=build/rrc_$(1) PICTURE=runs/rrc_$(1)_place.png QT_QPA_PLATFORM=offscreen \

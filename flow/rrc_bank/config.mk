@@ -44,3 +44,13 @@ export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = flow/common/stitch.tcl
 export POST_DETAIL_PLACE_TCL = flow/common/connect.tcl
 export SKIP_REPORT_METRICS = 0
+
+# Clock tree
+# The port budgets follow the built tree, so the flow's own repair after the
+# tree is skipped and clock.tcl reads the constraints again before repairing.
+export SKIP_CTS_REPAIR_TIMING = 1
+# Balance the levels below the clock gates against the ungated leaves, since
+# most registers sit behind a gate and the port registers must stay near the
+# mean arrival that the port budgets count from
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels
+export POST_CTS_TCL = flow/common/clock.tcl

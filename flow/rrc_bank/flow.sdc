@@ -2,7 +2,10 @@
 
 source flow/rrc_bank/func.sdc
 
-# Free scan_en so that repair buffers its tree and shift paths are timed at speed
+# Free scan_en so that repair buffers its tree and shift paths are timed at
+# speed. scan_en gets the whole period, because it meets the clock gates'
+# test pins, which sit high in the tree; the test modes' own constraints
+# hold its real budget.
 unset_case_analysis [get_ports scan_en]
-set_input_delay {*}$outside -max 600 [get_ports scan_en]
+set_input_delay {*}$outside -max 0 [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]

@@ -298,7 +298,6 @@ module rrc_directory
   // Read pipelines
   logic [3:0][3:0]  bank_want_early;
   logic [3:0][3:0]  bank_want_fresh;
-  logic [3:0]       bank_grant_early;
   logic [3:0][10:0] bank_address;
   logic [3:0]       bank_grant;
 
@@ -331,7 +330,6 @@ module rrc_directory
       .bank_want_fresh(bank_want_fresh[p]),
       .bank_address   (bank_address[p]),
       .bank_grant     (bank_grant[p]),
-      .bank_grant_early(bank_grant_early[p]),
       .link_page      (link_page[p]),
       .link_next      (link_next[p]),
       .response_credit(rsp_credit[p]),
@@ -354,7 +352,6 @@ module rrc_directory
     .address  (bank_address),
     .write_due(write_due),
     .grant    (bank_grant),
-    .grant_early(bank_grant_early),
     .rd_valid (rd_valid),
     .rd_addr  (rd_addr),
     .rd_port  (rd_port)

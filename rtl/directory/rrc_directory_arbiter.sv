@@ -10,7 +10,6 @@ module rrc_directory_arbiter
   input  logic [3:0][10:0] address,
   input  logic [3:0]       write_due,
   output logic [3:0]       grant,
-  output logic [3:0]       grant_early,
   output logic [3:0]       rd_valid,
   output logic [35:0]      rd_addr,
   output logic [7:0]       rd_port
@@ -21,6 +20,7 @@ module rrc_directory_arbiter
   logic [3:0] free_early [PORTS];
   logic [3:0] clear;
   logic [3:0] blocked;
+  logic [3:0] grant_early;
   logic [3:0] free_fresh [PORTS];
   logic [3:0] want [PORTS];
   logic [3:0] winner [BANKS];
@@ -41,9 +41,9 @@ module rrc_directory_arbiter
   // Grant a port the bank that it wants unless the bank has a write due or a port before it wants
   // the bank. A port wants one bank at most. A fresh want, whose bank is decoded from the header
   // macro's output in this cycle, yields to every early want and among fresh wants to the lower
-  // port. Early wants never see fresh ones, so that the early grants, which move the request
-  // queues, start from registers. write_due arrives late from the banks and blocks an early grant
-  // in the last gate.
+  // port. Early wants never see fresh ones, so that the macro reaches only the grants of fresh
+  // wants, through two gates. write_due arrives late from the banks and blocks an early grant in
+  // the last gate.
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
       want[p] = want_early[p] | want_fresh[p];

@@ -29,7 +29,6 @@ module rrc_directory_port
   output logic [3:0]        bank_want_fresh,
   output logic [10:0]       bank_address,
   input  logic              bank_grant,
-  input  logic              bank_grant_early,
   output logic [5:0]        link_page,
   input  logic [5:0]        link_next,
   input  logic              response_credit,
@@ -120,12 +119,10 @@ module rrc_directory_port
   assign read_request = head_valid && head_op == OP_READ && !buffer_hit;
   assign head_ready = head_valid && (!read_request || read_grant);
 
-  // Split the advance so that the bank grant, which arrives last, passes one gate. A request whose
-  // entry comes from the header macro in this cycle is granted too late to make room, so the next
-  // request waits a cycle behind it.
+  // Split the advance so that the bank grant, which arrives last, passes one gate
   assign stage_open = !request_valid || (!burst_busy && answer_ready);
-  assign stage_granted = request_valid && !burst_busy && !macro_turn;
-  assign advance = head_ready && (stage_open || (stage_granted && bank_grant_early));
+  assign stage_granted = request_valid && !burst_busy;
+  assign advance = head_ready && (stage_open || (stage_granted && bank_grant));
   assign pop = advance;
 
   // Only this port's answers change its core's counts, and only as the stage 3 request leaves, so a

@@ -5,10 +5,13 @@ set view $::env(VIEW)
 set level_dir build/$level
 set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
 set platform $flow_home/platforms/asap7
-file mkdir $level_dir/abstract
 puts "abstract: $level $view"
 
-read_db $level_dir/results/3_place.odb
+# Read the placed level; ODB and VIEWS_DIR point elsewhere to try other views
+set odb [expr {[info exists ::env(ODB)] ? $::env(ODB) : "$level_dir/results/3_place.odb"}]
+set views_dir [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "$level_dir/abstract"}]
+file mkdir $views_dir
+read_db $odb
 
 # Head each view with a line that marks it as an estimate of the placed level
 proc mark_estimate {path open close} {
@@ -16,16 +19,16 @@ proc mark_estimate {path open close} {
   set text [read $file]
   close $file
   set file [open $path w]
-  puts $file [string trimright "$open Estimate: placed $::level, placement parasitics, ideal clock, not the routed view $close"]
+  puts $file [string trimright "$open Estimate: $::level from [file tail $::odb], placement parasitics, ideal clock, not the routed view $close"]
   puts -nonewline $file $text
   close $file
 }
 
 # Write the LEF with every occupied layer blocked
 if {$view eq "lef"} {
-  write_abstract_lef -bloat_occupied_layers $level_dir/abstract/$level.lef
-  mark_estimate $level_dir/abstract/$level.lef "#" ""
-  puts "abstract: wrote $level_dir/abstract/$level.lef"
+  write_abstract_lef -bloat_occupied_layers $views_dir/$level.lef
+  mark_estimate $views_dir/$level.lef "#" ""
+  puts "abstract: wrote $views_dir/$level.lef"
   exit
 }
 if {$view ni {SS TT FF}} {
@@ -62,7 +65,7 @@ foreach sram [dict keys $srams] {
 # would count the clock port's driver into every arc and flatter hold at the
 # top by about 25 ps.
 set sdc_in [open flow/$level/func.sdc]
-set sdc_out [open $level_dir/abstract/$level.views.sdc w]
+set sdc_out [open $views_dir/$level.views.sdc w]
 foreach line [split [read $sdc_in] "\n"] {
   if {![regexp {^\s*set_driving_cell\s} $line]} {
     puts $sdc_out $line
@@ -70,12 +73,12 @@ foreach line [split [read $sdc_in] "\n"] {
 }
 close $sdc_in
 close $sdc_out
-read_sdc $level_dir/abstract/$level.views.sdc
+read_sdc $views_dir/$level.views.sdc
 
 # Write the timing model at placement parasitics
 source $platform/setRC.tcl
 estimate_parasitics -placement
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name ${level}_$view -cell_name $level $level_dir/abstract/${level}_$view.lib
-mark_estimate $level_dir/abstract/${level}_$view.lib "/*" "*/"
-puts "abstract: wrote $level_dir/abstract/${level}_$view.lib"
+write_timing_model -library_name ${level}_$view -cell_name $level $views_dir/${level}_$view.lib
+mark_estimate $views_dir/${level}_$view.lib "/*" "*/"
+puts "abstract: wrote $views_dir/${level}_$view.lib"

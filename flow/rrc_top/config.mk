@@ -52,5 +52,14 @@ export IO_PLACER_V = M5
 
 # Placement
 export PLACE_DENSITY = 0.55
+# Timing-driven global placement stops on signal 11 in its first resizer
+# iteration once the strip fences exist, so the top places by wirelength and
+# routability, with the fences holding the port units at their pins.
+export GPL_TIMING_DRIVEN = 0
+export PRE_DETAIL_PLACE_TCL = flow/rrc_top/fences.tcl
+# Repair drops wire buffers over the partitions, up to 54 um from the nearest
+# free row in a bank and 46 um over the directory, where the channel beside
+# it can be full, which is beyond the default reach of 500 sites (27 um).
+export DETAIL_PLACEMENT_ARGS = -max_displacement {100 100}
 export POST_DETAIL_PLACE_TCL = flow/common/connect.tcl
 export SKIP_REPORT_METRICS = 1

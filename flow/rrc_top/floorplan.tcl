@@ -60,3 +60,31 @@ foreach {side layer span patterns} $::rrc::level::pin_sides {
   set range [expr {$span eq "edge" ? [dict get $spans $side] : [dict get $spans $span]}]
   ::rrc::floorplan::place_side $side $layer $range $patterns
 }
+
+# Fence the port units into their strips, up to the partitions' edges. The
+# fences are inclusive, so crossbar, port and repair buffers may share the
+# strips once fences.tcl adds them.
+set fence_boxes [dict create \
+  west [list [$core xMin] [$core yMin] [[lindex $bank_boxes 0] xMin] [$core yMax]] \
+  east [list [$directory_box xMax] [$core yMin] [$core xMax] [$core yMax]]]
+foreach {strip patterns} $::rrc::level::fences {
+  set region [odb::dbRegion_create $block ${strip}_strip]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}[dict get $fence_boxes $strip]
+  set group [odb::dbGroup_create $region ${strip}_units]
+  set members 0
+  foreach inst [$block getInsts] {
+    set path [string map {\\ ""} [$inst getName]]
+    foreach pattern $patterns {
+      if {[regexp -- $pattern $path]} {
+        $group addInst $inst
+        incr members
+        break
+      }
+    }
+  }
+  if {$members == 0} {
+    utl::error FLW 938 "The $strip fence takes no instance."
+  }
+  utl::info FLW 939 [format "Fenced %d cells into the %s strip." $members $strip]
+}

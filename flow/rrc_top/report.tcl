@@ -182,7 +182,7 @@ puts "\n== Congestion (trial global route, M2 to M7, 15 congestion iterations)"
 set_global_routing_layer_adjustment M2-M7 0.25
 set_routing_layers -signal M2-M7 -clock M4-M7
 utl::teeStringBegin
-global_route -allow_congestion -congestion_iterations 15 -congestion_report_file $level_dir/reports/${stage}_congestion.rpt
+global_route -allow_congestion -verbose -congestion_iterations 15 -congestion_report_file $level_dir/reports/${stage}_congestion.rpt
 set route_log [utl::teeStringEnd]
 set overflow -1
 foreach line [split $route_log "\n"] {

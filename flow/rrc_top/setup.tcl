@@ -26,6 +26,15 @@ namespace eval ::rrc::level {
   # Keep-out around every partition, in um (rows are cut to it)
   variable halo 1.0
 
+  # Fences: strip and the patterns of the unit instances held in it. The
+  # units hold the port registers, and without a fence the write units
+  # follow their buses into the channels, 100 um from the pins that they
+  # decode.
+  variable fences {
+    west {{^g_write\[\d\]\.u_write_port/}}
+    east {{^g_request\[\d\]\.u_request_port/} {^g_response\[\d\]\.u_response_port/}}
+  }
+
   # Pin sides by interface: side layer span patterns. A span names the part
   # of the edge: edge (whole core edge), middle (the channel between the bank
   # columns) or east_strip. Each port's handshake and control pins sit at

@@ -42,20 +42,25 @@ top_update_key = if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$
 TOP_RTL = $(sort $(wildcard rtl/common/*.sv rtl/top/*.sv))
 TOP_FLOORPLAN_SCRIPTS = $(addprefix flow/rrc_top/,setup.tcl outline.tcl floorplan.tcl pdn.tcl) \
   $(wildcard flow/common/floorplan.tcl flow/common/scan.tcl)
-TOP_PLACE_SCRIPTS = $(wildcard flow/common/connect.tcl)
+TOP_PLACE_SCRIPTS = flow/rrc_top/fences.tcl $(wildcard flow/common/connect.tcl)
 
 .PHONY: top-force top-views top-synth top-floorplan top-place top-report top-picture
 
 top-force:
 
-# Partition views from each placed partition, one corner a session
+# Partition views from each placed partition, one corner a session. The
+# views follow a key of the placed database rather than the database itself,
+# so that the top never starts a partition's own flow.
 define top_view_rules
-build/rrc_$(1)/abstract/rrc_$(1).lef: build/rrc_$(1)/results/3_place.odb flow/rrc_top/abstract.tcl
+build/rrc_$(1)/abstract/placed.key: top-force
 	@mkdir -p $$(@D)
+	@sha256sum build/rrc_$(1)/results/3_place.odb > $$@.new
+	@$$(top_update_key)
+
+build/rrc_$(1)/abstract/rrc_$(1).lef: build/rrc_$(1)/abstract/placed.key flow/rrc_top/abstract.tcl
 	LEVEL=rrc_$(1) VIEW=lef $$(top_openroad) flow/rrc_top/abstract.tcl
 
-build/rrc_$(1)/abstract/rrc_$(1)_%.lib: build/rrc_$(1)/results/3_place.odb flow/rrc_top/abstract.tcl
-	@mkdir -p $$(@D)
+build/rrc_$(1)/abstract/rrc_$(1)_%.lib: build/rrc_$(1)/abstract/placed.key flow/rrc_top/abstract.tcl
 	LEVEL=rrc_$(1) VIEW=$$* $$(top_openroad) flow/rrc_top/abstract.tcl
 
 top-views: $(foreach corner,SS TT FF,build/rrc_$(1)/abstract/rrc_$(1)_$(corner).lib) build/rrc_$(1)/abstract/rrc_$(1).lef

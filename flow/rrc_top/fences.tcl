@@ -1,0 +1,75 @@
+# rrc_top fence members
+
+set block [ord::get_db_block]
+set partitions [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? [$inst getBBox] : [continue]}}]
+
+proc inside {x y box} {
+  return [expr {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]}]
+}
+
+# Find where a cell over a partition lands: the fence region nearest to it,
+# or "" when a side of the partition that faces free rows is nearer. Sides
+# flush with the core edge face no rows.
+proc landing {x y box core regions} {
+  set room [expr {2 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+  set best ""
+  set best_distance inf
+  foreach {side distance free} [list \
+      west [expr {$x - [$box xMin]}] [expr {[$box xMin] - [$core xMin] > $room}] \
+      east [expr {[$box xMax] - $x}] [expr {[$core xMax] - [$box xMax] > $room}] \
+      south [expr {$y - [$box yMin]}] [expr {[$box yMin] - [$core yMin] > $room}] \
+      north [expr {[$box yMax] - $y}] [expr {[$core yMax] - [$box yMax] > $room}]] {
+    if {$free && $distance < $best_distance} {
+      set best_distance $distance
+    }
+  }
+  foreach region $regions {
+    foreach fence [$region getBoundaries] {
+      set dx [expr {max(0, max([$fence xMin] - $x, $x - [$fence xMax]))}]
+      set dy [expr {max(0, max([$fence yMin] - $y, $y - [$fence yMax]))}]
+      if {$dx + $dy <= $best_distance} {
+        set best $region
+        set best_distance [expr {$dx + $dy}]
+      }
+    }
+  }
+  return $best
+}
+
+# Add movable cells of no group to a fence's group: those that stand inside
+# the fence, and those over a partition that are nearer the fence than free
+# rows. Port, repair and clock buffers join no group, repair drops buffers over the
+# partitions, and detailed placement cannot legalize a cell of no group
+# inside a fence.
+set regions [$block getRegions]
+set core [$block getCoreArea]
+set added {}
+foreach inst [$block getInsts] {
+  if {[$inst getGroup] ne "NULL" || [$inst getPlacementStatus] ni {PLACED SUGGESTED}} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set target ""
+  foreach region $regions {
+    foreach fence [$region getBoundaries] {
+      if {[inside $x $y $fence]} {
+        set target $region
+      }
+    }
+  }
+  if {$target eq ""} {
+    foreach box $partitions {
+      if {[inside $x $y $box]} {
+        set target [landing $x $y $box $core $regions]
+        break
+      }
+    }
+  }
+  if {$target ne ""} {
+    [lindex [$target getGroups] 0] addInst $inst
+    dict incr added [$target getName]
+  }
+}
+dict for {name count} $added {
+  utl::info FLW 940 "Added $count cells to the group of fence $name."
+}

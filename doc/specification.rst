@@ -153,9 +153,10 @@ layout. Transport stages carry at most about 400 um at the slow corner.
 
 Ports that want the same bank at edge 3 take it in round-robin order. A
 read whose header entry leaves the header macro in that cycle learns its
-bank late, so it takes the bank only when no other port wants it, and the
-lower port wins between two such reads. The loser registers its entry and
-joins the round robin in the next cycle.
+bank late, so it takes the bank only when no other port wants it. When
+both header macros deliver an entry in the same cycle, the read from the
+high half waits for the next cycle, whatever its bank. A read that waits
+registers its entry and joins the round robin in the next cycle.
 
 The directory sends its own answers (hit, miss, release) into the same
 per-port stream at edge 3, through the same delay as a segment, so that a

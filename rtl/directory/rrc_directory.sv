@@ -298,6 +298,7 @@ module rrc_directory
   // Read pipelines
   logic [3:0][3:0]  bank_want_early;
   logic [3:0][3:0]  bank_want_fresh;
+  logic [3:0][1:0]  bank_fresh;
   logic [3:0][10:0] bank_address;
   logic [3:0]       bank_grant;
 
@@ -328,6 +329,7 @@ module rrc_directory
       .acquire_hold   (acquire_hold[p]),
       .bank_want_early(bank_want_early[p]),
       .bank_want_fresh(bank_want_fresh[p]),
+      .bank_fresh     (bank_fresh[p]),
       .bank_address   (bank_address[p]),
       .bank_grant     (bank_grant[p]),
       .link_page      (link_page[p]),
@@ -349,6 +351,7 @@ module rrc_directory
     .hold     (hold),
     .want_early (bank_want_early),
     .want_fresh (bank_want_fresh),
+    .fresh      (bank_fresh),
     .address  (bank_address),
     .write_due(write_due),
     .grant    (bank_grant),

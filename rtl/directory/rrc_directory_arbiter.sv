@@ -7,6 +7,7 @@ module rrc_directory_arbiter
   input  logic             hold,
   input  logic [3:0][3:0]  want_early,
   input  logic [3:0][3:0]  want_fresh,
+  input  logic [3:0][1:0]  fresh,
   input  logic [3:0][10:0] address,
   input  logic [3:0]       write_due,
   output logic [3:0]       grant,
@@ -21,6 +22,7 @@ module rrc_directory_arbiter
   logic [3:0] clear;
   logic [3:0] blocked;
   logic [3:0] grant_early;
+  logic       fresh_low_any;
   logic [3:0] free_fresh [PORTS];
   logic [3:0] want [PORTS];
   logic [3:0] winner [BANKS];
@@ -40,20 +42,22 @@ module rrc_directory_arbiter
 
   // Grant a port the bank that it wants unless the bank has a write due or a port before it wants
   // the bank. A port wants one bank at most. A fresh want, whose bank is decoded from the header
-  // macro's output in this cycle, yields to every early want and among fresh wants to the lower
-  // port. Early wants never see fresh ones, so that the macro reaches only the grants of fresh
-  // wants, through two gates. write_due arrives late from the banks and blocks an early grant in
-  // the last gate.
+  // macro's output in this cycle, yields to every early want, and a fresh want from the high half
+  // yields to any fresh want from the low half. Early wants never see fresh ones, so the macro
+  // reaches only its own port's grant, through two gates. write_due arrives late from the banks
+  // and blocks an early grant in the last gate.
+  assign fresh_low_any = fresh[0][0] || fresh[1][0] || fresh[2][0] || fresh[3][0];
+
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
       want[p] = want_early[p] | want_fresh[p];
       for (int b = 0; b < BANKS; b++) begin
         free_early[p][b] = 1'b1;
-        free_fresh[p][b] = !write_due[b];
+        free_fresh[p][b] = !write_due[b] && !(fresh[p][1] && fresh_low_any);
         for (int q = 0; q < PORTS; q++) begin
           if (q != p) begin
             free_early[p][b] = free_early[p][b] && !(want_early[q][b] && ahead[b][p][q]);
-            free_fresh[p][b] = free_fresh[p][b] && !want_early[q][b] && !(want_fresh[q][b] && q < p);
+            free_fresh[p][b] = free_fresh[p][b] && !want_early[q][b];
           end
         end
       end

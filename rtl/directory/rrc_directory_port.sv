@@ -27,6 +27,7 @@ module rrc_directory_port
   output logic              acquire_hold,
   output logic [3:0]        bank_want_early,
   output logic [3:0]        bank_want_fresh,
+  output logic [1:0]        bank_fresh,
   output logic [10:0]       bank_address,
   input  logic              bank_grant,
   output logic [5:0]        link_page,
@@ -120,9 +121,9 @@ module rrc_directory_port
   assign head_ready = head_valid && (!read_request || read_grant);
 
   // Split the advance so that the bank grant, which arrives last, passes one gate
-  assign stage_open = !request_valid || (!burst_busy && answer_ready);
-  assign stage_granted = request_valid && !burst_busy;
-  assign advance = head_ready && (stage_open || (stage_granted && bank_grant));
+  assign stage_open = head_ready && (!request_valid || (!burst_busy && answer_ready));
+  assign stage_granted = head_ready && request_valid && !burst_busy;
+  assign advance = stage_open || (stage_granted && bank_grant);
   assign pop = advance;
 
   // Only this port's answers change its core's counts, and only as the stage 3 request leaves, so a
@@ -168,8 +169,9 @@ module rrc_directory_port
   assign macro_turn = !burst_busy && !entry_valid && request_from_macro;
   assign early_bank = burst_busy ? burst_next[1:0] : entry_valid ? entry[1:0] : request_bank;
   assign bank_want_early = bank_request && !macro_turn ? 4'b0001 << early_bank : 4'b0000;
-  assign bank_want_fresh = (bank_request && macro_turn && !request_tile[4] ? half_bank[0] : 4'b0000)
-                           | (bank_request && macro_turn && request_tile[4] ? half_bank[1] : 4'b0000);
+  assign bank_fresh[0] = bank_request && macro_turn && !request_tile[4];
+  assign bank_fresh[1] = bank_request && macro_turn && request_tile[4];
+  assign bank_want_fresh = (half_bank[0] & {4{bank_fresh[0]}}) | (half_bank[1] & {4{bank_fresh[1]}});
   assign answer_ready = credit_ok && !burst_busy && request_valid && !segment_ready;
   assign issue = bank_grant || answer_ready;
   assign request_leave = !burst_busy && request_valid && issue;

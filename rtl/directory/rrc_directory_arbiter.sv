@@ -21,7 +21,6 @@ module rrc_directory_arbiter
   logic [3:0] free_early [PORTS];
   logic [3:0] clear;
   logic [3:0] blocked;
-  logic [3:0] grant_early;
   logic       fresh_low_any;
   logic [3:0] free_fresh [PORTS];
   logic [3:0] want [PORTS];
@@ -45,7 +44,7 @@ module rrc_directory_arbiter
   // macro's output in this cycle, yields to every early want, and a fresh want from the high half
   // yields to any fresh want from the low half. Early wants never see fresh ones, so the macro
   // reaches only its own port's grant, through two gates. write_due arrives late from the banks
-  // and blocks an early grant in the last gate.
+  // and blocks a grant in the last gate.
   assign fresh_low_any = fresh[0][0] || fresh[1][0] || fresh[2][0] || fresh[3][0];
 
   always_comb begin
@@ -53,7 +52,7 @@ module rrc_directory_arbiter
       want[p] = want_early[p] | want_fresh[p];
       for (int b = 0; b < BANKS; b++) begin
         free_early[p][b] = 1'b1;
-        free_fresh[p][b] = !write_due[b] && !(fresh[p][1] && fresh_low_any);
+        free_fresh[p][b] = !(fresh[p][1] && fresh_low_any);
         for (int q = 0; q < PORTS; q++) begin
           if (q != p) begin
             free_early[p][b] = free_early[p][b] && !(want_early[q][b] && ahead[b][p][q]);
@@ -61,10 +60,9 @@ module rrc_directory_arbiter
           end
         end
       end
-      clear[p] = |(want_early[p] & free_early[p]);
-      blocked[p] = |(want_early[p] & write_due);
-      grant_early[p] = clear[p] && !blocked[p];
-      grant[p] = grant_early[p] || |(want_fresh[p] & free_fresh[p]);
+      clear[p] = |(want_early[p] & free_early[p]) || |(want_fresh[p] & free_fresh[p]);
+      blocked[p] = |(want[p] & write_due);
+      grant[p] = clear[p] && !blocked[p];
     end
   end
 

@@ -172,3 +172,36 @@ S1 to S6: second reading
      - M6 straps over the partitions take at most one tenth of the tracks,
        which leaves 2,430 signal tracks at three quarters use.
      - Top power grid and global route (not run yet).
+
+Found in later work
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - L1
+     - The port hold of S3 comes from one synchronizer in the channel
+       between the bank columns and gates ready and valid at both edges of
+       the die, 230 um away, with 473 ps left after the output budget. The
+       placed top misses by 679 ps, and by 274 ps after setup repair.
+     - serious
+     - Open. Registering the hold beside each port costs one edge after
+       rst_n falls, against the stated two. Second and third stages near
+       each port group keep the timing but let one first stage feed
+       several second stages.
+     - Top placement run; top bench core_reset run.
+   * - L2
+     - A read whose bank comes from the header macro reached the grants and
+       request queue pops of every port through the round robin, 165 ps
+       over the period at placement.
+     - serious
+     - Such a read takes its bank only when no other port wants it, and a
+       read from the high half waits when the low half also delivers one.
+     - Directory placement runs; directory bench basic run (exact answer
+       timing).

@@ -53,6 +53,25 @@ have already resolved, without opening a cycle in which a port accepts a
 transfer while the logic behind it is in reset. That RTL change has not
 been made yet.
 
+A third run added a setup repair after placement (flow/rrc_top/repair.tcl).
+It brought the worst path to -274.1 ps, still at rsp3_valid, and the run
+was then stopped by mistake before detailed placement::
+
+    final |  37 | 266 | 76 | 153 | 2 | +0.0% | -274.052 | -27160.5 | -423466.5 | 4179 | rsp3_valid
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+
+A fourth attempt held the port gate in a register beside each port unit,
+loaded with the hold of the cycle before. It closes the ports in the first
+cycle of the logic's reset, but one edge later after rst_n falls than the
+specification states, and the top bench's core_reset run failed on it::
+
+    BENCH FAIL edge 1921: port 0: ready or valid high 2 edges after rst_n fell
+
+That change was not kept. Meeting the specification's timing without a
+gate that spans the die needs the second and third stages near each port
+group, which means a synchronizer first stage that feeds several second
+stages. That choice is still open.
+
 The next paths are ordinary port paths: the response port's head register
 to rsp outputs (-99.0 ps, three stages) and rsp3_ready into the response
 buffer's write pointer and clock gates (-90.9 ps).

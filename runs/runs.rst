@@ -2,20 +2,36 @@ Runs
 ====
 
 Each row is one run that reached the stage given. Timing is at the slow
-corner (SS, 0.63 V, 100 C), 943 ps, with placement parasitics and ideal
-clocks. Overflow is the global route's total, on M2 to M5. No run has been
-routed yet, so there is no DRC count.
+corner (SS, 0.63 V, 100 C), 943 ps, with placement parasitics, and with
+ideal clocks up to placement. Overflow is the trial global route's total
+(M2 to M5 for the partitions, 25% adjustment). No run has been routed yet,
+so there is no DRC count. Rows of the top rest on partition views with
+placement parasitics and typical-only SRAM models, so they are estimates.
 
-=========================== =============== ======== ======== ======= ========== ===== ========== =====
-Run                         Stage           WNS ps   TNS ps   hold ps overflow   DRC   cells um2  util
-=========================== =============== ======== ======== ======= ========== ===== ========== =====
-rrc_bank, WQ_DEPTH 2        global place    -112.9   -234.8   -2.7    2,228      n/a   2,000.2    52.5%
-rrc_bank, WQ_DEPTH 2        detailed place  +41.7    0.0      -3.3    1,978      n/a   2,003.5    52.5%
-rrc_bank, WQ_DEPTH 1        detailed place  +81.2 0.0 -2.9 6,031      n/a   1,381.3    52.1%
-=========================== =============== ======== ======== ======= ========== ===== ========== =====
+=============================== =============== ======== ========== ======= ========== ===== ========== =====
+Run                             Stage           WNS ps   TNS ps     hold ps overflow   DRC   cells um2  util
+=============================== =============== ======== ========== ======= ========== ===== ========== =====
+rrc_bank, WQ_DEPTH 2            global place    -112.9   -234.8     -2.7    2,228      n/a   2,000.2    52.5%
+rrc_bank, WQ_DEPTH 2            detailed place  +41.7    0.0        -3.3    1,978      n/a   2,003.5    52.5%
+rrc_bank, WQ_DEPTH 1            detailed place  +81.2    0.0        -2.9    6,031      n/a   1,381.3    52.1%
+rrc_bank, flow constraints      detailed place  +72.1    0.0        -5.0    4,975      n/a   1,372.3    52.1%
+rrc_bank, clock.tcl             clock tree      -14.0    n/a        +5.1    n/a        n/a   n/a        n/a
+rrc_directory, 91357cc          detailed place  -165.3   -88,499.7  -8.2    0          n/a   7,312.2    54.0%
+rrc_directory, 4fc4e45          detailed place  -178.8   -125,677.1 -3.2    0          n/a   7,352.8    54.2%
+rrc_directory, 8420bbc          detailed place  -43.8    -15,557.3  -0.2    0          n/a   7,250.2    53.7%
+rrc_top, first                  detailed place  -679.2   -8,449.6   +22.5   n/a        n/a   6,711.7    35.2%
+=============================== =============== ======== ========== ======= ========== ===== ========== =====
+
+The top's utilization is that of its free rows (strips and channels); 85.7%
+of its core is taken by partitions, rows and cells together.
 
 Records:
 
 * first_synthesis.rst: cell counts by level and module, and the choice of
   WQ_DEPTH.
 * rrc_bank_place.rst: the bank slice placed at 943 ps.
+* rrc_bank_clock.rst: the bank's clock tree and its first global route,
+  which does not converge.
+* rrc_directory_place.rst: five runs of the directory's placement, each
+  with its RTL fix.
+* rrc_top_place.rst: the top placed on partition views.

@@ -56,6 +56,7 @@ export PLACE_DENSITY = 0.55
 # iteration once the strip fences exist, so the top places by wirelength and
 # routability, with the fences holding the port units at their pins.
 export GPL_TIMING_DRIVEN = 0
+export POST_RESIZE_TCL = flow/rrc_top/repair.tcl
 export PRE_DETAIL_PLACE_TCL = flow/rrc_top/fences.tcl
 # Repair drops wire buffers over the partitions, up to 54 um from the nearest
 # free row in a bank and 46 um over the directory, where the channel beside

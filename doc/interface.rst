@@ -120,20 +120,20 @@ Answers
 Every request gets answers, and all answers of a port leave in the order of
 its requests.
 
-============ ========================================= ====== ===== ====== ===== ==========
-Request      Condition                                 Kind   Slot  Data   Last  Error
-============ ========================================= ====== ===== ====== ===== ==========
-acquire      a sealed row has the tag, and core N's     1 hit  row's  0      1     0
-             count on it is below 15
-acquire      a sealed row has the tag, count is 15      2 miss 0      0      1     1
-acquire      no sealed row has the tag                  2 miss 0      0      1     0
-read         core N's count on the slot is above 0      0 seg  slot   seg    on    ECC
-                                                                             final uncorrectable
-read         core N's count on the slot is 0            2 miss slot   0      1     0
-release      core N's count on the slot is above 0      3 rel  slot   0      1     0
-release      core N's count on the slot is 0            3 rel  slot   0      1     1
-op 3         always                                     2 miss 0      0      1     1
-============ ========================================= ====== ===== ====== ===== ==========
+======= ====================================== ====== ===== ==== ===== =============
+Request Condition                              Kind   Slot  Data Last  Error
+======= ====================================== ====== ===== ==== ===== =============
+acquire a sealed row has the tag, and core N's 1 hit  row's 0    1     0
+        count on it is below 15
+acquire a sealed row has the tag, count is 15  2 miss 0     0    1     1
+acquire no sealed row has the tag              2 miss 0     0    1     0
+read    core N's count on the slot is above 0  0 seg  slot  seg  on    ECC
+                                                                 final uncorrectable
+read    core N's count on the slot is 0        2 miss slot  0    1     0
+release core N's count on the slot is above 0  3 rel  slot  0    1     0
+release core N's count on the slot is 0        3 rel  slot  0    1     1
+op 3    always                                 2 miss 0     0    1     1
+======= ====================================== ====== ===== ==== ===== =============
 
 A hit adds one to core N's reference count on the slot and a release
 subtracts one. Each of the 64 slots has a count from 0 to 15 for each of

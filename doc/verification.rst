@@ -11,23 +11,23 @@ RTL and on any netlist of the block.
 Files
 -----
 
-=================== ===========================================================
-File                Contents
-=================== ===========================================================
-tb/rrc_tb.sv        Module rrc_tb: clocks, resets, port drivers and monitors,
-                    APB master, the tests and the figures.
-tb/rrc_agents.sv    Package rrc_agents_pkg: producers and fetch units.
-tb/rrc_ref_model.sv Package rrc_ref_model_pkg: the reference model, the
-                    segment data generator and a seeded random generator.
-tb/models/\*.v      Behavioural models of the three SRAM macros.
+========================= ============================================================
+File                      Contents
+========================= ============================================================
+tb/rrc_tb.sv              Module rrc_tb: clocks, resets, port drivers and monitors,
+                          APB master, the tests and the figures.
+tb/rrc_agents.sv          Package rrc_agents_pkg: producers and fetch units.
+tb/rrc_ref_model.sv       Package rrc_ref_model_pkg: the reference model, the
+                          segment data generator and a seeded random generator.
+tb/models/\*.v            Behavioural models of the three SRAM macros.
 tests/rrc_bank_tb.sv
-                    Module rrc_bank_tb: the bank slice alone, against a
-                    cycle model (runs basic, random, ecc, reset).
+                          Module rrc_bank_tb: the bank slice alone, against a
+                          cycle model (runs basic, random, ecc, reset).
 tests/rrc_directory_tb.sv
-                    Module rrc_directory_tb: the directory alone, with models
-                    of the write-port units, the banks and the response ports
-                    (runs basic, contention, ring, cancel, reset, random).
-=================== ===========================================================
+                          Module rrc_directory_tb: the directory alone, with models
+                          of the write-port units, the banks and the response ports
+                          (runs basic, contention, ring, cancel, reset, random).
+========================= ============================================================
 
 Running the bench
 -----------------

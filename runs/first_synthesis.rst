@@ -23,15 +23,15 @@ level the placed totals are about 125,000 at depth 1 and 141,000 at depth
 
 Directory, largest modules at synthesis:
 
-==================== ===== ==========
-Module               cells area um2
-==================== ===== ==========
-rrc_directory_ring   13,503 1,582.4
-rrc_directory_slots  11,358 1,664.4
+===================== ====== ====================
+Module                cells  area um2
+===================== ====== ====================
+rrc_directory_ring    13,503 1,582.4
+rrc_directory_slots   11,358 1,664.4
 rrc_directory_headers 4,899  889.5
-rrc_directory_counts 3,968   567.1
-rrc_directory_port   2,067   258.4 (each of four)
-==================== ===== ==========
+rrc_directory_counts  3,968  567.1
+rrc_directory_port    2,067  258.4 (each of four)
+===================== ====== ====================
 
 Top, largest modules: four response ports of 6,060 cells each (the 8-entry
 buffers of 266 bits that the review's R7 derived), and the read crossbar

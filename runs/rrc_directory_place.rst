@@ -11,17 +11,21 @@ logic, and each fix went into the RTL.
 Runs
 ----
 
-========================================== ======== ========== ===== ======== ======== =====
-RTL                                        WNS ps   TNS ps     hold  overflow cells um2 util
-========================================== ======== ========== ===== ======== ======== =====
-91357cc, first placement                   -165.3   -88,499.7  -8.2  0        7,312.2  54.0%
-4fc4e45, fresh reads yield, bank register  -178.8   -125,677.1 -3.2  0        7,352.8  54.2%
-ca24447, early and fresh wants split       -113.6   (repair)   n/a   n/a      n/a      n/a
-8420bbc, write_due in the last gate        -43.8    -15,557.3  -0.2  0        7,250.2  53.7%
-========================================== ======== ========== ===== ======== ======== =====
+========================================= ====== ========== ==== ======== ========= =====
+RTL                                       WNS ps TNS ps     hold overflow cells um2 util
+========================================= ====== ========== ==== ======== ========= =====
+91357cc, first placement                  -165.3 -88,499.7  -8.2 0        7,312.2   54.0%
+4fc4e45, fresh reads yield, bank register -178.8 -125,677.1 -3.2 0        7,352.8   54.2%
+ca24447, early and fresh wants split      -113.6 (repair)   n/a  n/a      n/a       n/a
+8420bbc, write_due in the last gate       -43.8  -15,557.3  -0.2 0        7,250.2   53.7%
+078f170, fresh reads make room again      -119.2 (repair)   n/a  n/a      n/a       n/a
+99c718d, high half waits for low half     -152.1 (repair)   n/a  n/a      n/a       n/a
+72156a3, write_due blocks every grant     -145.3 -114,117.6 -4.3 0        7,324.3   54.0%
+========================================= ====== ========== ==== ======== ========= =====
 
-The third row is the resizer's last line at placement. That run was
-stopped before its report, because its worst paths were already known.
+Rows marked repair give the resizer's last line at placement. Those runs
+were stopped before their reports, because their worst paths were already
+known.
 
 Cause and fix
 -------------
@@ -63,21 +67,54 @@ the decoded flags.
 Result
 ------
 
-The fourth run is within the 47 ps allowed at placement. Its worst paths
-are port paths with the least internal budget::
+The fourth run was within the 47 ps allowed at placement. Its worst paths
+were port paths with the least internal budget::
 
     slack_ps delay_ps stages  start          end
        -43.8    922.2      7  rsp_credit[0]  g_port[0].u_port/credits[3]$_SDFF_PP1_/D
        -41.6    920.7     14  write_due[2]   g_port[2].u_port/lookup_slot[2]$_DFFE_PP_/D
 
-The trial global route (M2 to M5, 25% adjustment) has no overflow, with M2
-at 39% and M3 at 48%. The floorplan check passes 6 of 6 (utilization
+Its trial global route (M2 to M5, 25% adjustment) had no overflow, with M2
+at 39% and M3 at 48%. The floorplan check passed 6 of 6 (utilization
 53.7%, both macros in place, no cell within 1 um of a macro, 454 ports on
 their sides, 4 chains of 2,042 to 2,043 flops, signals and 34 supply pins
 on M5). The Vt mix is 65.1% RVT and 34.9% LVT, with no SLVT.
 
-Each change kept the directory bench (14 of 14) and the top bench (15 of
-15) passing. The bank arbitration rule for fresh reads is in the
+Undoing the bubble
+------------------
+
+The directory bench of this level alone runs only under the mutant check,
+not under sign-off's bench check, and its run without mutants then failed
+on the fourth run's RTL::
+
+    BENCH FAIL: port 0 request 272 answered at edge 576, enqueued at 569, previous at 574
+
+A request behind a read fresh from the macro waited a cycle, which the
+interface does not allow. The fifth run let a fresh read make room in
+stage 3 on its own grant again, and the path from the macro to the queue
+pop came back (-119 ps). The sixth run let a read from the high half wait
+whenever the low half also delivered one, so that no grant depends on the
+other macro, but then write_due passed six gates of the fresh grants
+(-152 ps). The seventh run blocks every grant by write_due in its last
+gate. Its worst path runs from the macro through the port's own grant to
+the queue pop, with about 230 ps from the grant to the pop::
+
+    slack_ps delay_ps stages  start                                             end
+      -145.3   1034.3     24  u_headers/g_macro[0].u_sram/u_macro/rd_out[129]   g_queue[0].u_queue/head[25]$_DFF_P_/D
+
+    239.8  239.8 v u_headers/g_macro[0].u_sram/u_macro/rd_out[129]
+    ...
+            658.3 v u_arbiter/_857_/Y    (grant of port 0)
+            891.0 v g_port[0].u_port/_3391_/Y   (pop of queue 0)
+           1034.3 v g_queue[0].u_queue/_0813_/Y
+
+The directory is therefore not within the placement budget at the commit
+of the README's figures. The next step is to take the grant out of the
+queue's head register, for example with a second head register that the
+pop only selects.
+
+Each change kept the top bench (15 of 15) passing, and the changes after
+the fourth run also the six runs of the directory bench. The bank arbitration rule for fresh reads is in the
 specification. The workload figure moved from 3.545 to 3.608 segments a
 cycle with the second run's RTL and to 3.588 with the third, where a fresh
 read no longer makes room in stage 3 on its own grant. The cause of the

@@ -19,6 +19,7 @@ rrc_bank, clock.tcl             clock tree      -14.0    n/a        +5.1    n/a 
 rrc_directory, 91357cc          detailed place  -165.3   -88,499.7  -8.2    0          n/a   7,312.2    54.0%
 rrc_directory, 4fc4e45          detailed place  -178.8   -125,677.1 -3.2    0          n/a   7,352.8    54.2%
 rrc_directory, 8420bbc          detailed place  -43.8    -15,557.3  -0.2    0          n/a   7,250.2    53.7%
+rrc_directory, 72156a3          detailed place  -145.3   -114,117.6 -4.3    0          n/a   7,324.3    54.0%
 rrc_top, first                  detailed place  -679.2   -8,449.6   +22.5   n/a        n/a   6,711.7    35.2%
 =============================== =============== ======== ========== ======= ========== ===== ========== =====
 
@@ -32,6 +33,6 @@ Records:
 * rrc_bank_place.rst: the bank slice placed at 943 ps.
 * rrc_bank_clock.rst: the bank's clock tree and its first global route,
   which does not converge.
-* rrc_directory_place.rst: five runs of the directory's placement, each
+* rrc_directory_place.rst: seven runs of the directory's placement, each
   with its RTL fix.
 * rrc_top_place.rst: the top placed on partition views.

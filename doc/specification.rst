@@ -316,6 +316,59 @@ it reports cancel_drained once every beat of that row that it sent has been
 written. Messages between the write-port units and the directory keep
 their order, with a fixed delay in each direction.
 
+Floorplan
+---------
+
+Every level has a fixed outline, and its macros and pins are placed by
+scripts (flow/LEVEL/floorplan.tcl with the facts in flow/LEVEL/setup.tcl).
+Utilization counts cells, taps and macros over the core.
+
+The bank slice is 144.072 by 107.46 um, with the core 1.08 um inside the
+die. Its six SRAMs stand in one row along the north edge, in three pairs
+whose pin edges face each other across a pin channel of 16 um. From west
+to east the pairs are the low data words (bits 0 to 127), the check bits
+and the high data words (bits 128 to 255). Each pair holds the same bits
+of both halves, so the write data and the half select of a read stay
+inside one channel, and the channel also holds that pair's registers and
+SEC-DED logic. A band 21.3 um tall runs under the row along the south edge
+for the producer queues, and 10.3 um of logic are left east of the row.
+
+The macros take 6,320 um2 of the 14,943 um2 core, and the placed cells and
+taps bring the slice to 52%. Channels of 12 um left no room for logic, so
+every read word had to leave its channel southwards and run east under the
+macros to the decoders. With 16 um channels and no placement blockage in
+them, the trial global route has no overflow (see the run records).
+
+=========== ====== ================== ===========================================
+Side        Layer  Span (um)          Pins
+=========== ====== ================== ===========================================
+south       M5     2 to 52            wrN_data bits 0 to 127, producers 0 to 3
+                                      side by side for each bit
+south       M5     53 to 70           wrN_valid, wrN_addr, wr_credit
+south       M5     71 to 142          wrN_data bits 128 to 255, as above
+east        M4     4 to 108           read command, rdata and its flags,
+                                      write_due
+west        M4     2 to 26            clk, rst_n, test_mode, scan, alive,
+                                      error injection
+=========== ====== ================== ===========================================
+
+The top places banks 0 and 2 as drawn and mirrors banks 1 and 3 about the
+x axis, so that their macros lie along the south edge of the die.
+
+The directory is 92.232 by 218.16 um at 54%. Its two header SRAMs sit at
+the north and south ends, flush with the west edge, with their pins facing
+east into a column of logic. The read commands and the producers'
+messages enter at the middle of the west edge from the channel between the
+bank rows, the ports leave on the east edge (port 3 south to port 0
+north), and the clock, reset and scan pins are on the north edge.
+
+The top's outline is derived from the partition views each time its
+floorplan runs (462.24 by 231.12 um with the views of the last run). It
+holds a west strip of 16 um for the write-port units, the four banks in two
+columns of two, the directory, and an east strip of at least 36 um for the
+request and response port units. Channels between partitions are at most
+12 um.
+
 Clocks, resets and test
 -----------------------
 

@@ -140,7 +140,7 @@ foreach slot $slots {
 }
 result $ok macros [expr {$ok ? "[llength $slots] macros in their planned orientation and place" : [join $detail "; "]}]
 
-# Keep-outs: no cell inside a macro's halo, a soft blockage over each channel
+# Keep-outs: no cell inside a macro's halo
 set halo [expr {round($::rrc::level::halo * $dbu)}]
 set intruders {}
 foreach inst [$block getInsts] {
@@ -157,15 +157,8 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set soft 0
-foreach blockage [$block getBlockages] {
-  if {[$blockage isSoft]} {
-    incr soft
-  }
-}
-set channels [expr {[info exists ::rrc::level::pin_channel] ? [llength $slots] / 2 : 0}]
-result [expr {![llength $intruders] && $soft >= $channels}] keep-outs \
-  "[llength $intruders] cells within $::rrc::level::halo um of a macro [lrange $intruders 0 3], $soft soft blockages for $channels channels"
+result [expr {![llength $intruders]}] keep-outs \
+  "[llength $intruders] cells within $::rrc::level::halo um of a macro [lrange $intruders 0 3]"
 
 # Pins: every port on the side and layer of its interface
 set wrong {}

@@ -21,11 +21,6 @@ foreach {west east} $::rrc::level::macro_row {
   set channel_left [::rrc::floorplan::um [[$west_inst getBBox] xMax]]
   set east_inst [::rrc::floorplan::place_slot $east [expr {$channel_left + $::rrc::level::pin_channel}] \
     [expr {$core_top - $east_height}]]
-  set channel_right [::rrc::floorplan::um [[$east_inst getBBox] xMin]]
-
-  # Keep global placement out of the pin channel
-  set channel_bottom [expr {$core_top - max($west_height, $east_height)}]
-  ::rrc::floorplan::blockage $channel_left $channel_bottom $channel_right $core_top 1
 
   set x [::rrc::floorplan::um [[$east_inst getBBox] xMax]]
 }

@@ -20,20 +20,33 @@ namespace eval ::rrc::level {
   }
 
   # Channel between the facing pin edges of a pair, in um
-  variable pin_channel 12.0
+  variable pin_channel 16.0
 
   # Keep-out around every macro, in um (rows are cut to it)
   variable halo 1.0
 
-  # Pin sides by interface: side layer {from to} patterns
-  variable pin_sides {
-    south M5 {4.0 138.0} {wr0_valid wr0_addr wr0_data wr1_valid wr1_addr wr1_data
-                          wr2_valid wr2_addr wr2_data wr3_valid wr3_addr wr3_data wr_credit}
-    east  M4 {4.0 108.0} {rd_valid rd_addr rd_port write_due rdata_valid rdata_port
-                          rdata rdata_corrected rdata_uncorrectable}
-    west  M4 {2.0 26.0}  {clk rst_n test_mode scan_en scan_in scan_out alive
-                          inject_valid inject_double inject_taken}
+  # Write data pins, bit by bit across the four producers, so that each
+  # queue's select sits under the pair that stores the bit
+  proc write_bits {low high} {
+    set patterns {}
+    for {set bit $low} {$bit <= $high} {incr bit} {
+      foreach producer {0 1 2 3} {
+        lappend patterns "wr${producer}_data\[$bit:$bit\]"
+      }
+    }
+    return $patterns
   }
+
+  # Pin sides by interface: side layer {from to} patterns
+  variable pin_sides [list \
+    south M5 {2.0 52.0} [write_bits 0 127] \
+    south M5 {53.0 70.0} {wr0_valid wr0_addr wr1_valid wr1_addr wr2_valid wr2_addr
+                          wr3_valid wr3_addr wr_credit} \
+    south M5 {71.0 142.0} [write_bits 128 255] \
+    east  M4 {4.0 108.0} {rd_valid rd_addr rd_port write_due rdata_valid rdata_port
+                          rdata rdata_corrected rdata_uncorrectable} \
+    west  M4 {2.0 26.0}  {clk rst_n test_mode scan_en scan_in scan_out alive
+                          inject_valid inject_double inject_taken}]
 
   # Scan
   variable chains 4

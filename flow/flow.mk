@@ -5,8 +5,10 @@ FLOW_CORES := 8
 FLOW_LEVELS := bank directory
 
 # The platform sets DONT_USE_CELLS itself, so the full list goes on make's
-# command line. DFFHQx4 is barred because it has no scan twin.
-FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# command line. DFFHQx4 is barred because it has no scan twin. The list is
+# the platform's, except that the HB delay cells are free for hold repair.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp2*_ASAP7* *xp3*_ASAP7* *xp5*_ASAP7* *xp7*_ASAP7* \
+  A*xp67_ASAP7* I*xp67_ASAP7* N*xp67_ASAP7* O*xp67_ASAP7* SDF* ICG* DFFHQx4*
 
 .SECONDARY:
 
@@ -26,9 +28,11 @@ flow_orfs = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
 
 flow_openroad = openroad -no_splash -no_init -threads $(FLOW_CORES) -exit
 
-# Print the common settings of a config.mk and those of one stage
+# Print the common settings of a config.mk and those of one stage. A section
+# starts at a comment line after a blank line.
 FLOW_STAGES := Synthesis|Floorplan|Placement|Clock tree|Routing
-flow_section = awk -v want='$(2)' '/^\# /{sec=substr($$0,3)} sec !~ /^($(FLOW_STAGES))$$/ || sec==want' $(1)
+flow_section = awk -v want='$(2)' 'BEGIN{blank=1} /^\# / && blank {sec=substr($$0,3)} {blank=($$0 ~ /^$$/)} \
+  sec !~ /^($(FLOW_STAGES))$$/ || sec==want' $(1)
 
 # Replace a key file only when its content changed
 flow_update_key = if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi

@@ -13,6 +13,11 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT
 
+# Repair at the slow and fast corners, SRAMs in both from their one view
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
 # Synthesis
 export SYNTH_HDL_FRONTEND = slang
 export VERILOG_FILES = rtl/common/rrc_pkg.sv \
@@ -55,3 +60,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # mean arrival that the port budgets count from
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels
 export POST_CTS_TCL = flow/common/clock.tcl
+
+# Routing
+# Keep 10 ps of hold in the repair after global route, for the wires that
+# detailed routing adds and for flat timing at the top
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0

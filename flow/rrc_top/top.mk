@@ -7,8 +7,10 @@ TOP_FLOW_HOME ?= $(if $(FLOW_HOME),$(FLOW_HOME),/opt/orfs/flow)
 TOP_TECH_LEF := $(TOP_FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 
 # The platform sets DONT_USE_CELLS itself, so the list goes on make's
-# command line. DFFHQx4 is barred because it has no scan twin.
-TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# command line. DFFHQx4 is barred because it has no scan twin. The list is
+# the platform's, except that the HB delay cells are free for hold repair.
+TOP_DONT_USE := *x1p*_ASAP7* *xp2*_ASAP7* *xp3*_ASAP7* *xp5*_ASAP7* *xp7*_ASAP7* \
+  A*xp67_ASAP7* I*xp67_ASAP7* N*xp67_ASAP7* O*xp67_ASAP7* SDF* ICG* DFFHQx4*
 
 # Partition views; point these elsewhere to try other views
 TOP_BANK_VIEWS ?= build/rrc_bank/abstract
@@ -34,7 +36,8 @@ top_outline = "$$(sed -n 's/^$(1)=//p' $(TOP_DIR)/outline.txt)"
 
 # Print the common settings of the config and those of one stage
 TOP_STAGES := Synthesis|Floorplan|Placement|Clock tree|Routing
-top_section = awk -v want='$(1)' '/^\# /{sec=substr($$0,3)} sec !~ /^($(TOP_STAGES))$$/ || sec==want' $(TOP_CONFIG)
+top_section = awk -v want='$(1)' 'BEGIN{blank=1} /^\# / && blank {sec=substr($$0,3)} {blank=($$0 ~ /^$$/)} \
+  sec !~ /^($(TOP_STAGES))$$/ || sec==want' $(TOP_CONFIG)
 
 # Replace a key file only when its content changed
 top_update_key = if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi

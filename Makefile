@@ -36,3 +36,40 @@ model:
 # Run the benches of every level through sign-off
 bench:
 	for level in $(LEVELS); do signoff run signoff/$$level.toml --only lock,design,bench --out build/signoff-bench/$$level || exit 1; done
+
+# Scan shift and reset checks of the project's own
+
+LEVEL ?= rrc_bank
+ODB ?= build/$(LEVEL)/results/3_place.odb
+SIM ?= icarus
+FRONTEND ?= slang
+
+.PHONY: scan-shift scan-shift-damaged reset-xcheck reset-xcheck-damaged
+
+# Shift a pattern through every scan chain of a placed level
+scan-shift:
+	SIM=$(SIM) bash scripts/scan_shift.sh $(LEVEL) $(ODB)
+
+# The shift check must fail on a chain with a bypassed flop and on a wrong length
+scan-shift-damaged:
+	@for setting in DAMAGE=bypass LENGTH_OFFSET=1; do \
+	  log=build/scan_shift/$(LEVEL)-damaged-$${setting%%=*}.txt; mkdir -p build/scan_shift; \
+	  echo "scan_shift on $(LEVEL) with $$setting"; \
+	  if env $$setting SIM=$(SIM) bash scripts/scan_shift.sh $(LEVEL) $(ODB) > $$log 2>&1; then \
+	    echo "scan_shift passed with $$setting"; exit 1; fi; \
+	  grep -q "^FAIL chain" $$log || { echo "scan_shift failed without naming a chain, see $$log"; exit 1; }; \
+	  grep "^FAIL chain" $$log; \
+	done
+
+# Check that no control output of rrc_top is unknown after reset
+reset-xcheck:
+	FRONTEND=$(FRONTEND) bash scripts/reset_xcheck.sh
+
+# The reset check must fail when head_valid is left out of reset
+reset-xcheck-damaged:
+	@mkdir -p build/reset_xcheck
+	@if FRONTEND=$(FRONTEND) DAMAGE=unreset bash scripts/reset_xcheck.sh > build/reset_xcheck/damaged.txt 2>&1; then \
+	  echo "reset_xcheck passed with head_valid unreset"; exit 1; fi
+	@grep -q "unknown control outputs after reset" build/reset_xcheck/damaged.txt || \
+	  { tail -5 build/reset_xcheck/damaged.txt; echo "reset_xcheck failed for another reason"; exit 1; }
+	@grep "cycles checked" build/reset_xcheck/damaged.txt

@@ -349,16 +349,24 @@ module rrc_bank
     rdata_port <= fetch_port;
   end
 
+  // Register the flags of each word and merge them after the register,
+  // because the decoder's flags are the slice's longest path
+  logic [3:0] flag_corrected;
+  logic [3:0] flag_uncorrectable;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       rdata_valid <= 1'b0;
-      rdata_corrected <= 1'b0;
-      rdata_uncorrectable <= 1'b0;
+      flag_corrected <= '0;
+      flag_uncorrectable <= '0;
     end else begin
       rdata_valid <= deliver;
-      rdata_corrected <= deliver & |word_corrected;
-      rdata_uncorrectable <= deliver & |word_uncorrectable;
+      flag_corrected <= {4{deliver}} & word_corrected;
+      flag_uncorrectable <= {4{deliver}} & word_uncorrectable;
     end
   end
+
+  assign rdata_corrected = |flag_corrected;
+  assign rdata_uncorrectable = |flag_uncorrectable;
 
 endmodule

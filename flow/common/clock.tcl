@@ -18,7 +18,7 @@ estimate_parasitics -placement
 puts "clock: setup repair"
 repair_timing -setup -setup_margin 0 -verbose
 puts "clock: hold repair"
-repair_timing -hold -hold_margin 5 -max_buffer_percent 40 -verbose
+repair_timing -hold -hold_margin 10 -max_buffer_percent 40 -verbose
 
 # Legalize the repair buffers
 detailed_placement

@@ -45,6 +45,10 @@ export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 
 # Placement
+# Keep a fifth of the slew and load limits in hand, since the routed
+# syndrome nets of the bank's decoders came out 12% over the slew limit
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = flow/common/stitch.tcl
 export POST_RESIZE_TCL = flow/rrc_directory/repair.tcl
@@ -57,8 +61,11 @@ export SKIP_REPORT_METRICS = 0
 export SKIP_CTS_REPAIR_TIMING = 1
 # Balance the levels below the clock gates against the ungated leaves, since
 # most registers sit behind a gate and the port registers must stay near the
-# mean arrival that the port budgets count from
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels
+# mean arrival that the port budgets count from. Leaf clusters are kept within
+# 30 um, because the few ungated registers lie far apart and their leaves
+# broke the clock slew limit at the typical corner.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
+  -sink_clustering_max_diameter 30
 export POST_CTS_TCL = flow/common/clock.tcl
 
 # Routing

@@ -11,6 +11,7 @@
     "rtl/bank/rrc_bank_arbiter.sv",
     "rtl/bank/rrc_bank_write_queue.sv",
     "rtl/bank/rrc_secded_decoder.sv",
+    "rtl/bank/rrc_secded_syndrome.sv",
     "rtl/bank/rrc_secded_encoder.sv"
   ],
   "inc": [],

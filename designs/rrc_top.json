@@ -12,6 +12,7 @@
     "rtl/bank/rrc_bank_arbiter.sv",
     "rtl/bank/rrc_bank_write_queue.sv",
     "rtl/bank/rrc_secded_decoder.sv",
+    "rtl/bank/rrc_secded_syndrome.sv",
     "rtl/bank/rrc_secded_encoder.sv",
     "rtl/directory/rrc_directory.sv",
     "rtl/directory/rrc_directory_arbiter.sv",

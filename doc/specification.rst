@@ -141,8 +141,8 @@ Edge   Level     Register loaded at this edge
 4      bank      read command input register, after transport
 5      bank      arbiter (reads first), macro address and enable (macro
                  captures)
-6      bank      macro data register
-7      bank      SEC-DED check and correction, output register
+6      bank      macro data register and each word's syndrome
+7      bank      SEC-DED correction, output register
 7      directory answer descriptor, delayed to match the bank
 8      top       response port register, after transport and port select
 ====== ========= ==========================================================
@@ -231,8 +231,8 @@ rrc_bank (one per bank b):
 Port                Dir   Width  Description
 =================== ===== ====== ===============================================
 clk                 in    1
-rst_n               in    1      raw core reset; the bank has its own
-                                 synchronizer
+rst_n               in    1      core reset from a flip-flop in the top;
+                                 the bank has its own synchronizer
 test_mode, scan_en  in    1
 scan_in, scan_out   in,   4      four scan chains
                     out
@@ -392,15 +392,35 @@ capture   test_mode 1, scan_en 0                    both 10 ns
 shift     test_mode 1, scan_en 1                    both 10 ns
 ========= ========================================= ==========================
 
-Each level synchronizes rst_n through three flip-flops, and test_mode
-bypasses them. Assertion is synchronized too, so every register sees the
-reset on a clock edge. The logic is reset from the third stage. Ready and
-valid outputs at the ports are held low while the second or third stage is
-in reset, so that no transfer is taken on the edge that resets the logic
-behind it, and the first stage, which can be metastable, drives nothing
-but the second. The top also holds its ports not ready until every
-partition's alive output is high, since the levels can leave reset one
-cycle apart.
+Each level synchronizes the core reset, and test_mode bypasses all of its
+flip-flops. Assertion is synchronized too, so every register sees the
+reset on a clock edge. The top's synchronizer has four stages and resets the
+top logic from the fourth. A partition's synchronizer has three stages and
+resets the partition from the third, and its rst_n comes from a flip-flop in
+the top rather than from the pin. That flip-flop makes every level enter and
+leave reset on the same edge, so that no partition leaves reset while the
+top still sends it traffic from before the reset.
+
+====== ============================== =====================================
+Depth  Top                            Partition
+====== ============================== =====================================
+1      first stage                    flip-flop in the top
+2      second stage                   first stage
+3      third stage, ports held        second stage, outputs held
+4      fourth stage, logic reset      third stage, logic reset
+====== ============================== =====================================
+
+Ready and valid outputs are held low while the last two stages of their
+level are in reset, so that they drop one cycle before the logic behind
+them is reset and rise no earlier than it leaves reset. At the top, each
+port unit keeps this hold in a register of its own beside its pins, loaded
+from the second and third stages, because a single register cannot reach
+both die edges within the period. These copies have no reset, and synthesis
+must keep them apart. The first stage of every synchronizer, which can be
+metastable, drives nothing but the next flip-flop. The copies also stay high
+until every partition's alive output is high, since the flip-flops that
+sample rst_n can resolve one cycle apart. In test mode the ports drop as
+soon as rst_n falls.
 
 The synchronized reset is part of every clock gate's enable, so that a
 gated register also sees the reset.

@@ -283,13 +283,30 @@ module rrc_bank
     access_port <= read_port;
   end
 
+  // Form each word's syndrome ahead of the data register, so that the next
+  // stage only matches and corrects
+  logic [SEG_BITS-1:0]   read_data;
+  logic [CHECK_BITS-1:0] read_check;
+  logic [CHECK_BITS-1:0] read_syndrome;
+
+  assign read_data = {high_out[access_half], low_out[access_half]};
+  assign read_check = check_out[access_half];
+
+  for (genvar word = 0; word < 4; word++) begin : g_syndrome
+    rrc_secded_syndrome u_syndrome (
+      .data    (read_data[64*word+:64]),
+      .check   (read_check[8*word+:8]),
+      .syndrome(read_syndrome[8*word+:8])
+    );
+  end
+
   // Macro data register. It loads only after a read, because the macros
   // drive undefined data in the cycle after an idle one.
   logic                  fetch_clk;
   logic                  fetch_valid;
   logic [1:0]            fetch_port;
   logic [SEG_BITS-1:0]   fetch_data;
-  logic [CHECK_BITS-1:0] fetch_check;
+  logic [CHECK_BITS-1:0] fetch_syndrome;
 
   rrc_clock_gate u_fetch_gate (
     .clk        (clk),
@@ -299,8 +316,8 @@ module rrc_bank
   );
 
   always_ff @(posedge fetch_clk) begin
-    fetch_data <= {high_out[access_half], low_out[access_half]};
-    fetch_check <= check_out[access_half];
+    fetch_data <= read_data;
+    fetch_syndrome <= read_syndrome;
   end
 
   always_ff @(posedge clk) begin
@@ -323,7 +340,7 @@ module rrc_bank
   for (genvar word = 0; word < 4; word++) begin : g_decoder
     rrc_secded_decoder u_decoder (
       .data          (fetch_data[64*word+:64]),
-      .check         (fetch_check[8*word+:8]),
+      .syndrome      (fetch_syndrome[8*word+:8]),
       .corrected_data(corrected_data[64*word+:64]),
       .corrected     (word_corrected[word]),
       .uncorrectable (word_uncorrectable[word])

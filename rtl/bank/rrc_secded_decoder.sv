@@ -1,7 +1,7 @@
-// Hsiao (72,64) check and correction
+// Hsiao (72,64) correction from a registered syndrome
 module rrc_secded_decoder (
   input  logic [63:0] data,
-  input  logic [7:0]  check,
+  input  logic [7:0]  syndrome,
   output logic [63:0] corrected_data,
   output logic        corrected,
   output logic        uncorrectable
@@ -19,14 +19,8 @@ module rrc_secded_decoder (
     64'hf8ed348d221a4420
   };
 
-  logic [7:0]  syndrome;
   logic [63:0] data_hit;
   logic [7:0]  check_hit;
-
-  // Form the syndrome
-  for (genvar row = 0; row < 8; row++) begin : g_syndrome
-    assign syndrome[row] = ^(data & ROW_MASK[row]) ^ check[row];
-  end
 
   // Match each data column
   for (genvar bit_index = 0; bit_index < 64; bit_index++) begin : g_data

@@ -191,10 +191,14 @@ Found in later work
        the die, 230 um away, with 473 ps left after the output budget. The
        placed top misses by 679 ps, and by 274 ps after setup repair.
      - serious
-     - Open. Registering the hold beside each port costs one edge after
-       rst_n falls, against the stated two. Second and third stages near
-       each port group keep the timing but let one first stage feed
-       several second stages.
+     - Fixed. The top's synchronizer has four stages, and each port unit
+       keeps its own hold register, loaded from the decode of stages two
+       and three, so one gate lies between the register and the port. The
+       ports now close on the third edge after rst_n falls. The partitions
+       take rst_n from a flip-flop in the top, so that every level enters
+       and leaves reset on the same edge. The reset path is gone from the
+       worst placed paths (-185.3 ps, output buffers far from the east
+       pins, row L3).
      - Top placement run; top bench core_reset run.
    * - L2
      - A read whose bank comes from the header macro reached the grants and
@@ -205,3 +209,13 @@ Found in later work
        read from the high half waits when the low half also delivers one.
      - Directory placement runs; directory bench basic run (exact answer
        timing).
+   * - L3
+     - With the port hold registered, the placed top still misses by
+       185.3 ps. The placer leaves the output buffer of rsp3_valid 100 um
+       from its pin (153 ps of wire), and the fourth synchronizer stage
+       resets the east port registers through 14 wire buffers (161.5 ps).
+     - serious
+     - Open. The port units' output buffers need to be kept inside the
+       east strip's fences, and each port unit needs a registered copy of
+       the logic reset.
+     - Top placement run.

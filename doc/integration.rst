@@ -90,7 +90,7 @@ A reset of one domain leaves the other domain running:
 ============ ===============================================================
 Reset        Effect
 ============ ===============================================================
-rst_n        From the second clk edge after rst_n falls, every wrN_ready,
+rst_n        From the third clk edge after rst_n falls, every wrN_ready,
              reqN_ready and rspN_valid is low. The whole cache is emptied,
              and STATUS and CONTROL return to 0. An APB access to STATUS or
              CONTROL that starts during the reset ends with PSLVERR and

@@ -65,7 +65,7 @@ previous beat of its row.
 
 wrN_ready is low:
 
-* while the core domain is in reset, and from the second clk edge after
+* while the core domain is in reset, and from the third clk edge after
   rst_n falls;
 * while the bank queue that the beat is addressed to is full;
 * while the producer needs a new page and none is free (page wait, see
@@ -287,14 +287,15 @@ Resets
 
 A reset of one domain leaves the other domain running.
 
-Core reset (rst_n low). From the second clk edge after rst_n falls,
-every wrN_ready, reqN_ready and rspN_valid is low. While rst_n is low,
-nothing is accepted. The reset empties the whole cache: every row, count,
+Core reset (rst_n low). From the third clk edge after rst_n falls,
+every wrN_ready, reqN_ready and rspN_valid is low. A transfer taken on one
+of the first three clk edges after rst_n falls is lost, even when rst_n has
+already risen again. The reset empties the whole cache: every row, count,
 page, queued beat and answer in flight is lost, and STATUS and CONTROL
 return to 0. After rst_n rises, wrN_ready and reqN_ready rise within 8 clk
-cycles, and a transfer offered from the first cycle after rst_n rises is
-accepted when ready first rises. A producer that was in the middle of a row
-starts that row again from tile 0.
+cycles. A transfer offered after rst_n rises and after the third clk edge
+since rst_n fell is accepted when ready first rises. A producer that was in
+the middle of a row starts that row again from tile 0.
 
 APB reset (apb_rst_n low). The APB bridge and SCRATCH return to their reset
 state, and apb_pready and apb_prdata are 0 while apb_rst_n is low. An

@@ -160,7 +160,7 @@ Checks in every cycle
   answers with no request outstanding fail.
 * Data is zero on hit, miss and release answers, and last is high on them.
 * scan_out is 0.
-* From the second clk edge after rst_n falls (the first edge in test mode),
+* From the third clk edge after rst_n falls (at once in test mode),
   every wrN_ready, reqN_ready and rspN_valid is low. After rst_n rises, all
   eight readies are seen high within 8 cycles.
 * While apb_rst_n is low, from the second apb_clk edge, apb_pready and

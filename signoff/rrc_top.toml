@@ -51,7 +51,7 @@ lib = { slow = "build/rrc_directory/abstract/rrc_directory_SS.lib", fast = "buil
 scheme = "reset"
 from = ["rst_n", "apb_rst_n"]
 modes = ["func"]
-reason = "both resets are asynchronous and enter three-stage synchronizers of their own clock"
+reason = "both resets are asynchronous. rst_n enters the four-stage core synchronizer and the flip-flop that hands it to the partitions' own synchronizers, and apb_rst_n enters the three-stage APB synchronizer"
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -299,8 +299,9 @@ module rrc_tb;
     next_edge = edges + 1;
     model.now = next_edge;
 
-    // Follow the core reset
-    if (!rst_n) begin
+    // Follow the core reset. A transfer taken up to the third edge after
+    // rst_n falls is lost, so a short pulse is followed until that edge.
+    if (!rst_n || (core_in_reset && edges < fall_edge + 2)) begin
       if (!core_in_reset) begin
         core_in_reset = 1;
         model.core_reset();
@@ -337,7 +338,7 @@ module rrc_tb;
       if (scan_out !== 5'b0) fail($sformatf("scan_out is %b in functional operation", scan_out));
 
       // Check the ports in core reset
-      if (!rst_n && edges >= fall_edge + (test_mode ? 0 : 1)) begin
+      if (!rst_n && edges >= fall_edge + (test_mode ? 0 : 2)) begin
         foreach (s_wr_ready[p]) begin
           if (s_wr_ready[p] || s_req_ready[p] || s_rsp_valid[p])
             fail($sformatf("port %0d: ready or valid high %0d edges after rst_n fell (wr %0b req %0b rsp %0b)", p,
@@ -1893,7 +1894,7 @@ module rrc_tb;
       if (fetch[p].hold_item == null) continue;
       item = fetch[p].hold_item;
       if (!item.sent) fail($sformatf("port %0d: request held through the reset never accepted", p));
-      if (item.time_in > fall_edge + 1 && item.time_in < rise_edge)
+      if (item.time_in > fall_edge + 2 && item.time_in < rise_edge)
         fail($sformatf("port %0d: request accepted at edge %0d inside the core reset", p, item.time_in));
       if (item.time_in >= rise_edge && item.time_in > rise_edge + 8)
         fail($sformatf("port %0d: request offered through the reset accepted %0d edges after the release", p, item.time_in - rise_edge));

@@ -67,10 +67,10 @@ set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk] -to [
 set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_clk]
 
 # Resets
-# rst_n is asynchronous and meets only the first stage of a reset
-# synchronizer here and in every partition. The bound keeps the partitions'
-# synchronizers within one clock of each other, with 300 ps of the period
-# left for the path inside each partition.
+# rst_n is asynchronous and meets only two first stages, that of the core
+# reset synchronizer and the one that passes rst_n on to the partitions. The
+# bound keeps the two within one clock of each other. The partitions' own
+# synchronizers take rst_n from that flip-flop on an ordinary clk path.
 set_max_delay -ignore_clock_latency 600 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 

@@ -6,6 +6,7 @@ module rrc_request_port
   input  logic                rst,
   input  logic                scan_en,
   input  logic                hold,
+  input  logic                hold_next,
 
   // Fetch unit
   input  logic                req_valid,
@@ -31,7 +32,16 @@ module rrc_request_port
   logic [CREDIT_BITS-1:0] credit;
   logic [CREDIT_BITS-1:0] credit_next;
 
-  assign req_ready = ready & ~hold;
+  // Copy the reset hold beside the pins. The copy has no reset, being a
+  // stage of the reset synchronizer, and keep on the block stops synthesis
+  // from merging it with the copies of the other ports.
+  logic hold_copy;
+
+  (* keep *) always_ff @(posedge clk) begin
+    hold_copy <= hold_next;
+  end
+
+  assign req_ready = ready & ~(hold | hold_copy);
   assign handshake = req_valid & req_ready;
 
   // Count the free entries of the directory queue

@@ -6,6 +6,7 @@ module rrc_response_port
   input  logic                rst,
   input  logic                scan_en,
   input  logic                hold,
+  input  logic                hold_next,
 
   // Answer from the crossbar
   input  logic                answer_valid,
@@ -52,7 +53,16 @@ module rrc_response_port
   logic queue_push;
   logic queue_pop;
 
-  assign rsp_valid = head_valid & ~hold;
+  // Copy the reset hold beside the pins. The copy has no reset, being a
+  // stage of the reset synchronizer, and keep on the block stops synthesis
+  // from merging it with the copies of the other ports.
+  logic hold_copy;
+
+  (* keep *) always_ff @(posedge clk) begin
+    hold_copy <= hold_next;
+  end
+
+  assign rsp_valid = head_valid & ~(hold | hold_copy);
   assign pop = rsp_valid & rsp_ready;
   assign load_head = ~head_valid | pop;
   assign queue_filled = count != '0;

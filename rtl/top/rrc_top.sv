@@ -108,45 +108,66 @@ module rrc_top
   output logic         apb_pslverr
 );
 
-  // Synchronize the core reset
+  // Synchronize the core reset, four stages
   logic rst;
-  logic port_hold;
+  logic core_port_hold;
+  logic core_hold_next;
 
-  rrc_reset_sync u_core_reset_sync (
+  rrc_reset_sync #(
+    .STAGES(4)
+  ) u_core_reset_sync (
     .clk      (clk),
     .rst_n    (rst_n),
     .test_mode(test_mode),
-    .port_hold(port_hold),
+    .port_hold(core_port_hold),
+    .hold_next(core_hold_next),
     .rst      (rst)
   );
+
+  // Pass rst_n to the partitions through a first stage of their own. Their
+  // synchronizers then end on the same edge as the top's fourth stage, so a
+  // partition never leaves reset while the top still drives traffic from
+  // before it. test_mode takes rst_n past the flip-flop as it does past the
+  // chains.
+  logic partition_stage;
+  logic partition_rst_n;
+
+  (* keep *) always_ff @(posedge clk) begin
+    partition_stage <= rst_n;
+  end
+
+  assign partition_rst_n = test_mode ? rst_n : partition_stage;
 
   // Synchronize the APB reset
   logic apb_rst;
   logic apb_port_hold;
+  logic apb_hold_next;
 
   rrc_reset_sync u_apb_reset_sync (
     .clk      (apb_clk),
     .rst_n    (apb_rst_n),
     .test_mode(test_mode),
     .port_hold(apb_port_hold),
+    .hold_next(apb_hold_next),
     .rst      (apb_rst)
   );
 
-  // Hold the ports until every partition is out of reset
+  // Hold the ports until every partition is out of reset. Each port unit
+  // registers hold_next beside its pins, because a single hold register
+  // cannot reach both die edges in the period. The partitions' alive flags
+  // enter the same copies, which therefore stay high for every edge on which
+  // the top or a partition is in reset.
   logic [BANKS-1:0] bank_alive;
   logic             directory_alive;
-  logic             partitions_alive;
-  logic             hold;
+  logic             alive_next;
+  logic             hold_next;
+  logic             test_hold;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      partitions_alive <= 1'b0;
-    end else begin
-      partitions_alive <= &bank_alive & directory_alive;
-    end
-  end
+  assign alive_next = ~rst & (&bank_alive) & directory_alive;
+  assign hold_next = core_hold_next | ~alive_next;
 
-  assign hold = port_hold | ~partitions_alive;
+  // Drop the ports at once when test_mode takes rst_n past the chain
+  assign test_hold = test_mode & ~rst_n;
 
   // Gather the ports
   logic [PORTS-1:0]          wr_valid;
@@ -232,7 +253,8 @@ module rrc_top
       .clk           (clk),
       .rst           (rst),
       .scan_en       (scan_en),
-      .hold          (hold),
+      .hold          (test_hold),
+      .hold_next     (hold_next),
       .wr_valid      (wr_valid[port]),
       .wr_ready      (wr_ready[port]),
       .wr_data       (wr_data[port]),
@@ -275,7 +297,8 @@ module rrc_top
       .clk         (clk),
       .rst         (rst),
       .scan_en     (scan_en),
-      .hold        (hold),
+      .hold        (test_hold),
+      .hold_next   (hold_next),
       .req_valid   (req_valid[port]),
       .req_ready   (req_ready[port]),
       .req_op      (req_op[port]),
@@ -335,7 +358,8 @@ module rrc_top
       .clk         (clk),
       .rst         (rst),
       .scan_en     (scan_en),
-      .hold        (hold),
+      .hold        (test_hold),
+      .hold_next   (hold_next),
       .answer_valid(answer_valid[port]),
       .answer_kind (answer_kind[2*port+:2]),
       .answer_data (answer_data[SEG_BITS*port+:SEG_BITS]),
@@ -418,7 +442,7 @@ module rrc_top
 
   rrc_bank u_bank0 (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (partition_rst_n),
     .test_mode          (test_mode),
     .scan_en            (scan_en),
     .scan_in            (bank_scan_in[0]),
@@ -453,7 +477,7 @@ module rrc_top
 
   rrc_bank u_bank1 (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (partition_rst_n),
     .test_mode          (test_mode),
     .scan_en            (scan_en),
     .scan_in            (bank_scan_in[1]),
@@ -488,7 +512,7 @@ module rrc_top
 
   rrc_bank u_bank2 (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (partition_rst_n),
     .test_mode          (test_mode),
     .scan_en            (scan_en),
     .scan_in            (bank_scan_in[2]),
@@ -523,7 +547,7 @@ module rrc_top
 
   rrc_bank u_bank3 (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (partition_rst_n),
     .test_mode          (test_mode),
     .scan_en            (scan_en),
     .scan_in            (bank_scan_in[3]),
@@ -560,7 +584,7 @@ module rrc_top
 
   rrc_directory u_directory (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (partition_rst_n),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
     .scan_in       (bank_scan_out[3]),
@@ -618,6 +642,7 @@ module rrc_top
 
   assign unused_inputs = ^{wr0_tile, wr1_tile, wr2_tile, wr3_tile,
                            wr0_last, wr1_last, wr2_last, wr3_last,
-                           apb_paddr[1:0], scan_in[4], apb_port_hold};
+                           apb_paddr[1:0], scan_in[4], apb_port_hold,
+                           apb_hold_next, core_port_hold};
 
 endmodule

@@ -6,6 +6,7 @@ module rrc_write_port
   input  logic                      rst,
   input  logic                      scan_en,
   input  logic                      hold,
+  input  logic                      hold_next,
 
   // Producer
   input  logic                      wr_valid,
@@ -70,7 +71,16 @@ module rrc_write_port
   logic                   drain_valid;
   logic [CREDIT_BITS-1:0] drain_count [BANKS];
 
-  assign wr_ready = ready & ~hold;
+  // Copy the reset hold beside the pins. The copy has no reset, being a
+  // stage of the reset synchronizer, and keep on the block stops synthesis
+  // from merging it with the copies of the other ports.
+  logic hold_copy;
+
+  (* keep *) always_ff @(posedge clk) begin
+    hold_copy <= hold_next;
+  end
+
+  assign wr_ready = ready & ~(hold | hold_copy);
 
   // Classify the beat
   logic       handshake;

@@ -5,10 +5,8 @@ FLOW_CORES := 8
 FLOW_LEVELS := bank directory
 
 # The platform sets DONT_USE_CELLS itself, so the full list goes on make's
-# command line. DFFHQx4 is barred because it has no scan twin. The list is
-# the platform's, except that the HB delay cells are free for hold repair.
-FLOW_DONT_USE := *x1p*_ASAP7* *xp2*_ASAP7* *xp3*_ASAP7* *xp5*_ASAP7* *xp7*_ASAP7* \
-  A*xp67_ASAP7* I*xp67_ASAP7* N*xp67_ASAP7* O*xp67_ASAP7* SDF* ICG* DFFHQx4*
+# command line. DFFHQx4 is barred because it has no scan twin.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 .SECONDARY:
 
@@ -46,7 +44,7 @@ $(1)_rtl = $$(sort $$(wildcard rtl/common/*.sv rtl/$(1)/*.sv))
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-global-place $(1)-place $(1)-report $(1)-picture
 .PHONY: ci-$(1)-place $(1)-check-floorplan $(1)-check-floorplan-damaged
-.PHONY: $(1)-cts $(1)-global-route $(1)-route $(1)-final
+.PHONY: $(1)-cts $(1)-global-route $(1)-route $(1)-final $(1)-route-picture
 
 # Synthesis
 build/rrc_$(1)/synth.key: flow-force
@@ -150,6 +148,9 @@ build/rrc_$(1)/results/6_final.gds: build/rrc_$(1)/results/5_route.odb
 	$$(call flow_orfs,$(1)) do-finish do-gds
 
 $(1)-final: build/rrc_$(1)/results/6_final.gds
+
+$(1)-route-picture: build/rrc_$(1)/results/6_final.gds
+	$$(or $$(PYTHON_EXE),python3) flow/common/gds_picture.py $$< runs/rrc_$(1)_route.png
 
 $(1)-picture: build/rrc_$(1)/results/3_place.odb
 	LEVEL_DIR=build/rrc_$(1) PICTURE=runs/rrc_$(1)_place.png QT_QPA_PLATFORM=offscreen \

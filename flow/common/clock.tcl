@@ -17,8 +17,12 @@ estimate_parasitics -placement
 # resizer's default share of the design.
 puts "clock: setup repair"
 repair_timing -setup -setup_margin 0 -verbose
+# Free the HB delay cells for hold repair alone. The platform bars them with
+# its other small cells, and left free they were taken as port buffers.
 puts "clock: hold repair"
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40 -verbose
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 
 # Legalize the repair buffers
 detailed_placement

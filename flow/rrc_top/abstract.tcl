@@ -1,4 +1,4 @@
-# Partition views from a placed database
+# Partition views from a routed or placed database
 
 set level $::env(LEVEL)
 set view $::env(VIEW)
@@ -7,19 +7,29 @@ set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/
 set platform $flow_home/platforms/asap7
 puts "abstract: $level $view"
 
-# Read the placed level; ODB and VIEWS_DIR point elsewhere to try other views
-set odb [expr {[info exists ::env(ODB)] ? $::env(ODB) : "$level_dir/results/3_place.odb"}]
+# Read the routed level with its extracted parasitics. ODB, SPEF and
+# VIEWS_DIR point elsewhere to try other views; a database without a SPEF
+# beside it is timed at placement parasitics with an ideal clock.
+set odb [expr {[info exists ::env(ODB)] ? $::env(ODB) : "$level_dir/results/6_final.odb"}]
+set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : "[file rootname $odb].spef"}]
+set routed [file exists $spef]
 set views_dir [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "$level_dir/abstract"}]
 file mkdir $views_dir
 read_db $odb
 
-# Head each view with a line that marks it as an estimate of the placed level
+# Head each view with a line that says what it rests on. The SRAM arcs come
+# from typical-only views, so every view is an estimate.
+if {$routed} {
+  set source_text "extracted parasitics and its built clock tree, SRAM arcs from typical-only views"
+} else {
+  set source_text "placement parasitics and an ideal clock, not the routed view"
+}
 proc mark_estimate {path open close} {
   set file [open $path]
   set text [read $file]
   close $file
   set file [open $path w]
-  puts $file [string trimright "$open Estimate: $::level from [file tail $::odb], placement parasitics, ideal clock, not the routed view $close"]
+  puts $file [string trimright "$open Estimate: $::level from [file tail $::odb], $::source_text $close"]
   puts -nonewline $file $text
   close $file
 }
@@ -73,11 +83,19 @@ foreach line [split [read $sdc_in] "\n"] {
 }
 close $sdc_in
 close $sdc_out
+if {$routed} {
+  set ::clock_tree_built 1
+}
 read_sdc $views_dir/$level.views.sdc
 
-# Write the timing model at placement parasitics
-source $platform/setRC.tcl
-estimate_parasitics -placement
+# Write the timing model at this corner's parasitics
+if {$routed} {
+  read_spef $spef
+  set_propagated_clock [all_clocks]
+} else {
+  source $platform/setRC.tcl
+  estimate_parasitics -placement
+}
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${level}_$view -cell_name $level $views_dir/${level}_$view.lib
 mark_estimate $views_dir/${level}_$view.lib "/*" "*/"

@@ -7,10 +7,8 @@ TOP_FLOW_HOME ?= $(if $(FLOW_HOME),$(FLOW_HOME),/opt/orfs/flow)
 TOP_TECH_LEF := $(TOP_FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 
 # The platform sets DONT_USE_CELLS itself, so the list goes on make's
-# command line. DFFHQx4 is barred because it has no scan twin. The list is
-# the platform's, except that the HB delay cells are free for hold repair.
-TOP_DONT_USE := *x1p*_ASAP7* *xp2*_ASAP7* *xp3*_ASAP7* *xp5*_ASAP7* *xp7*_ASAP7* \
-  A*xp67_ASAP7* I*xp67_ASAP7* N*xp67_ASAP7* O*xp67_ASAP7* SDF* ICG* DFFHQx4*
+# command line. DFFHQx4 is barred because it has no scan twin.
+TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 # Partition views; point these elsewhere to try other views
 TOP_BANK_VIEWS ?= build/rrc_bank/abstract
@@ -51,19 +49,19 @@ TOP_PLACE_SCRIPTS = flow/rrc_top/fences.tcl flow/rrc_top/repair.tcl $(wildcard f
 
 top-force:
 
-# Partition views from each placed partition, one corner a session. The
-# views follow a key of the placed database rather than the database itself,
+# Partition views from each routed partition, one corner a session. The
+# views follow a key of the routed database rather than the database itself,
 # so that the top never starts a partition's own flow.
 define top_view_rules
-build/rrc_$(1)/abstract/placed.key: top-force
+build/rrc_$(1)/abstract/routed.key: top-force
 	@mkdir -p $$(@D)
-	@sha256sum build/rrc_$(1)/results/3_place.odb > $$@.new
+	@sha256sum build/rrc_$(1)/results/6_final.odb build/rrc_$(1)/results/6_final.spef > $$@.new
 	@$$(top_update_key)
 
-build/rrc_$(1)/abstract/rrc_$(1).lef: build/rrc_$(1)/abstract/placed.key flow/rrc_top/abstract.tcl
+build/rrc_$(1)/abstract/rrc_$(1).lef: build/rrc_$(1)/abstract/routed.key flow/rrc_top/abstract.tcl
 	LEVEL=rrc_$(1) VIEW=lef $$(top_openroad) flow/rrc_top/abstract.tcl
 
-build/rrc_$(1)/abstract/rrc_$(1)_%.lib: build/rrc_$(1)/abstract/placed.key flow/rrc_top/abstract.tcl
+build/rrc_$(1)/abstract/rrc_$(1)_%.lib: build/rrc_$(1)/abstract/routed.key flow/rrc_top/abstract.tcl
 	LEVEL=rrc_$(1) VIEW=$$* $$(top_openroad) flow/rrc_top/abstract.tcl
 
 top-views: $(foreach corner,SS TT FF,build/rrc_$(1)/abstract/rrc_$(1)_$(corner).lib) build/rrc_$(1)/abstract/rrc_$(1).lef

@@ -126,7 +126,7 @@ module rrc_directory
   logic [3:0][15:0] head_tag;
   logic [3:0][5:0]  head_slot;
   logic [3:0][4:0]  head_tile;
-  logic [3:0]       pop;
+  logic [3:0]       advance;
 
   for (genvar p = 0; p < PORTS; p++) begin : g_queue
     rrc_directory_queue u_queue (
@@ -138,7 +138,7 @@ module rrc_directory
       .push_tag  (req_tag[16*p +: 16]),
       .push_slot (req_slot[6*p +: 6]),
       .push_tile (req_tile[5*p +: 5]),
-      .pop       (pop[p]),
+      .pop       (advance[p]),
       .head_valid(head_valid[p]),
       .head_op   (head_op[p]),
       .head_tag  (head_tag[p]),
@@ -194,21 +194,25 @@ module rrc_directory
   logic [3:0][5:0] lookup_slot;
   logic [3:0][3:0] lookup_count;
   logic [3:0]      head_counted;
+  logic [3:0]      increment_request;
   logic [3:0]      increment;
   logic [3:0]      decrement;
-  logic [63:0]     slot_idle;
+  logic [5:0]      candidate_slot;
+  logic            candidate_idle;
 
   rrc_directory_counts u_counts (
-    .clk         (clk),
-    .rst         (rst),
-    .scan_en     (scan_en),
-    .lookup_slot (lookup_slot),
-    .lookup_count(lookup_count),
-    .head_slot   (head_slot),
-    .head_counted(head_counted),
-    .increment   (increment),
-    .decrement   (decrement),
-    .slot_idle   (slot_idle)
+    .clk              (clk),
+    .rst              (rst),
+    .scan_en          (scan_en),
+    .lookup_slot      (lookup_slot),
+    .lookup_count     (lookup_count),
+    .head_slot        (head_slot),
+    .head_counted     (head_counted),
+    .increment_request(increment_request),
+    .increment        (increment),
+    .decrement        (decrement),
+    .candidate_slot   (candidate_slot),
+    .candidate_idle   (candidate_idle)
   );
 
   // Page ring and row control
@@ -235,7 +239,8 @@ module rrc_directory
     .slot_free     (slot_free),
     .slot_open     (slot_open),
     .slot_sealed   (slot_sealed),
-    .slot_idle     (slot_idle),
+    .candidate_slot(candidate_slot),
+    .candidate_idle(candidate_idle),
     .open_slot     (open_slot),
     .close_valid   (close_valid),
     .close_slot    (close_slot),
@@ -297,67 +302,72 @@ module rrc_directory
 
   // Read pipelines
   logic [3:0][3:0]  bank_want_early;
-  logic [3:0][3:0]  bank_want_fresh;
   logic [3:0][1:0]  bank_fresh;
+  logic [3:0]       stage_open;
+  logic [3:0]       stage_granted;
   logic [3:0][10:0] bank_address;
   logic [3:0]       bank_grant;
 
   for (genvar p = 0; p < PORTS; p++) begin : g_port
     rrc_directory_port u_port (
-      .clk            (clk),
-      .rst            (rst),
-      .hold           (hold),
-      .scan_en        (scan_en),
-      .head_valid     (head_valid[p]),
-      .head_op        (head_op[p]),
-      .head_slot      (head_slot[p]),
-      .head_tile      (head_tile[p]),
-      .pop            (pop[p]),
-      .match_found    (match_found[p]),
-      .match_slot     (match_slot[p]),
-      .read_request   (read_request[p]),
-      .read_grant     (read_grant[p]),
-      .half_data      (half_data),
-      .half_entry     (half_entry),
-      .half_bank      (half_bank),
-      .lookup_slot    (lookup_slot[p]),
-      .lookup_count   (lookup_count[p]),
-      .head_counted   (head_counted[p]),
-      .slot_sealed    (slot_sealed),
-      .increment      (increment[p]),
-      .decrement      (decrement[p]),
-      .acquire_hold   (acquire_hold[p]),
-      .bank_want_early(bank_want_early[p]),
-      .bank_want_fresh(bank_want_fresh[p]),
-      .bank_fresh     (bank_fresh[p]),
-      .bank_address   (bank_address[p]),
-      .bank_grant     (bank_grant[p]),
-      .link_page      (link_page[p]),
-      .link_next      (link_next[p]),
-      .response_credit(rsp_credit[p]),
-      .request_credit (req_credit[p]),
-      .rsp_valid      (rsp_valid[p]),
-      .rsp_kind       (rsp_kind[2*p +: 2]),
-      .rsp_slot       (rsp_slot[6*p +: 6]),
-      .rsp_last       (rsp_last[p]),
-      .rsp_error      (rsp_error[p])
+      .clk              (clk),
+      .rst              (rst),
+      .hold             (hold),
+      .scan_en          (scan_en),
+      .head_valid       (head_valid[p]),
+      .head_op          (head_op[p]),
+      .head_slot        (head_slot[p]),
+      .head_tile        (head_tile[p]),
+      .stage_open       (stage_open[p]),
+      .stage_granted    (stage_granted[p]),
+      .advance          (advance[p]),
+      .match_found      (match_found[p]),
+      .match_slot       (match_slot[p]),
+      .read_request     (read_request[p]),
+      .read_grant       (read_grant[p]),
+      .half_data        (half_data),
+      .half_entry       (half_entry),
+      .lookup_slot      (lookup_slot[p]),
+      .lookup_count     (lookup_count[p]),
+      .head_counted     (head_counted[p]),
+      .slot_sealed      (slot_sealed),
+      .increment_request(increment_request[p]),
+      .increment        (increment[p]),
+      .decrement        (decrement[p]),
+      .acquire_hold     (acquire_hold[p]),
+      .bank_want_early  (bank_want_early[p]),
+      .bank_fresh       (bank_fresh[p]),
+      .bank_address     (bank_address[p]),
+      .bank_grant       (bank_grant[p]),
+      .link_page        (link_page[p]),
+      .link_next        (link_next[p]),
+      .response_credit  (rsp_credit[p]),
+      .request_credit   (req_credit[p]),
+      .rsp_valid        (rsp_valid[p]),
+      .rsp_kind         (rsp_kind[2*p +: 2]),
+      .rsp_slot         (rsp_slot[6*p +: 6]),
+      .rsp_last         (rsp_last[p]),
+      .rsp_error        (rsp_error[p])
     );
   end
 
   // Bank arbitration and read commands
   rrc_directory_arbiter u_arbiter (
-    .clk      (clk),
-    .rst      (rst),
-    .hold     (hold),
-    .want_early (bank_want_early),
-    .want_fresh (bank_want_fresh),
-    .fresh      (bank_fresh),
-    .address  (bank_address),
-    .write_due(write_due),
-    .grant    (bank_grant),
-    .rd_valid (rd_valid),
-    .rd_addr  (rd_addr),
-    .rd_port  (rd_port)
+    .clk          (clk),
+    .rst          (rst),
+    .hold         (hold),
+    .want_early   (bank_want_early),
+    .fresh        (bank_fresh),
+    .half_bank    (half_bank),
+    .address      (bank_address),
+    .write_due    (write_due),
+    .stage_open   (stage_open),
+    .stage_granted(stage_granted),
+    .grant        (bank_grant),
+    .advance      (advance),
+    .rd_valid     (rd_valid),
+    .rd_addr      (rd_addr),
+    .rd_port      (rd_port)
   );
 
 endmodule

@@ -6,11 +6,14 @@ module rrc_directory_arbiter
   input  logic             rst,
   input  logic             hold,
   input  logic [3:0][3:0]  want_early,
-  input  logic [3:0][3:0]  want_fresh,
   input  logic [3:0][1:0]  fresh,
+  input  logic [1:0][3:0]  half_bank,
   input  logic [3:0][10:0] address,
   input  logic [3:0]       write_due,
+  input  logic [3:0]       stage_open,
+  input  logic [3:0]       stage_granted,
   output logic [3:0]       grant,
+  output logic [3:0]       advance,
   output logic [3:0]       rd_valid,
   output logic [35:0]      rd_addr,
   output logic [7:0]       rd_port
@@ -19,11 +22,10 @@ module rrc_directory_arbiter
   logic [1:0] pointer [BANKS];
   logic [3:0] ahead [BANKS][PORTS];
   logic [3:0] free_early [PORTS];
-  logic [3:0] clear;
-  logic [3:0] blocked;
+  logic [3:0] chosen [PORTS];
   logic       fresh_low_any;
   logic [3:0] free_fresh [PORTS];
-  logic [3:0] want [PORTS];
+  logic [3:0] want_fresh [PORTS];
   logic [3:0] winner [BANKS];
 
   function automatic logic [1:0] encode4(input logic [3:0] bits);
@@ -42,14 +44,12 @@ module rrc_directory_arbiter
   // Grant a port the bank that it wants unless the bank has a write due or a port before it wants
   // the bank. A port wants one bank at most. A fresh want, whose bank is decoded from the header
   // macro's output in this cycle, yields to every early want, and a fresh want from the high half
-  // yields to any fresh want from the low half. Early wants never see fresh ones, so the macro
-  // reaches only its own port's grant, through two gates. write_due arrives late from the banks
-  // and blocks a grant in the last gate.
+  // yields to any fresh want from the low half. Early wants never see fresh ones.
   assign fresh_low_any = fresh[0][0] || fresh[1][0] || fresh[2][0] || fresh[3][0];
 
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
-      want[p] = want_early[p] | want_fresh[p];
+      want_fresh[p] = (half_bank[0] & {4{fresh[p][0]}}) | (half_bank[1] & {4{fresh[p][1]}});
       for (int b = 0; b < BANKS; b++) begin
         free_early[p][b] = 1'b1;
         free_fresh[p][b] = !(fresh[p][1] && fresh_low_any);
@@ -60,27 +60,43 @@ module rrc_directory_arbiter
           end
         end
       end
-      clear[p] = |(want_early[p] & free_early[p]) || |(want_fresh[p] & free_fresh[p]);
-      blocked[p] = |(want[p] & write_due);
-      grant[p] = clear[p] && !blocked[p];
+      chosen[p] = (want_early[p] & free_early[p]) | (want_fresh[p] & free_fresh[p]);
     end
   end
 
+  // At most one port is chosen for a bank. write_due arrives late from the banks, so it blocks
+  // the chosen port in the last gates, and the read command takes the chosen port's address
+  // without waiting for the grant.
+  for (genvar b = 0; b < BANKS; b++) begin : g_winner
+    for (genvar p = 0; p < PORTS; p++) begin : g_port
+      assign winner[b][p] = chosen[p][b] && !write_due[b];
+    end
+  end
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_grant
+    assign grant[p] = winner[0][p] || winner[1][p] || winner[2][p] || winner[3][p];
+  end
+
+  // Advance each port's request stage here, so that the grant passes one gate to the registers
+  // of the stage and of its request queue
+  assign advance = stage_open | (stage_granted & grant);
+
   // Round robin in each bank; write_due empties the bank's next read slot
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
-    logic granted;
+    logic       granted;
+    logic [3:0] chooser;
     logic [8:0] address_bits;
 
     for (genvar p = 0; p < PORTS; p++) begin : g_port
-      assign winner[b][p] = grant[p] && want[p][b];
+      assign chooser[p] = chosen[p][b];
     end
 
-    assign granted = |winner[b];
+    assign granted = |chooser && !write_due[b];
 
     always_comb begin
       address_bits = '0;
       for (int p = 0; p < PORTS; p++) begin
-        address_bits = address_bits | (address[p][10:2] & {9{winner[b][p]}});
+        address_bits = address_bits | (address[p][10:2] & {9{chooser[p]}});
       end
     end
 
@@ -88,7 +104,7 @@ module rrc_directory_arbiter
       if (rst) begin
         pointer[b] <= '0;
       end else if (granted) begin
-        pointer[b] <= encode4(winner[b]) + 2'd1;
+        pointer[b] <= encode4(chooser) + 2'd1;
       end
     end
 
@@ -101,7 +117,7 @@ module rrc_directory_arbiter
       end else begin
         rd_valid[b] <= granted && !hold;
         rd_addr[9*b +: 9] <= granted && !hold ? address_bits : 9'd0;
-        rd_port[2*b +: 2] <= granted && !hold ? encode4(winner[b]) : 2'd0;
+        rd_port[2*b +: 2] <= granted && !hold ? encode4(chooser) : 2'd0;
       end
     end
   end

@@ -9,9 +9,11 @@ module rrc_directory_counts
   output logic [3:0][3:0]  lookup_count,
   input  logic [3:0][5:0]  head_slot,
   output logic [3:0]       head_counted,
-  input  logic [3:0]       increment,
+  input  logic [3:0]       increment_request,
+  output logic [3:0]       increment,
   input  logic [3:0]       decrement,
-  output logic [SLOTS-1:0] slot_idle
+  input  logic [5:0]       candidate_slot,
+  output logic             candidate_idle
 );
 
   logic [PORTS-1:0][SLOTS-1:0][3:0] count;
@@ -21,20 +23,24 @@ module rrc_directory_counts
   logic [SLOTS-1:0]                 idle_before;
   logic [PORTS-1:0]                 raised_valid;
   logic [PORTS-1:0][5:0]            raised_slot;
+  logic                             candidate_raised;
 
-  // Each core writes back its looked-up count; reset clears every count through the same gates
+  // Each core writes back its looked-up count; reset clears every count through the same gates.
+  // The reference limit is applied here, next to the look-up, and the direction of a write is
+  // taken from the early decrement, because the two never come together.
   for (genvar c = 0; c < PORTS; c++) begin : g_core
     assign lookup_count[c] = count[c][lookup_slot[c]];
     assign head_counted[c] = counted[c][head_slot[c]];
+    assign increment[c] = increment_request[c] && lookup_count[c] != 4'(MAX_REFS);
     assign write[c] = SLOTS'(increment[c] || decrement[c]) << lookup_slot[c];
 
     always_comb begin
       if (rst) begin
         updated[c] = 4'd0;
-      end else if (increment[c]) begin
-        updated[c] = lookup_count[c] + 4'd1;
-      end else begin
+      end else if (decrement[c]) begin
         updated[c] = lookup_count[c] - 4'd1;
+      end else begin
+        updated[c] = lookup_count[c] + 4'd1;
       end
     end
 
@@ -65,20 +71,20 @@ module rrc_directory_counts
   end
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_idle
-    logic raised;
-
     always_ff @(posedge clk) begin
       idle_before[s] <= !(counted[0][s] || counted[1][s] || counted[2][s] || counted[3][s]);
     end
-
-    always_comb begin
-      raised = 1'b0;
-      for (int c = 0; c < PORTS; c++) begin
-        raised = raised || (raised_valid[c] && raised_slot[c] == 6'(s));
-      end
-    end
-
-    assign slot_idle[s] = idle_before[s] && !raised;
   end
+
+  // Test only the eviction candidate of the ring, which comes from a register, so that the slot
+  // select starts early and the raised slots meet a single compare
+  always_comb begin
+    candidate_raised = 1'b0;
+    for (int c = 0; c < PORTS; c++) begin
+      candidate_raised = candidate_raised || (raised_valid[c] && raised_slot[c] == candidate_slot);
+    end
+  end
+
+  assign candidate_idle = idle_before[candidate_slot] && !candidate_raised;
 
 endmodule

@@ -30,6 +30,7 @@ module rrc_directory_headers
   logic [1:0][15:0]                  fetch_select;
   logic [1:0][1:0]                   writer;
   logic [1:0][1:0]                   reader;
+  logic [1:0][3:0]                   first_reader;
   logic [1:0]                        read_now;
 
   // Pick the lowest of four requests
@@ -110,6 +111,17 @@ module rrc_directory_headers
     assign written_slot[h] = write_slot[writer[h]][h];
     assign reader[h] = rotate4(readers, read_pointer[h]);
     assign read_now[h] = |readers && !written_valid[h];
+
+    // Mark the reader one-hot as well, as the first request in turn, for the grants
+    for (genvar k = 0; k < PORTS; k++) begin : g_first
+      logic [3:0] ahead;
+
+      for (genvar j = 0; j < PORTS; j++) begin : g_other
+        assign ahead[j] = j != k && 2'(j - read_pointer[h]) < 2'(k - read_pointer[h]);
+      end
+
+      assign first_reader[h][k] = readers[k] && !(|(readers & ahead));
+    end
     assign enable = written_valid[h] || read_now[h];
     assign address = written_valid[h] ? written_slot[h] : read_slot[reader[h]];
 
@@ -163,7 +175,8 @@ module rrc_directory_headers
 
   // Grant each port the macro of its half
   for (genvar k = 0; k < PORTS; k++) begin : g_grant
-    assign read_grant[k] = read_request[k] && read_now[read_half[k]] && reader[read_half[k]] == 2'(k);
+    assign read_grant[k] = (first_reader[0][k] && !written_valid[0])
+                           || (first_reader[1][k] && !written_valid[1]);
   end
 
 endmodule

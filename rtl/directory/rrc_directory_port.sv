@@ -10,23 +10,24 @@ module rrc_directory_port
   input  logic [1:0]        head_op,
   input  logic [5:0]        head_slot,
   input  logic [4:0]        head_tile,
-  output logic              pop,
+  output logic              stage_open,
+  output logic              stage_granted,
+  input  logic              advance,
   input  logic              match_found,
   input  logic [5:0]        match_slot,
   output logic              read_request,
   input  logic              read_grant,
   input  logic [1:0][239:0] half_data,
   input  logic [1:0][14:0]  half_entry,
-  input  logic [1:0][3:0]   half_bank,
   output logic [5:0]        lookup_slot,
   input  logic [3:0]        lookup_count,
   input  logic              head_counted,
   input  logic [63:0]       slot_sealed,
-  output logic              increment,
+  output logic              increment_request,
+  input  logic              increment,
   output logic              decrement,
   output logic              acquire_hold,
   output logic [3:0]        bank_want_early,
-  output logic [3:0]        bank_want_fresh,
   output logic [1:0]        bank_fresh,
   output logic [10:0]       bank_address,
   input  logic              bank_grant,
@@ -73,6 +74,8 @@ module rrc_directory_port
   logic [239:0] next_buffer;
 
   logic [CREDIT_BITS-1:0] credits;
+  logic [CREDIT_BITS-1:0] credits_granted;
+  logic [CREDIT_BITS-1:0] credits_kept;
 
   // Answer descriptors on their way to the output
   logic [10:0] descriptor [DELAY];
@@ -83,16 +86,14 @@ module rrc_directory_port
   logic        acquire_ahead;
   logic        buffer_hit;
   logic        head_ready;
-  logic        stage_open;
-  logic        stage_granted;
   logic        request_leave;
-  logic        advance;
   logic        entry_counted;
   logic        sealed_now;
-  logic        acquire_hit;
+  logic        acquire_ready;
   logic        segment_ready;
   logic [14:0] entry_now;
   logic        credit_ok;
+  logic        burst_more;
   logic [10:0] burst_next;
   logic        bank_request;
   logic        macro_turn;
@@ -120,11 +121,9 @@ module rrc_directory_port
   assign read_request = head_valid && head_op == OP_READ && !buffer_hit;
   assign head_ready = head_valid && (!read_request || read_grant);
 
-  // Split the advance so that the bank grant, which arrives last, passes one gate
+  // Split the advance so that the bank grant, which arrives last, passes one gate in the arbiter
   assign stage_open = head_ready && (!request_valid || (!burst_busy && answer_ready));
   assign stage_granted = head_ready && request_valid && !burst_busy;
-  assign advance = stage_open || (stage_granted && bank_grant);
-  assign pop = advance;
 
   // Only this port's answers change its core's counts, and only as the stage 3 request leaves, so a
   // request takes its reference test on entry, through the count that the leaving request writes
@@ -142,7 +141,7 @@ module rrc_directory_port
   // Stage 3: reference, header entry and candidate
   assign lookup_slot = request_slot;
   assign sealed_now = slot_sealed[request_slot];
-  assign acquire_hit = request_found && sealed_now && lookup_count != 4'(MAX_REFS);
+  assign acquire_ready = request_found && sealed_now;
   assign segment_ready = request_valid && request_op == OP_READ && request_counted;
   assign acquire_hold = request_valid && request_op == OP_ACQUIRE && request_found;
   assign credit_ok = credits != '0;
@@ -171,21 +170,21 @@ module rrc_directory_port
   assign bank_want_early = bank_request && !macro_turn ? 4'b0001 << early_bank : 4'b0000;
   assign bank_fresh[0] = bank_request && macro_turn && !request_tile[4];
   assign bank_fresh[1] = bank_request && macro_turn && request_tile[4];
-  assign bank_want_fresh = (half_bank[0] & {4{bank_fresh[0]}}) | (half_bank[1] & {4{bank_fresh[1]}});
   assign answer_ready = credit_ok && !burst_busy && request_valid && !segment_ready;
   assign issue = bank_grant || answer_ready;
   assign request_leave = !burst_busy && request_valid && issue;
 
-  // Answers of acquire, read miss, release and op 3
+  // Answers of acquire, read miss, release and op 3. The counts apply the reference limit and
+  // return the increment, so an acquire hits exactly when it increments.
   always_comb begin
     answer_kind = KIND_MISS;
     answer_slot = '0;
     answer_error = 1'b0;
     case (request_op)
       OP_ACQUIRE: begin
-        answer_kind = acquire_hit ? KIND_HIT : KIND_MISS;
-        answer_slot = acquire_hit ? request_slot : 6'd0;
-        answer_error = request_found && sealed_now && !acquire_hit;
+        answer_kind = increment ? KIND_HIT : KIND_MISS;
+        answer_slot = increment ? request_slot : 6'd0;
+        answer_error = acquire_ready && !increment;
       end
       OP_READ: begin
         answer_slot = request_slot;
@@ -201,7 +200,7 @@ module rrc_directory_port
     endcase
   end
 
-  assign increment = answer_ready && request_op == OP_ACQUIRE && acquire_hit;
+  assign increment_request = answer_ready && request_op == OP_ACQUIRE && acquire_ready;
   assign decrement = answer_ready && request_op == OP_RELEASE && request_counted;
 
   // Stage 3 register
@@ -219,24 +218,29 @@ module rrc_directory_port
     if (advance) begin
       request_op <= head_op;
       request_slot <= head_op == OP_ACQUIRE ? match_slot : head_slot;
-      request_tile <= head_tile;
       request_found <= match_found;
-      request_from_macro <= read_request;
       request_counted <= entry_counted;
-      request_bank <= next_buffer[15*head_tile[3:0] +: 2];
-    end else begin
-      entry <= entry_now;
     end
   end
 
-  // Segment engine
+  // Load the entry source every cycle, because it is read only while entry_valid is clear, which
+  // is in the cycle after an advance. Keep the entry of a waiting request the same way; the copy
+  // taken as a request leaves is never read. The advance then need not load these flops.
+  always_ff @(posedge clk) begin
+    request_tile <= head_tile;
+    request_from_macro <= read_request;
+    request_bank <= next_buffer[15*head_tile[3:0] +: 2];
+    entry <= entry_now;
+  end
+
+  // Segment engine; the bank grant only selects, because it arrives last
+  assign burst_more = burst_busy ? burst_left != 4'd1 : entry_now[14:11] != 4'd1;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       burst_busy <= 1'b0;
-    end else if (burst_busy) begin
-      burst_busy <= !(bank_grant && burst_left == 4'd1);
-    end else begin
-      burst_busy <= bank_grant && entry_now[14:11] != 4'd1;
+    end else if (bank_grant) begin
+      burst_busy <= burst_more;
     end
   end
 
@@ -287,12 +291,17 @@ module rrc_directory_port
     buffer <= half_data[fetch_half];
   end
 
-  // Response credits
+  // Response credits, both counts ready before the bank grant selects one
+  assign credits_granted = credits - CREDIT_BITS'(1) + CREDIT_BITS'(response_credit);
+  assign credits_kept = credits - CREDIT_BITS'(answer_ready) + CREDIT_BITS'(response_credit);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       credits <= CREDIT_BITS'(RSP_DEPTH);
+    end else if (bank_grant) begin
+      credits <= credits_granted;
     end else begin
-      credits <= credits - CREDIT_BITS'(issue) + CREDIT_BITS'(response_credit);
+      credits <= credits_kept;
     end
   end
 

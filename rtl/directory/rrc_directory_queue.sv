@@ -23,49 +23,68 @@ module rrc_directory_queue
 
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] read_pointer;
+  logic [POINTER_BITS-1:0] kept_pointer;
+  logic [POINTER_BITS-1:0] popped_pointer;
   logic [POINTER_BITS:0]   fill;
+  logic [POINTER_BITS:0]   kept_fill;
+  logic [POINTER_BITS:0]   popped_fill;
   logic [REQ_DEPTH-1:0][ENTRY_BITS-1:0] entry;
   logic [ENTRY_BITS-1:0]                 pushed;
   logic [ENTRY_BITS-1:0]                 head;
   logic [ENTRY_BITS-1:0]                 stay_head;
   logic [ENTRY_BITS-1:0]                 next_head;
+  logic [ENTRY_BITS-1:0]                 kept_head;
+  logic [ENTRY_BITS-1:0]                 popped_head;
+  logic                                  popped;
   logic [POINTER_BITS-1:0]               next_pointer;
 
   assign pushed = {push_op, push_tag, push_slot, push_tile};
   assign head_valid = fill != '0;
   assign {head_op, head_tag, head_slot, head_tile} = head;
 
-  // Copy the entry that the read pointer will name after this edge into a head register, so that
-  // stage 2 starts from a flop. Reset writes every entry, as the entry gates show.
+  // Copy both entries that the read pointer can name after this edge into head registers, and
+  // choose between them with the registered pop. The pop arrives last, after the bank grant, so
+  // it selects after the edge instead of before it. Reset writes every entry, as the entry gates
+  // show.
   assign next_pointer = read_pointer + POINTER_BITS'(1);
   assign stay_head = rst || (push && write_pointer == read_pointer) ? pushed : entry[read_pointer];
   assign next_head = rst || (push && write_pointer == next_pointer) ? pushed : entry[next_pointer];
 
   always_ff @(posedge clk) begin
-    if (pop) begin
-      head <= next_head;
+    kept_head <= stay_head;
+    popped_head <= next_head;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      popped <= 1'b0;
     end else begin
-      head <= stay_head;
+      popped <= pop;
     end
   end
 
-  // Pointers and fill level; the credit protocol keeps pushes within REQ_DEPTH. The pop arrives last,
-  // so it only selects between two counts.
+  assign head = popped ? popped_head : kept_head;
+
+  // Pointers and fill level; the credit protocol keeps pushes within REQ_DEPTH. The read pointer and
+  // the fill level are kept for both outcomes of the pop as well, so the pop loads only its own flop.
   always_ff @(posedge clk) begin
     if (rst) begin
       write_pointer <= '0;
-      read_pointer <= '0;
-      fill <= '0;
+      kept_pointer <= '0;
+      popped_pointer <= '0;
+      kept_fill <= '0;
+      popped_fill <= '0;
     end else begin
       write_pointer <= write_pointer + POINTER_BITS'(push);
-      if (pop) begin
-        read_pointer <= next_pointer;
-        fill <= fill + (POINTER_BITS+1)'(push) - (POINTER_BITS+1)'(1);
-      end else begin
-        fill <= fill + (POINTER_BITS+1)'(push);
-      end
+      kept_pointer <= read_pointer;
+      popped_pointer <= next_pointer;
+      kept_fill <= fill + (POINTER_BITS+1)'(push);
+      popped_fill <= fill + (POINTER_BITS+1)'(push) - (POINTER_BITS+1)'(1);
     end
   end
+
+  assign read_pointer = popped ? popped_pointer : kept_pointer;
+  assign fill = popped ? popped_fill : kept_fill;
 
   // Entries, one clock gate each
   for (genvar i = 0; i < REQ_DEPTH; i++) begin : g_entry

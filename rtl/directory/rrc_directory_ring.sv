@@ -18,7 +18,8 @@ module rrc_directory_ring
   input  logic [63:0]     slot_free,
   input  logic [63:0]     slot_open,
   input  logic [63:0]     slot_sealed,
-  input  logic [63:0]     slot_idle,
+  output logic [5:0]      candidate_slot,
+  input  logic            candidate_idle,
   output logic [3:0][5:0] open_slot,
   output logic [3:0]      close_valid,
   output logic [3:0][5:0] close_slot,
@@ -194,8 +195,9 @@ module rrc_directory_ring
   end
 
   // An acquire held in stage 3 keeps its slot, so evict and count are decided in one cycle
+  assign candidate_slot = candidate_owner;
   assign mark_evict = examine && candidate_row && slot_sealed[candidate_owner]
-                      && slot_idle[candidate_owner] && !candidate_acquired;
+                      && candidate_idle && !candidate_acquired;
 
   // Hold a cancel while the producer's page_link or last tile is in the input register
   for (genvar k = 0; k < 4; k++) begin : g_decide

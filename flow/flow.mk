@@ -132,7 +132,7 @@ build/rrc_$(1)/results/4_cts.odb: build/rrc_$(1)/results/3_place.odb flow/common
 $(1)-cts: build/rrc_$(1)/results/4_cts.odb
 
 # Global route, judged before detailed routing starts
-build/rrc_$(1)/results/5_1_grt.odb: build/rrc_$(1)/results/4_cts.odb
+build/rrc_$(1)/results/5_1_grt.odb: build/rrc_$(1)/results/4_cts.odb flow/common/global_route.tcl
 	$$(call flow_orfs,$(1)) do-5_1_grt
 
 $(1)-global-route: build/rrc_$(1)/results/5_1_grt.odb

@@ -36,6 +36,8 @@ bank_flow() {
   make --no-print-directory bank-place FLOW_CORES=$cores &&
   make --no-print-directory bank-check-floorplan FLOW_CORES=$cores &&
   make --no-print-directory bank-check-floorplan-damaged FLOW_CORES=$cores &&
+  make --no-print-directory scan-shift LEVEL=rrc_bank &&
+  make --no-print-directory scan-shift-damaged LEVEL=rrc_bank &&
   signoff run signoff/rrc_bank.toml --early build/rrc_bank/results/3_place.odb --out "$LOGS/rrc_bank-early"
 }
 
@@ -52,6 +54,8 @@ start rrc_directory-function level_function rrc_directory lock,design,bench,muta
 start rrc_bank-flow bank_flow
 start rrc_directory-early synth_early rrc_directory directory-synth
 start rrc_top-early synth_early rrc_top top-synth
+# Four-state reset simulation of the top, and its failing copy
+start reset-xcheck make --no-print-directory reset-xcheck reset-xcheck-damaged
 wait
 
 # Summary
@@ -67,8 +71,8 @@ for status in "$LOGS"/*.status; do
     tail -n 15 "$LOGS/$name.log"
   fi
 done
-if [ $((passed + failed)) -ne 6 ]; then
-  echo "ci: only $((passed + failed)) of 6 checks reported"
+if [ $((passed + failed)) -ne 7 ]; then
+  echo "ci: only $((passed + failed)) of 7 checks reported"
   failed=$((failed + 1))
 fi
 echo "ci: $passed passed, $failed failed in $SECONDS s"

@@ -73,3 +73,4 @@ export POST_CTS_TCL = flow/common/clock.tcl
 # detailed routing adds and for flat timing at the top
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
+export PRE_GLOBAL_ROUTE_TCL = flow/common/global_route.tcl

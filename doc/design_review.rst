@@ -107,8 +107,10 @@ R1 to R10: first review
      - moderate
      - A track budget for M6 and M7 over the partitions, and the read pins
        of each bank moved to the east end of its logic band.
-     - Top global route with its congestion map and M6 use by region (not
-       run yet).
+     - Top trial global route (run record rrc_top_place): 1,184 nets cross
+       the east bank column, 810 of them on M6, which is 24.6% of its free
+       tracks. The route does not converge elsewhere (103,253 overflow),
+       and no congestion map by region exists yet.
 
 S1 to S6: second reading
 ------------------------
@@ -171,7 +173,8 @@ S1 to S6: second reading
      - moderate
      - M6 straps over the partitions take at most one tenth of the tracks,
        which leaves 2,430 signal tracks at three quarters use.
-     - Top power grid and global route (not run yet).
+     - Top trial global route (run record rrc_top_place): straps take 244
+       of the 3,543 M6 tracks at the east bank column (6.9%).
 
 Found in later work
 -------------------

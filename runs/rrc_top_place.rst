@@ -76,6 +76,67 @@ The next paths are ordinary port paths: the response port's head register
 to rsp outputs (-99.0 ps, three stages) and rsp3_ready into the response
 buffer's write pointer and clock gates (-90.9 ps).
 
+Registered port hold
+--------------------
+
+The top's synchronizer now has four stages, and each of the twelve port
+units keeps its own hold register, loaded from the decode of stages two and
+three (commit 031b5c0). The ports close on the third edge after rst_n falls,
+as the specification and the top bench now say. The run placed the top
+from that RTL on the same partition views as above, so its figures are
+estimates too. All twelve hold registers survive synthesis, and their
+inputs meet timing by 225 to 468 ps.
+
+===================== ================ ================
+Item                  before           registered hold
+===================== ================ ================
+setup, SS             -679.2 ps        -185.3 ps
+TNS                   -8,449.6 ps      -9,817.3 ps
+failing endpoints     151              214
+hold                  +22.5 ps         +23.2 ps
+max slew              404              507
+cells (own logic)     6,711.7 um2      6,949.8 um2
+===================== ================ ================
+
+The reset path has left the worst paths. What remains::
+
+    rsp3_valid  hold_copy/QN -> AND3 (176 ps) -> output2392 -> pin   -185.3 ps
+    rsp3_last   head -> output buffer -> pin                          -136.0 ps
+    east port registers from u_core_reset_sync/stage[3], 14 buffers   -161.5 ps
+
+The placer left the output buffer of rsp3_valid at (368.0, 4.9) um, 100 um
+from its pin at (462.2, 105.2) um, which costs 153 ps of wire. The output
+buffers belong to no fence, and the logic reset of the east strip still
+comes from one register. Both are listed as L3 in the review table.
+
+Trial global route and M6 at the east bank column
+-------------------------------------------------
+
+The same run's report routed the placed top globally (M2 to M7, no
+adjustment, 15 congestion iterations, 54 minutes). It does not converge::
+
+    Layer   Resource   Demand    Usage   Overflow
+    M2        636645   307746   48.34%     13,624
+    M4        653800   306962   46.95%     22,355
+    M6       1111093   709739   63.88%     60,274
+    M7       1862330   335339   18.01%      2,340
+    Total    5745603  2442523   42.51%    103,253
+
+    east bank column cut at x 246.564 um, y 2.196 to 228.948 um
+    nets crossing the cut: 1184, on M6: 810
+    M6 tracks at the cut: 3543, under straps: 244 (6.9 %), free: 3299
+    M6 use at the cut: 24.6 % of the free tracks
+
+The power straps take 6.9% of the M6 tracks at the cut, inside the
+specification's tenth and the plan's quarter, and signals use a quarter of
+the rest, so the column cut itself is within budget. The report does not
+locate the overflow by region, and no congestion map of this run was
+drawn, so where M6 overflows is not known yet. With global route parasitics the
+worst setup path is -459.6 ps, all on write-bus data into the banks. That
+run used the bank view with the old pin order, grouped by producer; the
+bank's pins are now interleaved by bit, and the top has not been placed
+on the new view yet.
+
 .. image:: rrc_top_place.png
    :width: 480
    :alt: rrc_top placed, banks in two columns, directory to the east, port units in the strips

@@ -4,9 +4,13 @@ Runs
 Each row is one run that reached the stage given. Timing is at the slow
 corner (SS, 0.63 V, 100 C), 943 ps, with placement parasitics, and with
 ideal clocks up to placement. Overflow is the trial global route's total
-(M2 to M5 for the partitions, 25% adjustment). No run has been routed yet,
-so there is no DRC count. Rows of the top rest on partition views with
-placement parasitics and typical-only SRAM models, so they are estimates.
+(M2 to M5 for the partitions at 25% adjustment, M2 to M7 for the top).
+Sign-off rows give ``signoff run`` figures on the routed level: setup at
+the slow corner, hold at the worst mode and corner, DRC as the count of
+judged errors. The two bank rows at 12 and 16 um are trials of 4 threads
+at the slow corner alone. Rows of the top rest on partition views with
+placement parasitics and typical-only SRAM models, so they are estimates,
+and every figure on an SRAM path rests on the SRAMs' typical-only views.
 
 =============================== =============== ======== ========== ======= ========== ===== ========== =====
 Run                             Stage           WNS ps   TNS ps     hold ps overflow   DRC   cells um2  util
@@ -21,6 +25,13 @@ rrc_directory, 4fc4e45          detailed place  -178.8   -125,677.1 -3.2    0   
 rrc_directory, 8420bbc          detailed place  -43.8    -15,557.3  -0.2    0          n/a   7,250.2    53.7%
 rrc_directory, 72156a3          detailed place  -145.3   -114,117.6 -4.3    0          n/a   7,324.3    54.0%
 rrc_top, first                  detailed place  -679.2   -8,449.6   +22.5   n/a        n/a   6,711.7    35.2%
+rrc_bank, bit pins, 12 um       detailed place  +0.5     0.0        -8.1    0          n/a   1,377.4    52.1%
+rrc_bank, bit pins, 16 um       detailed place  +35.3    0.0        -8.4    0          n/a   1,379.1    52.1%
+rrc_bank, first routed          sign-off        -19.5    -168.7     -2.8    0          0     1,756.9    n/a
+rrc_bank, 20bb851               detailed place  +80.1    0.0        -8.3    0          n/a   1,383.4    52.1%
+rrc_bank, 20bb851               sign-off        -38.2    -847.3     -22.9   0          0     1,768.0    n/a
+rrc_directory, 0e6ac5d          detailed place  -2.7     -10.5      -1.1    0          n/a   7,344.7    54.1%
+rrc_top, 031b5c0                detailed place  -185.3   -9,817.3   +23.2   103,253    n/a   6,949.8    36.5%
 =============================== =============== ======== ========== ======= ========== ===== ========== =====
 
 The top's utilization is that of its free rows (strips and channels); 85.7%
@@ -35,4 +46,7 @@ Records:
   which does not converge.
 * rrc_directory_place.rst: seven runs of the directory's placement, each
   with its RTL fix.
-* rrc_top_place.rst: the top placed on partition views.
+* rrc_top_place.rst: the top placed on partition views, the registered
+  port hold and the top's trial global route with its M6 use.
+* rrc_bank_route.rst: the bank's new floorplan, clock tree, routing and
+  its two sign-off runs.

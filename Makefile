@@ -44,7 +44,7 @@ ODB ?= build/$(LEVEL)/results/3_place.odb
 SIM ?= icarus
 FRONTEND ?= slang
 
-.PHONY: scan-shift scan-shift-damaged reset-xcheck reset-xcheck-damaged
+.PHONY: scan-shift scan-shift-damaged reset-xcheck reset-xcheck-damaged units-bench
 
 # Shift a pattern through every scan chain of a placed level
 scan-shift:
@@ -73,3 +73,14 @@ reset-xcheck-damaged:
 	@grep -q "unknown control outputs after reset" build/reset_xcheck/damaged.txt || \
 	  { tail -5 build/reset_xcheck/damaged.txt; echo "reset_xcheck failed for another reason"; exit 1; }
 	@grep "cycles checked" build/reset_xcheck/damaged.txt
+
+# Bench of the top's port units, APB bridge and registers on their own
+TOP_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/rrc_top.json"))["files"]))')
+
+units-bench:
+	@mkdir -p build/units
+	verilator --binary -j 4 --timing -Wno-fatal -Wno-lint -Wno-style --top-module rrc_top_units_tb \
+	  -Mdir build/units/obj $(TOP_FILES) tb/models/*.v scripts/models/asap7_icg.v tests/rrc_top_units_tb.sv \
+	  > build/units/build.log
+	set -o pipefail; build/units/obj/Vrrc_top_units_tb | tee build/units/run.log
+	grep -q '^PASS rrc_top_units_tb' build/units/run.log

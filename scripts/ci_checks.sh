@@ -54,8 +54,10 @@ start rrc_directory-function level_function rrc_directory lock,design,bench,muta
 start rrc_bank-flow bank_flow
 start rrc_directory-early synth_early rrc_directory directory-synth
 start rrc_top-early synth_early rrc_top top-synth
-# Four-state reset simulation of the top, and its failing copy
+# Four-state reset simulation of the top with its failing copy, and the
+# bench of the top's units
 start reset-xcheck make --no-print-directory reset-xcheck reset-xcheck-damaged
+start units-bench make --no-print-directory units-bench
 wait
 
 # Summary
@@ -71,8 +73,8 @@ for status in "$LOGS"/*.status; do
     tail -n 15 "$LOGS/$name.log"
   fi
 done
-if [ $((passed + failed)) -ne 7 ]; then
-  echo "ci: only $((passed + failed)) of 7 checks reported"
+if [ $((passed + failed)) -ne 8 ]; then
+  echo "ci: only $((passed + failed)) of 8 checks reported"
   failed=$((failed + 1))
 fi
 echo "ci: $passed passed, $failed failed in $SECONDS s"

@@ -69,6 +69,11 @@ syndrome is formed from the SRAM read data ahead of the data register.
 Sign-off runs
 -------------
 
+The slice of 20bb851 reads +47.6 ps at placement (slow corner, placement
+parasitics, no overflow in the trial global route), -10.6 ps of setup
+and -5.3 ps of hold after the tree's repair, and -5.1 ps of setup after
+the repair at global route, all from the flow's own reports.
+
 =================================== ============== ==============
 Item                                first routed   second routed
 =================================== ============== ==============

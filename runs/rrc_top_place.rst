@@ -137,6 +137,18 @@ run used the bank view with the old pin order, grouped by producer; the
 bank's pins are now interleaved by bit, and the top has not been placed
 on the new view yet.
 
+Views of the routed bank
+------------------------
+
+A placement of the top on the routed bank's views (commit 973ed7b) and the
+directory's placed views was stopped in its setup repair at -445.3 ps.
+The routed view carries the bank's clock insertion delay (about 380 ps at
+the slow corner) in its arcs, while the top's clock is still ideal at
+placement, so every path into or out of a bank looks that much later.
+Until the top has its own tree, its placement must set the partitions'
+insertion delay as clock latency on their clock pins, or be judged on
+views with an ideal clock. No figure of that run is used.
+
 .. image:: rrc_top_place.png
    :width: 480
    :alt: rrc_top placed, banks in two columns, directory to the east, port units in the strips

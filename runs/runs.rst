@@ -28,7 +28,7 @@ rrc_top, first                  detailed place  -679.2   -8,449.6   +22.5   n/a 
 rrc_bank, bit pins, 12 um       detailed place  +0.5     0.0        -8.1    0          n/a   1,377.4    52.1%
 rrc_bank, bit pins, 16 um       detailed place  +35.3    0.0        -8.4    0          n/a   1,379.1    52.1%
 rrc_bank, first routed          sign-off        -19.5    -168.7     -2.8    0          0     1,756.9    n/a
-rrc_bank, 20bb851               detailed place  +80.1    0.0        -8.3    0          n/a   1,383.4    52.1%
+rrc_bank, 20bb851               detailed place  +47.6    0.0        -8.4    0          n/a   1,382.0    52.1%
 rrc_bank, 20bb851               sign-off        -38.2    -847.3     -22.9   0          0     1,768.0    n/a
 rrc_directory, 0e6ac5d          detailed place  -2.7     -10.5      -1.1    0          n/a   7,344.7    54.1%
 rrc_top, 031b5c0                detailed place  -185.3   -9,817.3   +23.2   103,253    n/a   6,949.8    36.5%

@@ -127,3 +127,45 @@ top's constraints must give back when the top's own paths are timed.
 .. image:: rrc_directory_place.png
    :width: 240
    :alt: rrc_directory placed, header macros at the west ends
+
+Grant out of the queue and slot paths
+-------------------------------------
+
+Commit 0e6ac5d took the grant out of the long paths. The arbiter decodes
+the header macro's bank itself, picks each port's bank without write_due
+(which blocks only in the last gate) and computes each port's advance, so
+the grant passes one gate to the stage registers. The request queue keeps
+its head, read pointer and fill level for both outcomes of the pop, the
+port loads its request fields every cycle, and the counts test idleness
+only for the ring's eviction candidate. The directory bench was also run
+against the old RTL in lockstep, output by output and cycle by cycle, on
+the six runs and 12 more seeds, without a mismatch.
+
+========================================= ====== ========== ==== ======== ========= =====
+RTL                                       WNS ps TNS ps     hold overflow cells um2 util
+========================================= ====== ========== ==== ======== ========= =====
+0e6ac5d, both corners, 8 threads          -2.7   -10.5      -1.1 0        7,344.7   54.1%
+========================================= ====== ========== ==== ======== ========= =====
+
+The worst paths now run from a request queue's pop register through the
+slot table's tag compare and lowest-slot encoder to the port's lookup slot::
+
+    slack_ps delay_ps stages  start                                    end
+        -2.7    891.5     21  g_queue[1].u_queue/popped$_SDFF_PP0_/QN  g_port[1].u_port/lookup_slot[2]$_DFFE_PP_/D
+        -0.8    885.0      8  rsp_credit[3]                            g_port[3].u_port/credits[2]$_SDFF_PP0_/D
+
+First clock tree and global route
+---------------------------------
+
+The same database went through the clock tree and global route for the
+first time (flow of 20bb851). The tree step took 35 minutes, most of it in
+hold repair at both corners (4,455 endpoints before repair), and left
+-73.8 ps of setup and -5.6 ps of hold. Global route took 37 minutes with
+no overflow (M2 39%, M3 49% used), and its repair ended at -80.3 ps of
+setup, on the address of header macro 0::
+
+    final | ... | -79.136 | -636.3 | -4837.4 | 205 | u_headers/g_macro[0].u_sram/u_macro/addr_in[1]
+    [INFO FLW-0009] Clock clk slack -80.319
+
+Detailed routing was started on that database; its result and the
+directory's first sign-off run are not part of this record.

@@ -31,6 +31,8 @@ rrc_bank, first routed          sign-off        -19.5    -168.7     -2.8    0   
 rrc_bank, 20bb851               detailed place  +47.6    0.0        -8.4    0          n/a   1,382.0    52.1%
 rrc_bank, 20bb851               sign-off        -38.2    -847.3     -22.9   0          0     1,768.0    n/a
 rrc_directory, 0e6ac5d          detailed place  -2.7     -10.5      -1.1    0          n/a   7,344.7    54.1%
+rrc_directory, 0e6ac5d          clock tree      -73.8    n/a        -5.6    n/a        n/a   n/a        n/a
+rrc_directory, 0e6ac5d          global route    -80.3    n/a        n/a     0          n/a   n/a        n/a
 rrc_top, 031b5c0                detailed place  -185.3   -9,817.3   +23.2   103,253    n/a   6,949.8    36.5%
 =============================== =============== ======== ========== ======= ========== ===== ========== =====
 
@@ -44,8 +46,8 @@ Records:
 * rrc_bank_place.rst: the bank slice placed at 943 ps.
 * rrc_bank_clock.rst: the bank's clock tree and its first global route,
   which does not converge.
-* rrc_directory_place.rst: seven runs of the directory's placement, each
-  with its RTL fix.
+* rrc_directory_place.rst: the directory's placement runs, each with its
+  RTL fix, and its first clock tree and global route.
 * rrc_top_place.rst: the top placed on partition views, the registered
   port hold and the top's trial global route with its M6 use.
 * rrc_bank_route.rst: the bank's new floorplan, clock tree, routing and

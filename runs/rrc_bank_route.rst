@@ -112,9 +112,12 @@ hold buffers (an HB4xp67 and four BUFx2 on wr3_data[14]) were sized with
 10 ps of hold margin at placement parasitics and run 38 ps too long at the
 slow corner after routing. The rst_n miss is in the test modes only, which
 the flow does not time. The slow clock edge is on the leaf
-clknet_leaf_4_fetch_clk (a BUFx24 driving 31 flops within 26 by 12 um),
-which the routed wire made far slower than the tree step estimated; why
-was not found in this session. The stitched chains end straight on
+clknet_leaf_4_fetch_clk, a BUFx24 at (114, 75) um driving 30 flops. Half
+of them sit in the pin channel west of the east high-data SRAM (x 110 to
+114 um) and half in the east region beyond it (x 134 to 136 um), so the
+leaf's 26 um cluster straddles a macro that no horizontal layer crosses,
+and its wire (25 fF) runs round it. The tree's clusters must not span a
+macro. The stitched chains end straight on
 scan_out[0] and scan_out[3] without the port buffer that the other
 outputs have.
 

@@ -214,10 +214,20 @@ proc ::rrc::scan::stitch {chains scan_in scan_out async_ports} {
     set out [$block findBTerm [format $scan_out $k]]
     set old [$out getNet]
     $out disconnect
-    $out connect $previous
     if {$old ne "NULL"} {
       remove_dead_ties $old
     }
+
+    # Drive the scan output through a port buffer of its own, placed at the
+    # chain's last flop, because the last flop's output also feeds logic
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "scan_out_buffer_$k"]
+    set buffered [odb::dbNet_create $block "scan_out_buffered_$k"]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $buffered
+    $out connect $buffered
+    lassign [[lindex $chain end] getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
     lappend lengths [llength $chain]
     set start [expr {$end + 1}]
   }

@@ -62,10 +62,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # Balance the levels below the clock gates against the ungated leaves, since
 # most registers sit behind a gate and the port registers must stay near the
 # mean arrival that the port budgets count from. Leaf clusters are kept within
-# 30 um, because the few ungated registers lie far apart and their leaves
-# broke the clock slew limit at the typical corner.
+# 15 um, narrower than a 256x128 SRAM, because a leaf whose flops sat on both
+# sides of one ran its wire round the macro and broke the clock slew limit.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
-  -sink_clustering_max_diameter 30
+  -sink_clustering_max_diameter 15
 export POST_CTS_TCL = flow/common/clock.tcl
 
 # Routing

@@ -359,6 +359,16 @@ gives the slot to a new row, port 0 reads once its acquire has answered, and
 ports 1, 2 and 3 read right behind their acquires, so that no port may use the
 old half.
 
+The basic run ends with every producer stopped mid-row while it holds its
+last tile's fields, once at tile 15 and once at tile 31 of a row that has
+just been followed by the next, while each port reads from the two header
+halves in turn with exact timing. The lap run, four passes with a reset
+between them, polls every row's seal through the first lap of the ring,
+holds one producer back until it takes page 57 as a spare, and after the
+wrap opens a row of 12 pages from it, so that page 57 links into the next
+lap; all 32 tiles are read back with their addresses checked. Idle
+producer fields are driven with noise from the bench's own generator.
+
 Mutants
 -------
 

@@ -37,7 +37,7 @@ model = ["tb/models/fakeram7_256x32.v"]
 [[extra_bench]]
 top = "rrc_directory_tb"
 files = ["tb/models/fakeram7_64x256.v", "tests/rrc_directory_tb.sv"]
-plusargs = ["+test=basic", "+test=contention", "+test=ring", "+test=cancel", "+test=reset", "+test=random"]
+plusargs = ["+test=basic", "+test=contention", "+test=ring", "+test=cancel", "+test=reset", "+test=random", "+test=lap"]
 
 # Reset and test
 [[crossing]]

@@ -225,6 +225,9 @@ module rrc_directory_tb;
   bit  producer_pause [4];
   bit  producer_no_start [4];
   bit  producer_no_link [4];
+  bit  producer_hold_fields [4];
+  int  producer_stop_tile [4];
+  int  producer_stop_beat [4];
   int  producer_open_step [4];
   int  producer_use_edge [4];
   int  producer_grant_edge [4];
@@ -246,6 +249,19 @@ module rrc_directory_tb;
   bit  message_cancel_drained [4];
   bit  message_revoke_ack [4];
   bit  message_revoke_kept [4];
+  int  sent_hdr_tile [4];
+  int  sent_hdr_start [4];
+  int  sent_hdr_length [4];
+  int  sent_row_tag [4];
+  logic [31:0] noise_state = 32'h2545_f491;
+
+  // Draw field noise from a generator of its own, so that the runs' other random choices stay put
+  function automatic int noise(input int limit);
+    noise_state ^= noise_state << 13;
+    noise_state ^= noise_state >> 17;
+    noise_state ^= noise_state << 5;
+    return int'(noise_state % (limit + 1));
+  endfunction
   logic [255:0] up_line [UP];
   logic [63:0]  down_line [DOWN];
 
@@ -323,6 +339,10 @@ module rrc_directory_tb;
       producer_open_step[k] = NONE;
       producer_use_edge[k] = NONE;
       producer_grant_edge[k] = NONE;
+      sent_hdr_tile[k] = 0;
+      sent_hdr_start[k] = 0;
+      sent_hdr_length[k] = 0;
+      sent_row_tag[k] = 0;
       write_pending_row[k][0] = NONE;
       write_pending_row[k][1] = NONE;
       port_send[k].delete();
@@ -769,6 +789,9 @@ module rrc_directory_tb;
       move = 1'b0;
     end
     r = producer_row[k];
+    if (move && producer_tile[k] == producer_stop_tile[k] && producer_beat[k] == producer_stop_beat[k]) begin
+      move = 1'b0;
+    end
     if (move && producer_offset[k] == 32) begin
       if (producer_spare_valid[k] && !producer_no_link[k]) begin
         producer_use_edge[k] = n + UP;
@@ -932,6 +955,29 @@ module rrc_directory_tb;
         producer_receive(k, n, down_line[DOWN-1]);
         producer_step(k, n);
       end
+    end
+
+    // Fill the fields that go without their valid: the last values sent, or noise
+    for (int k = 0; k < 4; k++) begin
+      if (message_hdr_valid[k]) begin
+        sent_hdr_tile[k] = message_hdr_tile[k];
+        sent_hdr_start[k] = message_hdr_start[k];
+        sent_hdr_length[k] = message_hdr_length[k];
+      end else if (producer_hold_fields[k]) begin
+        message_hdr_tile[k] = sent_hdr_tile[k];
+        message_hdr_start[k] = sent_hdr_start[k];
+        message_hdr_length[k] = sent_hdr_length[k];
+      end else begin
+        message_hdr_tile[k] = noise(31);
+        message_hdr_start[k] = noise(2047);
+        message_hdr_length[k] = noise(15);
+      end
+      if (message_row_open[k]) begin
+        sent_row_tag[k] = message_row_tag[k];
+      end else begin
+        message_row_tag[k] = producer_hold_fields[k] ? sent_row_tag[k] : noise(16'hffff);
+      end
+      if (!message_revoke_ack[k]) message_revoke_kept[k] = producer_hold_fields[k] ? 1'b0 : 1'(noise(1));
     end
 
     // Pack the producer messages into the up line
@@ -1120,6 +1166,9 @@ module rrc_directory_tb;
       producer_pause[k] = 1'b0;
       producer_no_start[k] = 1'b0;
       producer_no_link[k] = 1'b0;
+      producer_hold_fields[k] = 1'b0;
+      producer_stop_tile[k] = NONE;
+      producer_stop_beat[k] = NONE;
       producer_gap[k] = gap;
       producer_store_delay[k] = 8;
       producer_drain_delay[k] = 30;
@@ -1327,6 +1376,45 @@ module rrc_directory_tb;
     id = send(0, int'(OP_READ), 0, slot_a, 12, 1'b1);
     id = send(3, int'(OP_READ), 0, slot_b, 31, 1'b1);
     wait_ports(400);
+
+    // Every producer stops in the middle of a row, holding the fields of its last tile: tile 15
+    // after the low half, then tile 31 of the previous row right after the next row_open. No
+    // header write is due, so reads on both header macros keep their exact timing.
+    $display("phase: header fields held between tile pulses");
+    for (int half = 0; half < 2; half++) begin
+      for (int k = 0; k < 4; k++) begin
+        producer_hold_fields[k] = 1'b1;
+        producer_stop_tile[k] = (half == 0) ? 16 : 0;
+        producer_stop_beat[k] = (half == 0) ? 0 : 1;
+        rows[k] = new_row(k, 4);
+        producer_queue[k].push_back(rows[k]);
+      end
+      for (int k = 0; k < 4; k++) begin
+        while (producer_row[k] != rows[k] || producer_tile[k] != producer_stop_tile[k]
+               || producer_beat[k] != producer_stop_beat[k]) begin
+          @(step_done);
+          if (edge_count > MAX_EDGES - 100) fail($sformatf("producer %0d never reached its stop", k));
+        end
+      end
+      cycles(UP + 8);
+      for (int p = 0; p < 4; p++) begin
+        acquire(p, a, slot_a);
+        for (int i = 0; i < 8; i++) begin
+          id = send(p, int'(OP_READ), 0, slot_a, (i % 2 == 0) ? 3 : 18, 1'b1);
+        end
+        id = send(p, int'(OP_RELEASE), 0, slot_a, 0, 1'b1);
+        wait_port(p, 200);
+      end
+      for (int k = 0; k < 4; k++) begin
+        producer_stop_tile[k] = NONE;
+        producer_stop_beat[k] = NONE;
+      end
+      wait_rows(400);
+    end
+    for (int k = 0; k < 4; k++) begin
+      producer_hold_fields[k] = 1'b0;
+      wait_sealed(rows[k], 200);
+    end
   endtask
 
   // write_due, bank conflicts and response credits
@@ -1895,6 +1983,88 @@ module rrc_directory_tb;
     wait_ports(8000);
   endtask
 
+  // Write rows one at a time on producer k, each polled until it hits, until the ring has
+  // granted a number of pages
+  task automatic poll_rows(input int k, input int grants);
+    int r;
+    int slot;
+    while (grant_count < grants) begin
+      r = new_row(k, 0);
+      producer_queue[k].push_back(r);
+      poll_until_hit(k, r, 400, slot);
+    end
+  endtask
+
+  // First lap of the ring with every seal polled, then a row opened in a spare taken before the
+  // wrap, so that its first page links to a page of the next lap. Each producer takes the old
+  // spare in turn, after a reset, and the store delay moves the seals by a cycle each time.
+  task automatic test_lap();
+    int r;
+    int slot;
+    int id;
+    int base;
+    int others [3];
+    int first;
+
+    for (int k = 0; k < 4; k++) begin
+      if (k > 0) begin
+        reset_directory(5);
+        sealed_rows.delete();
+      end
+      base = grant_count;
+      first = row_total;
+      for (int j = 0; j < 3; j++) begin
+        others[j] = (j < k) ? j : j + 1;
+      end
+      start_producers(0);
+      for (int j = 0; j < 4; j++) begin
+        producer_store_delay[j] = 8 + k;
+      end
+      producer_enabled[k] = 1'b0;
+      $display("phase: seal of every row on the first lap, producer %0d waiting", k);
+      fork
+        poll_rows(others[0], base + 48);
+        poll_rows(others[1], base + 48);
+        poll_rows(others[2], base + 48);
+      join
+      poll_rows(others[0], base + 57);
+      slot = 0;
+      for (int i = first; i < row_total; i++) begin
+        if (row_slot_seen[i] > slot) slot = row_slot_seen[i];
+      end
+      $display("  %0d pages granted, highest slot %0d", grant_count - base, slot);
+      producer_enabled[k] = 1'b1;
+      while (!producer_spare_valid[k]) @(step_done);
+      $display("  producer %0d holds page %0d", k, producer_spare[k]);
+
+      $display("phase: row of producer %0d in an old spare after the ring wraps", k);
+      feeding = 1'b1;
+      fork
+        feed_producer(others[0], 0, 0);
+        feed_producer(others[1], 0, 0);
+        feed_producer(others[2], 0, 0);
+      join_none
+      while (grant_count < base + 64 + 8) begin
+        @(step_done);
+        if (edge_count > MAX_EDGES - 100) fail("ring never wrapped");
+      end
+      r = new_row(k, 1);
+      producer_queue[k].push_back(r);
+      feeding = 1'b0;
+      wait_rows(4000);
+      wait_sealed(r, 200);
+      $display("  row %0d pages %0d %0d %0d", r, row_pages[r][0], row_pages[r][1], row_pages[r][2]);
+      if (row_pages[r][1] >= row_pages[r][0]) fail("the row's first link does not cross the ring's wrap");
+      acquire(k, r, slot);
+      if (slot == NONE) fail("row across the wrap missed");
+      for (int t = 0; t < 32; t++) begin
+        id = send(k, int'(OP_READ), 0, slot, t, 1'b1);
+      end
+      id = send(k, int'(OP_RELEASE), 0, slot, 0, 1'b1);
+      wait_ports(1000);
+    end
+  endtask
+
   task automatic run_test();
     case (test_name)
       "basic": test_basic();
@@ -1903,6 +2073,7 @@ module rrc_directory_tb;
       "cancel": test_cancel();
       "reset": test_reset();
       "random": test_random();
+      "lap": test_lap();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_ports(8000);
@@ -1939,6 +2110,9 @@ module rrc_directory_tb;
     for (int p = 0; p < 4; p++) begin
       port_credit_delay[p] = 1;
       producer_enabled[p] = 1'b0;
+      producer_hold_fields[p] = 1'b0;
+      producer_stop_tile[p] = NONE;
+      producer_stop_beat[p] = NONE;
       producer_beats[p] = 0;
     end
     clear_models();

@@ -167,5 +167,7 @@ setup, on the address of header macro 0::
     final | ... | -79.136 | -636.3 | -4837.4 | 205 | u_headers/g_macro[0].u_sram/u_macro/addr_in[1]
     [INFO FLW-0009] Clock clk slack -80.319
 
-Detailed routing was started on that database; its result and the
-directory's first sign-off run are not part of this record.
+Detailed routing was started on that database (8 threads) and stopped
+unfinished after about an hour, at 90% of its first pass with 14,181
+violations, so that this state could land. The directory has no routed
+database and no sign-off run yet.

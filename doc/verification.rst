@@ -160,7 +160,7 @@ Checks in every cycle
 * Every answer belongs to a request of its own port, in request order, and
   answers with no request outstanding fail.
 * Data is zero on hit, miss and release answers, and last is high on them.
-* scan_out is 0.
+* scan_out is 0 while test_mode is low, and never unknown while it is high.
 * From the third clk edge after rst_n falls (at once in test mode),
   every wrN_ready, reqN_ready and rspN_valid is low. After rst_n rises, all
   eight readies are seen high within 8 cycles.

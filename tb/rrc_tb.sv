@@ -335,7 +335,8 @@ module rrc_tb;
         if (s_rsp_valid[p] === 1'b1 && $isunknown({s_rsp_kind[p], s_rsp_slot[p], s_rsp_last[p], s_rsp_error[p], s_rsp_data[p]}))
           fail($sformatf("unknown field on rsp%0d while valid", p));
       end
-      if (scan_out !== 5'b0) fail($sformatf("scan_out is %b in functional operation", scan_out));
+      if (!test_mode && scan_out !== 5'b0) fail($sformatf("scan_out is %b in functional operation", scan_out));
+      if (test_mode && $isunknown(scan_out)) fail($sformatf("scan_out is %b in test mode", scan_out));
 
       // Check the ports in core reset
       if (!rst_n && edges >= fall_edge + (test_mode ? 0 : 2)) begin

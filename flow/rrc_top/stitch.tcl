@@ -53,9 +53,10 @@ foreach inst [$block getInsts] {
   set key [expr {$index % 2 ? -$y : $y}]
   dict lappend domains $port [list $index $key $inst]
 }
+# Sort by column after the position in it; lsort keeps equal keys in order
 foreach port [dict keys $domains] {
   set sorted [lsort -integer -index 1 [dict get $domains $port]]
-  dict set domains $port [lmap entry [lsort -integer -index 0 -stable $sorted] {lindex $entry 2}]
+  dict set domains $port [lmap entry [lsort -integer -index 0 $sorted] {lindex $entry 2}]
 }
 
 # Keep each synchronizer's second stage right behind its first: the
@@ -76,6 +77,7 @@ foreach inst [$block getInsts] {
     dict set pairs $name $second
   }
 }
+# Sort by column after the position in it; lsort keeps equal keys in order
 foreach port [dict keys $domains] {
   set order [dict get $domains $port]
   dict for {first second} $pairs {

@@ -6,6 +6,7 @@ JOBS ?= 4
 
 -include flow/flow.mk
 -include flow/rrc_top/top.mk
+-include eco/eco.mk
 
 .PHONY: help check ci model signoff bench
 

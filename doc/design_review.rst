@@ -56,7 +56,10 @@ R1 to R10: first review
      - page_wait reaches the top's register block in the base. Spare
        clusters of two flops and eight gates sit beside the status register
        and the APB read path. The bit itself is not built into the base.
-     - Respin rehearsal on the first routed database (not run yet).
+     - Respin rehearsal (run record rrc_respin_rehearsal). The bank's
+       change fits the arbiter's clusters and proves equivalent; the top's
+       needs 8 NOR2 gates where the clusters hold 2, and fits only with grid
+       spares up to 10.3 um away.
    * - R5
      - Reference counts behind a clock gate that is off during a core reset
        keep their value. A registered ready that is still high on the reset

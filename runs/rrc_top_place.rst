@@ -149,6 +149,84 @@ Until the top has its own tree, its placement must set the partitions'
 insertion delay as clock latency on their clock pins, or be judged on
 views with an ideal clock. No figure of that run is used.
 
+Routed views, spares, scan and port buffers
+-------------------------------------------
+
+The top was placed again (commit 679a5cd) with the flow past placement:
+the partitions' insertion delay as latency on their clock pins, spare
+clusters, the top's scan stitch, and the port buffers moved to their pins.
+Its partition views were written by flow/rrc_top/abstract.tcl from routed
+databases before their ECO round, the directory from the run of
+rrc_directory_route and the bank from that of rrc_bank_route (before its
+spares), one corner a session. They are trial views, kept outside the
+repository, and the figures below are estimates.
+
+::
+
+    [INFO FLW-0949] Inserted 357 spare clusters (353 on a 7.5 by 10.0 um grid), 265.5 um2, 4.08 % of 6503.8 um2 of cells.
+    [INFO FLW-0975] Stitched the clk scan flops into chains of 2651, 2651, 2651, 2651.
+    [INFO FLW-0976] Stitched 88 apb_clk scan flops into chain 4.
+    [INFO FLW-0941] Moved 2394 port buffers to their pins.
+
+The first attempt stopped in the stitch on ``lsort -stable``, which Tcl
+8.6 does not have. The port paths of the earlier run are gone from the
+worst list. What remains crosses the die between a partition and the
+register block or the port strips:
+
+=============================================== ========== ============
+Path                                            slack ps   stages
+=============================================== ========== ============
+u_bank1/inject_taken to inject_valid[1]         -278.0     14
+u_bank0/alive to g_write[3] hold_copy           -175.4     13
+u_bank0/rdata_uncorrectable to response head    -124.7     14
+rsp3_ready to a response entry's clock gate     -86.3      8
+u_directory/rsp_kind[4] to response head        -84.0      11
+=============================================== ========== ============
+
+    wns -278.0 ps, tns -17063.1 ps, 433 failing endpoints, worst hold 21.0 ps
+
+The inject_taken path runs through three wire buffers to the register
+block and then, after its logic, 217 ps of slew and 71 ps of wire back to
+the inject_valid register. These are RTL paths with logic at both ends of
+a long wire.
+
+Congestion by region
+~~~~~~~~~~~~~~~~~~~~
+
+The report's trial global route (M2 to M7, no adjustment, 15 congestion
+iterations, 26 min 38 s at 4 threads) ends with 40,053 overflow, against
+103,253 in the earlier run on the views with the old pin order::
+
+    Layer   Resource   Demand    Usage   Overflow
+    M2        634606   336572   53.04%     2,618
+    M4        653295   324933   49.74%     8,207
+    M6       1111093   605868   54.53%    24,733
+    M7       1862330   250370   13.44%     1,591
+    Total    5743019  2220642   38.67%    40,053
+
+    overflow by region and layer (11681 congested gcell entries)
+    channels       4372      over u_bank2   4115      over u_directory  6049
+    over u_bank0   1063      over u_bank3   4714      west strip          55
+    over u_bank1    874      east strip        1
+
+    nets crossing the cut: 1170, on M6: 798
+    M6 tracks at the cut: 3543, under straps: 244 (6.9 %), free: 3299
+    M6 use at the cut: 24.2 % of the free tracks
+
+.. image:: rrc_top_place_congestion.png
+   :width: 480
+   :alt: congested gcells of the top's trial global route, over the east bank column and the directory at mid-height
+
+The congestion lies at mid-height, along the channel between the bank rows
+and over the east bank column and the directory's west half, where the
+read crossbar sits (3,088 of its 4,844 cells in the channel beside the
+directory and 1,260 in the row channel). The banks' pins face that channel,
+so the buses enter M6 at one height and cannot spread before they cross.
+The column cut itself stays within the track budget of the plan. The top
+was not routed in detail, since global route does not converge. With the
+trial route's parasitics the worst setup path is -826.5 ps, on directory
+response fields into the response ports.
+
 .. image:: rrc_top_place.png
    :width: 480
    :alt: rrc_top placed, banks in two columns, directory to the east, port units in the strips

@@ -41,6 +41,9 @@ rrc_bank, spares, e66cea0       detailed route  -263.8   -2,627.5   -88.9   0   
 rrc_bank, spares, ECO repair    ECO, unrouted   +5.5     0.0        -19.1   n/a        n/a   n/a        n/a
 rrc_directory, 55e1c1c, spares  clock tree      -61.8    n/a        -7.9    n/a        n/a   n/a        n/a
 rrc_directory, 55e1c1c, spares  final report    -86.4    -12,926.7  n/a     0          0     n/a        n/a
+rrc_bank, leaf fix, d9b7dcc    clock tree      -9.1     n/a        +0.6    n/a        n/a   n/a        n/a
+rrc_bank, leaf fix, d9b7dcc    detailed route  n/a      n/a        n/a     0          0     n/a        n/a
+rrc_top, 679a5cd, trial views  detailed place  -278.0   -17,063.1  +21.0   40,053     n/a   7,245.9    38.0%
 =============================== =============== ======== ========== ======= ========== ===== ========== =====
 
 The top's utilization is that of its free rows (strips and channels); 85.7%

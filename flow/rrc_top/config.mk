@@ -84,6 +84,7 @@ export SKIP_REPORT_METRICS = 1
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
   -sink_clustering_max_diameter 15
+export PRE_CTS_TCL = flow/rrc_top/unfence.tcl
 export POST_CTS_TCL = flow/common/clock.tcl
 
 # Routing

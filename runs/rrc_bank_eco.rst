@@ -112,3 +112,71 @@ Open: short leaves for the spare flops on the ungated tree, hold after
 the ECO round, and an ECO route that keeps the untouched wires (the full
 route of the slice took 65 min in the flow and over 90 min in the ECO
 round on a shared machine).
+
+Leaf buffers for far flops
+--------------------------
+
+After the tree, flow/common/clock.tcl now groups the flops that an H-tree
+buffer drives from more than 20 um within 15 um and gives each group a
+BUFx4 leaf (commit d9b7dcc). A first version also took flops on the leaf
+clusters of the gated trees (98 leaves for 279 flops); it skewed the queue
+entries against their ports, hold repair started from -113.1 ps and ended
+at -7.8 ps, so the rule was narrowed to H-tree nets::
+
+    clock: 28 leaf buffers for 70 flops farther than 20 um from their clock buffer
+
+================= =============== ==============
+Tree step         e66cea0         d9b7dcc
+================= =============== ==============
+setup, SS         -16.7 ps        -9.1 ps
+hold, FF          +0.6 ps         +0.6 ps
+hold buffers      586             602
+================= =============== ==============
+
+Global route reached 0 overflow (77 s) and detailed route 0 violations in
+33 min 29 s at 8 threads. The spare flop of the earlier worst hold path
+now hangs on a leaf, but that leaf sits 55 ps of wire from its H-tree
+buffer, so the chain hop spare_50_flop to spare_64_flop still started the
+ECO round at -44.4 ps.
+
+ECO round to GDS
+----------------
+
+=============================== ============== ============== ==============
+Item                            routed         ECO repair     ECO routed
+=============================== ============== ============== ==============
+setup, SS                       -238.4 ps      +5.3 ps        -127.8 ps
+hold, FF                        -44.4 ps       -14.5 ps       -14.4 ps
+TNS, SS                         -2,112.2 ps    0.0            -787.9 ps
+detailed-route violations       0              n/a            3
+=============================== ============== ============== ==============
+
+The repair resized 28 cells and added 42 (19 hold buffers), touching 221
+nets. Hold stopped at scan_in[2] into the first flop of chain 2
+(RSZ-0064), a port that the stitch joins to its flop with no buffer. The
+whole route again (47 min 13 s) undid the repair. It moved wires that the
+repair had not touched, and the clock gates' scan-enable pins came out at
+616 ps of slew against 320 ps::
+
+    fetch_syndrome[19]$_DFF_P_/D                 -127.8 ps
+    u_output_gate/u_cell/SE   slew 615.99 ps
+
+The three violations are metal spacing on M2 and M4 at the west edge of
+the east high-data SRAM (x 115.96 um), where the routes of fetch_data[174]
+and read_syndrome[24] meet the macro's pins, as in the run before.
+
+Routing the touched nets alone was tried twice on the same repair, both in
+a folder of their own (build/rrc_bank/eco2):
+
+* with the wires of the touched nets destroyed before the incremental
+  global route ends (227 nets, counting those whose pins changed, such as
+  pin swaps), the router stopped on ``checkConnectivity break`` on 36 nets
+  that repair had not touched (scan nets such as _0848_ at spare_13_flop/SI,
+  and wr0_data[180]) and then crashed with a segmentation fault;
+* with the guides of the 13,233 untouched nets cleared as well, it began
+  at 384,574 violations and crashed the same way.
+
+The incremental global route of a database read from disk gives every net
+new guides in the installed OpenROAD, which the router then checks against
+the old wires. The ECO round therefore still routes the whole slice, and
+the result above is the bank's routed database and GDS of this run.

@@ -110,9 +110,12 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
+# Write the routed database before the extraction, which drops the
+# router's patches and left 8,396 M2 minimum-area errors in the database
+# of the first ECO route (rrc_bank_eco)
+orfs_write_db $results/5_route.odb
+orfs_write_sdc $results/5_route.sdc
+
 # Report the repaired partition
 eco_extract 5_4_eco_after
 eco_report "after repair"
-
-orfs_write_db $results/5_route.odb
-orfs_write_sdc $results/5_route.sdc

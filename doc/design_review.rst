@@ -225,3 +225,27 @@ Found in later work
        loaded from the third stage, and the fence step moves every port
        buffer to its pin before detailed placement.
      - Top placement run.
+   * - L4
+     - On the trial views of the routed partitions the placed top misses
+       by 278 ps. Four of its worst paths have logic at both ends of a wire
+       of 150 to 400 um: a bank's inject_taken through the CONTROL decode to
+       inject_valid, the alive flags through the hold decode to the port
+       units' hold copies, and a bank's rdata_uncorrectable and the
+       directory's answer kind through the port select to the response
+       head. The fifth takes rspN_ready, which arrives 420 ps into the
+       cycle, through the push decode to the response entries' clock
+       gates.
+     - serious
+     - inject_taken and the alive flags are registered where they enter
+       the top, so CONTROL.INJECT clears a cycle later and the ports open
+       on the seventh edge after rst_n rises. Each port unit decodes the
+       alive register with the stage decode beside its hold copy. The port
+       select no longer reads the answer kind, and each response port
+       merges the bank's uncorrectable flag itself. The response buffer
+       writes each arriving answer at its write pointer, so the entry
+       gates are enabled from registers, and keeps its pointers and count
+       for both outcomes of the handshake, so rspN_ready reaches only
+       three loads. The port select from rdata_valid and rdata_port is
+       still open (run record rrc_top_place).
+     - Top bench (core_reset and error injection runs), bench of the top's
+       units, top placement run (run record rrc_top_place).

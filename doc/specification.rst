@@ -168,6 +168,21 @@ with a credit, and gets the credit back when the top hands the answer to
 the port. The loop from issue to buffer and back is about 8 cycles, so a
 port streams one segment a cycle with 8 entries.
 
+The port select at the top picks a port's segment by each bank's
+rdata_valid and rdata_port. It needs no answer kind, because a bank
+delivers for a port only in the cycle of that read's segment descriptor.
+Each response port merges the uncorrectable flag of the selected bank
+itself, beside its head register, since the flag leaves the bank after
+an OR of the four words.
+
+In the response buffer, an arriving answer is written into the entry at
+the write pointer whether or not it stays in the queue, so that the entry
+clock gates are enabled from registers. This is safe because the credits
+never let an answer arrive while the head and every entry are full. The
+pointers and the count are kept for both outcomes of the port handshake
+and chosen after the edge, so rspN_ready, which comes late from its pin,
+reaches only the head's clock gate, its valid flag and the credit.
+
 Each port keeps the last half header that it read. A read of a tile in the
 same half row needs no header macro access. The buffer is cleared when the
 port's acquire hits the slot that it holds, and by a core reset. A port can
@@ -256,7 +271,10 @@ inject_double       in    1      flip two check bits, else one
 inject_taken        out   1      the armed injection was used (a pulse)
 =================== ===== ====== ===============================================
 
-The bank injects into one write for each rise of inject_valid.
+The bank injects into one write for each rise of inject_valid. The top
+registers inject_taken where it enters, so it clears CONTROL.INJECT and
+drops inject_valid one cycle after the pulse. inject_valid staying high
+for that cycle does not arm the bank again.
 
 rrc_directory:
 
@@ -419,8 +437,13 @@ both die edges within the period. These copies have no reset, and synthesis
 must keep them apart. The first stage of every synchronizer, which can be
 metastable, drives nothing but the next flip-flop. The copies also stay high
 until every partition's alive output is high, since the flip-flops that
-sample rst_n can resolve one cycle apart. In test mode the ports drop as
-soon as rst_n falls.
+sample rst_n can resolve one cycle apart. The alive outputs are registered
+where they enter the top, because a bank's output arrives too late to pass
+a decode and still cross the die in the same period, and each port unit
+combines that register with the stage decode beside its copy. The ports
+therefore open on the seventh clk edge after rst_n rises, or on the eighth
+when a partition's first flip-flop resolves a cycle late. In test mode the
+ports drop as soon as rst_n falls.
 
 Each port unit also takes the logic reset from a register of its own,
 loaded from the third stage, so that it leaves reset on the same edge as the

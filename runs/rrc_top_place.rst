@@ -227,6 +227,55 @@ was not routed in detail, since global route does not converge. With the
 trial route's parasitics the worst setup path is -826.5 ps, on directory
 response fields into the response ports.
 
+Registered crossings
+--------------------
+
+The RTL change of row L4 in the review table was placed on the same trial
+views and timed as flow/rrc_top/report.tcl times it: func.sdc, placement
+parasitics and an ideal top clock, so a partition's outputs arrive 160 to
+220 ps after the edge. The report's global route was not run.
+
+Of the five paths of the run above, the first three carried logic at both
+ends of a wire of 150 to 400 um. The CONTROL decode sat between bank 1 and
+the inject_valid register near it, the alive decode sat between the banks
+and all twelve hold copies, and the port select and its error OR sat in
+the channel west of the directory, with a second wire to the east strip.
+The answer kind fanned out to every data bit of the select, and
+rsp3_ready passed four gates of push decode before the entry clock gates.
+
+===================== ================ ================
+Item                  before           after
+===================== ================ ================
+setup, SS             -278.0 ps        -109.5 ps
+TNS                   -17,063.1 ps     -6,980.0 ps
+failing endpoints     433              288
+hold                  +21.0 ps         +19.4 ps
+max slew              454              398
+cells (own logic)     7,245.9 um2      7,298.5 um2
+===================== ================ ================
+
+The five paths now meet: inject_taken +270.1 ps, alive +207.5 ps,
+rdata_uncorrectable +13.8 ps, rspN_ready +31.5 ps and the answer kind
++442.5 ps. What misses is the port select itself, from a bank's
+rdata_port and rdata_valid through its decode and a buffer tree of 257
+loads to the crossbar's AND-OR, and on to the response head::
+
+    -109.5  u_bank0/rdata_port[1] -> g_response[3].u_response_port/head[242]/D
+     -94.9  u_bank1/rdata[242]    -> g_response[3].u_response_port/head[242]/D
+     -22.7  u_directory/cancel[0] -> g_write[0].u_write_port/drain_count[2]/D
+
+The same family was -37.1 ps before, and +69.5 ps in the placement of an
+earlier step of this change with the same select, so its figure moves by
+more than 100 ps from one placement to the next. Placement is not timing
+driven, and the flow's repair sees the partitions' outputs with their
+insertion delay taken off and leaves these paths alone. A trial that delayed the directory's read
+commands by the bank's four stages, so that the select came from
+registers beside the crossbar, removed the family (-96.7 ps, on data
+bits alone), but left the banks' rdata_port unused. Its mutant draw then
+took a decoder flag of word 2, which CONTROL cannot reach, and the top's
+mutants fell to 25 of 30 against a bar of 26, so that change was not
+kept.
+
 .. image:: rrc_top_place.png
    :width: 480
    :alt: rrc_top placed, banks in two columns, directory to the east, port units in the strips

@@ -41,9 +41,10 @@ rrc_bank, spares, e66cea0       detailed route  -263.8   -2,627.5   -88.9   0   
 rrc_bank, spares, ECO repair    ECO, unrouted   +5.5     0.0        -19.1   n/a        n/a   n/a        n/a
 rrc_directory, 55e1c1c, spares  clock tree      -61.8    n/a        -7.9    n/a        n/a   n/a        n/a
 rrc_directory, 55e1c1c, spares  final report    -86.4    -12,926.7  n/a     0          0     n/a        n/a
-rrc_bank, leaf fix, d9b7dcc    clock tree      -9.1     n/a        +0.6    n/a        n/a   n/a        n/a
-rrc_bank, leaf fix, d9b7dcc    detailed route  n/a      n/a        n/a     0          0     n/a        n/a
-rrc_top, 679a5cd, trial views  detailed place  -278.0   -17,063.1  +21.0   40,053     n/a   7,245.9    38.0%
+rrc_bank, leaf fix, d9b7dcc     clock tree      -9.1     n/a        +0.6    n/a        n/a   n/a        n/a
+rrc_bank, leaf fix, d9b7dcc     detailed route  n/a      n/a        n/a     0          0     n/a        n/a
+rrc_top, 679a5cd, trial views   detailed place  -278.0   -17,063.1  +21.0   40,053     n/a   7,245.9    38.0%
+rrc_top, registered crossings   detailed place  -109.5   -6,980.0   +19.4   n/a        n/a   7,298.5    38.2%
 =============================== =============== ======== ========== ======= ========== ===== ========== =====
 
 The top's utilization is that of its free rows (strips and channels); 85.7%
@@ -59,7 +60,8 @@ Records:
 * rrc_directory_place.rst: the directory's placement runs, each with its
   RTL fix, and its first clock tree and global route.
 * rrc_top_place.rst: the top placed on partition views, the registered
-  port hold and the top's trial global route with its M6 use.
+  port hold, the top's trial global route with its M6 use, and the
+  crossings registered on the trial views.
 * rrc_bank_route.rst: the bank's new floorplan, clock tree, routing and
   its two sign-off runs.
 * rrc_bank_eco.rst: the bank with spare cells and the ECO round after

@@ -98,12 +98,25 @@ module rrc_register_block
     end
   end
 
+  // Register the banks' taken pulses where they enter, because a bank is up
+  // to 400 um away. INJECT then clears a cycle later, and inject_valid stays
+  // high a cycle longer, which the bank ignores since it arms only on a rise.
+  logic [BANKS-1:0] taken_seen;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      taken_seen <= '0;
+    end else begin
+      taken_seen <= inject_taken;
+    end
+  end
+
   // CONTROL
   logic [1:0] inject;
   logic [1:0] inject_bank;
   logic       taken;
 
-  assign taken = inject_taken[inject_bank];
+  assign taken = taken_seen[inject_bank];
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -162,12 +162,15 @@ module rrc_top
   // the top or a partition is in reset.
   logic [BANKS-1:0] bank_alive;
   logic             directory_alive;
-  logic             alive_next;
-  logic             hold_next;
+  logic             partitions_alive;
   logic             test_hold;
 
-  assign alive_next = ~rst & (&bank_alive) & directory_alive;
-  assign hold_next = core_hold_next | ~alive_next;
+  // Register the alive flags where they enter. A bank's flag arrives too
+  // late to pass a decode and still cross the die, so the ports open one
+  // edge after the last flag rises.
+  always_ff @(posedge clk) begin
+    partitions_alive <= ~rst & (&bank_alive) & directory_alive;
+  end
 
   // Drop the ports at once when test_mode takes rst_n past the chain
   assign test_hold = test_mode & ~rst_n;
@@ -269,7 +272,8 @@ module rrc_top
       .rst           (unit_rst),
       .scan_en       (scan_en),
       .hold          (test_hold),
-      .hold_next     (hold_next),
+      .hold_next     (core_hold_next),
+      .alive         (partitions_alive),
       .wr_valid      (wr_valid[port]),
       .wr_ready      (wr_ready[port]),
       .wr_data       (wr_data[port]),
@@ -323,7 +327,8 @@ module rrc_top
       .rst         (unit_rst),
       .scan_en     (scan_en),
       .hold        (test_hold),
-      .hold_next   (hold_next),
+      .hold_next   (core_hold_next),
+      .alive       (partitions_alive),
       .req_valid   (req_valid[port]),
       .req_ready   (req_ready[port]),
       .req_op      (req_op[port]),
@@ -356,12 +361,12 @@ module rrc_top
   logic [6*PORTS-1:0]        answer_slot;
   logic [PORTS-1:0]          answer_last;
   logic [PORTS-1:0]          answer_error;
+  logic [BANKS*PORTS-1:0]    answer_select;
 
   rrc_read_crossbar u_read_crossbar (
     .bank_valid        (bank_valid),
     .bank_port         (bank_port),
     .bank_data         (bank_data),
-    .bank_uncorrectable(bank_uncorrectable),
     .desc_valid        (desc_valid),
     .desc_kind         (desc_kind),
     .desc_slot         (desc_slot),
@@ -372,7 +377,8 @@ module rrc_top
     .answer_data       (answer_data),
     .answer_slot       (answer_slot),
     .answer_last       (answer_last),
-    .answer_error      (answer_error)
+    .answer_error      (answer_error),
+    .answer_select     (answer_select)
   );
 
   // Response port units
@@ -390,25 +396,28 @@ module rrc_top
     assign unit_rst = test_mode ? ~rst_n : rst_copy;
 
     rrc_response_port u_response_port (
-      .clk         (clk),
-      .rst         (unit_rst),
-      .scan_en     (scan_en),
-      .hold        (test_hold),
-      .hold_next   (hold_next),
-      .answer_valid(answer_valid[port]),
-      .answer_kind (answer_kind[2*port+:2]),
-      .answer_data (answer_data[SEG_BITS*port+:SEG_BITS]),
-      .answer_slot (answer_slot[6*port+:6]),
-      .answer_last (answer_last[port]),
-      .answer_error(answer_error[port]),
-      .rsp_valid   (rsp_valid[port]),
-      .rsp_ready   (rsp_ready[port]),
-      .rsp_kind    (rsp_kind[port]),
-      .rsp_data    (rsp_data[port]),
-      .rsp_slot    (rsp_slot[port]),
-      .rsp_last    (rsp_last[port]),
-      .rsp_error   (rsp_error[port]),
-      .rsp_credit  (rsp_credit[port])
+      .clk               (clk),
+      .rst               (unit_rst),
+      .scan_en           (scan_en),
+      .hold              (test_hold),
+      .hold_next         (core_hold_next),
+      .alive             (partitions_alive),
+      .answer_valid      (answer_valid[port]),
+      .answer_kind       (answer_kind[2*port+:2]),
+      .answer_data       (answer_data[SEG_BITS*port+:SEG_BITS]),
+      .answer_slot       (answer_slot[6*port+:6]),
+      .answer_last       (answer_last[port]),
+      .answer_error      (answer_error[port]),
+      .answer_select     (answer_select[BANKS*port+:BANKS]),
+      .bank_uncorrectable(bank_uncorrectable),
+      .rsp_valid         (rsp_valid[port]),
+      .rsp_ready         (rsp_ready[port]),
+      .rsp_kind          (rsp_kind[port]),
+      .rsp_data          (rsp_data[port]),
+      .rsp_slot          (rsp_slot[port]),
+      .rsp_last          (rsp_last[port]),
+      .rsp_error         (rsp_error[port]),
+      .rsp_credit        (rsp_credit[port])
     );
   end
 

@@ -7,6 +7,7 @@ module rrc_write_port
   input  logic                      scan_en,
   input  logic                      hold,
   input  logic                      hold_next,
+  input  logic                      alive,
 
   // Producer
   input  logic                      wr_valid,
@@ -73,11 +74,12 @@ module rrc_write_port
 
   // Copy the reset hold beside the pins. The copy has no reset, being a
   // stage of the reset synchronizer, and keep on the block stops synthesis
-  // from merging it with the copies of the other ports.
+  // from merging it with the copies of the other ports. The alive flag is
+  // decoded here, so that both inputs cross the die from registers.
   logic hold_copy;
 
   (* keep *) always_ff @(posedge clk) begin
-    hold_copy <= hold_next;
+    hold_copy <= hold_next | ~alive;
   end
 
   assign wr_ready = ready & ~(hold | hold_copy);

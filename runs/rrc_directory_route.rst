@@ -85,3 +85,54 @@ test modes is the one that the ECO round times (as in the bank). The
 gate-level failure of the core_reset run is not understood yet: the top
 gates every scan output with test_mode, so the bench should never see
 them high in functional operation. Each miss stands in signoff/pending.
+
+ECO round
+---------
+
+The ECO round (flow/common/eco.tcl, whole route again) ran on the routed
+directory. Its repair on the extracted wires took setup from -86.4 to
+-33.1 ps (680 cells resized, 494 of them to a faster Vt, 166 pin swaps,
+12 clones, 52 new cells, 1,662 nets touched). Hold stopped at -18.5 ps on
+row_tag_q[4] (RSZ-0064). The new route of the whole level took 2 h 26 min
+at 8 threads on a shared machine and ended with 0 violations, but moved
+the wires that repair had judged:
+
+=============================== ============== ============== ==============
+Item                            routed         ECO repair     ECO routed
+=============================== ============== ============== ==============
+setup, SS                       -86.4 ps       -33.1 ps       -85.9 ps
+hold, FF                        -48.8 ps       -18.5 ps       -16.6 ps
+TNS, SS                         -12,926.7 ps   n/a            -4,558.9 ps
+=============================== ============== ============== ==============
+
+::
+
+    g_port[0].u_port/lookup_slot[2]$_DFFE_PP_/D                   -85.9 ps
+    u_headers/g_macro[0].u_sram/u_macro/addr_in[0]                -81.9 ps
+    row_tag_q[4]$_DFFE_PP_/D  (hold)                              -16.6 ps
+
+That database was written after its last extraction, which drops the
+router's patches (the same fault took the bank's ECO route to 8,396
+minimum-area errors at sign-off), so it was not taken to GDS or sign-off.
+The directory's sign-off run remains the one above, on the database before
+its ECO round.
+
+The header SRAMs' clock
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree builder clocks the two header SRAMs on a macro tree of their own,
+84 ps before the registers that drive their address. A trial of the tree
+step (placed database of this run, 4 threads, in a folder of its own) took
+the SRAMs' clock pins off their net before the tree and hung each on a
+BUFx4 beside its pin, driven by the nearest buffer of the ungated register
+tree (16.3 and 14.8 um away)::
+
+    clock tree step     macro tree      SRAMs on the register tree
+    setup, SS           -61.8 ps        -93.5 ps
+    hold, FF            -7.9 ps         -30.0 ps
+    worst setup         addr_in[0]      g_port[1].u_port/credits[3] (SRAM read data)
+
+The worst path moved from the SRAM's address to its read data, so both
+sides of the macro are tight and clock skew alone cannot close it. The
+trial was not kept. The path needs a shorter logic depth between the
+request queue's pop register and the header address.

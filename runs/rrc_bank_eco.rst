@@ -178,5 +178,37 @@ a folder of their own (build/rrc_bank/eco2):
 
 The incremental global route of a database read from disk gives every net
 new guides in the installed OpenROAD, which the router then checks against
-the old wires. The ECO round therefore still routes the whole slice, and
-the result above is the bank's routed database and GDS of this run.
+the old wires. The ECO round therefore still routes the whole slice.
+
+The first sign-off run of that database failed routing and DRC on 8,396
+M2 minimum-area errors and 5,676 V1 enclosure errors, because the ECO round
+wrote its database after its last extraction, which drops the router's
+patches. The round now writes the database first. Run again from the same
+base, it gave the same timing and 3 violations, and that database is the
+bank's routed database and GDS of this record.
+
+Sign-off run
+------------
+
+``signoff run signoff/rrc_bank.toml --record`` on that database passes 23
+checks (DRC, LVS, equivalence, gate simulation, crossings, IR drop,
+coverage 100% lines and 96.2% branches, mutants among them)::
+
+    FAIL  routing      3 spacing violations at the east high-data SRAM's west pins
+    OPEN  slack        setup/func/SS: -0.1278 ns, access_half to fetch_syndrome[19]; 19 of 4558 endpoints
+                       hold/func/SS: -0.005662 ns, scan_in[2] to g_queue[3].u_queue/entry[228]/SI
+    OPEN  clocks       port_skew/func/SS/clk: 0.0979 ns (at most 0.04715); 19 of 1353 port registers
+    OPEN  electrical   slew/func/SS: 74 pins over; worst u_output_gate/u_cell/SE 0.616 ns (at most 0.32)
+                       port_buffers: scan_in[2] meets logic with no buffer
+    SIGNOFF FAIL rrc_bank (not signed off): 23 passed; failed: routing; open: slack, clocks, electrical
+
+The clock slew that failed in rrc_bank_route (207.8 ps) now passes. What
+fails comes from the ECO round's whole route again and from scan_in[2].
+The next step is to repair at global route with a full second global route
+instead of the incremental one that stops on GRT-0183, so that the detailed
+route starts from repaired nets and the ECO round is left with hold only,
+and to give scan_in a port buffer in the stitch.
+
+.. image:: rrc_bank_route.png
+   :width: 480
+   :alt: rrc_bank after its ECO round, six SRAMs along the north edge

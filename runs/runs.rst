@@ -41,8 +41,11 @@ rrc_bank, spares, e66cea0       detailed route  -263.8   -2,627.5   -88.9   0   
 rrc_bank, spares, ECO repair    ECO, unrouted   +5.5     0.0        -19.1   n/a        n/a   n/a        n/a
 rrc_directory, 55e1c1c, spares  clock tree      -61.8    n/a        -7.9    n/a        n/a   n/a        n/a
 rrc_directory, 55e1c1c, spares  final report    -86.4    -12,926.7  n/a     0          0     n/a        n/a
+rrc_directory, 55e1c1c, spares  sign-off        -86.4    n/a        -37.6   0          0     n/a        n/a
+rrc_directory, ECO round        ECO, routed     -85.9    -4,558.9   -16.6   0          0     n/a        n/a
 rrc_bank, leaf fix, d9b7dcc     clock tree      -9.1     n/a        +0.6    n/a        n/a   n/a        n/a
 rrc_bank, leaf fix, d9b7dcc     detailed route  n/a      n/a        n/a     0          0     n/a        n/a
+rrc_bank, d9b7dcc, ECO round    sign-off        -127.8   -787.9     -5.7    0          3     1,757.5    n/a
 rrc_top, 679a5cd, trial views   detailed place  -278.0   -17,063.1  +21.0   40,053     n/a   7,245.9    38.0%
 rrc_top, registered crossings   detailed place  -109.5   -6,980.0   +19.4   n/a        n/a   7,298.5    38.2%
 =============================== =============== ======== ========== ======= ========== ===== ========== =====

@@ -279,3 +279,11 @@ kept.
 .. image:: rrc_top_place.png
    :width: 480
    :alt: rrc_top placed, banks in two columns, directory to the east, port units in the strips
+
+The report's trial global route of this placement (commit 4d44028, 4
+threads) ends at 37,878 overflow, with M6 at 23,591, and the same regions
+as before (over u_bank2 5,424, u_bank3 4,151, u_directory 4,939, channels
+4,469); the congestion map above is now this run's. With the trial route's
+parasitics the worst setup path is -604.9 ps. M6 use at the east bank
+column cut is 23.8% of its free tracks.
+

@@ -47,7 +47,7 @@ rrc_bank, leaf fix, d9b7dcc     clock tree      -9.1     n/a        +0.6    n/a 
 rrc_bank, leaf fix, d9b7dcc     detailed route  n/a      n/a        n/a     0          0     n/a        n/a
 rrc_bank, d9b7dcc, ECO round    sign-off        -127.8   -787.9     -5.7    0          3     1,757.5    n/a
 rrc_top, 679a5cd, trial views   detailed place  -278.0   -17,063.1  +21.0   40,053     n/a   7,245.9    38.0%
-rrc_top, registered crossings   detailed place  -109.5   -6,980.0   +19.4   n/a        n/a   7,298.5    38.2%
+rrc_top, registered crossings   detailed place  -109.5   -6,980.0   +19.4   37,878     n/a   7,298.5    38.2%
 =============================== =============== ======== ========== ======= ========== ===== ========== =====
 
 The top's utilization is that of its free rows (strips and channels); 85.7%

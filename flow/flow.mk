@@ -134,7 +134,7 @@ build/rrc_$(1)/results/4_cts.odb: build/rrc_$(1)/results/3_place.odb flow/common
 $(1)-cts: build/rrc_$(1)/results/4_cts.odb
 
 # Global route, judged before detailed routing starts
-build/rrc_$(1)/results/5_1_grt.odb: build/rrc_$(1)/results/4_cts.odb flow/common/global_route.tcl
+build/rrc_$(1)/results/5_1_grt.odb: build/rrc_$(1)/results/4_cts.odb flow/common/global_route.tcl flow/common/grt_repair.tcl
 	$$(call flow_orfs,$(1)) do-5_1_grt
 
 $(1)-global-route: build/rrc_$(1)/results/5_1_grt.odb
@@ -150,8 +150,13 @@ build/rrc_$(1)/eco/results/5_route.odb: build/rrc_$(1)/results/5_route.odb flow/
 	mkdir -p build/rrc_$(1)/eco/results build/rrc_$(1)/eco/logs build/rrc_$(1)/eco/reports
 	cp build/rrc_$(1)/results/5_route.odb build/rrc_$(1)/eco/results/5_3_base.odb
 	cp build/rrc_$(1)/results/5_route.sdc build/rrc_$(1)/eco/results/5_3_base.sdc
-	$$(call flow_orfs,$(1),build/rrc_$(1)/eco) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	grep -q "^eco: after repair" build/rrc_$(1)/eco/logs/5_4_eco.log
+	$$(call flow_orfs,$(1),build/rrc_$(1)/eco) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
+	  ECO_STEP=extract ECO_ODB=5_3_base ECO_SPEF=5_4_eco_before ECO_LABEL="routed"
+	$$(call flow_orfs,$(1),build/rrc_$(1)/eco) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_STEP=repair
+	grep -q "^eco: repaired database written" build/rrc_$(1)/eco/logs/5_4_eco.log
+	$$(call flow_orfs,$(1),build/rrc_$(1)/eco) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_check \
+	  ECO_STEP=extract ECO_ODB=5_route ECO_SPEF=5_4_eco_after ECO_LABEL="after repair"
+	grep -q "^eco: after repair" build/rrc_$(1)/eco/logs/5_4_eco_check.log
 
 $(1)-eco: build/rrc_$(1)/eco/results/5_route.odb
 

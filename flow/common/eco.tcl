@@ -1,7 +1,12 @@
 # ECO round on the routed partition
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_base.odb 5_3_base.sdc
+set step $::env(ECO_STEP)
+if {$step eq "repair"} {
+  load_design 5_3_base.odb 5_3_base.sdc
+} else {
+  load_design $::env(ECO_ODB).odb $::env(ECO_ODB).sdc
+}
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 
@@ -18,11 +23,11 @@ source /opt/signoff/sdc.tcl
 unset_path_exceptions -hold -from [get_ports rst_n]
 set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports rst_n]
 
-# Extract the routed wires for both corners
-proc eco_extract {name} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/$name.spef
+# Extract the routed wires in a session of their own. Extraction rewrites
+# the wires and drops the router's patches (8,396 M2 minimum-area errors in
+# run record rrc_bank_eco), so the session that repairs and routes only
+# reads the SPEF and the extracting session never writes its database.
+proc eco_read_spef {name} {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
   }
@@ -38,14 +43,35 @@ proc eco_report {label} {
   report_checks -path_delay min -corner fast -group_path_count 5 -format end -digits 1
 }
 
-eco_extract 5_4_eco_before
-eco_report "routed"
+if {$step eq "extract"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $results/$::env(ECO_SPEF).spef
+  eco_read_spef $::env(ECO_SPEF)
+  eco_report $::env(ECO_LABEL)
+  exit
+}
 
-# Note every cell's master and place, to find the nets that repair touches
+eco_read_spef 5_4_eco_before
+eco_report "routed, before repair"
+
+# Note every cell's master, place and pin connections, to find the nets
+# that repair touches. Pin swaps keep the master and place, and a removed
+# buffer leaves its nets behind, so both are found by their connections.
 set block [ord::get_db_block]
+proc eco_signature {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend pins [[$iterm getMTerm] getName] [$net getName]
+    }
+  }
+  return [list [[$inst getMaster] getName] [$inst getLocation] $pins]
+}
 set before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  dict set before [$inst getName] [eco_signature $inst]
 }
 
 # Repair slew, setup and hold on the extracted wires. The HB delay cells are
@@ -77,45 +103,51 @@ foreach inst $held {
 }
 check_placement -verbose
 
-# Count the nets on a new, resized or moved cell
-set touched {}
+# Count the nets on a new, removed, resized, moved or rewired cell
+set ::touched {}
+proc eco_touch {name} {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net ne "NULL"} {
+    dict set ::touched $name $net
+  }
+}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set now [list [[$inst getMaster] getName] [$inst getLocation]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-    continue
+  set now [eco_signature $inst]
+  if {[dict exists $before $name]} {
+    set was [dict get $before $name]
+    if {$was eq $now} {
+      continue
+    }
+    foreach {pin net} [lindex $was 2] {
+      eco_touch $net
+    }
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
+  foreach {pin net} [lindex $now 2] {
+    eco_touch $net
+  }
+}
+dict for {name was} $before {
+  if {[$block findInst $name] eq "NULL"} {
+    foreach {pin net} [lindex $was 2] {
+      eco_touch $net
     }
   }
 }
-puts "eco: $new_cells new cells, [dict size $touched] nets touched"
+puts "eco: $new_cells new cells, [dict size $::touched] nets touched"
 
-# Route every signal net again from the guides. The router takes the guides
-# of all nets from the incremental global route, and wires left in place
-# only short against the new ones (485,644 violations and a crash when only
-# the touched nets were cleared).
-global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
-foreach net [$block getNets] {
+# Route the touched nets again and keep every other wire
+foreach net [dict values $::touched] {
   set wire [$net getWire]
-  if {![$net isSpecial] && $wire ne "NULL"} {
+  if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
+global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
 detailed_route -output_drc $reports/5_4_eco_drc.rpt -output_maze $results/maze_eco.log -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
-
-# Write the routed database before the extraction, which drops the
-# router's patches and left 8,396 M2 minimum-area errors in the database
-# of the first ECO route (rrc_bank_eco)
 orfs_write_db $results/5_route.odb
 orfs_write_sdc $results/5_route.sdc
-
-# Report the repaired partition
-eco_extract 5_4_eco_after
-eco_report "after repair"
+puts "eco: repaired database written"

@@ -27,6 +27,26 @@ proc ::rrc::scan::port_net {block name} {
   return $net
 }
 
+# Buffer a scan input at its pin and return the buffered net. Without a
+# port buffer the chain's first flop hangs on the port net, where hold repair
+# cannot add delay (RSZ-0064 at scan_in[2] in run record rrc_bank_eco).
+proc ::rrc::scan::input_buffer {block name} {
+  set net [port_net $block $name]
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+  regsub -all {[^A-Za-z0-9_]} $name _ label
+  set buffer [odb::dbInst_create $block $master "${label}_buffer"]
+  set buffered [odb::dbNet_create $block "${label}_buffered"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+  set pin [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffered
+}
+
 # Replace every DFFHQN with the SDFH of the same drive and Vt
 proc ::rrc::scan::swap_flops {scan_enable} {
   set db [ord::get_db]
@@ -202,7 +222,7 @@ proc ::rrc::scan::stitch {chains scan_in scan_out async_ports} {
       incr end
     }
     set chain [lrange $order $start $end]
-    set previous [port_net $block [format $scan_in $k]]
+    set previous [input_buffer $block [format $scan_in $k]]
     foreach inst $chain {
       set si [$inst findITerm SI]
       if {[$si getNet] ne "NULL"} {

@@ -9,18 +9,28 @@ puts "abstract: $level $view"
 
 # Read the routed level with its extracted parasitics. ODB, SPEF and
 # VIEWS_DIR point elsewhere to try other views; a database without a SPEF
-# beside it is timed at placement parasitics with an ideal clock.
+# beside it is timed at placement parasitics, with its clock tree when it
+# has one and an ideal clock otherwise.
 set odb [expr {[info exists ::env(ODB)] ? $::env(ODB) : "$level_dir/eco/results/6_final.odb"}]
 set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : "[file rootname $odb].spef"}]
 set routed [file exists $spef]
 set views_dir [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "$level_dir/abstract"}]
 file mkdir $views_dir
 read_db $odb
+set tree 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match clkbuf_* [$inst getName]]} {
+    set tree 1
+    break
+  }
+}
 
 # Head each view with a line that says what it rests on. The SRAM arcs come
 # from typical-only views, so every view is an estimate.
 if {$routed} {
   set source_text "extracted parasitics and its built clock tree, SRAM arcs from typical-only views"
+} elseif {$tree} {
+  set source_text "placement parasitics and its built clock tree, not the routed view"
 } else {
   set source_text "placement parasitics and an ideal clock, not the routed view"
 }
@@ -83,7 +93,7 @@ foreach line [split [read $sdc_in] "\n"] {
 }
 close $sdc_in
 close $sdc_out
-if {$routed} {
+if {$routed || $tree} {
   set ::clock_tree_built 1
 }
 read_sdc $views_dir/$level.views.sdc
@@ -95,6 +105,9 @@ if {$routed} {
 } else {
   source $platform/setRC.tcl
   estimate_parasitics -placement
+  if {$tree} {
+    set_propagated_clock [all_clocks]
+  }
 }
 set_clock_latency -source 0 [all_clocks]
 

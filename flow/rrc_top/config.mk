@@ -88,9 +88,10 @@ export PRE_CTS_TCL = flow/rrc_top/unfence.tcl
 export POST_CTS_TCL = flow/common/clock.tcl
 
 # Routing
-# Skip the repair after global route. Its incremental route stops on a
-# known router fault (GRT-0183, heap underflow in 3D maze routing) on a net
-# that repair_design has just buffered, and the ECO stage after detailed
-# routing repairs slew, setup and hold on extracted wires instead.
+# Skip the flow's repair after global route. Its incremental route stops
+# on a known router fault (GRT-0183, heap underflow in 3D maze routing) on a
+# net that repair_design has just buffered, so grt_repair.tcl repairs on the
+# global-route parasitics and then routes every net again from the start.
 export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = flow/common/grt_repair.tcl
 export PRE_GLOBAL_ROUTE_TCL = flow/common/global_route.tcl

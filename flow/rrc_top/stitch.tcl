@@ -180,7 +180,7 @@ utl::info FLW 975 "Stitched the clk scan flops into chains of [join $lengths {, 
 # held low outside test mode by a gate of its own as the other outputs are
 set chain [dict get $domains apb_clk]
 set apb_chain $::rrc::level::apb_chain
-set start [::rrc::scan::port_net $block [format $::rrc::level::scan_in $apb_chain]]
+set start [::rrc::scan::input_buffer $block [format $::rrc::level::scan_in $apb_chain]]
 set end [end_buffer $chain [join_chain $chain $start] apb_clk]
 set out [$block findBTerm [format $::rrc::level::scan_out $apb_chain]]
 set old [$out getNet]

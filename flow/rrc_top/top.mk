@@ -145,7 +145,7 @@ $(TOP_DIR)/results/4_cts.odb: $(TOP_DIR)/results/3_place.odb flow/common/clock.t
 top-cts: $(TOP_DIR)/results/4_cts.odb
 
 # Global route, judged before detailed routing starts
-$(TOP_DIR)/results/5_1_grt.odb: $(TOP_DIR)/results/4_cts.odb flow/common/global_route.tcl
+$(TOP_DIR)/results/5_1_grt.odb: $(TOP_DIR)/results/4_cts.odb flow/common/global_route.tcl flow/common/grt_repair.tcl
 	$(top_orfs) do-5_1_grt
 
 top-global-route: $(TOP_DIR)/results/5_1_grt.odb
@@ -165,8 +165,13 @@ $(TOP_ECO_DIR)/results/5_route.odb: $(TOP_DIR)/results/5_route.odb flow/common/e
 	mkdir -p $(TOP_ECO_DIR)/results $(TOP_ECO_DIR)/logs $(TOP_ECO_DIR)/reports
 	cp $(TOP_DIR)/results/5_route.odb $(TOP_ECO_DIR)/results/5_3_base.odb
 	cp $(TOP_DIR)/results/5_route.sdc $(TOP_ECO_DIR)/results/5_3_base.sdc
-	$(top_eco_orfs) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	grep -q "^eco: after repair" $(TOP_ECO_DIR)/logs/5_4_eco.log
+	$(top_eco_orfs) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
+	  ECO_STEP=extract ECO_ODB=5_3_base ECO_SPEF=5_4_eco_before ECO_LABEL="routed"
+	$(top_eco_orfs) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_STEP=repair
+	grep -q "^eco: repaired database written" $(TOP_ECO_DIR)/logs/5_4_eco.log
+	$(top_eco_orfs) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_check \
+	  ECO_STEP=extract ECO_ODB=5_route ECO_SPEF=5_4_eco_after ECO_LABEL="after repair"
+	grep -q "^eco: after repair" $(TOP_ECO_DIR)/logs/5_4_eco_check.log
 
 top-eco: $(TOP_ECO_DIR)/results/5_route.odb
 

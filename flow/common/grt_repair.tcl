@@ -1,0 +1,41 @@
+# Repair after global route
+
+# Repair slew, setup and hold on global-route parasitics, then route every
+# net again from the start. The flow's own repair routes only the changed
+# nets, and that incremental route stops on a router fault (GRT-0183, heap
+# underflow in 3D maze routing) in these partitions.
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+puts "grt repair: before"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+# Repair slew and load, then setup with a margin for the detailed route
+set margins {}
+foreach {variable option} {SLEW_MARGIN -slew_margin CAP_MARGIN -cap_margin} {
+  if {[info exists ::env($variable)] && $::env($variable) ne ""} {
+    lappend margins $option $::env($variable)
+  }
+}
+repair_design {*}$margins -verbose
+repair_timing -setup -setup_margin 10 -verbose
+
+# Free the HB delay cells for hold repair alone, as after the tree
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+repair_timing -hold -hold_margin 10 -max_buffer_percent 10 -verbose
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+
+# Legalize the new and resized cells
+detailed_placement
+check_placement -verbose
+
+# Route every net again on the repaired placement
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt \
+  {*}$::env(GLOBAL_ROUTE_ARGS)
+estimate_parasitics -global_routing
+puts "grt repair: after"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_check_types -max_slew -max_capacitance -violators

@@ -200,6 +200,13 @@ that producer's queue. The unit keeps a credit count of WQ_DEPTH for each
 bank queue, and the bank returns a credit when it writes an entry to the
 SRAMs.
 
+A queue entry takes the write bus on every cycle in which it is the next
+free entry, whether or not a beat is offered, so that its clock gate is
+enabled from registers. The write bus arrives late from the top and the
+gate's clock is early, which left the enable 58 ps short at global route
+(run record rrc_bank_signoff). This is safe because a free entry is never
+read, and the credits never let a beat arrive at a full queue.
+
 A bank writes when no read uses it. Among the queues that hold a beat, it
 takes them in round-robin order.
 

@@ -397,7 +397,7 @@ Level          30 drawn        20 in control   By the design's bench alone,
                (need 26)       (need 14)       which binds at a release
 ============== =============== =============== ==============================
 rrc_top        26 caught       15 caught       the same (no extra bench)
-rrc_bank       26 caught       20 caught       23 of 30, 18 of 20
+rrc_bank       27 caught       20 caught       24 of 30, 18 of 20
 rrc_directory  30 caught       18 caught       22 of 30, 11 of 20
 ============== =============== =============== ==============================
 
@@ -463,10 +463,9 @@ port test catches them:
   pages early, but a new row in them writes the same addresses only after
   the bank's round robin has written the old beats, so no answer changes.
 
-The bank's four survivors are three decoder mutants in words 1 to 3, which
-need an error that CONTROL cannot inject, and the clock of one queue entry
-inverted, which stores the beat half a cycle early; the credits never let that
-entry be read in the cycle of its write.
+The bank's three survivors are decoder mutants in words 1 to 3, which
+need an error that CONTROL cannot inject (signoff run --only mutants on the
+bank with the free-entry clock gates of its queues, 75 s).
 
 The top's survivors of the control set are the slot table's stored bit of slot 16
 held to one cycle (the stored report always comes after both header halves),

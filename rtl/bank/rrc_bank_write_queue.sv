@@ -25,13 +25,20 @@ module rrc_bank_write_queue
   logic [ENTRY_BITS-1:0] entry [WQ_DEPTH];
   logic [WQ_DEPTH-1:0]   entry_clk;
 
-  // Store the beat in its entry
+  // Store the bus in the next free entry. The gate opens on every cycle in
+  // which the entry is free rather than on push, so that its enable comes
+  // from registers alone: the write bus arrives late from the top and the
+  // gate's clock is early (enable setup -58 ps at global route). A free entry
+  // is never read, and the credits keep a push away from a full queue.
   for (genvar index = 0; index < WQ_DEPTH; index++) begin : g_entry
     logic [ENTRY_BITS-1:0] stored;
+    logic                  entry_free;
+
+    assign entry_free = write_ptr == PTR_BITS'(index) && count != COUNT_BITS'(WQ_DEPTH);
 
     rrc_clock_gate u_gate (
       .clk        (clk),
-      .enable     ((push && write_ptr == PTR_BITS'(index)) || rst),
+      .enable     (entry_free || rst),
       .test_enable(scan_en),
       .gated_clk  (entry_clk[index])
     );

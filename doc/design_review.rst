@@ -249,3 +249,16 @@ Found in later work
        still open (run record rrc_top_place).
      - Top bench (core_reset and error injection runs), bench of the top's
        units, top placement run (run record rrc_top_place).
+   * - L5
+     - In the bank slice each queue entry's clock gate was enabled by push,
+       which comes from the write bus. The bus arrives 600 ps into the
+       cycle from the top, and the gate sits high in the clock tree, about
+       250 ps ahead of the registers that the port budget counts from, so
+       the enable missed its setup by 58 ps at global route and repair
+       cannot shorten a path that is only a port buffer and one gate.
+     - serious
+     - The entry's gate opens on every cycle in which the entry is the next
+       free one, from the write pointer and the count alone. A free entry
+       is never read, and the credits never let a beat reach a full queue.
+     - Bank bench, top bench and bank mutants; the bank's global route
+       after the change (run record rrc_bank_signoff).

@@ -10,6 +10,11 @@ if {$step eq "repair"} {
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 
+# Bar the flow's unused cells, which a session of its own does not inherit.
+# Without this, repair_design took a hold cell (HB1xp67) as a wire buffer
+# and its net came out at 420 ps of slew.
+set_dont_use $::env(DONT_USE_CELLS)
+
 # Keep the constraints that the routed database was written with. Their
 # port budgets already count from the built tree's mean arrival, and
 # reading the flow SDC again would replace input delays that name a

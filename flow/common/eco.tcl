@@ -2,31 +2,44 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set step $::env(ECO_STEP)
-if {$step eq "repair"} {
-  load_design 5_3_base.odb 5_3_base.sdc
-} else {
-  load_design $::env(ECO_ODB).odb $::env(ECO_ODB).sdc
-}
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
+
+# Load the database with clocks alone, so that the constraints can be read
+# once the wires are annotated
+set sdc [open $results/5_4_eco_clocks.sdc w]
+puts $sdc "# Constraints follow once the SPEF is read"
+close $sdc
+if {$step eq "repair"} {
+  load_design 5_3_base.odb 5_4_eco_clocks.sdc
+} else {
+  load_design $::env(ECO_ODB).odb 5_4_eco_clocks.sdc
+}
 
 # Bar the flow's unused cells, which a session of its own does not inherit.
 # Without this, repair_design took a hold cell (HB1xp67) as a wire buffer
 # and its net came out at 420 ps of slew.
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Keep the constraints that the routed database was written with. Their
-# port budgets already count from the built tree's mean arrival, and
-# reading the flow SDC again would replace input delays that name a
-# reference pin, which OpenSTA does not survive.
-set_propagated_clock [all_clocks]
+# Read the flow constraints on the extracted wires. Their port budgets
+# count from the register nearest the mean clock arrival, which sign-off
+# finds again on the final database; the reference pin that the routed
+# database was written with had moved by 24 to 39 ps, and the ECO repaired
+# hold against it (run record rrc_bank_signoff). The SPEF is read again
+# after the constraints, because their output loads void it.
+proc eco_constraints {spef} {
+  eco_read_spef $spef
+  set ::clock_tree_built 1
+  read_sdc flow/$::env(DESIGN_NAME)/flow.sdc
+  set_propagated_clock [all_clocks]
+  eco_read_spef $spef
 
-# Time the raw reset's hold as the test modes do. In test mode rst_n
-# bypasses the synchronizer and the tester drives it like data, while the
-# functional constraints leave its hold out.
-source /opt/signoff/sdc.tcl
-unset_path_exceptions -hold -from [get_ports rst_n]
-set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports rst_n]
+  # Time the raw reset's hold as the test modes do. In test mode rst_n
+  # bypasses the synchronizer and the tester drives it like data, while the
+  # functional constraints leave its hold out.
+  unset_path_exceptions -hold -from [get_ports rst_n]
+  set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports rst_n]
+}
 
 # Extract the routed wires in a session of their own. Extraction rewrites
 # the wires and drops the router's patches (8,396 M2 minimum-area errors in
@@ -52,12 +65,12 @@ if {$step eq "extract"} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $results/$::env(ECO_SPEF).spef
-  eco_read_spef $::env(ECO_SPEF)
+  eco_constraints $::env(ECO_SPEF)
   eco_report $::env(ECO_LABEL)
   exit
 }
 
-eco_read_spef 5_4_eco_before
+eco_constraints 5_4_eco_before
 eco_report "routed, before repair"
 
 # Note every cell's master, place and pin connections, to find the nets
@@ -79,6 +92,11 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [eco_signature $inst]
 }
 
+# Even out the gated branches on the extracted wires. New nets have no
+# parasitics until the next extraction, which the check step reads.
+source flow/common/gates.tcl
+::rrc::clock::even_gates 15 3 BUFx4_ASAP7_75t_L {}
+
 # Repair slew, setup and hold on the extracted wires. The HB delay cells are
 # freed for hold alone, as after the tree.
 remove_fillers
@@ -88,6 +106,18 @@ repair_timing -setup -setup_margin 5 -skip_last_gasp -verbose
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 5 -max_buffer_percent 10 -verbose
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+
+# Mend the endpoints that hold repair leaves (RSZ-0064) with a delay cell
+# at the pin. Repair stopped at -4.9 ps on a scan input's first flop
+# (rdata[66]/SI) in run record rrc_bank_signoff.
+set mended 0
+foreach path [find_timing_paths -path_delay min -group_path_count 20 -slack_max 0] {
+  set pin [get_property $path endpoint]
+  insert_buffer -buffer_cell [lindex [get_lib_cells */HB1xp67_ASAP7_75t_R] 0] -load_pins $pin \
+    -buffer_name eco_hold_$mended -net_name eco_hold_net_$mended
+  incr mended
+}
+puts "eco: $mended hold endpoints mended with a delay cell"
 
 # Legalize the new and resized cells alone
 set new_cells 0

@@ -46,11 +46,14 @@ partition's own flow, so you route the partitions first.
 Each partition view is written from the final database with its extracted
 parasitics and built clock tree, in a session of its own for each corner,
 and its first line says what it rests on. The clock pin carries the
-partition's insertion delay as a clock tree path, which the top's tree
-builder balances, and a file beside each Liberty view (for example
-rrc_bank_SS.insertion) gives the mean clock arrival at the partition's
-registers in ps. While the top's clock is ideal, its placement sets each
-partition's clock pin that much ahead of its own registers. The kit's SRAM
+partition's insertion delay as a clock tree path, and a file beside each
+Liberty view (for example rrc_bank_SS.insertion) gives the mean clock
+arrival at the partition's registers in ps. While the top's clock is
+ideal, its placement sets each partition's clock pin that much ahead of
+its own registers. The top's tree leaves the partitions out, and each
+partition's clock pin is driven through a branch of its own from the clock
+port, timed so that the pin arrival plus that mean meets the mean arrival
+of the top's registers at SS. The kit's SRAM
 Liberty files (fakeram_256x128, fakeram7_256x32, fakeram7_64x256) hold one
 typical corner only (0.7 V, 25 C), and the same file is read for the SS,
 TT and FF views. Any timing through an SRAM in these views therefore rests

@@ -48,6 +48,8 @@ rrc_bank, leaf fix, d9b7dcc     detailed route  n/a      n/a        n/a     0   
 rrc_bank, d9b7dcc, ECO round    sign-off        -127.8   -787.9     -5.7    0          3     1,757.5    n/a
 rrc_top, 679a5cd, trial views   detailed place  -278.0   -17,063.1  +21.0   40,053     n/a   7,245.9    38.0%
 rrc_top, registered crossings   detailed place  -109.5   -6,980.0   +19.4   37,878     n/a   7,298.5    38.2%
+rrc_top, partition branches     clock tree      -390.8   n/a        -2.5    n/a        n/a   n/a        n/a
+rrc_top, partition branches     global route    -500.7   -1,759,884 -79.5   27,790     n/a   n/a        n/a
 =============================== =============== ======== ========== ======= ========== ===== ========== =====
 
 The top's utilization is that of its free rows (strips and channels); 85.7%
@@ -71,3 +73,5 @@ Records:
   routing.
 * rrc_directory_route.rst: the directory's queue gate fix, spares and its
   first complete detailed route.
+* rrc_top_clock.rst: the top's clock tree, why the stock tree missed the
+  partitions by hundreds of ps, and the partitions' own clock branches.

@@ -1,5 +1,22 @@
 # rrc_top clock tree
 
-# The clock tree is built in a later stage, once the partitions' routed
-# views give their clock latency. This stage has no commands yet.
-utl::error FLW 961 "The rrc_top clock tree stage is not written yet."
+# Time the built tree. The flow constraints are read by the shared step
+# below, once the partitions are connected, because the port budgets count
+# from a register chosen at the first reading and cannot be read twice.
+set ::clock_tree_built 1
+source /opt/signoff/sdc.tcl
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# Connect the partitions at their arrival targets
+puts "clock: before the partition branches"
+::rrc::partition_clock::report {slow SS fast FF}
+::rrc::partition_clock::balance slow SS
+puts "clock: after the partition branches"
+::rrc::partition_clock::report {slow SS fast FF}
+
+# Leaf buffers, then setup and hold repair
+source flow/common/clock.tcl
+puts "clock: after repair"
+::rrc::partition_clock::report {slow SS fast FF}

@@ -77,15 +77,19 @@ export POST_DETAIL_PLACE_TCL = flow/common/connect.tcl
 export SKIP_REPORT_METRICS = 1
 
 # Clock tree
-# The partitions' views give their insertion delay as a clock tree path on
-# the clock pin, so the tree builder reaches each partition that much ahead
-# of the top's registers. The port budgets follow the built tree, so
-# clock.tcl reads the constraints again before it repairs.
+# The partitions' clock pins are taken off before the tree is built and
+# driven afterwards by branches of their own from the clock port, timed so
+# that each partition's registers meet the mean arrival of the top's. Left
+# on the net, they join the clock gates on the tree builder's macro tree,
+# and its latency balancing then puts the top's registers about 960 ps
+# after the port at the slow corner.
+# The port budgets follow the built tree, so the shared clock step reads the
+# constraints again before it repairs.
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
   -sink_clustering_max_diameter 15
-export PRE_CTS_TCL = flow/rrc_top/unfence.tcl
-export POST_CTS_TCL = flow/common/clock.tcl
+export PRE_CTS_TCL = flow/rrc_top/pre_clock.tcl
+export POST_CTS_TCL = flow/rrc_top/clock.tcl
 
 # Routing
 # Skip the flow's repair after global route. Its incremental route stops

@@ -139,7 +139,8 @@ top-picture: $(TOP_DIR)/results/3_place.odb
 .PHONY: top-cts top-global-route top-route top-eco top-final
 
 # Clock tree, balanced against the partitions' insertion delay
-$(TOP_DIR)/results/4_cts.odb: $(TOP_DIR)/results/3_place.odb flow/common/clock.tcl flow/rrc_top/unfence.tcl
+$(TOP_DIR)/results/4_cts.odb: $(TOP_DIR)/results/3_place.odb flow/common/clock.tcl \
+  $(addprefix flow/rrc_top/,unfence.tcl pre_clock.tcl partition_clock.tcl clock.tcl)
 	$(top_orfs) do-4_1_cts do-4_cts
 
 top-cts: $(TOP_DIR)/results/4_cts.odb

@@ -121,7 +121,7 @@ estimate_parasitics -placement
 
 # Even out the gated branches on placement parasitics
 source flow/common/gates.tcl
-::rrc::clock::even_gates 15 4 BUFx4_ASAP7_75t_L {estimate_parasitics -placement}
+::rrc::clock::even_gates 15 4 BUFx4_ASAP7_75t_L clkeven {estimate_parasitics -placement}
 
 # Repair setup, then hold. The write buses meet the queue entries straight
 # from the ports with no hold budget, so hold takes more buffers than the

@@ -95,7 +95,7 @@ foreach inst [$block getInsts] {
 # Even out the gated branches on the extracted wires. New nets have no
 # parasitics until the next extraction, which the check step reads.
 source flow/common/gates.tcl
-::rrc::clock::even_gates 15 3 BUFx4_ASAP7_75t_L {}
+::rrc::clock::even_gates 15 3 BUFx4_ASAP7_75t_L ecoeven {}
 
 # Repair slew, setup and hold on the extracted wires. The HB delay cells are
 # freed for hold alone, as after the tree.
@@ -179,7 +179,36 @@ foreach net [dict values $::touched] {
   }
 }
 global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
-detailed_route -output_drc $reports/5_4_eco_drc.rpt -output_maze $results/maze_eco.log -verbose 1
+
+# Route, and when the router stops on an untouched pin that has lost its
+# access point beside a new cell (DRT-1231, u_slots/tag[590]/SI in the
+# directory's first round), take that pin's net into the route and run
+# again. The pin is read back from this session's log.
+set log_file $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
+set retried {}
+for {set attempt 0} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $reports/5_4_eco_drc.rpt -output_maze $results/maze_eco.log -verbose 1} message]} {
+    break
+  }
+  flush stdout
+  after 2000
+  set file [open $log_file]
+  set text [read $file]
+  close $file
+  set found [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+  set pin_name [string map {\\ ""} [lindex $found end]]
+  if {$attempt >= 8 || $pin_name eq "" || $pin_name in $retried} {
+    error "eco: detailed route failed: $message"
+  }
+  lappend retried $pin_name
+  set slash [string last / $pin_name]
+  set iterm [[$block findInst [string range $pin_name 0 [expr {$slash - 1}]]] findITerm [string range $pin_name [expr {$slash + 1}] end]]
+  set net [$iterm getNet]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "eco: route again with the net of $pin_name"
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

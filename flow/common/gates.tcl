@@ -36,7 +36,7 @@ proc ::rrc::clock::gate_of {inst} {
   return ""
 }
 
-proc ::rrc::clock::even_gates {tolerance_ps rounds master_name refresh} {
+proc ::rrc::clock::even_gates {tolerance_ps rounds master_name prefix refresh} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]
   set added 0
@@ -66,7 +66,13 @@ proc ::rrc::clock::even_gates {tolerance_ps rounds master_name refresh} {
       set pin [[$block findInst $name] findITerm CLK]
       set net [$pin getNet]
       if {$gate_mean < $mean - $tolerance_ps} {
-        set label "clkeven_${added}"
+        # Take a name of this step's own, so that the ECO round never
+        # mistakes its buffer for one of the tree step's that it removed
+        set index $added
+        while {[$block findInst "${prefix}_$index"] ne "NULL" || [$block findNet "${prefix}_${index}_net"] ne "NULL"} {
+          incr index
+        }
+        set label "${prefix}_$index"
         set buffer [odb::dbInst_create $block $master $label]
         $buffer setLocation {*}[[$pin getInst] getLocation]
         $buffer setPlacementStatus PLACED
@@ -85,7 +91,7 @@ proc ::rrc::clock::even_gates {tolerance_ps rounds master_name refresh} {
             set driver [$iterm getInst]
           }
         }
-        if {$driver eq "" || ![regexp {^(delaybuf|clkeven)_} [$driver getName]]} continue
+        if {$driver eq "" || ![regexp {^(delaybuf|clkeven|ecoeven)_} [$driver getName]]} continue
         set feed [[$driver findITerm A] getNet]
         $pin disconnect
         $pin connect $feed

@@ -151,6 +151,24 @@ The first segment is valid from edge 8, and its handshake can come at edge
 9. That leaves one stage of the limit of 10 spare for a wire found at
 layout. Transport stages carry at most about 400 um at the slow corner.
 
+Stage 2 starts from registers. The request queue loads its head register
+for the outcome of the pop before the edge, so the tag compare and the
+header macro address are driven straight from it. The pop comes from the
+bank grant late in the cycle, so both candidates for the head (with and
+without the pop) are formed from the push first, and the pop only selects
+between them. Each queue takes its pop from its own copy of the advance,
+built from the bank winners, because the advance of the port already loads
+the stage 3 registers. Each port also looks the next head up in its half
+header buffer one cycle ahead, with the buffer as it will be after that
+edge, and registers whether the head must read the header macro. The header
+reader of each macro is then picked from these registered wants. A read
+whose buffer look-up hit is kept apart, and reads the macro after all when
+an acquire of its slot is in stage 3 ahead of it, because that acquire can
+clear the buffer. A request that goes from the port straight to an empty
+queue's head arrives too late in the cycle for the look-up ahead, so it is
+looked up in stage 2 from the buffer registers, as before. Neither path
+changes what the ports see in any cycle.
+
 Ports that want the same bank at edge 3 take it in round-robin order. A
 read whose header entry leaves the header macro in that cycle learns its
 bank late, so it takes the bank only when no other port wants it. When

@@ -192,11 +192,17 @@ Plusargs                    What the run does and checks
                             response ports ready 70% of the time and gaps
                             between beats. Port 0 then reads a slot and stays
                             idle while port 1 acquires new rows until the ring
-                            has given the slot to one of them. Port 0 then
-                            sends its acquire of that row and a read of the
-                            same half back to back, so that the read meets the
-                            acquire that must empty the kept half header, and
-                            reads the row once more. Done twice.
+                            has given the slot to one of them. The first time,
+                            port 0 sends its acquire of that row and a read of
+                            the same half back to back, so that the read meets
+                            the acquire that must empty the kept half header.
+                            The second time, rsp0 is held not ready and port 0
+                            sends nine op 3 requests, one more than its
+                            response path holds, then the acquire, another op
+                            3 and the read, which wait in the port's request
+                            queue. For 60 cycles no answer may leave rsp0 and
+                            the read must have been taken. The row is then
+                            read once more.
 +test=conflict +seed=3      Four producers start rows of one-segment tiles in
                             the same cycle, so every beat meets the others in
                             one bank. All rows are read back. Then all four
@@ -314,7 +320,8 @@ Run                         Result  Notes
 +test=workload +seed=1      pass    segments_per_cycle 3.588 (goal 3.95 missed),
                                     read_latency_cycles 9, every answer right,
                                     49 gone rows missed again
-+test=mixed +seed=2         pass    slot reuse seen twice
++test=mixed +seed=2         pass    slot reuse seen twice, once with the
+                                    acquire and read queued behind held answers
 +test=conflict +seed=3      pass    768 aligned beats in 242 cycles; 147 to 148
                                     reads per port in 600 cycles of header
                                     contention (197 to 198 with three ports);
@@ -357,10 +364,13 @@ The directory bench's cancel run cancels a slow row of each producer in turn
 while the other three wrap the ring. A row opened in a spare page that the
 producer took long before can sit near the tail already and be cancelled at
 once; the run then lets it drain and starts another row, at most four times.
-Its ring run keeps a half header in the buffer of every port: after the ring
-gives the slot to a new row, port 0 reads once its acquire has answered, and
-ports 1, 2 and 3 read right behind their acquires, so that no port may use the
-old half.
+Its ring run keeps a half header in the buffer of every port. After the ring
+gives the first row's slot to a new row, port 0 reads once its acquire has
+answered, and ports 1 and 2 read right behind their acquires (port 2 in the
+second row's slot). Port 3 first uses up its response credits, so that its
+acquire waits in stage 3, and its read of the slot reaches the head of the
+queue only while the acquire waits. No port may use the old half. When the
+slot is reused once more, ports 0 and 3 swap their parts.
 
 The basic run ends with every producer stopped mid-row while it holds its
 last tile's fields, once at tile 15 and once at tile 31 of a row that has
@@ -396,19 +406,18 @@ with the benches as described here:
 Level          30 drawn        20 in control   By the design's bench alone,
                (need 26)       (need 14)       which binds at a release
 ============== =============== =============== ==============================
-rrc_top        26 caught       15 caught       the same (no extra bench)
+rrc_top        26 caught       14 caught       the same (no extra bench)
 rrc_bank       27 caught       20 caught       24 of 30, 18 of 20
-rrc_directory  30 caught       18 caught       22 of 30, 11 of 20
+rrc_directory  30 caught       18 caught       21 of 30, 13 of 20
 ============== =============== =============== ==============================
 
 At a release only the bench of designs/LEVEL.json counts. For both partitions
 that is the top bench at the partition's instance, and a partition's own bench
 counts only outside a release. The directory therefore stays below the release
-bars (22 and 11 against 26 and 14) whatever its own bench catches. The
+bars (21 and 13 against 26 and 14) whatever its own bench catches. The
 directory's row comes from signoff run signoff/rrc_directory.toml --only
-mutants with the eight runs of its bench (175 s). Named as the design's bench
-in a configuration of its own, the directory bench alone catches 30 of 30 and
-18 of 20.
+mutants with the eight runs of its bench (235 s), on the RTL whose stage 2
+starts from registers.
 
 The directory bench alone used to miss one mutant of the drawn set and four of
 the control set, and three of them are now caught. With bit 1 of
@@ -419,8 +428,8 @@ of producer 0 inverted, page 35 of producer 2 stuck at 1) load the page's
 owner from the producer's last spare page number in cycles with no row_open
 or page_link of that producer. Once a stopped producer's last page goes to
 another producer's row, the page records the stopped producer's slot, and the
-tail stops there for good, which the idle run catches. The two that survive,
-and why no port test catches them:
+tail stops there for good, which the idle run catches. The two that
+survive, and why no port test catches them:
 
 * rrc_directory_headers, read_now[1] stuck at 1 as the enable of the
   high-half SRAM's read pointer: the pointer also moves in cycles without a
@@ -433,6 +442,20 @@ and why no port test catches them:
   producers, so it ends within four cycles of tile 15, and tile 31 closes the
   row at least 16 cycles after tile 15. The flag is always set before the seal
   looks at it, so with tiles sent in order no answer changes.
+
+An earlier draw also left rrc_directory_port of port 3 with increment stuck
+at 0 where an acquire clears the half header buffer, and the present draw
+does not contain it. Port 3 then keeps the old half after its acquire hits.
+Port 3 reads after its acquire has answered only in the second reuse of the
+ring run's slot, and there the new row has the same page and tile lengths
+as the row before it, so the old half equals the new one. The same fault in
+port 0 is caught in the first reuse. A test for port 3 needs a row of
+another layout in that slot, which the ring run does not yet arrange.
+
+A read that waits behind an acquire that has no response credit was not
+covered before. With the port's look-up ahead forced to report no pending
+acquire in cycles without a pop, all eight runs of the earlier bench still
+passed, and the ring run now fails it on port 3's stale segment address.
 
 Two mutants that survived earlier draws are now caught. The
 header read pointer mutant of the directory (bit 1 of the high-half SRAM's
@@ -467,10 +490,19 @@ The bank's three survivors are decoder mutants in words 1 to 3, which
 need an error that CONTROL cannot inject (signoff run --only mutants on the
 bank with the free-entry clock gates of its queues, 75 s).
 
+Two control mutants of port 0's half header look-up survived the top bench
+until the mixed run's second slot reuse was queued: held_valid inverted, and
+the buffer clear by an acquire stuck off. Both let port 0 take the old half
+after its acquire has emptied the buffer, but only for a read that is looked
+up while it waits behind another request. A read that enters an empty queue
+is looked up from the buffer registers instead, and a read right behind the
+acquire still reads the header macro. The mixed run now makes that wait with
+rsp0 held not ready, and both mutants return the old row's segments there.
+
 The top's survivors of the control set are the slot table's stored bit of slot 16
 held to one cycle (the stored report always comes after both header halves),
 the write port's closing_valid toggling (row_stored moves by one cycle at
-most), the owner-register enable of one page in the ring, the cancel
+most), the owner-register enables of two pages in the ring, the cancel
 decision with the last-tile hold removed (the row is then cancelled as it
 ends, which the interface allows), and the write port's header fields loaded
 in every cycle (the directory reads them only with hdr_valid).

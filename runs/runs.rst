@@ -48,6 +48,10 @@ rrc_bank, leaf fix, d9b7dcc     detailed route  n/a      n/a        n/a     0   
 rrc_bank, d9b7dcc, ECO round    sign-off        -127.8   -787.9     -5.7    0          3     1,757.5    n/a
 rrc_top, 679a5cd, trial views   detailed place  -278.0   -17,063.1  +21.0   40,053     n/a   7,245.9    38.0%
 rrc_top, registered crossings   detailed place  -109.5   -6,980.0   +19.4   37,878     n/a   7,298.5    38.2%
+rrc_directory, f555b91          detailed place  -52.6    -711.1     -7.3    0          n/a   7,604.4    55.5%
+rrc_directory, registered head  detailed place  -30.1    -2,127.4   -7.3    0          n/a   7,543.3    55.2%
+rrc_directory, pop last         detailed place  -32.7    -1,302.3   +16.8   0          n/a   7,541.6    55.2%
+rrc_directory, own queue pop    detailed place  -17.3    -396.1     +17.3   0          n/a   7,537.6    55.1%
 rrc_top, partition branches     clock tree      -390.8   n/a        -2.5    n/a        n/a   n/a        n/a
 rrc_top, partition branches     global route    -500.7   -1,759,884 -79.5   27,790     n/a   n/a        n/a
 =============================== =============== ======== ========== ======= ========== ===== ========== =====
@@ -71,6 +75,8 @@ Records:
   its two sign-off runs.
 * rrc_bank_eco.rst: the bank with spare cells and the ECO round after
   routing.
+* rrc_directory_rtl_timing.rst: stage 2 of the directory's read pipeline
+  started from registers, placed against the RTL before it.
 * rrc_directory_route.rst: the directory's queue gate fix, spares and its
   first complete detailed route.
 * rrc_top_clock.rst: the top's clock tree, why the stock tree missed the

@@ -10,6 +10,7 @@ package rrc_ref_model_pkg;
   localparam int PAGE_SEGMENTS = 32;
   localparam int TILES = 32;
   localparam int MAX_REFS = 15;
+  localparam int RESPONSE_ANSWERS = 8;
 
   // A row counts as overrun by the ring only after this many later page
   // allocations. The four extra pages cover a producer that holds a second

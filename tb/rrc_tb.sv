@@ -803,12 +803,16 @@ module rrc_tb;
   // Read a slot, let the ring give it to a new row, then read that row
   // through the same half. Port 0 does nothing in between, so any half header
   // it kept from the old row would show as wrong data. Port 1 finds the new
-  // row, and port 0 sends its acquire and read back to back, so that the read
-  // meets the acquire that must clear the kept half.
+  // row. In the first round port 0 sends its acquire and read back to back,
+  // so that the read meets the acquire that must clear the kept half. In the
+  // second round rsp0 is held not ready until op 3 answers fill its response
+  // path, so that the acquire, another op 3 and the read wait in the port's
+  // request queue, and the read is not the first request of an idle port.
   task automatic slot_reuse_check(input int rounds);
     rrc_item item;
     rrc_item first_read;
     rrc_row old_row;
+    int held_answers;
     int slot;
     int hit_slot;
     int tile;
@@ -868,8 +872,21 @@ module rrc_tb;
         if (!item.hit) continue;
         hit_slot = item.answer_slot;
         if (hit_slot == slot && model.binding[slot] != old_row) begin
-          item = fetch[0].send(OP_ACQUIRE, tag, 0, 0, PURPOSE_TEST);
-          first_read = fetch[0].send(OP_READ, 0, slot, (tile / 16) * 16 + fetch[0].random.range(0, 15), PURPOSE_TEST);
+          if (round == 0) begin
+            item = fetch[0].send(OP_ACQUIRE, tag, 0, 0, PURPOSE_TEST);
+            first_read = fetch[0].send(OP_READ, 0, slot, (tile / 16) * 16 + fetch[0].random.range(0, 15), PURPOSE_TEST);
+          end else begin
+            fetch[0].ready_low = 1;
+            held_answers = fetch[0].answers;
+            for (int k = 0; k <= RESPONSE_ANSWERS; k++) void'(fetch[0].send(OP_RESERVED, 0, 0, 0, PURPOSE_TEST));
+            item = fetch[0].send(OP_ACQUIRE, tag, 0, 0, PURPOSE_TEST);
+            void'(fetch[0].send(OP_RESERVED, 0, 0, 0, PURPOSE_TEST));
+            first_read = fetch[0].send(OP_READ, 0, slot, (tile / 16) * 16 + fetch[0].random.range(0, 15), PURPOSE_TEST);
+            wait_edges(60);
+            if (fetch[0].answers != held_answers) fail("rsp0 handed out an answer while not ready");
+            if (!first_read.sent) fail("port 0: the read behind the held answers was not taken");
+            fetch[0].ready_low = 0;
+          end
           wait_item(first_read);
           if (!item.hit || item.answer_slot != slot) fail($sformatf("port 0: acquire of tag 0x%04h did not hit slot %0d as port 1's did", tag, slot));
           request(0, OP_READ, 0, slot, tile, item);

@@ -1145,6 +1145,29 @@ module rrc_directory_tb;
     slot = (request_kind[id] == int'(KIND_HIT)) ? request_result_slot[id] : NONE;
   endtask
 
+  // Stall port p's acquire of row r in stage 3 without a response credit, and let its read of the
+  // slot reach the head of the queue only then
+  task automatic read_behind_stalled_acquire(input int p, input int r, input int slot, input int tile);
+    int id;
+    int stalled;
+    port_credit_delay[p] = -1;
+    for (int i = 0; i < RSP_DEPTH; i++) begin
+      id = send(p, 3, 0, 0, 0, 1'b0);
+    end
+    stalled = send(p, int'(OP_ACQUIRE), row_tag_value[r], 0, 0, 1'b0);
+    cycles(16);
+    id = send(p, int'(OP_READ), 0, slot, tile, 1'b0);
+    cycles(16);
+    if (port_outstanding[p] != RSP_DEPTH || request_pop[stalled] == FAR || request_answers[stalled] != 0
+        || request_enqueue[id] == FAR || request_pop[id] != FAR) begin
+      fail($sformatf("port %0d's acquire did not wait for a credit with its read queued behind it", p));
+    end
+    $display("  port %0d acquire waits for a credit from edge %0d, its read queued at edge %0d",
+             p, request_pop[stalled], request_enqueue[id]);
+    port_credit_delay[p] = 1;
+    foreach (port_credit_at[p][i]) port_credit_at[p][i] = edge_count + i;
+  endtask
+
   // Drive rst_n low from the next edge; outputs go quiet two edges later
   task automatic reset_directory(input int low_cycles);
     int release_edge;
@@ -1600,6 +1623,7 @@ module rrc_directory_tb;
     int prober;
     bit first_checked;
     bit second_checked;
+    bit third_checked;
     int slot;
     int id;
     int held_row;
@@ -1667,14 +1691,16 @@ module rrc_directory_tb;
     while (row_gone_edge[held_row] == FAR) @(step_done);
     $display("  held row's page granted again %0d edges after its release", row_gone_edge[held_row] - wait_run);
 
-    // A new row in the first row's slot: port 0 reads after its acquire has answered, ports 1
-    // and 3 right behind their acquires; none may use the old half in its buffer. Port 2 finds
-    // the new row. Then port 2 reads right behind its acquire of a new row in the second row's
-    // slot, which port 1 finds.
+    // A new row in the first row's slot: port 0 reads after its acquire has answered, port 1
+    // right behind its acquire, and port 3 behind an acquire that waits for a credit; none may
+    // use the old half in its buffer. Port 2 finds the new row. Then port 2 reads right behind its
+    // acquire of a new row in the second row's slot, which port 1 finds. When the first row's
+    // slot is reused again, ports 0 and 3 swap their parts.
     $display("phase: header buffer after slot reuse");
     first_checked = 1'b0;
     second_checked = 1'b0;
-    while (!(first_checked && second_checked)) begin
+    third_checked = 1'b0;
+    while (!(first_checked && second_checked && third_checked)) begin
       if (sealed_rows.size() > 0) begin
         target = sealed_rows[sealed_rows.size() - 1];
         prober = first_checked ? 1 : 2;
@@ -1687,8 +1713,8 @@ module rrc_directory_tb;
               id = send(0, int'(OP_ACQUIRE), row_tag_value[target], 0, 0, 1'b0);
               id = send(1, int'(OP_ACQUIRE), row_tag_value[target], 0, 0, 1'b0);
               id = send(1, int'(OP_READ), 0, slot, 6, 1'b0);
-              id = send(3, int'(OP_ACQUIRE), row_tag_value[target], 0, 0, 1'b0);
-              id = send(3, int'(OP_READ), 0, slot, 5, 1'b0);
+
+              read_behind_stalled_acquire(3, target, slot, 5);
               wait_port(0, 100);
               id = send(0, int'(OP_READ), 0, slot, 4, 1'b0);
               id = send(0, int'(OP_RELEASE), 0, slot, 0, 1'b0);
@@ -1697,6 +1723,16 @@ module rrc_directory_tb;
               wait_ports(100);
               first_checked = 1'b1;
               $display("  slot %0d reused at edge %0d, read by ports 0, 1 and 3", slot, edge_count);
+            end else if (slot == slot_first && second_checked && !third_checked) begin
+              id = send(3, int'(OP_ACQUIRE), row_tag_value[target], 0, 0, 1'b0);
+              read_behind_stalled_acquire(0, target, slot, 4);
+              wait_port(3, 100);
+              id = send(3, int'(OP_READ), 0, slot, 5, 1'b0);
+              id = send(0, int'(OP_RELEASE), 0, slot, 0, 1'b0);
+              id = send(3, int'(OP_RELEASE), 0, slot, 0, 1'b0);
+              wait_ports(100);
+              third_checked = 1'b1;
+              $display("  slot %0d reused again at edge %0d, read by ports 0 and 3", slot, edge_count);
             end else if (slot == slot_second && !second_checked) begin
               // Port 2's own acquire would have emptied its buffer
               if (prober != 2) begin
@@ -1714,7 +1750,7 @@ module rrc_directory_tb;
         end
       end
       @(step_done);
-      if (edge_count > 40000) fail("no row reused the first and second rows' slots");
+      if (edge_count > 60000) fail("no row reused the first and second rows' slots, or the first row's slot twice");
     end
 
     // An idle producer's spare reaches the tail and is revoked

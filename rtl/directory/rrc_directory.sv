@@ -126,24 +126,35 @@ module rrc_directory
   logic [3:0][15:0] head_tag;
   logic [3:0][5:0]  head_slot;
   logic [3:0][4:0]  head_tile;
+  logic [3:0]       head_fresh;
+  logic [3:0]       behind_valid;
+  logic [3:0][1:0]  behind_op;
+  logic [3:0][5:0]  behind_slot;
+  logic [3:0]       behind_half;
   logic [3:0]       advance;
+  logic [3:0]       pop;
 
   for (genvar p = 0; p < PORTS; p++) begin : g_queue
     rrc_directory_queue u_queue (
-      .clk       (clk),
-      .rst       (rst),
-      .scan_en   (scan_en),
-      .push      (req_valid[p]),
-      .push_op   (req_op[2*p +: 2]),
-      .push_tag  (req_tag[16*p +: 16]),
-      .push_slot (req_slot[6*p +: 6]),
-      .push_tile (req_tile[5*p +: 5]),
-      .pop       (advance[p]),
-      .head_valid(head_valid[p]),
-      .head_op   (head_op[p]),
-      .head_tag  (head_tag[p]),
-      .head_slot (head_slot[p]),
-      .head_tile (head_tile[p])
+      .clk         (clk),
+      .rst         (rst),
+      .scan_en     (scan_en),
+      .push        (req_valid[p]),
+      .push_op     (req_op[2*p +: 2]),
+      .push_tag    (req_tag[16*p +: 16]),
+      .push_slot   (req_slot[6*p +: 6]),
+      .push_tile   (req_tile[5*p +: 5]),
+      .pop         (pop[p]),
+      .head_valid  (head_valid[p]),
+      .head_op     (head_op[p]),
+      .head_tag    (head_tag[p]),
+      .head_slot   (head_slot[p]),
+      .head_tile   (head_tile[p]),
+      .head_fresh  (head_fresh[p]),
+      .behind_valid(behind_valid[p]),
+      .behind_op   (behind_op[p]),
+      .behind_slot (behind_slot[p]),
+      .behind_half (behind_half[p])
     );
   end
 
@@ -318,6 +329,11 @@ module rrc_directory
       .head_op          (head_op[p]),
       .head_slot        (head_slot[p]),
       .head_tile        (head_tile[p]),
+      .head_fresh       (head_fresh[p]),
+      .behind_valid     (behind_valid[p]),
+      .behind_op        (behind_op[p]),
+      .behind_slot      (behind_slot[p]),
+      .behind_half      (behind_half[p]),
       .stage_open       (stage_open[p]),
       .stage_granted    (stage_granted[p]),
       .advance          (advance[p]),
@@ -352,6 +368,8 @@ module rrc_directory
   end
 
   // Bank arbitration and read commands
+  logic [3:0][3:0] bank_won;
+
   rrc_directory_arbiter u_arbiter (
     .clk          (clk),
     .rst          (rst),
@@ -364,10 +382,19 @@ module rrc_directory
     .stage_open   (stage_open),
     .stage_granted(stage_granted),
     .grant        (bank_grant),
+    .won          (bank_won),
     .advance      (advance),
     .rd_valid     (rd_valid),
     .rd_addr      (rd_addr),
     .rd_port      (rd_port)
   );
+
+  // Pop each queue from its own copy of the advance, built here from the bank winners. The
+  // advance arrives last, and its own net already loads the stage 3 registers of the port, so
+  // the 29 head bits would otherwise sit behind a deeper buffer tree. The copy stays apart only
+  // because synthesis keeps the arbiter a module of its own.
+  for (genvar p = 0; p < PORTS; p++) begin : g_pop
+    assign pop[p] = stage_open[p] || (stage_granted[p] && |bank_won[p]);
+  end
 
 endmodule

@@ -13,6 +13,7 @@ module rrc_directory_arbiter
   input  logic [3:0]       stage_open,
   input  logic [3:0]       stage_granted,
   output logic [3:0]       grant,
+  output logic [3:0][3:0]  won,
   output logic [3:0]       advance,
   output logic [3:0]       rd_valid,
   output logic [35:0]      rd_addr,
@@ -75,6 +76,7 @@ module rrc_directory_arbiter
 
   for (genvar p = 0; p < PORTS; p++) begin : g_grant
     assign grant[p] = winner[0][p] || winner[1][p] || winner[2][p] || winner[3][p];
+    assign won[p] = {winner[3][p], winner[2][p], winner[1][p], winner[0][p]};
   end
 
   // Advance each port's request stage here, so that the grant passes one gate to the registers

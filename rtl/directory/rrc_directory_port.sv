@@ -10,6 +10,11 @@ module rrc_directory_port
   input  logic [1:0]        head_op,
   input  logic [5:0]        head_slot,
   input  logic [4:0]        head_tile,
+  input  logic              head_fresh,
+  input  logic              behind_valid,
+  input  logic [1:0]        behind_op,
+  input  logic [5:0]        behind_slot,
+  input  logic              behind_half,
   output logic              stage_open,
   output logic              stage_granted,
   input  logic              advance,
@@ -80,11 +85,24 @@ module rrc_directory_port
   // Answer descriptors on their way to the output
   logic [10:0] descriptor [DELAY];
 
+  logic        fetch_next;
+  logic        buffer_valid_next;
+  logic [5:0]  buffer_slot_next;
+  logic        buffer_half_next;
+  logic        held_valid;
+  logic [5:0]  held_slot;
+  logic        held_half;
+  logic        head_hit;
+  logic        behind_hit;
+  logic        head_read;
+  logic        behind_read;
+  logic        want_miss;
+  logic        want_behind;
   logic        next_valid;
   logic [5:0]  next_slot;
   logic        next_half;
+  logic        fresh_hit;
   logic        acquire_ahead;
-  logic        buffer_hit;
   logic        head_ready;
   logic        request_leave;
   logic        entry_counted;
@@ -105,20 +123,60 @@ module rrc_directory_port
   logic        answer_error;
   logic [10:0] issued;
 
-  // Stage 2: look up the buffer as it will be after this edge, and take the bank of a buffered
-  // entry from it, so that the bank request in stage 3 starts from a register
+  // Stage 2: take the bank of a buffered entry from the buffer as it will be after this edge, so
+  // that the bank request in stage 3 starts from a register
   assign next_buffer = fetch_valid ? half_data[fetch_half] : buffer;
 
+  // Look the next head up in the buffer one cycle ahead, with the buffer as it will be after this
+  // edge, so that the header macro's address and grant start from registers. The pop picks the
+  // look-up of the head or of the request behind it last.
+  assign fetch_next = read_request && read_grant;
+  assign buffer_valid_next = fetch_valid || (buffer_valid && !(increment && buffer_slot == request_slot));
+  assign buffer_slot_next = fetch_valid ? fetch_slot : buffer_slot;
+  assign buffer_half_next = fetch_valid ? fetch_half : buffer_half;
+  assign held_valid = fetch_next || buffer_valid_next;
+  assign held_slot = fetch_next ? head_slot : buffer_slot_next;
+  assign held_half = fetch_next ? head_tile[4] : buffer_half_next;
+
+  assign head_hit = held_valid && held_slot == head_slot && held_half == head_tile[4];
+  assign behind_hit = held_valid && held_slot == behind_slot && held_half == behind_half;
+  assign head_read = head_valid && head_op == OP_READ;
+  assign behind_read = behind_valid && behind_op == OP_READ;
+
+  // Keep a read that hits apart, because an acquire of its slot ahead of it may still clear the
+  // buffer, and that is known only once the acquire's match is registered
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      want_miss <= 1'b0;
+      want_behind <= 1'b0;
+    end else if (advance) begin
+      want_miss <= behind_read && !behind_hit;
+      want_behind <= behind_read && behind_hit;
+    end else begin
+      want_miss <= head_read && !head_hit;
+      want_behind <= head_read && head_hit;
+    end
+  end
+
+  // A request that went from the port straight to the head arrived too late to be looked up ahead,
+  // so it is looked up now, from the buffer registers
   assign next_valid = fetch_valid || buffer_valid;
   assign next_slot = fetch_valid ? fetch_slot : buffer_slot;
   assign next_half = fetch_valid ? fetch_half : buffer_half;
+  assign fresh_hit = next_valid && next_slot == head_slot && next_half == head_tile[4];
 
   // A read behind an acquire of its slot misses, because the acquire may clear the buffer
   assign acquire_ahead = request_valid && request_op == OP_ACQUIRE && request_slot == head_slot;
-  assign buffer_hit = next_valid && next_slot == head_slot && next_half == head_tile[4] && !acquire_ahead;
+
+  always_comb begin
+    if (head_fresh) begin
+      read_request = head_read && (!fresh_hit || acquire_ahead);
+    end else begin
+      read_request = want_miss || (want_behind && acquire_ahead);
+    end
+  end
 
   // The macro is read even if stage 3 stays busy; the half then waits in the buffer
-  assign read_request = head_valid && head_op == OP_READ && !buffer_hit;
   assign head_ready = head_valid && (!read_request || read_grant);
 
   // Split the advance so that the bank grant, which arrives last, passes one gate in the arbiter
@@ -260,22 +318,16 @@ module rrc_directory_port
       fetch_valid <= 1'b0;
       buffer_valid <= 1'b0;
     end else begin
-      fetch_valid <= read_request && read_grant;
-      if (fetch_valid) begin
-        buffer_valid <= 1'b1;
-      end else if (increment && buffer_slot == request_slot) begin
-        buffer_valid <= 1'b0;
-      end
+      fetch_valid <= fetch_next;
+      buffer_valid <= buffer_valid_next;
     end
   end
 
   always_ff @(posedge clk) begin
     fetch_slot <= head_slot;
     fetch_half <= head_tile[4];
-    if (fetch_valid) begin
-      buffer_slot <= fetch_slot;
-      buffer_half <= fetch_half;
-    end
+    buffer_slot <= buffer_slot_next;
+    buffer_half <= buffer_half_next;
   end
 
   logic buffer_clk;

@@ -15,7 +15,12 @@ module rrc_directory_queue
   output logic [1:0]  head_op,
   output logic [15:0] head_tag,
   output logic [5:0]  head_slot,
-  output logic [4:0]  head_tile
+  output logic [4:0]  head_tile,
+  output logic        head_fresh,
+  output logic        behind_valid,
+  output logic [1:0]  behind_op,
+  output logic [5:0]  behind_slot,
+  output logic        behind_half
 );
 
   localparam int POINTER_BITS = $clog2(REQ_DEPTH);
@@ -23,68 +28,65 @@ module rrc_directory_queue
 
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] read_pointer;
-  logic [POINTER_BITS-1:0] kept_pointer;
-  logic [POINTER_BITS-1:0] popped_pointer;
+  logic [POINTER_BITS-1:0] next_pointer;
   logic [POINTER_BITS:0]   fill;
-  logic [POINTER_BITS:0]   kept_fill;
-  logic [POINTER_BITS:0]   popped_fill;
   logic [REQ_DEPTH-1:0][ENTRY_BITS-1:0] entry;
   logic [ENTRY_BITS-1:0]                 pushed;
   logic [ENTRY_BITS-1:0]                 head;
+  logic [ENTRY_BITS-1:0]                 behind;
   logic [ENTRY_BITS-1:0]                 stay_head;
-  logic [ENTRY_BITS-1:0]                 next_head;
-  logic [ENTRY_BITS-1:0]                 kept_head;
   logic [ENTRY_BITS-1:0]                 popped_head;
-  logic                                  popped;
-  logic [POINTER_BITS-1:0]               next_pointer;
+  logic                                  behind_push;
+  logic                                  stay_push;
+  logic                                  take_push;
 
   assign pushed = {push_op, push_tag, push_slot, push_tile};
-  assign head_valid = fill != '0;
   assign {head_op, head_tag, head_slot, head_tile} = head;
 
-  // Copy both entries that the read pointer can name after this edge into head registers, and
-  // choose between them with the registered pop. The pop arrives last, after the bank grant, so
-  // it selects after the edge instead of before it. Reset writes every entry, as the entry gates
-  // show.
+  // Show the request behind the head, which a pop brings to the head
   assign next_pointer = read_pointer + POINTER_BITS'(1);
-  assign stay_head = rst || (push && write_pointer == read_pointer) ? pushed : entry[read_pointer];
-  assign next_head = rst || (push && write_pointer == next_pointer) ? pushed : entry[next_pointer];
+  assign behind = entry[next_pointer];
+  assign behind_valid = fill > (POINTER_BITS+1)'(1);
+  assign behind_op = behind[28:27];
+  assign behind_slot = behind[10:5];
+  assign behind_half = behind[4];
+
+  // Load the head for the outcome of the pop before the edge, so that the tag compare and the
+  // header address start from this register. The pop arrives last, after the bank grant, so both
+  // candidates are formed from the push first and the pop only selects between them. Reset writes
+  // every entry, as the entry gates show.
+  assign behind_push = write_pointer == next_pointer;
+  assign stay_push = write_pointer == read_pointer;
+  assign take_push = push && (pop ? behind_push : stay_push);
+  assign stay_head = (push && stay_push) || rst ? pushed : entry[read_pointer];
+  assign popped_head = (push && behind_push) || rst ? pushed : behind;
 
   always_ff @(posedge clk) begin
-    kept_head <= stay_head;
-    popped_head <= next_head;
+    head <= pop ? popped_head : stay_head;
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      popped <= 1'b0;
+      head_valid <= 1'b0;
+      head_fresh <= 1'b0;
     end else begin
-      popped <= pop;
+      head_valid <= (pop ? behind_valid : head_valid) || push;
+      head_fresh <= take_push;
     end
   end
 
-  assign head = popped ? popped_head : kept_head;
-
-  // Pointers and fill level; the credit protocol keeps pushes within REQ_DEPTH. The read pointer and
-  // the fill level are kept for both outcomes of the pop as well, so the pop loads only its own flop.
+  // Pointers and fill level; the credit protocol keeps pushes within REQ_DEPTH
   always_ff @(posedge clk) begin
     if (rst) begin
       write_pointer <= '0;
-      kept_pointer <= '0;
-      popped_pointer <= '0;
-      kept_fill <= '0;
-      popped_fill <= '0;
+      read_pointer <= '0;
+      fill <= '0;
     end else begin
       write_pointer <= write_pointer + POINTER_BITS'(push);
-      kept_pointer <= read_pointer;
-      popped_pointer <= next_pointer;
-      kept_fill <= fill + (POINTER_BITS+1)'(push);
-      popped_fill <= fill + (POINTER_BITS+1)'(push) - (POINTER_BITS+1)'(1);
+      read_pointer <= pop ? next_pointer : read_pointer;
+      fill <= pop ? fill + (POINTER_BITS+1)'(push) - (POINTER_BITS+1)'(1) : fill + (POINTER_BITS+1)'(push);
     end
   end
-
-  assign read_pointer = popped ? popped_pointer : kept_pointer;
-  assign fill = popped ? popped_fill : kept_fill;
 
   // Entries, one clock gate each. The gate of the entry at the write
   // pointer stays open while the queue has room, so that the entry takes the

@@ -13,10 +13,7 @@ set_propagated_clock [all_clocks]
 # record rrc_bank_eco: a spare flop 112 ps of wire and 337 ps of slew from its
 # buffer). Every flop that an H-tree buffer drives from farther than the reach
 # is grouped with the far flops of the same net within the cluster diameter
-# of the tree step, and each group gets a leaf buffer at its centre. The leaf
-# is fed from the net ahead of the H-tree buffer, so that it takes that
-# buffer's level; fed from behind it, the leaf made the ECC flag registers
-# 90 ps later than the mean (run record rrc_bank_signoff).
+# of the tree step, and each group gets a leaf buffer at its centre.
 namespace eval ::rrc::clock {}
 
 proc ::rrc::clock::centre {iterm} {
@@ -53,10 +50,6 @@ proc ::rrc::clock::far_leaves {reach_um diameter_um master_name} {
     set driver_name [expr {$driver eq "" ? "" : [[$driver getInst] getName]}]
     if {![string match clkbuf_* $driver_name] || [string match clkbuf_leaf_* $driver_name]} continue
     lassign [centre $driver] dx dy
-    set feed [[[$driver getInst] findITerm A] getNet]
-    if {$feed eq "NULL"} {
-      set feed $net
-    }
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} continue
       set master_sink [[[$iterm getInst] getMaster] getName]
@@ -98,7 +91,7 @@ proc ::rrc::clock::far_leaves {reach_um diameter_um master_name} {
       $buffer setPlacementStatus PLACED
       set leaf [odb::dbNet_create $block "${name}_net"]
       $leaf setSigType CLOCK
-      [$buffer findITerm A] connect $feed
+      [$buffer findITerm A] connect $net
       [$buffer findITerm Y] connect $leaf
       foreach item $group {
         set iterm [lindex $item 0]
@@ -118,10 +111,6 @@ proc ::rrc::clock::far_leaves {reach_um diameter_um master_name} {
 # platform's default resistance
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
-
-# Even out the gated branches on placement parasitics
-source flow/common/gates.tcl
-::rrc::clock::even_gates 15 4 BUFx4_ASAP7_75t_L clkeven {estimate_parasitics -placement}
 
 # Repair setup, then hold. The write buses meet the queue entries straight
 # from the ports with no hold budget, so hold takes more buffers than the

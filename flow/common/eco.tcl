@@ -92,11 +92,6 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [eco_signature $inst]
 }
 
-# Even out the gated branches on the extracted wires. New nets have no
-# parasitics until the next extraction, which the check step reads.
-source flow/common/gates.tcl
-::rrc::clock::even_gates 15 3 BUFx4_ASAP7_75t_L ecoeven {}
-
 # Repair slew, setup and hold on the extracted wires. The HB delay cells are
 # freed for hold alone, as after the tree.
 remove_fillers
@@ -196,7 +191,7 @@ for {set attempt 0} {1} {incr attempt} {
   set text [read $file]
   close $file
   set found [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
-  set pin_name [string map {\\ ""} [lindex $found end]]
+  set pin_name [string map [list "\\" ""] [lindex $found end]]
   if {$attempt >= 8 || $pin_name eq "" || $pin_name in $retried} {
     error "eco: detailed route failed: $message"
   }

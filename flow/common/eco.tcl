@@ -191,14 +191,18 @@ for {set attempt 0} {1} {incr attempt} {
   set text [read $file]
   close $file
   set found [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
-  set pin_name [string map [list "\\" ""] [lindex $found end]]
+  set pin_name [lindex $found end]
   if {$attempt >= 8 || $pin_name eq "" || $pin_name in $retried} {
     error "eco: detailed route failed: $message"
   }
   lappend retried $pin_name
+  # The log keeps the database's own escapes in the instance name
   set slash [string last / $pin_name]
-  set iterm [[$block findInst [string range $pin_name 0 [expr {$slash - 1}]]] findITerm [string range $pin_name [expr {$slash + 1}] end]]
-  set net [$iterm getNet]
+  set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL"} {
+    error "eco: detailed route failed at $pin_name, an instance the database does not hold"
+  }
+  set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }

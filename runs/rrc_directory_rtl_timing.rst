@@ -130,5 +130,36 @@ runs, 321,458 cycles), with no difference. A copy of the pop-last version
 with held_valid inverted in port 0 differed in the basic and ring runs
 (seed 1). That comparison harness is not kept in the repository.
 
-Not done: the clock tree, routing and sign-off timing of the new RTL, and
-hold at the fast corner.
+Clock tree and global route
+---------------------------
+
+The new RTL was then taken through the clock tree and global route with
+the repair after global route (8 and 6 threads, flow of commit b62b184).
+The same stages of the RTL before the change, on the same flow, are
+beside it:
+
+=============================== ================ ================
+Directory, SS, 943 ps           RTL before       stage 2 from
+                                                 registers
+=============================== ================ ================
+clock tree, setup / hold        -72.2 / -17.3    -76.7 / -5.8
+global route, before repair     -92.9 / -20.1    -82.9 / -9.7
+global route, after repair      -97.1 / -23.0    -74.3 / -16.8
+TNS after repair                -7,840.9         -8,297.3
+overflow                        0                0
+=============================== ================ ================
+
+The worst paths after repair now start at the request ports and end at
+the queue heads, the case of a request that goes straight to an empty
+queue's head::
+
+    Startpoint: req_valid[2] (input port clocked by clk)
+    Endpoint: g_queue[2].u_queue/head[17]$_DFF_P_
+    g_queue[2].u_queue/head[17]$_DFF_P_/D   1321.9  1396.2  -74.3 (VIOLATED)
+
+The request arrives 600 ps after the mean clock arrival (the partition's
+input budget), so this path has about 300 ps for the head select. The
+header address and lookup slot paths of the RTL before no longer lead.
+
+Not done: detailed routing, the ECO round and sign-off timing of the new
+RTL.

@@ -52,6 +52,13 @@ rrc_directory, f555b91          detailed place  -52.6    -711.1     -7.3    0   
 rrc_directory, registered head  detailed place  -30.1    -2,127.4   -7.3    0          n/a   7,543.3    55.2%
 rrc_directory, pop last         detailed place  -32.7    -1,302.3   +16.8   0          n/a   7,541.6    55.2%
 rrc_directory, own queue pop    detailed place  -17.3    -396.1     +17.3   0          n/a   7,537.6    55.1%
+rrc_bank, f003bd6, grt repair   global route    -5.5     -10.0      -6.9    0          n/a   n/a        n/a
+rrc_bank, same, ECO round       sign-off        +3.2     0.0        +1.6    0          0     1,787.1    n/a
+rrc_directory, 39e606e flow     clock tree      -72.2    n/a        -17.3   n/a        n/a   n/a        n/a
+rrc_directory, 39e606e flow     global route    -97.1    -7,840.9   -23.0   0          n/a   n/a        n/a
+rrc_directory, 39e606e flow     detailed route  -101.9   -5,306.4   -51.8   0          0     n/a        n/a
+rrc_directory, b62b184          clock tree      -76.7    n/a        -5.8    n/a        n/a   n/a        n/a
+rrc_directory, b62b184          global route    -74.3    -8,297.3   -16.8   0          n/a   n/a        n/a
 rrc_top, partition branches     clock tree      -390.8   n/a        -2.5    n/a        n/a   n/a        n/a
 rrc_top, partition branches     global route    -500.7   -1,759,884 -79.5   27,790     n/a   n/a        n/a
 =============================== =============== ======== ========== ======= ========== ===== ========== =====
@@ -81,3 +88,5 @@ Records:
   first complete detailed route.
 * rrc_top_clock.rst: the top's clock tree, why the stock tree missed the
   partitions by hundreds of ps, and the partitions' own clock branches.
+* rrc_bank_signoff.rst: the bank's queue gates, repair after global route,
+  the touched-net ECO round and the sign-off that leaves only port skew.

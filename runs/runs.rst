@@ -61,6 +61,7 @@ rrc_directory, b62b184          clock tree      -76.7    n/a        -5.8    n/a 
 rrc_directory, b62b184          global route    -74.3    -8,297.3   -16.8   0          n/a   n/a        n/a
 rrc_top, partition branches     clock tree      -390.8   n/a        -2.5    n/a        n/a   n/a        n/a
 rrc_top, partition branches     global route    -500.7   -1,759,884 -79.5   27,790     n/a   n/a        n/a
+rrc_top, M6 reserve 0, crossbar global route    -609.2   n/a        -96.5   1,231      n/a   n/a        n/a
 =============================== =============== ======== ========== ======= ========== ===== ========== =====
 
 The top's utilization is that of its free rows (strips and channels); 85.7%
@@ -90,3 +91,5 @@ Records:
   partitions by hundreds of ps, and the partitions' own clock branches.
 * rrc_bank_signoff.rst: the bank's queue gates, repair after global route,
   the touched-net ECO round and the sign-off that leaves only port skew.
+* rrc_top_route.rst: the top's global route congestion by layer and region,
+  the router's M6 capacity over the partitions and the crossbar's fence.

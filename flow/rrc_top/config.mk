@@ -98,4 +98,4 @@ export POST_CTS_TCL = flow/rrc_top/clock.tcl
 # global-route parasitics and then routes every net again from the start.
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = flow/common/grt_repair.tcl
-export PRE_GLOBAL_ROUTE_TCL = flow/common/global_route.tcl
+export PRE_GLOBAL_ROUTE_TCL = flow/rrc_top/global_route.tcl

@@ -180,6 +180,7 @@ report_checks -path_delay max -group_path_count 3 -format full_clock_expanded \
 # Congestion after a trial global route
 puts "\n== Congestion (trial global route, M2 to M7, 15 congestion iterations)"
 set_global_routing_layer_adjustment M2-M7 0.25
+source flow/rrc_top/global_route.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 utl::teeStringBegin
 global_route -allow_congestion -verbose -congestion_iterations 15 -congestion_report_file $level_dir/reports/${stage}_congestion.rpt

@@ -29,10 +29,12 @@ namespace eval ::rrc::level {
   # Fences: strip and the patterns of the unit instances held in it. The
   # units hold the port registers, and without a fence the write units
   # follow their buses into the channels, 100 um from the pins that they
-  # decode.
+  # decode. The read crossbar shares the east strip with the response units.
+  # Left free, it sat in the channels at mid-height, and its 1,024 outputs
+  # crossed the directory there, where the router has only M6 across.
   variable fences {
     west {{^g_write\[\d\]\.u_write_port/}}
-    east {{^g_request\[\d\]\.u_request_port/} {^g_response\[\d\]\.u_response_port/}}
+    east {{^g_request\[\d\]\.u_request_port/} {^g_response\[\d\]\.u_response_port/} {^u_read_crossbar/}}
   }
 
   # Pin sides by interface: side layer span patterns. A span names the part

@@ -124,7 +124,8 @@ $(TOP_DIR)/results/3_place.odb: $(TOP_DIR)/place.key
 	  do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 # Timing, congestion and M6 use of the placed top
-$(TOP_DIR)/reports/place.txt: $(TOP_DIR)/results/3_place.odb flow/rrc_top/report.tcl
+$(TOP_DIR)/reports/place.txt: $(TOP_DIR)/results/3_place.odb flow/rrc_top/report.tcl \
+  flow/rrc_top/global_route.tcl flow/common/global_route.tcl
 	set -o pipefail; LEVEL_DIR=$(TOP_DIR) STAGE=3_place PARTITION_LIBS='$(filter %_SS.lib,$(TOP_LIBS))' \
 	  $(top_openroad) flow/rrc_top/report.tcl | tee $@.log
 	mv $@.log $@
@@ -146,7 +147,8 @@ $(TOP_DIR)/results/4_cts.odb: $(TOP_DIR)/results/3_place.odb flow/common/clock.t
 top-cts: $(TOP_DIR)/results/4_cts.odb
 
 # Global route, judged before detailed routing starts
-$(TOP_DIR)/results/5_1_grt.odb: $(TOP_DIR)/results/4_cts.odb flow/common/global_route.tcl flow/common/grt_repair.tcl
+$(TOP_DIR)/results/5_1_grt.odb: $(TOP_DIR)/results/4_cts.odb flow/common/global_route.tcl \
+  flow/rrc_top/global_route.tcl flow/common/grt_repair.tcl
 	$(top_orfs) do-5_1_grt
 
 top-global-route: $(TOP_DIR)/results/5_1_grt.odb

@@ -1,0 +1,230 @@
+rrc_top global route
+====================
+
+The top's global route was taken from 27,790 overflow to 1,231 overflow
+after ten extra iterations. It does not converge yet, so the repair after
+global route (grt_repair.tcl) has not run on the top. The runs use the
+trial partition views of run record rrc_top_clock, with the M6 and M7
+settings and the crossbar fence described below. Every figure is an
+estimate, since the views are trial views.
+
+A trial route runs in a session of its own on the clock-tree database,
+with the flow's layers, ten extra iterations and congestion allowed::
+
+    global_route -allow_congestion -congestion_iterations 10 -verbose
+
+It is then timed on that route's parasitics without repair.
+flow/rrc_top/congestion.tcl sums the route's congestion report by region
+and direction and draws the map::
+
+    CONGESTION_ODB=build/rrc_top/results/4_cts.odb \
+    CONGESTION_REPORT=congestion.rpt PICTURE=congestion.png \
+    QT_QPA_PLATFORM=offscreen openroad -no_splash -no_init -exit flow/rrc_top/congestion.tcl
+
+Over a partition the router has M6 across and M7 along and nothing else,
+since the partition views block M1 to M5. A horizontal entry there is
+therefore M6 and a vertical one M7. The report counts each gcell once per
+direction, so its sums are lower than the router's own total.
+
+Causes
+------
+
+The router counts far fewer M6 tracks over the partitions than the layer
+holds. A gcell is 0.57 um, which spans 8.9 M6 tracks at the 64 nm pitch,
+but over a partition the router gives M6 a capacity of 4 a gcell, about
+half. This matches its rule of halving a layer that only wide vias can
+reach, although the installed version was not read to confirm the cause.
+The platform's 25% reserve then rounded the 4 tracks down to 3. The M6
+resources of the router show the effect:
+
+==================================================== ==============
+Case (no reserve unless given)                       M6 resources
+==================================================== ==============
+partitions removed                                   2,742,731
+partitions in place                                  1,547,779
+partitions in place, M6 straps removed               1,662,693
+partitions in place, M6 reserve 0.05 or 0.10         1,242,315
+partitions in place, M6 reserve 0.25 (the old run)   1,111,093
+==================================================== ==============
+
+The straps cost 4% of M6 in this count, and at the middle of the east bank
+column they cover 12.1 um of the 226.8 um height (5.3%), within the budget
+of a tenth.
+
+The second cause is the number of nets that must cross the west edge of
+the east bank column. The table counts the nets whose pins lie on both
+sides of a vertical cut, on the placement of run record rrc_top_clock:
+
+========== ================ =================================================
+Cut x (um) Nets crossing    Largest groups
+========== ================ =================================================
+100        1,326            write buses 1,020, row_tag 64, hdr_start 44
+176        1,888            write buses 1,020, crossbar buffers 453, row_tag 64
+250        1,288            crossbar buffers 514, write buses 479
+376        1,120            repair buffers 652, answer_data 398
+========== ================ =================================================
+
+Every write-bus pin of a bank faces the channel between the bank rows, so
+all 1,020 write-bus nets enter the east bank column at mid-height. In the
+router's count the cut at x 176 um offers 1,508 M6 tracks over the two
+banks (4 per gcell) and about 590 tracks in the 12 um row channel, about
+2,100 in all. The nets need 90% of them, spread over the whole height.
+
+The third cause was the read crossbar. Left free, 2,560 of its 4,104 cells
+sat in the channel west of the directory between y 60 and 220 um, 1,031 in
+the row channel and 468 in the channel between the bank columns. Of the
+1,020 west ends of the nets that cross the directory, 922 lay between y 60
+and 160 um, and 1,820 of their 2,688 east ends lay between y 60 and 120 um.
+The nets therefore crossed the directory on M6 within about 100 um of its
+218 um height.
+
+Changes
+-------
+
+flow/rrc_top/global_route.tcl is the top's own global-route setting. It
+reads the partitions' settings of flow/common/global_route.tcl and then
+sets the M6 reserve to 0 and the M7 reserve to 0.10. The router already
+keeps half of M6 free over the partitions, so a reserve on top of that is
+not needed, and any reserve above zero drops a gcell from 4 tracks to 3.
+config.mk points PRE_GLOBAL_ROUTE_TCL at it, and the placement report's
+trial route (flow/rrc_top/report.tcl) reads it too.
+
+flow/rrc_top/setup.tcl puts the read crossbar into the east fence with the
+response units, as the plan places it. Its outputs then stay inside the
+east strip, and the banks' read data cross the directory at the heights of
+their pins, which span the banks' east edges.
+
+Results
+-------
+
+All trials use ten extra iterations on the same views.
+
+=================== =========== =========== =========== =========== ===========
+Item                old run     reserve     reserve     crossbar    crossbar,
+                                0.10        0           in east     no gates
+=================== =========== =========== =========== =========== ===========
+M6 reserve          0.25        0.10        0           0           0
+crossbar            free        free        free        fenced      fenced
+M2 overflow         2,363       937         192         156         160
+M3 overflow         1,594       246         178         6           5
+M4 overflow         7,797       3,927       1,048       363         426
+M5 overflow         1,043       243         127         1           6
+M6 overflow         13,727      9,340       3,436       631         630
+M7 overflow         1,266       305         174         2           4
+total overflow      27,790      14,998      5,155       1,159       1,231
+over u_bank2, H/V   4,962/922   3,214/194   684/138     286/0       329/0
+over u_bank3, H/V   4,093/685   2,365/170   479/134     267/0       313/0
+over u_directory, H 5,946       5,749       2,672       10          3
+channels, H/V       3,405/2,013 2,167/348   753/176     469/0       528/0
+worst setup, SS     -500.7 ps   -583.6 ps   -610.6 ps   -556.3 ps   -609.2 ps
+worst hold          -79.5 ps    -120.2 ps   -220.8 ps   -91.9 ps    -96.5 ps
+=================== =========== =========== =========== =========== ===========
+
+The first three columns share the placement and clock tree of run record
+rrc_top_clock. The last two were placed again with the crossbar fenced.
+Their placement repair ended at -183.7 ps, as the old placement did
+(-183.6 ps). The fourth column's clock tree was built by the shared clock
+step while it still evened out gated branches (gates.tcl, since taken out
+of the flow), and the fifth by the shared clock step as it stands now.
+
+.. image:: rrc_top_congestion.png
+   :width: 480
+   :alt: congested gcells of the last trial, left at the west edge of the east bank column at mid-height
+
+The map is the last trial's. What is left lies at the west edge of the
+east bank column, at mid-height and in the row channel, and it is the
+write buses. A write-bus net passes through 860 of the 900 congested
+gcells of that report, which hold 1,169 of its 1,217 overflow. The
+directory is clear.
+
+Timing is taken without any repair, so it shows the route's parasitics and
+not the design's end state. The worst setup path runs from a write-port
+register to a bank's write-data pin (-609.2 ps into u_bank2/wr2_data[230]
+in the last trial). The worst hold path of the old placement was the scan
+enable of spare flops (-220.8 ps at spare_118_flop/SE), and that of the
+new one leaves the directory (-96.5 ps, u_directory/rsp_valid[1] at FF).
+
+On the last trial's parasitics the partitions arrive 29 to 37 ps ahead of
+the top's register mean at SS and 20 to 31 ps ahead at FF, against -5.1 to
++6.2 ps and -1.7 to +9.5 ps at the end of the tree step. The branches are
+timed on the placement estimate, as run record rrc_top_clock noted.
+
+Global route of the flow
+------------------------
+
+The flow's own global route (30 extra iterations, no congestion allowed)
+ran on the fourth column's database. Its reports after 5, 10 and 15
+extra iterations list 13,269, 1,577 and 1,727 overflow in 10,002, 1,269
+and 1,488 congested gcells (the first report stops near 10,000 entries).
+The overflow stopped falling after the tenth iteration, and the run was
+stopped by hand at its 16th, so it has no final figure.
+
+The same step on the old placement, with the settings of the third column,
+was stopped by hand at its 14th extra iteration to free the threads for
+the runs above, and has no result.
+
+Clock gates at the top
+----------------------
+
+While the shared clock step evened out gated branches (gates.tcl), it ran
+after the partition branches were connected. At the top it ran four rounds
+without settling, and it put 62 buffers ahead of early gates on the old
+placement and 50 on the new one::
+
+    clock: round 0, mean 793.8 ps, 22 gates moved
+    clock: round 3, mean 822.5 ps, 5 gates moved
+    clock: 62 buffers ahead of early gates, 0 delay buffers taken from late gates
+
+It moved the top's register mean later after the partition branches had
+been timed to it, so that the partitions arrived 15 to 27 ps ahead of the
+mean at SS at the end of the tree step, and 75 to 88 ps ahead on the
+fourth trial's route parasitics. On those parasitics the top's registers
+fell in two groups, about 1,000 between 820 and 860 ps and about 9,100
+between 880 and 960 ps (latest arrival of each clock pin). Without it (the
+fifth column) all but about 270 fall between 820 and 920 ps, 4,424 of
+them between 820 and 840 ps.
+
+Tried and not kept
+------------------
+
+The crossbar was first fenced into the channel west of the directory.
+Global placement then diverged in its routability mode (GPL-0305). With
+routability off it placed, but the fence held 2,188 of the crossbar's
+2,820 cells between y 80 and 140 um, the placement repair inserted 13,598
+buffers against 3,525 before, and setup repair ended at -1,201.6 ps. It
+was not routed.
+
+Changes to the M6 and M7 strap pitch were not tried, since the straps take
+4% of the router's M6 count.
+
+Recommendations beyond the top's flow
+-------------------------------------
+
+These need the partitions rebuilt or the floorplan changed, so they were
+not made.
+
+* Spread the bank's write-bus pins. All 1,064 write-bus pins sit on the
+  channel edge (M5, x 2 to 142 um), so every write bus enters the east bank
+  column at mid-height, where the route still overflows. Pins of two of the
+  four producers on the bank's west edge, which faces the west strip in the
+  west column and the channel between the columns in the east one, would
+  let half of the buses cross at other heights.
+* The row channel is worth about 49 horizontal tracks per micron in the
+  router's count, against 7 per micron of M6 over a bank. A wider row
+  channel than the plan's 12 um would add capacity where the buses cross.
+
+Open points
+-----------
+
+* The global route does not converge, so grt_repair.tcl has not run and no
+  timing after repair exists.
+* With the crossbar in it, the east strip's rows are 86.1% full after the
+  tree (80.9% on the old placement). The buffers of grt_repair.tcl will
+  need room there.
+* The router's halving of M6 over the partitions is its own model. Whether
+  the detailed router needs that much room has not been checked.
+* The M6 reserve of 0 leaves no margin for the detailed router in the
+  channels, where M6 is not halved.
+* The partition branches are timed on the placement estimate and arrive
+  20 to 37 ps early on route parasitics. If gated branches are evened out
+  again at the top, that must happen before the branches are timed.

@@ -161,5 +161,19 @@ The request arrives 600 ps after the mean clock arrival (the partition's
 input budget), so this path has about 300 ps for the head select. The
 header address and lookup slot paths of the RTL before no longer lead.
 
+The RTL before the change was also routed on this flow (0 violations),
+at -101.9 ps setup and -51.8 ps hold on its own extraction. Its ECO round
+on that database stopped twice on an untouched scan pin that had lost its
+access point beside a new cell::
+
+    [ERROR DRT-1231] Pin u_slots/tag\[590\]$_DFF_P_/SI does not have access point
+
+The round now routes again with that pin's net. The third round added 107
+cells, touched 2,440 nets, routed again once (u_slots/written_low[29]/SI)
+and ended at 221 violations that the router no longer reduced, with
+-104.1 ps setup (TNS -5,306.4 to -4,475.6 ps) and -2.8 ps hold. That
+database was not taken to sign-off; the directory's sign-off figures
+remain those of run record rrc_directory_route.
+
 Not done: detailed routing, the ECO round and sign-off timing of the new
 RTL.

@@ -57,6 +57,7 @@ rrc_bank, same, ECO round       sign-off        +3.2     0.0        +1.6    0   
 rrc_directory, 39e606e flow     clock tree      -72.2    n/a        -17.3   n/a        n/a   n/a        n/a
 rrc_directory, 39e606e flow     global route    -97.1    -7,840.9   -23.0   0          n/a   n/a        n/a
 rrc_directory, 39e606e flow     detailed route  -101.9   -5,306.4   -51.8   0          0     n/a        n/a
+rrc_directory, 39e606e flow     ECO, routed     -104.1   -4,475.6   -2.8    0          221   n/a        n/a
 rrc_directory, b62b184          clock tree      -76.7    n/a        -5.8    n/a        n/a   n/a        n/a
 rrc_directory, b62b184          global route    -74.3    -8,297.3   -16.8   0          n/a   n/a        n/a
 rrc_top, partition branches     clock tree      -390.8   n/a        -2.5    n/a        n/a   n/a        n/a

@@ -39,6 +39,8 @@ module rrc_directory_queue
   logic                                  behind_push;
   logic                                  stay_push;
   logic                                  take_push;
+  logic                                  empty;
+  logic                                  single;
 
   assign pushed = {push_op, push_tag, push_slot, push_tile};
   assign {head_op, head_tag, head_slot, head_tile} = head;
@@ -53,13 +55,17 @@ module rrc_directory_queue
 
   // Load the head for the outcome of the pop before the edge, so that the tag compare and the
   // header address start from this register. The pop arrives last, after the bank grant, so both
-  // candidates are formed from the push first and the pop only selects between them. Reset writes
-  // every entry, as the entry gates show.
+  // candidates are formed first and the pop only selects between them. The candidates are chosen
+  // by the fill level alone, because the push arrives late from the port: an empty queue, or one
+  // that a pop empties, takes the request bus whether or not it carries a push, and head_valid
+  // says which. Reset writes every entry, as the entry gates show.
+  assign empty = fill == (POINTER_BITS+1)'(0);
+  assign single = fill == (POINTER_BITS+1)'(1);
   assign behind_push = write_pointer == next_pointer;
   assign stay_push = write_pointer == read_pointer;
   assign take_push = push && (pop ? behind_push : stay_push);
-  assign stay_head = (push && stay_push) || rst ? pushed : entry[read_pointer];
-  assign popped_head = (push && behind_push) || rst ? pushed : behind;
+  assign stay_head = empty || rst ? pushed : entry[read_pointer];
+  assign popped_head = single || rst ? pushed : behind;
 
   always_ff @(posedge clk) begin
     head <= pop ? popped_head : stay_head;

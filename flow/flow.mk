@@ -4,6 +4,9 @@ FLOW_HOME ?= /opt/orfs/flow
 FLOW_CORES := 8
 FLOW_LEVELS := bank directory
 
+# Clock balance window of the ECO round, in ps from the mean arrival
+ECO_CLOCK_WINDOW ?= 20
+
 # The platform sets DONT_USE_CELLS itself, so the full list goes on make's
 # command line. DFFHQx4 is barred because it has no scan twin.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
@@ -146,15 +149,36 @@ build/rrc_$(1)/results/5_route.odb: build/rrc_$(1)/results/5_1_grt.odb
 $(1)-route: build/rrc_$(1)/results/5_route.odb
 
 # ECO round on the routed database, in a folder of its own
-build/rrc_$(1)/eco/results/5_route.odb: build/rrc_$(1)/results/5_route.odb flow/common/eco.tcl
+# Two rounds move clock gates and leaves of the port registers on the
+# extracted wires, and two rounds repair timing, each routed and extracted
+# again before the next.
+$(1)_eco_run = $$(call flow_orfs,$(1),build/rrc_$(1)/eco) run RUN_SCRIPT=flow/common/eco.tcl
+
+build/rrc_$(1)/eco/results/5_route.odb: build/rrc_$(1)/results/5_route.odb flow/common/eco.tcl flow/common/balance.tcl
 	mkdir -p build/rrc_$(1)/eco/results build/rrc_$(1)/eco/logs build/rrc_$(1)/eco/reports
 	cp build/rrc_$(1)/results/5_route.odb build/rrc_$(1)/eco/results/5_3_base.odb
 	cp build/rrc_$(1)/results/5_route.sdc build/rrc_$(1)/eco/results/5_3_base.sdc
-	$$(call flow_orfs,$(1),build/rrc_$(1)/eco) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
+	$$($(1)_eco_run) RUN_LOG_NAME_STEM=5_4_eco_extract \
 	  ECO_STEP=extract ECO_ODB=5_3_base ECO_SPEF=5_4_eco_before ECO_LABEL="routed"
-	$$(call flow_orfs,$(1),build/rrc_$(1)/eco) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_STEP=repair
-	grep -q "^eco: repaired database written" build/rrc_$(1)/eco/logs/5_4_eco.log
-	$$(call flow_orfs,$(1),build/rrc_$(1)/eco) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_check \
+	$$($(1)_eco_run) RUN_LOG_NAME_STEM=5_4_eco_clock1 ECO_STEP=clock ECO_CLOCK_WINDOW=$$(ECO_CLOCK_WINDOW) \
+	  ECO_ODB=5_3_base ECO_SPEF=5_4_eco_before ECO_OUT=5_3_clock1
+	grep -q "^eco: clock database written" build/rrc_$(1)/eco/logs/5_4_eco_clock1.log
+	$$($(1)_eco_run) RUN_LOG_NAME_STEM=5_4_eco_extract1 \
+	  ECO_STEP=extract ECO_ODB=5_3_clock1 ECO_SPEF=5_4_eco_clock1 ECO_LABEL="after clock round 1"
+	$$($(1)_eco_run) RUN_LOG_NAME_STEM=5_4_eco_clock2 ECO_STEP=clock ECO_CLOCK_WINDOW=$$(ECO_CLOCK_WINDOW) \
+	  ECO_ODB=5_3_clock1 ECO_SPEF=5_4_eco_clock1 ECO_OUT=5_3_clock2
+	grep -q "^eco: clock database written" build/rrc_$(1)/eco/logs/5_4_eco_clock2.log
+	$$($(1)_eco_run) RUN_LOG_NAME_STEM=5_4_eco_extract2 \
+	  ECO_STEP=extract ECO_ODB=5_3_clock2 ECO_SPEF=5_4_eco_clock2 ECO_LABEL="after clock round 2"
+	$$($(1)_eco_run) RUN_LOG_NAME_STEM=5_4_eco_repair1 ECO_STEP=repair \
+	  ECO_ODB=5_3_clock2 ECO_SPEF=5_4_eco_clock2 ECO_OUT=5_3_repair1
+	grep -q "^eco: repair database written" build/rrc_$(1)/eco/logs/5_4_eco_repair1.log
+	$$($(1)_eco_run) RUN_LOG_NAME_STEM=5_4_eco_extract3 \
+	  ECO_STEP=extract ECO_ODB=5_3_repair1 ECO_SPEF=5_4_eco_repair1 ECO_LABEL="after repair round 1"
+	$$($(1)_eco_run) RUN_LOG_NAME_STEM=5_4_eco ECO_STEP=repair \
+	  ECO_ODB=5_3_repair1 ECO_SPEF=5_4_eco_repair1 ECO_OUT=5_route
+	grep -q "^eco: repair database written" build/rrc_$(1)/eco/logs/5_4_eco.log
+	$$($(1)_eco_run) RUN_LOG_NAME_STEM=5_4_eco_check \
 	  ECO_STEP=extract ECO_ODB=5_route ECO_SPEF=5_4_eco_after ECO_LABEL="after repair"
 	grep -q "^eco: after repair" build/rrc_$(1)/eco/logs/5_4_eco_check.log
 

@@ -63,6 +63,7 @@ rrc_directory, b62b184          global route    -74.3    -8,297.3   -16.8   0   
 rrc_top, partition branches     clock tree      -390.8   n/a        -2.5    n/a        n/a   n/a        n/a
 rrc_top, partition branches     global route    -500.7   -1,759,884 -79.5   27,790     n/a   n/a        n/a
 rrc_top, M6 reserve 0, crossbar global route    -609.2   n/a        -96.5   1,231      n/a   n/a        n/a
+rrc_bank, clock rounds          sign-off        +5.7     0.0        -1.2    0          0     1,789.3    n/a
 =============================== =============== ======== ========== ======= ========== ===== ========== =====
 
 The top's utilization is that of its free rows (strips and channels); 85.7%
@@ -73,6 +74,8 @@ Records:
 * first_synthesis.rst: cell counts by level and module, and the choice of
   WQ_DEPTH.
 * rrc_bank_place.rst: the bank slice placed at 943 ps.
+* rrc_bank_clock_balance.rst: clock rounds in the ECO round that take the
+  bank's port-register skew from 91.3 to 36.3 ps.
 * rrc_bank_clock.rst: the bank's clock tree and its first global route,
   which does not converge.
 * rrc_directory_place.rst: the directory's placement runs, each with its

@@ -10,11 +10,7 @@ set reports $::env(REPORTS_DIR)
 set sdc [open $results/5_4_eco_clocks.sdc w]
 puts $sdc "# Constraints follow once the SPEF is read"
 close $sdc
-if {$step eq "repair"} {
-  load_design 5_3_base.odb 5_4_eco_clocks.sdc
-} else {
-  load_design $::env(ECO_ODB).odb 5_4_eco_clocks.sdc
-}
+load_design $::env(ECO_ODB).odb 5_4_eco_clocks.sdc
 
 # Bar the flow's unused cells, which a session of its own does not inherit.
 # Without this, repair_design took a hold cell (HB1xp67) as a wire buffer
@@ -66,17 +62,19 @@ if {$step eq "extract"} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $results/$::env(ECO_SPEF).spef
   eco_constraints $::env(ECO_SPEF)
+  source [file dirname [info script]]/balance.tcl
+  ::rrc::balance::report $::env(ECO_LABEL)
   eco_report $::env(ECO_LABEL)
   exit
 }
 
-eco_constraints 5_4_eco_before
-eco_report "routed, before repair"
+eco_constraints $::env(ECO_SPEF)
+source [file dirname [info script]]/balance.tcl
+set block [ord::get_db_block]
 
 # Note every cell's master, place and pin connections, to find the nets
-# that repair touches. Pin swaps keep the master and place, and a removed
+# that an edit touches. Pin swaps keep the master and place, and a removed
 # buffer leaves its nets behind, so both are found by their connections.
-set block [ord::get_db_block]
 proc eco_signature {inst} {
   set pins {}
   foreach iterm [$inst getITerms] {
@@ -91,28 +89,46 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [eco_signature $inst]
 }
-
-# Repair slew, setup and hold on the extracted wires. The HB delay cells are
-# freed for hold alone, as after the tree.
 remove_fillers
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10 -verbose
-repair_timing -setup -setup_margin 5 -skip_last_gasp -verbose
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin 5 -max_buffer_percent 10 -verbose
-set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 
-# Mend the endpoints that hold repair leaves (RSZ-0064) with a delay cell
-# at the pin. Repair stopped at -4.9 ps on a scan input's first flop
-# (rdata[66]/SI) in run record rrc_bank_signoff.
-set mended 0
-foreach path [find_timing_paths -path_delay min -group_path_count 20 -slack_max 0] {
-  set pin [get_property $path endpoint]
-  insert_buffer -buffer_cell [lindex [get_lib_cells */HB1xp67_ASAP7_75t_R] 0] -load_pins $pin \
-    -buffer_name eco_hold_$mended -net_name eco_hold_net_$mended
-  incr mended
+# Move the clock gates and leaves of port registers that sit far from the
+# mean arrival on the extracted wires. Timing is repaired only in a later
+# session, once the moved clock nets are routed and extracted again.
+if {$step eq "clock"} {
+  ::rrc::balance::report "routed, before clock balance"
+  ::rrc::balance::adjust $::env(ECO_CLOCK_WINDOW)
+  set out_name $::env(ECO_OUT)
+} else {
+  ::rrc::balance::report "routed, before repair"
+  eco_report "routed, before repair"
+  set out_name $::env(ECO_OUT)
 }
-puts "eco: $mended hold endpoints mended with a delay cell"
+
+if {$step eq "repair"} {
+  # Repair slew, setup and hold on the extracted wires. The HB delay cells are
+  # freed for hold alone, as after the tree. Hold repair keeps 15 ps of setup
+  # in hand, since it times its new cells without their wires: a delay cell
+  # that it put on a bank read-address input came out 14.6 ps over setup once
+  # routed (run record rrc_bank_clock_balance).
+  repair_design -slew_margin 10 -cap_margin 10 -verbose
+  repair_timing -setup -setup_margin 5 -skip_last_gasp -verbose
+  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+  repair_timing -hold -hold_margin 5 -setup_margin 15 -max_buffer_percent 10 -verbose
+  set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+
+  # Mend the endpoints that hold repair leaves (RSZ-0064) with a delay cell
+  # at the pin. Repair stopped at -4.9 ps on a scan input's first flop
+  # (rdata[66]/SI) in run record rrc_bank_signoff.
+  set mended 0
+  foreach path [find_timing_paths -path_delay min -group_path_count 20 -slack_max 0] {
+    set pin [get_property $path endpoint]
+    insert_buffer -buffer_cell [lindex [get_lib_cells */HB1xp67_ASAP7_75t_R] 0] -load_pins $pin \
+      -buffer_name eco_hold_$mended -net_name eco_hold_net_$mended
+    incr mended
+}
+  puts "eco: $mended hold endpoints mended with a delay cell"
+}
 
 # Legalize the new and resized cells alone
 set new_cells 0
@@ -211,6 +227,6 @@ for {set attempt 0} {1} {incr attempt} {
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
-orfs_write_db $results/5_route.odb
-orfs_write_sdc $results/5_route.sdc
-puts "eco: repaired database written"
+orfs_write_db $results/$out_name.odb
+orfs_write_sdc $results/$out_name.sdc
+puts "eco: $step database written"

@@ -97,8 +97,21 @@ global_route -start_incremental
 # session, once the moved clock nets are routed and extracted again.
 if {$step eq "clock"} {
   ::rrc::balance::report "routed, before clock balance"
-  ::rrc::balance::adjust $::env(ECO_CLOCK_WINDOW)
   set out_name $::env(ECO_OUT)
+
+  # Write the database as read when nothing moves. A round that routed no
+  # nets still left the directory's global routes such that the repair that
+  # followed stopped in rebuffering (RSZ-0074, found route to 1 pins,
+  # expected 3).
+  if {[::rrc::balance::adjust $::env(ECO_CLOCK_WINDOW)] == 0} {
+    global_route -end_incremental
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    orfs_write_db $results/$out_name.odb
+    orfs_write_sdc $results/$out_name.sdc
+    puts "eco: clock database written"
+    exit
+  }
 } else {
   ::rrc::balance::report "routed, before repair"
   eco_report "routed, before repair"
@@ -112,7 +125,15 @@ if {$step eq "repair"} {
   # that it put on a bank read-address input came out 14.6 ps over setup once
   # routed (run record rrc_bank_clock_balance).
   repair_design -slew_margin 10 -cap_margin 10 -verbose
-  repair_timing -setup -setup_margin 5 -skip_last_gasp -verbose
+  # Repair setup by sizing alone where a move that rebuilds a net stops on a
+  # net whose global route no longer reaches its pins (RSZ-0074, found route
+  # to 1 pins, expected 3, on the directory's net6592). Without buffering
+  # alone it stopped there again.
+  if {[catch {repair_timing -setup -setup_margin 5 -skip_last_gasp -verbose} message]} {
+    puts "eco: setup repair stopped ($message), again by sizing alone"
+    repair_timing -setup -setup_margin 5 -skip_last_gasp -skip_buffering -skip_gate_cloning \
+      -skip_buffer_removal -verbose
+  }
   unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
   repair_timing -hold -hold_margin 5 -setup_margin 15 -max_buffer_percent 10 -verbose
   set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]

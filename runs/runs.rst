@@ -64,6 +64,11 @@ rrc_top, partition branches     clock tree      -390.8   n/a        -2.5    n/a 
 rrc_top, partition branches     global route    -500.7   -1,759,884 -79.5   27,790     n/a   n/a        n/a
 rrc_top, M6 reserve 0, crossbar global route    -609.2   n/a        -96.5   1,231      n/a   n/a        n/a
 rrc_bank, clock rounds          sign-off        +5.7     0.0        -1.2    0          0     1,789.3    n/a
+rrc_directory, 6ebe1e9          detailed place  -45.2    -1,402.6   n/a     0          n/a   n/a        n/a
+rrc_directory, 6ebe1e9          clock tree      -119.8   n/a        +1.4    n/a        n/a   n/a        n/a
+rrc_directory, 6ebe1e9          global route    -112.7   -23,686.7  -1.3    0          n/a   n/a        n/a
+rrc_directory, 6ebe1e9          detailed route  -118.4   -23,832.4  -32.1   0          0     n/a        n/a
+rrc_directory, 6ebe1e9          sign-off        -118.4   -23,860    -32.0   0          0     9,150.3    n/a
 =============================== =============== ======== ========== ======= ========== ===== ========== =====
 
 The top's utilization is that of its free rows (strips and channels); 85.7%
@@ -76,6 +81,8 @@ Records:
 * rrc_bank_place.rst: the bank slice placed at 943 ps.
 * rrc_bank_clock_balance.rst: clock rounds in the ECO round that take the
   bank's port-register skew from 91.3 to 36.3 ps.
+* rrc_directory_queue_route.rst: the directory with its queue head chosen
+  by fill level, routed and signed off without an ECO round.
 * rrc_bank_clock.rst: the bank's clock tree and its first global route,
   which does not converge.
 * rrc_directory_place.rst: the directory's placement runs, each with its

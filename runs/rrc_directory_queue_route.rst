@@ -1,0 +1,114 @@
+rrc_directory routed with the queue head chosen by fill level
+=============================================================
+
+The directory was built again from synthesis with the request queue change
+of commit 6ebe1e9 and taken through the ECO round with its clock rounds.
+All runs used 8 threads. Figures on the header SRAM paths rest on the
+SRAM's typical-only view, so they are estimates.
+
+Queue head
+----------
+
+The global route of run record rrc_directory_rtl_timing ended at -74.3 ps,
+with 116 of its 306 failing endpoints at the queue heads and the request
+input in front (req_valid[2] to ``g_queue[2].u_queue/head[17]``, -76.2 ps).
+The push selected between the request bus and the stored entries for all 29
+bits of the head. The head now takes the request bus whenever the queue is
+empty, or holds one entry that a pop removes, and head_valid says whether a
+request came with it. The choice then rests on the fill level, a register.
+The directory bench (14 of 14) and the top bench (15 of 15, 3.586 segments
+a cycle, latency 9) pass.
+
+Timing of the new build
+-----------------------
+
+The request input left the list of failing paths, but the placement of the
+new netlist came out slower on the header read path::
+
+    placed (own report)            worst slack max -45.21   tns max -1402.62
+    after the tree (clock.tcl)     worst slack max -119.8
+    global route, after repair     worst slack max -112.7   tns max -23686.7
+    routed (ECO extraction)        worst slack max -118.4   worst slack min -32.1
+
+The worst path at global route runs from a header SRAM's read data through
+the fresh-want decode and the bank arbiter to the pop of a request queue::
+
+    Startpoint: u_headers/g_macro[1].u_sram/u_macro
+    Endpoint: g_queue[2].u_queue/head[13]$_DFF_P_
+      492.1 ^ u_headers/g_macro[1].u_sram/u_macro/clk (fakeram7_64x256)
+      731.9 v u_headers/g_macro[1].u_sram/u_macro/rd_out[65] (fakeram7_64x256)
+      926.1 v u_headers/_6087_/Y (OR4x1_ASAP7_75t_L)
+     1101.4 v place6654/Y (BUFx3_ASAP7_75t_L)
+     1272.2 v _688_/Y (AO21x2_ASAP7_75t_L)
+     1414.1 v g_queue[2].u_queue/head[13]$_DFF_P_/D
+     -112.7   slack (VIOLATED)
+
+Of 464 failing endpoints, 116 queue heads, 43 descriptors, 40 burst
+addresses and 24 lookup slots start at the header SRAM's read data. The
+tree clocks the SRAM 86 ps after the queue head, through four delay buffers
+ahead of its clock pin. Taking two or four of them out in a trial session
+on placement parasitics moved the worst slack only from -114.8 ps to
+-102.6 ps, and four raised the total again through the SRAM's own inputs,
+so the path itself is too long for one cycle: 240 ps of SRAM read, the
+decode of the fresh want, the arbiter and the pop's fan-out to the queue.
+A register on the SRAM's read data ahead of the arbiter would end it, at
+the cost of a cycle on fresh wants; the read latency has one spare stage
+for that (specification, latency table). That change was not made.
+
+Route, ECO round and sign-off
+-----------------------------
+
+Detailed route ended at 0 violations in 40 min 13 s (20.9 GB). Both clock
+rounds of the ECO round found every port register within 17.1 ps of the
+mean arrival on the extracted wires and moved nothing. The repair then
+stopped twice in its setup repair::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin
+      'place6593/Y' and net 'net6592' at grid (74955, 113715): found route
+      to 1 pins, expected 3
+
+The first time followed the clock rounds, which had routed nothing. The
+second time the repair ran on the routed database itself, so the clock
+rounds were not the cause. Without buffering alone it stopped on the same
+net. With buffering, cloning and buffer removal all left out, the setup
+repair ran to its end in a trial session (-118.4 ps to -96.4 ps, 374
+cells resized, TNS -23,832 ps to -16,615 ps), hold repair left -14.5 ps,
+and the incremental global route of its 1,948 touched nets then stopped
+with congestion (GRT-0116). The ECO round now falls back to sizing alone on
+RSZ-0074 (flow/common/eco.tcl), and a clock round that moves nothing writes
+its database as read, which a trial session confirmed. The congestion of
+the incremental route is not solved, so ``make directory-eco`` still stops.
+
+The GDS was therefore made from the routed database without an ECO round,
+and ``signoff run --record signoff/rrc_directory.toml`` judged it::
+
+    FAIL  electrical   fail pending/*: nothing fails under the pending row
+          rrc_directory:electrical: remove the row
+    OPEN  slack        46 of 54 items passed
+      fail setup/func/SS: -0.1184 ns, u_headers/g_macro[1].u_sram/u_macro/rd_out[224]
+           to g_queue[2].u_queue/head[13]$_DFF_P_/D; 469 of 17834 endpoints miss, by 23.86 ns in all
+      fail hold/func/FF: -0.001484 ns, g_port[3].u_port/request_credit$_SDFF_PP0_/QN
+           to g_queue[2].u_queue/entry[107]$_DFF_P_/SI; 2 of 17832 endpoints miss
+      fail hold/capture/SS: -0.031984 ns, rst_n to u_reset/stage[0]$_DFF_P_/D
+    PASS  clocks       port_skew/func/SS/clk: 0.0171 ns (at most 0.04715)
+    SIGNOFF FAIL rrc_directory (not signed off): 25 passed; failed: electrical; open: slack
+
+The slew row of signoff/pending was removed, since the slew limit is met
+now. Routing, DRC, LVS, equivalence, gate simulation, crossings, coverage,
+mutants and IR drop pass.
+
+================================ =========================== ===========================
+Directory, sign-off              earlier run (old RTL)       this run
+================================ =========================== ===========================
+setup, SS                        -86.4 ps                    -118.4 ps
+setup endpoints missing          652                         469
+hold, worst mode and corner      -37.6 ps                    -32.0 ps
+port-register skew, SS           not recorded                17.1 ps
+electrical                       372 ps slew on 32 pins      pass
+cell area                        n/a                         9,150.3 um2
+================================ =========================== ===========================
+
+Not run or open: the ECO round's repair on this database (congestion in
+its incremental route), the register on the header SRAM's read data, and
+hold from rst_n in the test modes, which the ECO round would repair.
+runs/rrc_directory_route.png is the GDS of this run.

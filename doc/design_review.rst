@@ -262,3 +262,16 @@ Found in later work
        is never read, and the credits never let a beat reach a full queue.
      - Bank bench, top bench and bank mutants; the bank's global route
        after the change (run record rrc_bank_signoff).
+   * - L6
+     - With the request queue's head chosen by its fill level, the routed
+       directory still misses setup by 118.4 ps on the path of row L2. A
+       header SRAM's read data (240 ps after its clock at SS) passes the
+       fresh-want decode and the bank arbiter, and the grant pops the
+       request queue, whose head and pointers fan out from it. Taking the
+       delay buffers out of the SRAM's clock gained only 12 ps in a trial.
+     - serious
+     - Open. A register on the SRAM's read data ahead of the arbiter would
+       end the path at the cost of one cycle on fresh wants, which the
+       latency table's spare stage can take.
+     - Directory route and sign-off (run record
+       rrc_directory_queue_route).

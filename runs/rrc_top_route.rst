@@ -2,10 +2,12 @@ rrc_top global route
 ====================
 
 The top's global route was taken from 27,790 overflow to 1,231 overflow
-after ten extra iterations. It does not converge yet, so the repair after
-global route (grt_repair.tcl) has not run on the top. The runs use the
-trial partition views of run record rrc_top_clock, with the M6 and M7
-settings and the crossbar fence described below. Every figure is an
+after ten extra iterations by the M6 and M7 settings and the crossbar fence
+described below. Repeaters that spread the write buses over the east
+column's height, and a lower M2 to M5 reserve, then took the flow's own
+route (30 extra iterations) down to 166. It still does not converge, so the repair after global route
+(grt_repair.tcl) has not run on the top. The runs use the
+trial partition views of run record rrc_top_clock. Every figure is an
 estimate, since the views are trial views.
 
 A trial route runs in a session of its own on the clock-tree database,
@@ -127,12 +129,8 @@ Their placement repair ended at -183.7 ps, as the old placement did
 step while it still evened out gated branches (gates.tcl, since taken out
 of the flow), and the fifth by the shared clock step as it stands now.
 
-.. image:: rrc_top_congestion.png
-   :width: 480
-   :alt: congested gcells of the last trial, left at the west edge of the east bank column at mid-height
-
-The map is the last trial's. What is left lies at the west edge of the
-east bank column, at mid-height and in the row channel, and it is the
+In the last trial what is left lies at the west edge of the east bank
+column, at mid-height and in the row channel, and it is the
 write buses. A write-bus net passes through 860 of the 900 congested
 gcells of that report, which hold 1,169 of its 1,217 overflow. The
 directory is clear.
@@ -149,19 +147,112 @@ the top's register mean at SS and 20 to 31 ps ahead at FF, against -5.1 to
 +6.2 ps and -1.7 to +9.5 ps at the end of the tree step. The branches are
 timed on the placement estimate, as run record rrc_top_clock noted.
 
+Write-bus repeaters
+-------------------
+
+The M6 halving over the partitions is the router's rule for transition
+layers. M6 counts as one because the default M5 to M6 via is wider than
+0.8 of the M6 pitch, and the router then halves M6 in every gcell above an
+M5 obstruction larger than a gcell, to leave room for wide vias. With the
+M5 obstruction taken out of the bank's view, M6 resources rise from
+1,547,779 to 2,450,483. With the same obstruction given instead as a
+routing blockage of the top, they stay at 1,547,779, so the halving follows
+any M5 blockage and cannot be set aside without changing what the views
+block. Over a partition no via reaches M5, so the halving holds back tracks
+that only wires use, but the top's route has to live with it.
+
+In the router's count the cut at x 176 um then offers about 2,100 tracks
+across against about 1,900 nets, and the write buses need all of the row
+channel's share because every one of them enters the east column there. The
+router does not move about 400 of them far enough north or south within its
+iterations. The flow now gives every write bus that reaches both columns a
+repeater in the column channel (flow/rrc_top/bus_repeaters.tcl, run by
+repair.tcl after the placement repair), which drives the two east banks. The
+repeaters are shared out over the channel's height in proportion to the
+tracks across: weight 1 per micron beside a bank and 5 in the row channel,
+and 8 um kept from the core edges::
+
+    [INFO FLW-0943] Inserted 1043 write-bus repeaters in the column channel.
+
+flow/rrc_top/global_route.tcl also lowers the top's M2 to M5 reserve from
+the partitions' 0.15 to 0.05, since these layers exist at the top only in
+the strips and channels.
+
+The trials below ran on the fifth column's database, read back through DEF
+with the same views, with ten extra iterations unless noted. Repeaters were
+placed and legalized in the trial session. The read crossbar's repeaters in
+the row channel between the east banks (323) were also tried in the column
+channel, at the height of the next repeater of their chain.
+
+============================ ========== ========== ========== ========== ==========
+Trial                        total      M4         M6         east       SS setup
+                             overflow   overflow   overflow   column     no repair
+============================ ========== ========== ========== ========== ==========
+as placed                    1,210      348        719        981        -616.2 ps
+M2-M5 reserve 0.05           1,098      324        620        795        -576.7 ps
+crossbar repeaters moved     1,232      373        728        1,024      -625.7 ps
+both                         972        295        528        781        -627.6 ps
+write-bus repeaters, even    510        187        302        238        -499.2 ps
+repeaters, reserve 0.05      866        297        553        140        -480.9 ps
+all three                    403        102        287        169        -474.7 ps
+all three, weighted, 30 it.  61         40         21         13         -571.7 ps
+============================ ========== ========== ========== ========== ==========
+
+The east column column sums the congestion report over u_bank2, u_bank3,
+the row channel between them and the column channel. Hold on the same
+parasitics went from -101.6 ps to between -103.3 and -188.1 ps.
+
+The router's result moves by some hundreds between trials that differ
+little (510 and 866 above), so single figures in the table are not exact.
+CUGR (global_route -use_cugr) on the unchanged database ended with 69,746
+wire overflow in its own count and was not pursued.
+
+Moving the crossbar repeaters did not help on its own. In the flow it was
+tried before detailed placement, where repair's repeaters still stand over
+the east banks, and it moved 1,024 of them. That run was stopped after five
+iterations at 3,071 overflow, against 2,531 at the same point without the
+move, and the move was left out. Its effect on a finished route was not
+measured.
+
+The repeaters cost setup time. The placement repair ends at -275.1 ps into
+u_bank2/wr0_data[254], against -183.7 ps before, since a bus now
+runs up to 110 um north or south to its repeater and back to its pins.
+
 Global route of the flow
 ------------------------
 
 The flow's own global route (30 extra iterations, no congestion allowed)
-ran on the fourth column's database. Its reports after 5, 10 and 15
+first ran on the fourth column's database. Its reports after 5, 10 and 15
 extra iterations list 13,269, 1,577 and 1,727 overflow in 10,002, 1,269
 and 1,488 congested gcells (the first report stops near 10,000 entries).
 The overflow stopped falling after the tenth iteration, and the run was
 stopped by hand at its 16th, so it has no final figure.
 
-The same step on the old placement, with the settings of the third column,
-was stopped by hand at its 14th extra iteration to free the threads for
-the runs above, and has no result.
+With the write-bus repeaters and the 0.05 reserve, the flow was run again
+from the global placement of the fifth column (placement repair, detailed
+placement, clock tree, global route; build/rrc_top_r). Its reports after
+5, 10, 15 and 20 extra iterations list 2,531, 440, 67 and 20 overflow.
+After 30 the router stopped with overflow and the step failed as
+configured::
+
+    M4      804832   355538   44.18%   2 / 0 / 111
+    M6     1547779   541151   34.96%   1 / 0 /  55
+    Total  7444954  2585883   34.73%   3 / 0 / 166
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+Its congestion report keeps 10 gcells, all over the east banks at their
+west edge. Eight lie in one row over u_bank3 at y 46.7 um, x 175.6 to
+180.1 um, where an M6 strap leaves the router 2 tracks across, and two at
+x 185.8 um next to the row channel. The flow's database after the tree
+(build/rrc_top_r/results/4_cts.odb) timed -79.5 ps into the partitions
+(u_bank2/wr0_data[255]) and -256.1 ps out of them (u_bank1/rdata[237]) on
+placement parasitics. The failed route was not timed, since its database
+keeps no routes. The closest trial (the last row of the table) gives -571.7
+ps setup and -188.1 ps hold without repair.
+
+.. image:: rrc_top_congestion.png
+   :width: 480
+   :alt: the 10 congested gcells left after the flow's global route, at the west edge of u_bank3 and u_bank2
 
 Clock gates at the top
 ----------------------
@@ -205,10 +296,24 @@ not made.
 
 * Spread the bank's write-bus pins. All 1,064 write-bus pins sit on the
   channel edge (M5, x 2 to 142 um), so every write bus enters the east bank
-  column at mid-height, where the route still overflows. Pins of two of the
-  four producers on the bank's west edge, which faces the west strip in the
-  west column and the channel between the columns in the east one, would
-  let half of the buses cross at other heights.
+  column at mid-height. A global route on an edited copy of the bank's LEF
+  (the same database, ten extra iterations, no repeaters) tested moving
+  whole producers to the bank's west edge on M4, spread over its height:
+
+  ==================== ============ ============ ============
+  Bank view            total        east column  over u_bank0
+  ==================== ============ ============ ============
+  as built             1,210        981          1
+  wr3 on the west      559          60           9
+  wr2, wr3 on the west 661          11           294
+  ==================== ============ ============ ============
+
+  One producer clears the east column. Two clear it too, but 532 nets then
+  leave the west strip over u_bank0 at the heights of their write-port
+  units. The west edge holds 2,238 M4 tracks, but only the 22.4 um nearest
+  the row channel face the logic band. Beyond that the west data macro blocks M1
+  to M4, so the bank reaches such pins on M5 over that macro (about 348
+  tracks). One producer fits there, two do not.
 * The row channel is worth about 49 horizontal tracks per micron in the
   router's count, against 7 per micron of M6 over a bank. A wider row
   channel than the plan's 12 um would add capacity where the buses cross.
@@ -216,15 +321,23 @@ not made.
 Open points
 -----------
 
-* The global route does not converge, so grt_repair.tcl has not run and no
-  timing after repair exists.
+* The global route does not converge (166 overflow in the router's count,
+  10 gcells in its report), so grt_repair.tcl has not run, no timing after
+  repair exists and the detailed route was not started.
+* The last overflow sits where an M6 strap over u_bank3 leaves 2 tracks
+  across at the bank's west edge. Moving the strap or the repeaters' heights
+  around y 47 um was not tried.
+* The write-bus repeaters lengthen the buses by up to twice 110 um. The
+  placement repair ends at -275.1 ps against -183.7 ps before, and the trials
+  without repair show hold down to -188.1 ps.
+* The router's transition-layer rule halves M6 over every partition. The
+  views cannot avoid it while M5 is blocked, and whether the detailed router
+  needs that room has not been checked.
+* The M2 to M5 reserve of 0.05 and the M6 reserve of 0 leave the detailed
+  router little margin in the channels.
 * With the crossbar in it, the east strip's rows are 86.1% full after the
   tree (80.9% on the old placement). The buffers of grt_repair.tcl will
   need room there.
-* The router's halving of M6 over the partitions is its own model. Whether
-  the detailed router needs that much room has not been checked.
-* The M6 reserve of 0 leaves no margin for the detailed router in the
-  channels, where M6 is not halved.
 * The partition branches are timed on the placement estimate and arrive
   20 to 37 ps early on route parasitics. If gated branches are evened out
   again at the top, that must happen before the branches are timed.

@@ -63,6 +63,8 @@ rrc_directory, b62b184          global route    -74.3    -8,297.3   -16.8   0   
 rrc_top, partition branches     clock tree      -390.8   n/a        -2.5    n/a        n/a   n/a        n/a
 rrc_top, partition branches     global route    -500.7   -1,759,884 -79.5   27,790     n/a   n/a        n/a
 rrc_top, M6 reserve 0, crossbar global route    -609.2   n/a        -96.5   1,231      n/a   n/a        n/a
+rrc_top, write-bus repeaters    place repair    -275.1   n/a        n/a     n/a        n/a   n/a        n/a
+rrc_top, write-bus repeaters    global route    n/a      n/a        n/a     166        n/a   n/a        n/a
 rrc_bank, clock rounds          sign-off        +5.7     0.0        -1.2    0          0     1,789.3    n/a
 rrc_directory, 6ebe1e9          detailed place  -45.2    -1,402.6   n/a     0          n/a   n/a        n/a
 rrc_directory, 6ebe1e9          clock tree      -119.8   n/a        +1.4    n/a        n/a   n/a        n/a

@@ -8,3 +8,8 @@ source flow/common/global_route.tcl
 # 3, a quarter of the bus capacity across the east bank column.
 set_global_routing_layer_adjustment M6 0.0
 set_global_routing_layer_adjustment M7 0.10
+
+# Hold back 5% of M2 to M5 rather than the partitions' 15%. At the top these
+# layers exist only in the strips and channels, and the row channel between
+# the east banks is where the write buses reach their pins.
+set_global_routing_layer_adjustment M2-M5 0.05

@@ -210,7 +210,11 @@ foreach net [dict values $::touched] {
     odb::dbWire_destroy $wire
   }
 }
-global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+# Allow congestion in the incremental route and leave it to the router. The
+# directory's 1,948 touched nets stopped here with congestion (GRT-0116),
+# and with it allowed the router ended at 0 violations (run record
+# rrc_directory_queue_route).
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_eco.rpt
 
 # Route, and when the router stops on an untouched pin that has lost its
 # access point beside a new cell (DRT-1231, u_slots/tag[590]/SI in the

@@ -61,54 +61,67 @@ Route, ECO round and sign-off
 Detailed route ended at 0 violations in 40 min 13 s (20.9 GB). Both clock
 rounds of the ECO round found every port register within 17.1 ps of the
 mean arrival on the extracted wires and moved nothing. The repair then
-stopped twice in its setup repair::
+stopped in its setup repair::
 
     [ERROR RSZ-0074] Failed to build tree from global routes for pin
       'place6593/Y' and net 'net6592' at grid (74955, 113715): found route
       to 1 pins, expected 3
 
-The first time followed the clock rounds, which had routed nothing. The
-second time the repair ran on the routed database itself, so the clock
-rounds were not the cause. Without buffering alone it stopped on the same
-net. With buffering, cloning and buffer removal all left out, the setup
-repair ran to its end in a trial session (-118.4 ps to -96.4 ps, 374
-cells resized, TNS -23,832 ps to -16,615 ps), hold repair left -14.5 ps,
-and the incremental global route of its 1,948 touched nets then stopped
-with congestion (GRT-0116). The ECO round now falls back to sizing alone on
-RSZ-0074 (flow/common/eco.tcl), and a clock round that moves nothing writes
-its database as read, which a trial session confirmed. The congestion of
-the incremental route is not solved, so ``make directory-eco`` still stops.
+It stopped the same way when run on the routed database itself, so the
+clock rounds were not the cause, and again with buffering alone left out.
+With buffering, cloning and buffer removal all left out, the setup repair
+ran to its end (374 cells resized), and the incremental global route of the
+1,948 touched nets then stopped with congestion (GRT-0116). A first GDS
+was made from the routed database without an ECO round and signed off
+(setup -118.4 ps on 469 endpoints, hold -32.0 ps from rst_n in the test
+modes, electrical pass, so its pending row was removed).
 
-The GDS was therefore made from the routed database without an ECO round,
-and ``signoff run --record signoff/rrc_directory.toml`` judged it::
+The ECO round now falls back to sizing alone on RSZ-0074, lets its
+incremental global route finish with congestion and leaves the rest to the
+router, and a clock round that moves nothing writes its database as read
+(flow/common/eco.tcl). The router then cleared every violation in both
+repair rounds (4,422 to 0, then 1,828 to 0). The first repair round ran on
+the routed database, which the clock rounds had left as it was, in a
+session of its own with the committed script; the second, the check and
+the GDS ran as the make rule runs them::
 
-    FAIL  electrical   fail pending/*: nothing fails under the pending row
-          rrc_directory:electrical: remove the row
-    OPEN  slack        46 of 54 items passed
-      fail setup/func/SS: -0.1184 ns, u_headers/g_macro[1].u_sram/u_macro/rd_out[224]
-           to g_queue[2].u_queue/head[13]$_DFF_P_/D; 469 of 17834 endpoints miss, by 23.86 ns in all
-      fail hold/func/FF: -0.001484 ns, g_port[3].u_port/request_credit$_SDFF_PP0_/QN
-           to g_queue[2].u_queue/entry[107]$_DFF_P_/SI; 2 of 17832 endpoints miss
-      fail hold/capture/SS: -0.031984 ns, rst_n to u_reset/stage[0]$_DFF_P_/D
-    PASS  clocks       port_skew/func/SS/clk: 0.0171 ns (at most 0.04715)
-    SIGNOFF FAIL rrc_directory (not signed off): 25 passed; failed: electrical; open: slack
+    eco: after repair round 1
+    worst slack max -105.9
+    worst slack min -12.9
+    eco: after repair
+    worst slack max -102.1
+    worst slack min -11.7
+    tns max -20638.7
 
-The slew row of signoff/pending was removed, since the slew limit is met
-now. Routing, DRC, LVS, equivalence, gate simulation, crossings, coverage,
-mutants and IR drop pass.
+``signoff run --record signoff/rrc_directory.toml`` on its GDS::
 
-================================ =========================== ===========================
-Directory, sign-off              earlier run (old RTL)       this run
-================================ =========================== ===========================
-setup, SS                        -86.4 ps                    -118.4 ps
-setup endpoints missing          652                         469
-hold, worst mode and corner      -37.6 ps                    -32.0 ps
-port-register skew, SS           not recorded                17.1 ps
-electrical                       372 ps slew on 32 pins      pass
-cell area                        n/a                         9,150.3 um2
-================================ =========================== ===========================
+    OPEN  slack        47 of 54 items passed
+      fail setup/func/SS: -0.10214 ns, u_headers/g_macro[1].u_sram/u_macro/rd_out[209]
+           to g_queue[2].u_queue/head[13]$_DFF_P_/D; 347 of 17834 endpoints miss, by 20.64 ns in all
+      fail hold/func/FF: -0.011682 ns, req_tag[63] to g_queue[3].u_queue/entry[26]$_DFF_P_/D;
+           66 of 17832 endpoints miss, by 0.5372 ns in all
+    PASS  clocks       port_skew/func/SS/clk: 0.017063 ns (at most 0.04715)
+    SIGNOFF OPEN rrc_directory (not signed off): 26 passed; open: slack
 
-Not run or open: the ECO round's repair on this database (congestion in
-its incremental route), the register on the header SRAM's read data, and
-hold from rst_n in the test modes, which the ECO round would repair.
-runs/rrc_directory_route.png is the GDS of this run.
+Routing (0 violations), DRC, LVS, electrical, equivalence, gate
+simulation, crossings, coverage, mutants and IR drop pass.
+
+================================ ============= ============= =============
+Directory, sign-off              earlier run   routed, no    ECO round
+                                 (old RTL)     ECO round
+================================ ============= ============= =============
+setup, SS                        -86.4 ps      -118.4 ps     -102.1 ps
+setup endpoints missing          652           469           347
+hold, worst mode and corner      -37.6 ps      -32.0 ps      -11.7 ps
+port-register skew, SS           not recorded  17.1 ps       17.1 ps
+electrical                       372 ps slew   pass          pass
+routing rule violations          0             0             0
+cell area                        n/a           9,150.3 um2   9,167.8 um2
+================================ ============= ============= =============
+
+Not run or open: the register on the header SRAM's read data (review row
+L6), and hold on the request inputs into queue 3's entries, where repair
+stopped at its setup margin. runs/rrc_directory_route.png is the GDS of the
+ECO round's database. The bank's committed run predates the congestion
+allowance, which changes nothing where the incremental route has no
+congestion, as on the bank.

@@ -71,6 +71,7 @@ rrc_directory, 6ebe1e9          clock tree      -119.8   n/a        +1.4    n/a 
 rrc_directory, 6ebe1e9          global route    -112.7   -23,686.7  -1.3    0          n/a   n/a        n/a
 rrc_directory, 6ebe1e9          detailed route  -118.4   -23,832.4  -32.1   0          0     n/a        n/a
 rrc_directory, 6ebe1e9          sign-off        -118.4   -23,860    -32.0   0          0     9,150.3    n/a
+rrc_directory, 6ebe1e9, ECO     sign-off        -102.1   -20,640    -11.7   0          0     9,167.8    n/a
 =============================== =============== ======== ========== ======= ========== ===== ========== =====
 
 The top's utilization is that of its free rows (strips and channels); 85.7%
@@ -84,7 +85,7 @@ Records:
 * rrc_bank_clock_balance.rst: clock rounds in the ECO round that take the
   bank's port-register skew from 91.3 to 36.3 ps.
 * rrc_directory_queue_route.rst: the directory with its queue head chosen
-  by fill level, routed and signed off without an ECO round.
+  by fill level, routed, through its ECO round and signed off.
 * rrc_bank_clock.rst: the bank's clock tree and its first global route,
   which does not converge.
 * rrc_directory_place.rst: the directory's placement runs, each with its

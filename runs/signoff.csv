@@ -18,16 +18,16 @@ rrc_bank,wire_length_um,125219
 rrc_directory,bench_cycles,5168
 rrc_directory,bench_read_latency_cycles,9
 rrc_directory,bench_segments_per_cycle,3.586
-rrc_directory,cell_area_um2,9150.31
+rrc_directory,cell_area_um2,9167.8
 rrc_directory,core_area_um2,19455.6
 rrc_directory,die_area_um2,20121.3
 rrc_directory,excepted_endpoints,4
 rrc_directory,exceptions,8
-rrc_directory,hold_slack_ns,-0.031984
+rrc_directory,hold_slack_ns,-0.011682
 rrc_directory,max_delays_ns,0.3
 rrc_directory,period_ns,0.943
-rrc_directory,power_mw,23.6331
-rrc_directory,setup_slack_ns,-0.118403
+rrc_directory,power_mw,23.6408
+rrc_directory,setup_slack_ns,-0.102142
 rrc_directory,synth_cells,48932
 rrc_directory,timed_endpoints,53926
-rrc_directory,wire_length_um,398119
+rrc_directory,wire_length_um,399355

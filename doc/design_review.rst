@@ -270,8 +270,10 @@ Found in later work
        request queue, whose head and pointers fan out from it. Taking the
        delay buffers out of the SRAM's clock gained only 12 ps in a trial.
      - serious
-     - Open. A register on the SRAM's read data ahead of the arbiter would
-       end the path at the cost of one cycle on fresh wants, which the
-       latency table's spare stage can take.
-     - Directory route and sign-off (run record
-       rrc_directory_queue_route).
+     - A read that needs the header SRAM registers its entry in its first
+       cycle in stage 3 and asks for its bank in the next, so every bank want
+       starts from a register. Such a read now takes 10 cycles, the limit,
+       using the stage that the latency table kept spare.
+     - Top bench conflict run (every single header SRAM read takes exactly
+       10 cycles), pipeline model; directory route and sign-off (run record
+       rrc_directory_entry_register).

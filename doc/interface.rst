@@ -163,8 +163,10 @@ Latency and throughput
 ----------------------
 
 Read latency is counted from the request handshake to the handshake of the
-first segment of its answer. Without contention it is 9 cycles, and the
-limit is 10. Acquire and release answers take the same 9 cycles.
+first segment of its answer. Without contention it is 10 cycles for a read
+that needs the header SRAM and 9 cycles for a read whose half header is in
+the port's buffer. The limit is 10. Acquire and release answers take 9
+cycles.
 Contention means any of these: another request of the same port still
 being answered, a header read of another port or a header write on the same
 header SRAM, a bank serving another port's read, or a full response buffer.

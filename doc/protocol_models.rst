@@ -200,7 +200,8 @@ Pipeline model:
   reads before port 1. Two ports on one bank are taken in port order.
 * Stage 3 issues one segment or one answer a cycle for each port, and only
   with a response credit. It issues no read to a bank whose write_due it
-  sees in that cycle.
+  sees in that cycle. A read that took the header macro registers its entry
+  in its first cycle in stage 3 and issues nothing in that cycle.
 
 Note that the RTL changes a core's count as the request leaves stage 3 and
 passes the new count to the request that enters behind it, where the model
@@ -209,15 +210,17 @@ changes it in stage 2. Both keep the request order of one port.
 Results
 -------
 
-The figures are from one run of make model, with 4 threads. The message
-model uses most of its limit, and about three quarters of its time goes to
+The figures are from one run of make model, with 4 threads, except the
+pipeline model's, which are from a run of its own with 2 threads after the
+header entry register was added to stage 3. The message model uses most of
+its limit, and about three quarters of its time goes to
 the liveness pass after the exploration (184 s of 247 s).
 
 ========= ================ ============= ========== =========================
 Model     States explored  Rules fired   Time       Result
 ========= ================ ============= ========== =========================
 messages  8,400,267        39,253,805    247 s      no error found
-pipeline  272,778          571,211       42 s       no error found
+pipeline  274,868          574,095       72 s       no error found
 ========= ================ ============= ========== =========================
 
 Neither model found a fault of the specification. Every error trace found

@@ -126,9 +126,10 @@ reset.
 Read pipeline
 -------------
 
-A read goes through nine register stages from the request port register to
-the response port register. The count is from the request handshake to the
-handshake of the first segment, both at their port registers.
+A read that needs the header SRAM goes through ten register stages from
+the request port register to the response port register. The count is from
+the request handshake to the handshake of the first segment, both at their
+port registers.
 
 ====== ========= ==========================================================
 Edge   Level     Register loaded at this edge
@@ -136,20 +137,25 @@ Edge   Level     Register loaded at this edge
 0      top       request port register (request handshake)
 1      directory request queue, after the short hop from the east strip
 2      directory reference check, header macro address (macro captures)
-3      directory header entry or buffer hit, segment address, bank
-                 arbitration, read command register
-4      bank      read command input register, after transport
-5      bank      arbiter (reads first), macro address and enable (macro
+3      directory header entry register, from the macro's read data
+4      directory segment address, bank arbitration, read command register
+5      bank      read command input register, after transport
+6      bank      arbiter (reads first), macro address and enable (macro
                  captures)
-6      bank      macro data register and each word's syndrome
-7      bank      SEC-DED correction, output register
-7      directory answer descriptor, delayed to match the bank
-8      top       response port register, after transport and port select
+7      bank      macro data register and each word's syndrome
+8      bank      SEC-DED correction, output register
+8      directory answer descriptor, delayed to match the bank
+9      top       response port register, after transport and port select
 ====== ========= ==========================================================
 
-The first segment is valid from edge 8, and its handshake can come at edge
-9. That leaves one stage of the limit of 10 spare for a wire found at
-layout. Transport stages carry at most about 400 um at the slow corner.
+The first segment is valid from edge 9, and its handshake can come at edge
+10, which is the limit. A read whose half header is already in the port's
+buffer, and every answer of the directory itself (hit, miss, release),
+skip edge 3 and take 9 cycles. The header entry register uses the stage that the plan kept spare
+for a wire found at layout, because the header SRAM's read data, the bank
+arbitration and the request queue's pop did not fit one cycle once routed
+(review row L6). Transport stages carry at most about 400 um at the slow
+corner.
 
 Stage 2 starts from registers. The request queue loads its head register
 for the outcome of the pop before the edge, so the tag compare and the
@@ -169,15 +175,13 @@ queue's head arrives too late in the cycle for the look-up ahead, so it is
 looked up in stage 2 from the buffer registers, as before. Neither path
 changes what the ports see in any cycle.
 
-Ports that want the same bank at edge 3 take it in round-robin order. A
-read whose header entry leaves the header macro in that cycle learns its
-bank late, so it takes the bank only when no other port wants it. When
-both header macros deliver an entry in the same cycle, the read from the
-high half waits for the next cycle, whatever its bank. A read that waits
-registers its entry and joins the round robin in the next cycle.
+Ports that want the same bank at the arbitration edge take it in
+round-robin order. Every want starts from registers: a read that needs the
+header SRAM registers its entry in its first cycle in stage 3 and asks for
+its bank in the next.
 
 The directory sends its own answers (hit, miss, release) into the same
-per-port stream at edge 3, through the same delay as a segment, so that a
+per-port stream at the arbitration edge, through the same delay as a segment, so that a
 port's answers never overtake the segments of an earlier read.
 
 Each port holds RSP_DEPTH answers at the top, and the directory keeps a

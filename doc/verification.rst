@@ -217,7 +217,7 @@ Plusargs                    What the run does and checks
                             Then single reads follow every pair of last and
                             next reading port on each half, each needing the
                             header SRAM, and each must answer in exactly the
-                            uncontended 9 cycles. Last, each producer in
+                            uncontended 10 cycles. Last, each producer in
                             turn writes a row of one-segment tiles whose last
                             beat, in bank 3, waits behind reads of bank 3 from
                             ports 1 to 3. The next row's first beat, for bank
@@ -317,8 +317,8 @@ build machine (sign-off bench check, 15 of 15 items passed).
 =========================== ======= =============================================
 Run                         Result  Notes
 =========================== ======= =============================================
-+test=workload +seed=1      pass    segments_per_cycle 3.588 (goal 3.95 missed),
-                                    read_latency_cycles 9, every answer right,
++test=workload +seed=1      pass    segments_per_cycle 3.578 (goal 3.95 missed),
+                                    read_latency_cycles 10, every answer right,
                                     49 gone rows missed again
 +test=mixed +seed=2         pass    slot reuse seen twice, once with the
                                     acquire and read queued behind held answers
@@ -326,7 +326,7 @@ Run                         Result  Notes
                                     reads per port in 600 cycles of header
                                     contention (197 to 198 with three ports);
                                     every single read after any pair of ports
-                                    took 9 cycles; every next row began 2
+                                    took 10 cycles; every next row began 2
                                     cycles after the last beat of a row that
                                     was not yet sealed
 +test=requests +seed=4      pass
@@ -462,7 +462,7 @@ header read pointer mutant of the directory (bit 1 of the high-half SRAM's
 pointer held at 1 in one step of the round robin) sometimes points the SRAM at
 a port that has no read waiting, which wastes a cycle. The conflict run times
 single uncontended reads after every pair of last and next reading port and
-fails a read that takes 10 cycles instead of 9. The idle flag of slot 1 held
+fails a read that takes 11 cycles instead of 10. The idle flag of slot 1 held
 high in the reference counts lets the tail evict a row that a core still
 holds. The tail stops at the first held row, so the ring_full run holds only
 the ring's second row (slot 1), and reading it back with the ring full gives

@@ -8,7 +8,8 @@
 -- An acquire that hits in stage 2 clears its port's header buffer at the
 -- same edge, when the buffer holds that slot.
 -- The port's header buffer is looked up in stage 2 and loaded from the macro
--- data in stage 3.
+-- data in stage 3. A read that took the macro registers its entry in its
+-- first cycle in stage 3 and issues no segment in that cycle.
 -- Tail examination runs in stage 2 and does not evict a slot that an acquire
 -- in stage 2 matches in that cycle, whether or not the acquire moves on.
 -- A header macro write takes the macro before any read in that cycle, and
@@ -68,6 +69,7 @@ type
     tile    : Half;
     next    : SegId;
     seq     : Seq;
+    macro   : boolean;
   end;
 
   Kind : enum { SEGMENT, HIT_ANSWER, MISS_ANSWER, RELEASE_ANSWER };
@@ -375,6 +377,7 @@ var
   move2     : array [PortId] of boolean;
   move3     : array [PortId] of boolean;
   macroUsed : array [Half] of boolean;
+  fromMacro : array [PortId] of boolean;
   bankUsed  : array [BankId] of boolean;
   issued    : array [PortId] of Descriptor;
   out       : array [PortId] of Descriptor;
@@ -487,7 +490,9 @@ begin
     ClearDescriptor(issued[p]);
     move3[p] := false;
     alias t3 : port[p].stage3 do
-      if t3.valid & port[p].credits > 0 then
+      if t3.valid & t3.macro then
+        next[p].stage3.macro := false;
+      elsif t3.valid & port[p].credits > 0 then
         if t3.outcome = SEGMENTS_DUE then
           seg := t3.next;
           b := BankOf(seg);
@@ -541,6 +546,7 @@ begin
   -- stage 2: move on when stage 3 is free, reads also need the buffer or macro
   for p : PortId do
     r := port[p].stage2;
+    fromMacro[p] := false;
     move2[p] := r.op != NONE & (!port[p].stage3.valid | move3[p]);
     if move2[p] & r.op = READ & slots[r.slot].count[p] > 0 then
       if port[p].buffer.valid & port[p].buffer.slot = r.slot
@@ -550,6 +556,7 @@ begin
         move2[p] := false;
       else
         macroUsed[r.tile] := true;
+        fromMacro[p] := true;
       end;
     end;
   end;
@@ -572,6 +579,7 @@ begin
         undefine t3;
         t3.valid := true;
         t3.seq := r.seq;
+        t3.macro := fromMacro[p];
         switch r.op
         case ACQUIRE:
           s := Match(r.tag);

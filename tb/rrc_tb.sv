@@ -1112,8 +1112,8 @@ module rrc_tb;
 
   // Single reads that each need the header SRAM, with every pair of last
   // and next reading port on both halves. Nothing else runs, so each read
-  // must answer in the uncontended 9 cycles whatever the SRAM's reader
-  // pointer holds.
+  // must answer in the uncontended 10 cycles of a header SRAM read whatever
+  // the SRAM's reader pointer holds.
   task automatic header_pointer_sweep(input int slots[2]);
     rrc_item item;
     int turn[PORTS][2];
@@ -1131,8 +1131,8 @@ module rrc_tb;
             turn[port][half]++;
             latency = int'(item.time_first - item.time_in);
             if (latency > worst) worst = latency;
-            if (latency != 9)
-              fail($sformatf("port %0d: uncontended read of header half %0d after port %0d took %0d cycles, expected 9", port, half,
+            if (latency != 10)
+              fail($sformatf("port %0d: uncontended read of header half %0d after port %0d took %0d cycles, expected 10", port, half,
                              last, latency));
             wait_edges(5);
           end

@@ -282,7 +282,6 @@ module rrc_directory
   logic [3:0][3:0]   read_entry;
   logic [1:0][239:0] half_data;
   logic [1:0][14:0]  half_entry;
-  logic [1:0][3:0]   half_bank;
 
   for (genvar p = 0; p < PORTS; p++) begin : g_read
     assign read_half[p] = head_tile[p][4];
@@ -307,13 +306,11 @@ module rrc_directory
     .read_entry   (read_entry),
     .read_grant   (read_grant),
     .half_data    (half_data),
-    .half_entry   (half_entry),
-    .half_bank    (half_bank)
+    .half_entry   (half_entry)
   );
 
   // Read pipelines
-  logic [3:0][3:0]  bank_want_early;
-  logic [3:0][1:0]  bank_fresh;
+  logic [3:0][3:0]  bank_want;
   logic [3:0]       stage_open;
   logic [3:0]       stage_granted;
   logic [3:0][10:0] bank_address;
@@ -351,8 +348,7 @@ module rrc_directory
       .increment        (increment[p]),
       .decrement        (decrement[p]),
       .acquire_hold     (acquire_hold[p]),
-      .bank_want_early  (bank_want_early[p]),
-      .bank_fresh       (bank_fresh[p]),
+      .bank_want        (bank_want[p]),
       .bank_address     (bank_address[p]),
       .bank_grant       (bank_grant[p]),
       .link_page        (link_page[p]),
@@ -374,9 +370,7 @@ module rrc_directory
     .clk          (clk),
     .rst          (rst),
     .hold         (hold),
-    .want_early   (bank_want_early),
-    .fresh        (bank_fresh),
-    .half_bank    (half_bank),
+    .want         (bank_want),
     .address      (bank_address),
     .write_due    (write_due),
     .stage_open   (stage_open),

@@ -5,9 +5,7 @@ module rrc_directory_arbiter
   input  logic             clk,
   input  logic             rst,
   input  logic             hold,
-  input  logic [3:0][3:0]  want_early,
-  input  logic [3:0][1:0]  fresh,
-  input  logic [1:0][3:0]  half_bank,
+  input  logic [3:0][3:0]  want,
   input  logic [3:0][10:0] address,
   input  logic [3:0]       write_due,
   input  logic [3:0]       stage_open,
@@ -22,11 +20,8 @@ module rrc_directory_arbiter
 
   logic [1:0] pointer [BANKS];
   logic [3:0] ahead [BANKS][PORTS];
-  logic [3:0] free_early [PORTS];
+  logic [3:0] free [PORTS];
   logic [3:0] chosen [PORTS];
-  logic       fresh_low_any;
-  logic [3:0] free_fresh [PORTS];
-  logic [3:0] want_fresh [PORTS];
   logic [3:0] winner [BANKS];
 
   function automatic logic [1:0] encode4(input logic [3:0] bits);
@@ -43,25 +38,18 @@ module rrc_directory_arbiter
   end
 
   // Grant a port the bank that it wants unless the bank has a write due or a port before it wants
-  // the bank. A port wants one bank at most. A fresh want, whose bank is decoded from the header
-  // macro's output in this cycle, yields to every early want, and a fresh want from the high half
-  // yields to any fresh want from the low half. Early wants never see fresh ones.
-  assign fresh_low_any = fresh[0][0] || fresh[1][0] || fresh[2][0] || fresh[3][0];
-
+  // the bank. A port wants one bank at most.
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
-      want_fresh[p] = (half_bank[0] & {4{fresh[p][0]}}) | (half_bank[1] & {4{fresh[p][1]}});
       for (int b = 0; b < BANKS; b++) begin
-        free_early[p][b] = 1'b1;
-        free_fresh[p][b] = !(fresh[p][1] && fresh_low_any);
+        free[p][b] = 1'b1;
         for (int q = 0; q < PORTS; q++) begin
           if (q != p) begin
-            free_early[p][b] = free_early[p][b] && !(want_early[q][b] && ahead[b][p][q]);
-            free_fresh[p][b] = free_fresh[p][b] && !want_early[q][b];
+            free[p][b] = free[p][b] && !(want[q][b] && ahead[b][p][q]);
           end
         end
       end
-      chosen[p] = (want_early[p] & free_early[p]) | (want_fresh[p] & free_fresh[p]);
+      chosen[p] = want[p] & free[p];
     end
   end
 

@@ -19,8 +19,7 @@ module rrc_directory_headers
   input  logic [3:0][3:0]   read_entry,
   output logic [3:0]        read_grant,
   output logic [1:0][239:0] half_data,
-  output logic [1:0][14:0]  half_entry,
-  output logic [1:0][3:0]   half_bank
+  output logic [1:0][14:0]  half_entry
 );
 
   logic [PORTS-1:0][1:0][15:0][14:0] half_register;
@@ -156,19 +155,10 @@ module rrc_directory_headers
       end
     end
 
-    // Decode the bank of every entry ahead of the entry select, for the bank arbitration
-    logic [15:0][3:0] entry_bank;
-
-    for (genvar e = 0; e < 16; e++) begin : g_bank
-      assign entry_bank[e] = 4'b0001 << read_data[16*e +: 2];
-    end
-
     always_comb begin
       half_entry[h] = '0;
-      half_bank[h] = '0;
       for (int e = 0; e < 16; e++) begin
         half_entry[h] = half_entry[h] | (half_data[h][15*e +: 15] & {15{fetch_select[h][e]}});
-        half_bank[h] = half_bank[h] | (entry_bank[e] & {4{fetch_select[h][e]}});
       end
     end
   end

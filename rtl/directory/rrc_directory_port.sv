@@ -32,8 +32,7 @@ module rrc_directory_port
   input  logic              increment,
   output logic              decrement,
   output logic              acquire_hold,
-  output logic [3:0]        bank_want_early,
-  output logic [1:0]        bank_fresh,
+  output logic [3:0]        bank_want,
   output logic [10:0]       bank_address,
   input  logic              bank_grant,
   output logic [5:0]        link_page,
@@ -110,12 +109,13 @@ module rrc_directory_port
   logic        acquire_ready;
   logic        segment_ready;
   logic [14:0] entry_now;
+  logic [14:0] entry_load;
   logic        credit_ok;
   logic        burst_more;
   logic [10:0] burst_next;
   logic        bank_request;
   logic        macro_turn;
-  logic [1:0]  early_bank;
+  logic [1:0]  want_bank;
   logic        answer_ready;
   logic        issue;
   logic [1:0]  answer_kind;
@@ -207,27 +207,26 @@ module rrc_directory_port
   always_comb begin
     if (entry_valid) begin
       entry_now = entry;
-    end else if (request_from_macro) begin
-      entry_now = half_entry[request_tile[4]];
     end else begin
       entry_now = buffer[15*request_tile[3:0] +: 15];
     end
   end
+
+  // Register an entry from the header macro before it is used. The macro's read data then ends
+  // in a register, at the cost of one cycle on a read that needs the macro.
+  assign entry_load = !entry_valid && request_from_macro ? half_entry[request_tile[4]] : entry_now;
 
   // Step to the next segment, through the page link at a page end
   assign link_page = burst_address[10:5];
   assign burst_next = burst_address[4:0] == 5'd31 ? {link_next, 5'd0}
                                                   : {burst_address[10:5], burst_address[4:0] + 5'd1};
 
-  assign bank_request = credit_ok && (burst_busy || segment_ready);
+  assign macro_turn = !entry_valid && request_from_macro;
+  assign bank_request = credit_ok && (burst_busy || (segment_ready && !macro_turn));
   assign bank_address = burst_busy ? burst_next : entry_now[10:0];
 
-  // Take the wanted bank of a header macro entry decoded, so that the macro's output passes one gate here
-  assign macro_turn = !burst_busy && !entry_valid && request_from_macro;
-  assign early_bank = burst_busy ? burst_next[1:0] : entry_valid ? entry[1:0] : request_bank;
-  assign bank_want_early = bank_request && !macro_turn ? 4'b0001 << early_bank : 4'b0000;
-  assign bank_fresh[0] = bank_request && macro_turn && !request_tile[4];
-  assign bank_fresh[1] = bank_request && macro_turn && request_tile[4];
+  assign want_bank = burst_busy ? burst_next[1:0] : entry_valid ? entry[1:0] : request_bank;
+  assign bank_want = bank_request ? 4'b0001 << want_bank : 4'b0000;
   assign answer_ready = credit_ok && !burst_busy && request_valid && !segment_ready;
   assign issue = bank_grant || answer_ready;
   assign request_leave = !burst_busy && request_valid && issue;
@@ -288,7 +287,7 @@ module rrc_directory_port
     request_tile <= head_tile;
     request_from_macro <= read_request;
     request_bank <= next_buffer[15*head_tile[3:0] +: 2];
-    entry <= entry_now;
+    entry <= entry_load;
   end
 
   // Segment engine; the bank grant only selects, because it arrives last

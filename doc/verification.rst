@@ -360,6 +360,15 @@ pass with no mutant on. They read WQ_DEPTH from rrc_pkg and pass at any value
 from 1 to 4. The directory bench draws its choices from the simulator's seed,
 and its runs are checked over several seeds.
 
+Where a directory bench run checks exact timing, a read's first segment is
+expected 6 edges after its request enters the queue, or one cycle after the
+port's previous answer. A read with a reference that needs the header SRAM
+takes one cycle more, unless it read the SRAM while the request ahead of it
+still held stage 3. The bench follows each port's half header buffer in
+request order to know which reads need the SRAM. Run against the RTL from
+before the header entry register, the basic and contention runs fail on
+this check.
+
 The directory bench's cancel run cancels a slow row of each producer in turn
 while the other three wrap the ring. A row opened in a spare page that the
 producer took long before can sit near the tail already and be cancelled at

@@ -300,6 +300,11 @@ module rrc_directory_tb;
   int port_credit_delay [4];
   int port_credit_at [4][$];
   int port_previous_last [4];
+  int port_previous_first [4];
+  int port_previous_advance [4];
+  bit port_buffer_valid [4];
+  int port_buffer_slot [4];
+  int port_buffer_half [4];
   int slot_row [64];
   int command_edge [4][$];
   int command_bank [4][$];
@@ -355,6 +360,9 @@ module rrc_directory_tb;
       port_outstanding[k] = 0;
       port_credit_at[k].delete();
       port_previous_last[k] = 0;
+      port_previous_first[k] = 0;
+      port_previous_advance[k] = 0;
+      port_buffer_valid[k] = 1'b0;
       command_edge[k].delete();
       command_bank[k].delete();
       due_next[k] = 1'b0;
@@ -515,6 +523,37 @@ module rrc_directory_tb;
     endcase
   endtask
 
+  // Follow the port's buffer of its last half header, in request order. A read
+  // with a reference that misses the buffer needs its entry from the header
+  // SRAM. Every read loads the buffer, and an acquire hit clears it when it
+  // holds the acquired slot.
+  function automatic bit buffer_holds(input int p, input int slot, input int half);
+    return port_buffer_valid[p] && port_buffer_slot[p] == slot && port_buffer_half[p] == half;
+  endfunction
+
+  function automatic bit needs_header_read(input int id, input int p);
+    int half;
+    half = request_tile[id] / 16;
+    needs_header_read = 1'b0;
+    case (request_op[id])
+      int'(OP_READ): begin
+        if (!buffer_holds(p, request_slot[id], half) && request_kind[id] == int'(KIND_SEGMENT)) begin
+          needs_header_read = 1'b1;
+        end
+        port_buffer_valid[p] = 1'b1;
+        port_buffer_slot[p] = request_slot[id];
+        port_buffer_half[p] = half;
+      end
+      int'(OP_ACQUIRE): begin
+        if (request_kind[id] == int'(KIND_HIT) && port_buffer_slot[p] == request_result_slot[id]) begin
+          port_buffer_valid[p] = 1'b0;
+        end
+      end
+      default: begin
+      end
+    endcase
+  endfunction
+
   // Check one answer against the oldest open request of its port
   task automatic check_answer(input int p, input int n, input int kind, input int slot,
                               input bit last, input bit error, input int banks_found,
@@ -524,6 +563,11 @@ module rrc_directory_tb;
     int index;
     int address;
     int stage;
+    bit needs_read;
+    int macro_wait;
+    int head_edge;
+    int advance_edge;
+    int exact_edge;
     if (port_wait_answer[p].size() == 0) fail($sformatf("port %0d answer without a request", p));
     id = port_wait_answer[p][0];
     index = request_answers[id];
@@ -533,12 +577,23 @@ module rrc_directory_tb;
         fail($sformatf("port %0d answer before its request left the queue", p));
       end
       if (n < request_enqueue[id] + 6) fail($sformatf("port %0d answer faster than 6 edges", p));
-      if (request_exact[id] && n != ((request_enqueue[id] + 6 > port_previous_last[p] + 1)
-                                     ? request_enqueue[id] + 6 : port_previous_last[p] + 1)) begin
-        fail($sformatf("port %0d request %0d answered at edge %0d, enqueued at %0d, previous at %0d",
-                       p, id, n, request_enqueue[id], port_previous_last[p]));
-      end
       expect_first(id, p, n);
+      // A read that reads the header SRAM while the request ahead still holds stage 3 finds its
+      // half in the buffer when it moves up, so only a read that moves up in the cycle of its
+      // SRAM read waits
+      head_edge = request_enqueue[id] + 5;
+      if (port_previous_advance[p] + 1 > head_edge) head_edge = port_previous_advance[p] + 1;
+      advance_edge = head_edge;
+      if (port_previous_first[p] > advance_edge) advance_edge = port_previous_first[p];
+      needs_read = needs_header_read(id, p);
+      macro_wait = needs_read && advance_edge == head_edge;
+      exact_edge = advance_edge + 1 + macro_wait;
+      if (port_previous_last[p] + 1 > exact_edge) exact_edge = port_previous_last[p] + 1;
+      port_previous_advance[p] = request_exact[id] ? advance_edge : n - 1 - macro_wait;
+      if (request_exact[id] && n != exact_edge) begin
+        fail($sformatf("port %0d request %0d answered at edge %0d, expected %0d (enqueued at %0d, previous at %0d, header SRAM wait %0d)",
+                       p, id, n, exact_edge, request_enqueue[id], port_previous_last[p], macro_wait));
+      end
       r = request_row[id];
       if (trace && r != NONE) begin
         $display("  trace: port %0d request %0d op %0d enqueue %0d pop %0d answer %0d row %0d close %0d stored %0d written %0d %0d seal %0d",
@@ -567,6 +622,7 @@ module rrc_directory_tb;
         request_result_slot[id] = slot;
       end
       request_first_edge[id] = n;
+      port_previous_first[p] = n;
     end else if (request_exact[id] && n != request_last_edge[id] + 1) begin
       fail($sformatf("port %0d segment %0d of request %0d not in the next cycle", p, index, id));
     end
@@ -1456,6 +1512,7 @@ module rrc_directory_tb;
     int slot_b;
     int id;
     int enqueue;
+    int macro_wait;
     int bank;
     int held;
     int tile;
@@ -1480,10 +1537,12 @@ module rrc_directory_tb;
 
     // Empty one read slot with write_due, then check the command timing
     $display("phase: write_due");
+    wait_port(0, 200);
+    macro_wait = !buffer_holds(0, slot_a, 0);
     due_mode = 2;
     id = send(0, int'(OP_READ), 0, slot_a, 5, 1'b0);
     while (request_enqueue[id] == FAR) @(step_done);
-    enqueue = request_enqueue[id];
+    enqueue = request_enqueue[id] + macro_wait;
     while (edge_count < enqueue + 3) @(step_done);
     bank = segment_address(a, 5, 3) % 4;
     due_next[bank] = 1'b1;

@@ -7,6 +7,12 @@ FLOW_LEVELS := bank directory
 # Clock balance window of the ECO round, in ps from the mean arrival
 ECO_CLOCK_WINDOW ?= 20
 
+# Setup repair of the directory's ECO round leaves buffers in place, since
+# removing one crashed repair_timing there (signal 11 in
+# Resizer::stitchTrees under UnbufferMove)
+ECO_SKIP_BUFFER_REMOVAL_bank := 0
+ECO_SKIP_BUFFER_REMOVAL_directory := 1
+
 # The platform sets DONT_USE_CELLS itself, so the full list goes on make's
 # command line. DFFHQx4 is barred because it has no scan twin.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
@@ -151,8 +157,10 @@ $(1)-route: build/rrc_$(1)/results/5_route.odb
 # ECO round on the routed database, in a folder of its own
 # Two rounds move clock gates and leaves of the port registers on the
 # extracted wires, and two rounds repair timing, each routed and extracted
-# again before the next.
-$(1)_eco_run = $$(call flow_orfs,$(1),build/rrc_$(1)/eco) run RUN_SCRIPT=flow/common/eco.tcl
+# again before the next. A last touchup mends the hold that repair leaves
+# and routes again the nets that the router left in violation.
+$(1)_eco_run = $$(call flow_orfs,$(1),build/rrc_$(1)/eco) run RUN_SCRIPT=flow/common/eco.tcl \
+  ECO_SKIP_BUFFER_REMOVAL=$$(ECO_SKIP_BUFFER_REMOVAL_$(1))
 
 build/rrc_$(1)/eco/results/5_route.odb: build/rrc_$(1)/results/5_route.odb flow/common/eco.tcl flow/common/balance.tcl
 	mkdir -p build/rrc_$(1)/eco/results build/rrc_$(1)/eco/logs build/rrc_$(1)/eco/reports
@@ -175,9 +183,14 @@ build/rrc_$(1)/eco/results/5_route.odb: build/rrc_$(1)/results/5_route.odb flow/
 	grep -q "^eco: repair database written" build/rrc_$(1)/eco/logs/5_4_eco_repair1.log
 	$$($(1)_eco_run) RUN_LOG_NAME_STEM=5_4_eco_extract3 \
 	  ECO_STEP=extract ECO_ODB=5_3_repair1 ECO_SPEF=5_4_eco_repair1 ECO_LABEL="after repair round 1"
-	$$($(1)_eco_run) RUN_LOG_NAME_STEM=5_4_eco ECO_STEP=repair \
-	  ECO_ODB=5_3_repair1 ECO_SPEF=5_4_eco_repair1 ECO_OUT=5_route
-	grep -q "^eco: repair database written" build/rrc_$(1)/eco/logs/5_4_eco.log
+	$$($(1)_eco_run) RUN_LOG_NAME_STEM=5_4_eco_repair2 ECO_STEP=repair \
+	  ECO_ODB=5_3_repair1 ECO_SPEF=5_4_eco_repair1 ECO_OUT=5_3_repair2
+	grep -q "^eco: repair database written" build/rrc_$(1)/eco/logs/5_4_eco_repair2.log
+	$$($(1)_eco_run) RUN_LOG_NAME_STEM=5_4_eco_extract4 \
+	  ECO_STEP=extract ECO_ODB=5_3_repair2 ECO_SPEF=5_4_eco_repair2 ECO_LABEL="after repair round 2"
+	$$($(1)_eco_run) RUN_LOG_NAME_STEM=5_4_eco_touchup ECO_STEP=touchup \
+	  ECO_ODB=5_3_repair2 ECO_SPEF=5_4_eco_repair2 ECO_OUT=5_route
+	grep -q "^eco: touchup database written" build/rrc_$(1)/eco/logs/5_4_eco_touchup.log
 	$$($(1)_eco_run) RUN_LOG_NAME_STEM=5_4_eco_check \
 	  ECO_STEP=extract ECO_ODB=5_route ECO_SPEF=5_4_eco_after ECO_LABEL="after repair"
 	grep -q "^eco: after repair" build/rrc_$(1)/eco/logs/5_4_eco_check.log

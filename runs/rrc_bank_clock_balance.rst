@@ -128,13 +128,113 @@ routing rule violations      0                 1
 cell area                    1,787.1 um2       1,789.3 um2
 ============================ ================= =================
 
-Not closed
-----------
+Left after the clock rounds
+---------------------------
 
-Two items are left, both from the clock rounds. The read-address inputs
-(rd_addr to read_addr) of the far leaf that moved two buffers up miss hold
-by 1.2 ps at FF with 10 ps of setup at SS, and any delay cell that the
-repair can use costs about three times its fast-corner delay at SS. The
-rerouted clock net clknet_4_10__leaf_clk_regs breaks M2 spacing at an SRAM
-pin, which the router's own check did not report. Both stand in
-signoff/pending. runs/rrc_bank_route.png is the GDS of this run.
+Two items were left, both from the clock rounds. The read-address inputs
+(rd_addr to read_addr) of the far leaf that moved two buffers up missed
+hold by up to 1.2 ps at FF. They have 71 to 80 ps of setup at SS, and the
++5.7 ps of setup belongs to read_addr[6]. The rerouted clock net
+clknet_4_10__leaf_clk_regs broke M2 spacing at an SRAM's edge. The router
+did report it, as the next section shows, but the make rule only checked
+that each session wrote its database. runs/rrc_bank_route.png is the GDS
+of this run.
+
+Touchup step
+------------
+
+A last step of the ECO round (``ECO_STEP=touchup`` in
+flow/common/eco.tcl) closes both. The make rule runs it after the second
+repair round and that round's extraction, on the same database and SPEF.
+It ran here on the database of the run above, with 4 threads.
+
+The repair round read rd_addr[4] at -0.1 ps, not -1.2 ps. Its input
+budgets count from one register chosen for both corners, while sign-off
+takes the register nearest the mean at FF alone. At FF the two launch
+edges differ by 1.1 ps, the same on every input path. Hold repair made no
+change (RSZ-0064, 0 buffers). Its delay cell, HB4xp67 as on the existing
+hold paths, takes 106 ps at SS, more than these inputs have beyond its
+15 ps margin. The delay cells put at the pin after repair went only to
+endpoints below 0 ps in its own view.
+
+The touchup times the extracted wires at both corners. For every endpoint
+below 2 ps of hold it tries the RVT twin of each cell on the worst path and
+of the capturing register. A twin has the same footprint and pins, so no
+wire moves and the SPEF still holds. It keeps the twin that reaches 2 ps
+with the most setup left. Every pin of the cell must keep 15 ps of setup,
+and the design's worst setup must hold or stay above 15 ps. Where the
+twins fall short, an HB1xp67 goes at the pin in their place under the
+same rule. On the bank five registers took their twin::
+
+    eco: pass 1, 5 endpoints below 2.0 ps of hold
+    eco: read_addr[4]$_DFF_P_/D hold -0.1 to 3.7 ps, setup 84.5 to 78.7 ps, read_addr[4]$_DFF_P_ to SDFHx1_ASAP7_75t_R
+    eco: read_addr[2]$_DFF_P_/D hold 0.8 to 3.5 ps, setup 77.0 to 71.2 ps, read_addr[2]$_DFF_P_ to SDFHx1_ASAP7_75t_R
+    eco: read_addr[0]$_DFF_P_/D hold 1.0 to 3.9 ps, setup 77.1 to 71.3 ps, read_addr[0]$_DFF_P_ to SDFHx1_ASAP7_75t_R
+    eco: read_addr[3]$_DFF_P_/D hold 1.3 to 4.2 ps, setup 76.0 to 70.3 ps, read_addr[3]$_DFF_P_ to SDFHx1_ASAP7_75t_R
+    eco: write_data[189]$_DFF_P_/SI hold 1.8 to 4.5 ps, setup 137.0 to 123.2 ps, write_data[189]$_DFF_P_ to SDFHx1_ASAP7_75t_R
+    eco: 5 cells swapped to their RVT twin, 0 delay cells inserted
+
+Clock round 2 routed clknet_4_10__leaf_clk_regs with 16 other nets and
+ended at one violation, and both repair rounds, which did not route that
+net, ended at the same one::
+
+    [INFO DRT-0199]   Number of violations = 1.
+    violation type: Metal Spacing
+            srcs: inst:g_half\[1\].u_data_high/u_macro net:clknet_4_10__leaf_clk_regs
+            bbox = (115.9430, 28.6920) - (115.9600, 28.7100) on Layer M2
+
+The net runs an M3 trunk on the track at x = 115.929 um beside the SRAM's
+west edge (x = 115.960 um), and the M2 landing of its via at y = 28.701 um
+ends 17 nm from the macro. ``drt::check_drc`` on the repaired database
+gives the same marker, and in the same window eleven M4 markers on
+write_data[210], write_data[245] and net2730 that neither the router's
+count nor sign-off's routing check shows. The touchup reads the last
+route's DRC report and routes every signal net named there again. On its
+own the clock net came out clean in the router's second pass::
+
+    eco: route clknet_4_10__leaf_clk_regs again, named in 5_4_eco_drc.rpt
+    [INFO DRT-0199]   Number of violations = 108.
+    [INFO DRT-0199]   Number of violations = 0.
+    eco: 0 route violations left
+
+Every ECO route now prints what it leaves (``eco: N route violations
+left``). The extraction after the step::
+
+    eco: after repair
+    worst slack max 10.1
+    worst slack min 3.0
+
+``signoff run signoff/rrc_bank.toml`` on its GDS, with the bank's two
+rows taken out of signoff/pending::
+
+    PASS  setup/func/SS: 0.005554 ns (at least 0), rd_addr[6] to read_addr[6]$_DFF_P_/D
+    PASS  hold/func/FF: 0.001853 ns (at least 0), wr1_valid to g_queue[1].u_queue/filled$_SDFFE_PP0P_/D
+    PASS  rules: 0 violations
+    PASS  port_skew/func/SS/clk: 0.036304 ns (at most 0.04715), rdata[248]$_DFF_P_/CLK at 0.3986,
+          mean 0.3623; 0 of 1354 port registers over
+    SIGNOFF PASS rrc_bank: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+
+============================ ================= =================
+Bank, sign-off               clock rounds      touchup
+============================ ================= =================
+setup, SS                    +5.7 ps           +5.6 ps
+hold, worst mode and corner  -1.2 ps           +1.9 ps
+hold at read_addr[4], FF     -1.2 ps           +2.7 ps
+routing rule violations      1                 0
+port-register skew, SS       36.3 ps           36.3 ps
+cell area                    1,789.3 um2       1,789.3 um2
+============================ ================= =================
+
+On the directory's ECO database the same step, stopped before its route,
+took hold in its own view from -11.7 to +1.4 ps with 82 twins and 44
+HB1xp67 cells, and left setup at -102.1 ps. Its second pass found four
+endpoints that a delay cell had sped up by taking its pin off a shared
+input net. The directory's route, extraction and sign-off with the step
+were not run.
+
+Setup at read_addr[6], which the step did not touch, fell by 0.12 ps
+(5.677 to 5.554 ps), with its input net at 2.795 fF against 2.764 fF
+before the route. The whole ECO round was not run again from the routed
+database with the new rule. The step ran on a copy of the last repair
+round's database and check SPEF under the names that the rule now gives
+them (5_3_repair2, 5_4_eco_repair2).

@@ -66,6 +66,7 @@ rrc_top, M6 reserve 0, crossbar global route    -609.2   n/a        -96.5   1,23
 rrc_top, write-bus repeaters    place repair    -275.1   n/a        n/a     n/a        n/a   n/a        n/a
 rrc_top, write-bus repeaters    global route    n/a      n/a        n/a     166        n/a   n/a        n/a
 rrc_bank, clock rounds          sign-off        +5.7     0.0        -1.2    0          0     1,789.3    n/a
+rrc_bank, touchup               sign-off        +5.6     0.0        +1.9    0          0     1,789.3    n/a
 rrc_directory, 6ebe1e9          detailed place  -45.2    -1,402.6   n/a     0          n/a   n/a        n/a
 rrc_directory, 6ebe1e9          clock tree      -119.8   n/a        +1.4    n/a        n/a   n/a        n/a
 rrc_directory, 6ebe1e9          global route    -112.7   -23,686.7  -1.3    0          n/a   n/a        n/a
@@ -83,7 +84,8 @@ Records:
   WQ_DEPTH.
 * rrc_bank_place.rst: the bank slice placed at 943 ps.
 * rrc_bank_clock_balance.rst: clock rounds in the ECO round that take the
-  bank's port-register skew from 91.3 to 36.3 ps.
+  bank's port-register skew from 91.3 to 36.3 ps, and the touchup step
+  that closes the bank's last hold and routing misses.
 * rrc_directory_queue_route.rst: the directory with its queue head chosen
   by fill level, routed, through its ECO round and signed off.
 * rrc_bank_clock.rst: the bank's clock tree and its first global route,

@@ -89,6 +89,7 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [eco_signature $inst]
 }
+set rerouted {}
 remove_fillers
 global_route -start_incremental
 
@@ -113,8 +114,8 @@ if {$step eq "clock"} {
     exit
   }
 } else {
-  ::rrc::balance::report "routed, before repair"
-  eco_report "routed, before repair"
+  ::rrc::balance::report "routed, before $step"
+  eco_report "routed, before $step"
   set out_name $::env(ECO_OUT)
 }
 
@@ -129,7 +130,11 @@ if {$step eq "repair"} {
   # net whose global route no longer reaches its pins (RSZ-0074, found route
   # to 1 pins, expected 3, on the directory's net6592). Without buffering
   # alone it stopped there again.
-  if {[catch {repair_timing -setup -setup_margin 5 -skip_last_gasp -verbose} message]} {
+  set setup_options {-setup -setup_margin 5 -skip_last_gasp -verbose}
+  if {[info exists ::env(ECO_SKIP_BUFFER_REMOVAL)] && $::env(ECO_SKIP_BUFFER_REMOVAL) == 1} {
+    lappend setup_options -skip_buffer_removal
+  }
+  if {[catch {repair_timing {*}$setup_options} message]} {
     puts "eco: setup repair stopped ($message), again by sizing alone"
     repair_timing -setup -setup_margin 5 -skip_last_gasp -skip_buffering -skip_gate_cloning \
       -skip_buffer_removal -verbose
@@ -149,6 +154,190 @@ if {$step eq "repair"} {
     incr mended
 }
   puts "eco: $mended hold endpoints mended with a delay cell"
+}
+
+# Mend the hold that repair leaves. Repair left the bank's read-address
+# inputs at -0.1 ps, since its delay cell (HB4xp67, 106 ps at SS) needs more
+# setup than they have beyond its 15 ps margin. A cell on the path, or the
+# capturing register, takes its RVT twin instead. The twin has the same
+# footprint and pins, so the routed wires and their SPEF still hold.
+if {$step eq "touchup"} {
+  # Aim 2 ps above hold. This session counts every input budget from one
+  # register for both corners, while sign-off takes the register nearest the
+  # mean at FF alone, and on the bank sign-off read 1.1 ps less hold than
+  # this session on every input path (rd_addr[4] -1.2 against -0.1 ps).
+  set hold_target 2.0
+  set setup_floor 15.0
+
+  # Worst setup slack at any pin of a cell
+  proc eco_worst_setup {inst} {
+    set worst 1e9
+    foreach pin [get_pins -of_objects $inst] {
+      set slack [get_property $pin slack_max]
+      if {[string is double -strict $slack] && $slack < $worst} {
+        set worst $slack
+      }
+    }
+    return $worst
+  }
+
+  # Keep a change only if the cell keeps the setup floor and the design's
+  # worst setup either holds or stays above the floor
+  proc eco_setup_kept {inst worst_before floor} {
+    set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    return [expr {[eco_worst_setup $inst] >= $floor && ($worst >= $worst_before || $worst >= $floor)}]
+  }
+
+  # Swap cells of the path to their RVT twins until the endpoint reaches the
+  # target, each time the twin that reaches it with the most setup left, or
+  # else the one that gains the most hold
+  proc eco_swap_twins {end cells target floor} {
+    set swaps {}
+    while {[get_property $end slack_min] < $target} {
+      set best {}
+      set best_score {}
+      set hold_now [get_property $end slack_min]
+      set worst_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
+      foreach inst $cells {
+        set master [get_property $inst ref_name]
+        if {![regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_R} twin]} {
+          continue
+        }
+        if {[[sta::sta_to_db_inst $inst] isDoNotTouch] || [get_lib_cells -quiet */$twin] eq ""} {
+          continue
+        }
+        replace_cell $inst $twin
+        set hold [get_property $end slack_min]
+        set kept [eco_setup_kept $inst $worst_before $floor]
+        set setup [eco_worst_setup $inst]
+        replace_cell $inst $master
+        if {!$kept || $hold <= $hold_now} {
+          continue
+        }
+        set score [list [expr {$hold >= $target}] [expr {$hold >= $target ? $setup : $hold}]]
+        if {$best eq "" || [lindex $score 0] > [lindex $best_score 0]
+            || ([lindex $score 0] == [lindex $best_score 0] && [lindex $score 1] > [lindex $best_score 1])} {
+          set best [list $inst $master $twin]
+          set best_score $score
+        }
+      }
+      if {$best eq ""} {
+        break
+      }
+      replace_cell [lindex $best 0] [lindex $best 2]
+      lappend swaps $best
+    }
+    return $swaps
+  }
+
+  # Mend each endpoint once, and look again for endpoints that a delay
+  # cell sped up by taking its pin off a shared net
+  set twins {}
+  set inserted 0
+  set done {}
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    # Collect the endpoints and the cells of their worst hold paths first,
+    # since a path's points do not survive a cell swap
+    set misses {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 1000 -slack_max $hold_target] {
+      set end [get_property $path endpoint]
+      set label [get_full_name $end]
+      if {[dict exists $done $label]} {
+        continue
+      }
+      dict set done $label 1
+      set cells {}
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {![get_property $pin is_port] && [get_property $pin direction] eq "output"} {
+          lappend cells [get_cells -of_objects $pin]
+        }
+      }
+      if {![get_property $end is_port]} {
+        lappend cells [get_cells -of_objects $end]
+      }
+      lappend misses [list $label $end $cells]
+    }
+    if {![llength $misses]} {
+      break
+    }
+    puts "eco: pass $pass, [llength $misses] endpoints below $hold_target ps of hold"
+
+    foreach miss $misses {
+      lassign $miss label end cells
+      set hold_before [get_property $end slack_min]
+      set setup_before [get_property $end slack_max]
+      set swaps [eco_swap_twins $end $cells $hold_target $setup_floor]
+
+      # Where the twins fall short, put the smallest delay cell at the pin in
+      # their place, and the twins again on top if it is not enough. The delay
+      # cell is taken out again if it costs the setup floor.
+      if {[get_property $end slack_min] < $hold_target && ![get_property $end is_port]} {
+        foreach swap [lreverse $swaps] {
+          replace_cell [lindex $swap 0] [lindex $swap 1]
+        }
+        set worst_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
+        insert_buffer -buffer_cell [lindex [get_lib_cells */HB1xp67_ASAP7_75t_R] 0] -load_pins $end \
+          -buffer_name touchup_hold_$inserted -net_name touchup_hold_net_$inserted
+        set path [lindex [find_timing_paths -path_delay min -to $end] 0]
+        set buffer [get_cells -of_objects [get_property [lindex [get_property $path points] end-1] pin]]
+        if {[get_property $buffer ref_name] ne "HB1xp67_ASAP7_75t_R"} {
+          error "eco: no delay cell found ahead of $label"
+        }
+        if {[eco_setup_kept $buffer $worst_before $setup_floor]} {
+          set swaps [list [list $buffer {} inserted] {*}[eco_swap_twins $end $cells $hold_target $setup_floor]]
+          incr inserted
+        } else {
+          remove_buffers $buffer
+          foreach swap $swaps {
+            replace_cell [lindex $swap 0] [lindex $swap 2]
+          }
+        }
+      }
+
+      set changes {}
+      foreach swap $swaps {
+        lassign $swap inst master twin
+        if {$twin eq "inserted"} {
+          lappend changes "[get_full_name $inst] inserted"
+        } else {
+          lappend changes "[get_full_name $inst] to $twin"
+          lappend twins [sta::sta_to_db_inst $inst]
+        }
+      }
+      puts [format "eco: %s hold %.1f to %.1f ps, setup %.1f to %.1f ps, %s" $label $hold_before \
+        [get_property $end slack_min] $setup_before [get_property $end slack_max] \
+        [expr {[llength $changes] ? [join $changes ", "] : "left as it is"}]]
+    }
+  }
+  puts "eco: [llength $twins] cells swapped to their RVT twin, $inserted delay cells inserted"
+
+  # Keep the swapped cells out of the legalization and the route, since
+  # their pins did not move
+  foreach inst $twins {
+    dict set before [$inst getName] [eco_signature $inst]
+  }
+
+  # Route again every net that the last route left in violation. The bank's
+  # second clock round ended at one M2 spacing violation between a clock net
+  # and an SRAM's edge, and both repair rounds, which did not route that net,
+  # kept it to the end.
+  set drc_file $reports/5_4_eco_drc.rpt
+  if {[file exists $drc_file]} {
+    set file [open $drc_file]
+    set text [read $file]
+    close $file
+    foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ {}} $name]]
+      }
+      if {$net ne "NULL" && ![$net isSpecial] && $net ni $rerouted} {
+        lappend rerouted $net
+        puts "eco: route [$net getName] again, named in [file tail $drc_file]"
+      }
+    }
+  }
 }
 
 # Legalize the new and resized cells alone
@@ -201,6 +390,9 @@ dict for {name was} $before {
     }
   }
 }
+foreach net $rerouted {
+  dict set ::touched [$net getName] $net
+}
 puts "eco: $new_cells new cells, [dict size $::touched] nets touched"
 
 # Route the touched nets again and keep every other wire
@@ -220,34 +412,44 @@ global_route -end_incremental -allow_congestion -congestion_report_file $reports
 # access point beside a new cell (DRT-1231, u_slots/tag[590]/SI in the
 # directory's first round), take that pin's net into the route and run
 # again. The pin is read back from this session's log.
-set log_file $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
-set retried {}
-for {set attempt 0} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $reports/5_4_eco_drc.rpt -output_maze $results/maze_eco.log -verbose 1} message]} {
-    break
+if {[dict size $::touched] == 0} {
+  puts "eco: no nets to route"
+} else {
+  set log_file $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
+  set retried {}
+  for {set attempt 0} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $reports/5_4_eco_drc.rpt -output_maze $results/maze_eco.log -verbose 1} message]} {
+      break
+    }
+    flush stdout
+    after 2000
+    set file [open $log_file]
+    set text [read $file]
+    close $file
+    set found [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+    set pin_name [lindex $found end]
+    if {$attempt >= 8 || $pin_name eq "" || $pin_name in $retried} {
+      error "eco: detailed route failed: $message"
+    }
+    lappend retried $pin_name
+    # The log keeps the database's own escapes in the instance name
+    set slash [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "eco: detailed route failed at $pin_name, an instance the database does not hold"
+    }
+    set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "eco: route again with the net of $pin_name"
   }
-  flush stdout
-  after 2000
-  set file [open $log_file]
-  set text [read $file]
+
+  # Report what the router left, since the session goes on regardless
+  set file [open $reports/5_4_eco_drc.rpt]
+  set left [regexp -all {violation type:} [read $file]]
   close $file
-  set found [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
-  set pin_name [lindex $found end]
-  if {$attempt >= 8 || $pin_name eq "" || $pin_name in $retried} {
-    error "eco: detailed route failed: $message"
-  }
-  lappend retried $pin_name
-  # The log keeps the database's own escapes in the instance name
-  set slash [string last / $pin_name]
-  set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
-  if {$inst eq "NULL"} {
-    error "eco: detailed route failed at $pin_name, an instance the database does not hold"
-  }
-  set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  puts "eco: route again with the net of $pin_name"
+  puts "eco: $left route violations left"
 }
 filler_placement $::env(FILL_CELLS)
 global_connect

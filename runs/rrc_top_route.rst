@@ -341,3 +341,141 @@ Open points
 * The partition branches are timed on the placement estimate and arrive
   20 to 37 ps early on route parasitics. If gated branches are evened out
   again at the top, that must happen before the branches are timed.
+
+Route on the routed partition views
+-----------------------------------
+
+The top was built again from synthesis on views that ``make top-views``
+wrote from the partitions' routed ECO databases (eco/results/6_final.odb
+and its SPEF). The directory was being rebuilt with an RTL change inside
+it while these views were taken, so its view is not final and every figure
+in this section is an estimate. flow/rrc_top/abstract.tcl already reads
+each partition's SDC without set_driving_cell, and the written
+rrc_bank.views.sdc and rrc_directory.views.sdc hold none, so it was left
+as it was. The views give these mean register arrivals:
+
+============= ========== ========== ==========
+Partition     SS         TT         FF
+============= ========== ========== ==========
+rrc_bank      301.8 ps   238.5 ps   202.0 ps
+rrc_directory 344.8 ps   270.3 ps   227.5 ps
+============= ========== ========== ==========
+
+Placement and clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make top-place`` and ``make top-cts`` ran unchanged with 4 threads. The
+placement repair now ends at -75.9 ps (into
+g_response[0].u_response_port/head[237] from u_bank1/rdata[237]), against
+-275.1 ps on the trial views. The tree step put the partitions within
+-6.4 to +5.4 ps of the top's register mean at SS and -15.3 to -3.7 ps at
+FF, and inserted 10,321 hold buffers::
+
+    [INFO FLW-0943] Inserted 1043 write-bus repeaters in the column channel.
+    wns -75.9 ps, tns -336.4 ps, 11 failing endpoints, worst hold 21.1 ps
+    Total          7445215       2395790           32.18%             4 /  0 / 123
+    [INFO RSZ-0032] Inserted 10321 hold buffers.
+    worst slack max -391.0
+    worst slack min -12.5
+
+The placement report's trial route (15 extra iterations, congestion
+allowed) ended at 123 overflow (M4 46, M6 77). The 1,039 max_slew
+violations that the placement report counts were not analysed.
+
+Strap rows
+~~~~~~~~~~
+
+The spot of the earlier flow run (eight gcells over u_bank3 at y 46.7 um
+beside an M6 strap) is made by three nets, two crossbar nets and
+bus_repeater_209_out, whose repeater stands at y 62.1 um. The repeater
+heights were still tried: the 155 write-bus repeaters within 0.3 um of an
+M6 strap pair were moved to the nearer free row and legalized, and the
+placed database was routed as the placement report routes it. The
+overflow rose from 123 to 170 (M4 79, M6 88), which is within the spread
+between trials, so the change was not kept. Moving the straps changes no
+track count, and no soft blockage was tried.
+
+Global route
+~~~~~~~~~~~~
+
+The flow's global route with 30 extra iterations and congestion allowed
+reported 2,311, 414, 104 and 25 gcells of overflow after 5, 10, 15 and 20
+iterations. Iterations past 15 took 3 to 5 minutes each on the shared
+machine, and the earlier run had ended worse after 30 than after 20 (166
+against 20), so the run was stopped at its 21st and the flow now stops
+after 15. Its route takes 25 minutes and ends at 99 overflow in the
+router's count, in 44 gcells of the report, scattered over all five
+partitions and the channels, none above 1 (map below)::
+
+    M4              804327        342601           42.59%             2 /  0 / 44
+    M6             1547779        559228           36.13%             1 /  0 / 52
+    Total          7444604       2475495           33.25%             5 /  0 / 99
+    [WARNING GRT-0115] Global routing finished with congestion.
+    [INFO GRT-0303] Global routing runtime = 00:25:06
+
+.. image:: rrc_top_route_congestion.png
+   :width: 480
+   :alt: the 44 congested gcells left after 15 extra iterations, scattered over the partitions and the channels
+
+The flow's step stopped twice after its route. The incremental route that
+the step opens and closes around power recovery passes no flag to allow
+congestion, so it stopped on the same overflow (GRT-0116).
+flow/rrc_top/global_route.tcl now adds the flag to every closing
+incremental route of the session. The antenna repair then found no diode
+cell (GRT-0246) and dropped the global routes, so the next parasitic
+estimate stopped::
+
+    [ERROR EST-0005] Run global_route before estimating parasitics for global routing.
+
+A session of its own showed the routes present after the incremental route
+and gone after repair_antennas. config.mk now skips the antenna repair
+after global route, which cannot insert a diode on this platform.
+
+The repair after global route (grt_repair.tcl) then started from::
+
+    grt repair: before
+    worst slack max -616.8
+    worst slack min -216.4
+    tns max -3392009.2
+
+Its repair_design had worked through 43,000 nets in about 60 minutes, with
+no progress in its last 13, and was stopped unfinished, so no 5_1_grt.odb
+exists and the detailed route, the ECO round and the GDS were not run. The
+same route, saved and timed in a session of its own without any repair,
+gives these figures on its parasitics:
+
+=================== ================ ===============
+Item                SS               FF
+=================== ================ ===============
+worst setup         -616.8 ps        -150.1 ps
+setup TNS           -3,392,009.2 ps  -44,482.4 ps
+worst hold          -163.9 ps        -216.4 ps
+hold TNS            -68,162.0 ps     -226,383.2 ps
+=================== ================ ===============
+
+The worst hold endpoints are popped_write of the response ports at FF.
+Among the worst setup endpoints at SS are the clock-gate enables of the
+response buffers (-503.9 ps at g_response[1].u_response_port/g_entry[0]).
+
+Sign-off was run on this state. bench, coverage, mutants, design and size
+pass, goals stays open on bench_segments_per_cycle (3.586 against 3.95),
+and every layout and timing check fails because
+build/rrc_top/eco/results/6_final.odb does not exist.
+
+Open points of this run:
+
+* grt_repair.tcl on the top has not finished. Its repair_design alone
+  runs past an hour, and the setup repair that follows starts from a TNS
+  of about -3.4 us at SS.
+* The route ends at 99 overflow after 15 iterations. Whether the detailed
+  router clears it has not been seen.
+* The changes to the flow were each checked only by the run that followed
+  them. The incremental-route flag and the skipped antenna repair stop the
+  two errors above, but the step has not yet run to its end.
+* The placement report counts 1,039 max_slew violations, and the tree
+  step left 10,321 hold buffers. Neither was analysed.
+
+
+.. image:: rrc_top_route.png
+   :width: 600
+   :alt: the top after its clock tree, with the partitions, the strips and the channels

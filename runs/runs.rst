@@ -73,6 +73,14 @@ rrc_directory, 6ebe1e9          global route    -112.7   -23,686.7  -1.3    0   
 rrc_directory, 6ebe1e9          detailed route  -118.4   -23,832.4  -32.1   0          0     n/a        n/a
 rrc_directory, 6ebe1e9          sign-off        -118.4   -23,860    -32.0   0          0     9,150.3    n/a
 rrc_directory, 6ebe1e9, ECO     sign-off        -102.1   -20,640    -11.7   0          0     9,167.8    n/a
+rrc_directory, fb32a1d          detailed place  -2.1     -7.6       n/a     0          n/a   n/a        n/a
+rrc_directory, fb32a1d          clock tree      -29.2    n/a        -20.3   n/a        n/a   n/a        n/a
+rrc_directory, fb32a1d          global route    -41.0    -2,457.5   -20.7   0          n/a   n/a        n/a
+rrc_directory, fb32a1d          detailed route  -58.3    -1,757.1   -41.4   0          0     n/a        n/a
+rrc_directory, fb32a1d, ECO     sign-off        -17.5    -236.5     -4.3    0          0     9,065.5    n/a
+rrc_top, routed views           detailed place  -75.9    -336.4     +21.1   123        n/a   7,429.0    38.9%
+rrc_top, routed views           clock tree      -391.0   n/a        -12.5   n/a        n/a   n/a        n/a
+rrc_top, routed views           global route    -616.8   -3,392,009 -216.4  99         n/a   n/a        n/a
 =============================== =============== ======== ========== ======= ========== ===== ========== =====
 
 The top's utilization is that of its free rows (strips and channels); 85.7%
@@ -88,6 +96,9 @@ Records:
   that closes the bank's last hold and routing misses.
 * rrc_directory_queue_route.rst: the directory with its queue head chosen
   by fill level, routed, through its ECO round and signed off.
+* rrc_directory_entry_register.rst: the directory with a register on its
+  header SRAM's read data, from synthesis through its ECO round with the
+  touchup to sign-off.
 * rrc_bank_clock.rst: the bank's clock tree and its first global route,
   which does not converge.
 * rrc_directory_place.rst: the directory's placement runs, each with its

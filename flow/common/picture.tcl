@@ -1,8 +1,9 @@
-# Layout picture of a placed level
+# Layout picture of a level
 
+# Draw the placed level, or the database that ODB names
 set level_dir $::env(LEVEL_DIR)
 set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
-read_db $level_dir/results/3_place.odb
+read_db [expr {[info exists ::env(ODB)] ? $::env(ODB) : "$level_dir/results/3_place.odb"}]
 set block [ord::get_db_block]
 
 # Write the outline, blockages, instances and pins as boxes in dbu

@@ -99,3 +99,12 @@ export POST_CTS_TCL = flow/rrc_top/clock.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = flow/common/grt_repair.tcl
 export PRE_GLOBAL_ROUTE_TCL = flow/rrc_top/global_route.tcl
+# Let the global route end after 15 extra iterations with a little overflow
+# and leave that to the detailed router. Over the east bank column the
+# router counts only half of M6 across, so it has never reached zero there,
+# and iterations past 15 took 3 to 5 minutes each for a few dozen gcells.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
+# Skip the antenna repair after global route. The platform has no diode
+# cell (GRT-0246), so it changes nothing, and on a route that ends with
+# overflow it drops the global routes, after which the step stops (EST-0005).
+export SKIP_ANTENNA_REPAIR = 1

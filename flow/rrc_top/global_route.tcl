@@ -13,3 +13,17 @@ set_global_routing_layer_adjustment M7 0.10
 # layers exist only in the strips and channels, and the row channel between
 # the east banks is where the write buses reach their pins.
 set_global_routing_layer_adjustment M2-M5 0.05
+
+# Close every incremental route with congestion allowed. The flow's step
+# reopens the route for power recovery and closes it without the flag,
+# and the router then stops on the overflow that the first route left to
+# the detailed router (GRT-0116), although no net changed.
+if {[info commands ::rrc_global_route] eq ""} {
+  rename ::global_route ::rrc_global_route
+  proc ::global_route {args} {
+    if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
+      lappend args -allow_congestion
+    }
+    uplevel 1 [list ::rrc_global_route {*}$args]
+  }
+}

@@ -508,6 +508,11 @@ is looked up from the buffer registers instead, and a read right behind the
 acquire still reads the header macro. The mixed run now makes that wait with
 rsp0 held not ready, and both mutants return the old row's segments there.
 
+A top sign-off run on the RTL with the header entry register also reported
+rrc_apb_bridge, core_done stuck at 1 (rtl/top/rrc_apb_bridge.sv, line 98),
+as a survivor. No test has been written for it yet, and why no run catches
+it has not been worked out.
+
 The top's survivors of the control set are the slot table's stored bit of slot 16
 held to one cycle (the stored report always comes after both header halves),
 the write port's closing_valid toggling (row_stored moves by one cycle at

@@ -242,7 +242,9 @@ Registers
 
 The registers are 32 bits wide, on APB (apb_paddr, apb_psel, apb_penable,
 apb_pwrite, apb_pwdata, apb_prdata, apb_pready, apb_pslverr), as APB3
-without strobes. Address bits 1:0 are ignored.
+without strobes. Address bits 1:0 are ignored. apb_prdata changes only on
+the apb_clk edge that raises apb_pready and then holds until the next such
+edge, so it is 0 from an APB reset until the first access ends.
 
 ======= ========= ======== ===================================================
 Offset  Name      Clock    Fields

@@ -479,7 +479,8 @@ another row's data. The four survivors of the top's drawn set, and why no
 port test catches them:
 
 * rrc_apb_bridge, respond stuck at 1: PRDATA is reloaded outside the cycle in
-  which PREADY is high. The interface does not say what PRDATA holds then.
+  which PREADY is high. The interface did not say what PRDATA holds then. It
+  now does (see below), and every run checks it.
 * rrc_secded_decoder in bank 2, the column of data bit 0 of word 0 changed
   from 7 to 6: only an error in that data bit (syndrome 7, then flagged as
   uncorrectable) or a double error with syndrome 6 shows it, and CONTROL
@@ -510,8 +511,17 @@ rsp0 held not ready, and both mutants return the old row's segments there.
 
 A top sign-off run on the RTL with the header entry register also reported
 rrc_apb_bridge, core_done stuck at 1 (rtl/top/rrc_apb_bridge.sv, line 98),
-as a survivor. No test has been written for it yet, and why no run catches
-it has not been worked out.
+as a survivor. It is the same fault as respond stuck at 1, because the stuck
+term makes respond constant and the read data register is then loaded in
+every apb_clk cycle. Each access still ends with the right PRDATA and
+PSLVERR, so only the cycles around the answer change: between accesses
+PRDATA follows the decode of whatever address rests on the bus (the ID value
+at address 0), and in the wait cycles of a STATUS or CONTROL access it reads
+0. The interface now states that apb_prdata changes only on the edge that
+raises apb_pready, and the bench checks that on every falling apb_clk edge
+outside an APB reset. On a copy of the RTL with the mutation applied by
+hand, all 11 runs fail this check at the first bus rest after reset, and all
+11 pass on the unchanged RTL.
 
 The top's survivors of the control set are the slot table's stored bit of slot 16
 held to one cycle (the stored report always comes after both header halves),
@@ -540,9 +550,8 @@ What the bench does not check
   whether a write of that bank clears it.
 * Address bits above bit 11 of apb_paddr, which the bench drives 12 bits
   wide.
-* apb_prdata outside the access cycle in which apb_pready is high, and the
-  order in which one header SRAM serves the reads of several ports. The
-  interface states neither.
+* The order in which one header SRAM serves the reads of several ports,
+  which the interface does not state.
 * A latency bound under contention, which the interface does not give. The
   conflict run checks only that every reading port has answers within 600
   cycles while the others keep its header SRAM busy.

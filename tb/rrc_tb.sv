@@ -466,6 +466,17 @@ module rrc_tb;
     if (checks_on && apb_rst_n && $isunknown({apb_pready, apb_pslverr})) fail("unknown apb_pready or apb_pslverr");
   end
 
+  // Check that PRDATA moves only as PREADY rises
+  logic        last_pready;
+  logic [31:0] last_prdata;
+
+  always @(negedge apb_clk) begin
+    if (checks_on && apb_rst_n && apb_prdata !== last_prdata && !(apb_pready === 1'b1 && last_pready === 1'b0))
+      fail($sformatf("apb_prdata moved from 0x%08h to 0x%08h outside a rise of apb_pready", last_prdata, apb_prdata));
+    last_pready = apb_pready;
+    last_prdata = apb_prdata;
+  end
+
   // One APB transfer, driven between apb_clk edges
   task automatic apb_access(input logic [11:0] address, input bit write, input logic [31:0] wdata,
                             output logic [31:0] rdata, output bit slverr, output int waits, output bit abandoned,

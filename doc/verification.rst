@@ -415,7 +415,7 @@ with the benches as described here:
 Level          30 drawn        20 in control   By the design's bench alone,
                (need 26)       (need 14)       which binds at a release
 ============== =============== =============== ==============================
-rrc_top        26 caught       14 caught       the same (no extra bench)
+rrc_top        27 caught       15 caught       the same (no extra bench)
 rrc_bank       27 caught       20 caught       24 of 30, 18 of 20
 rrc_directory  30 caught       18 caught       21 of 30, 13 of 20
 ============== =============== =============== ==============================
@@ -475,12 +475,10 @@ fails a read that takes 11 cycles instead of 10. The idle flag of slot 1 held
 high in the reference counts lets the tail evict a row that a core still
 holds. The tail stops at the first held row, so the ring_full run holds only
 the ring's second row (slot 1), and reading it back with the ring full gives
-another row's data. The four survivors of the top's drawn set, and why no
-port test catches them:
+another row's data. The top's row comes from signoff run -j 4 --only mutants
+(549 s) on the bench that checks apb_prdata in every apb_clk cycle. The
+three survivors of its drawn set, and why no port test catches them:
 
-* rrc_apb_bridge, respond stuck at 1: PRDATA is reloaded outside the cycle in
-  which PREADY is high. The interface did not say what PRDATA holds then. It
-  now does (see below), and every run checks it.
 * rrc_secded_decoder in bank 2, the column of data bit 0 of word 0 changed
   from 7 to 6: only an error in that data bit (syndrome 7, then flagged as
   uncorrectable) or a double error with syndrome 6 shows it, and CONTROL
@@ -488,13 +486,21 @@ port test catches them:
   into the SRAM models through bind taps catch it, but the sign-off's design
   check rejects a bench that reaches inside the design, so the bench has no
   such backdoor.
-* rrc_top, partitions_alive stuck at 1: every level synchronizes rst_n through
-  the same three stages, so in simulation they leave reset on the same edge.
+* rrc_top, rst_n stuck at 1 in the test-mode reset of request port 0
+  (rtl/top/rrc_top.sv, line 323): the term is used only while test_mode is
+  1, and every bench run keeps test_mode at 0. A run in test mode that
+  checks req0_ready against rst_n would catch it. No such run exists yet.
 * rrc_write_port of producer 2, the parity test of a cancel of the closing
   row inverted: cancel_drained then comes as soon as the cancel arrives, a few
   cycles before the row's last beats are written. The directory frees the
   pages early, but a new row in them writes the same addresses only after
   the bank's round robin has written the old beats, so no answer changes.
+
+Earlier draws also left rrc_apb_bridge with respond stuck at 1, and
+rrc_top with partitions_alive stuck at 1. The first is now caught (see
+below). The second remains uncaught, because every level synchronizes
+rst_n through the same three stages, so in simulation they leave reset on
+the same edge.
 
 The bank's three survivors are decoder mutants in words 1 to 3, which
 need an error that CONTROL cannot inject (signoff run --only mutants on the
@@ -523,13 +529,15 @@ outside an APB reset. On a copy of the RTL with the mutation applied by
 hand, all 11 runs fail this check at the first bus rest after reset, and all
 11 pass on the unchanged RTL.
 
-The top's survivors of the control set are the slot table's stored bit of slot 16
-held to one cycle (the stored report always comes after both header halves),
-the write port's closing_valid toggling (row_stored moves by one cycle at
-most), the owner-register enables of two pages in the ring, the cancel
-decision with the last-tile hold removed (the row is then cancelled as it
-ends, which the interface allows), and the write port's header fields loaded
-in every cycle (the directory reads them only with hdr_valid).
+The top's five survivors of the control set in the same run are the slot
+table's stored bit of slot 16 held at 0 in its update (the stored report
+always comes after both header halves), the write port's closing_valid
+inverted in its hold term (row_stored moves by one cycle at most), page 16's
+attach condition with the link of page 3 inverted, the cancel decision with
+the last-tile hold removed (the row is then cancelled as it ends, which the
+interface allows), and the write port's header tile loaded on every send
+rather than at a tile's end (the directory reads it only with hdr_valid).
+Why no run catches the page attach mutant has not been worked out.
 
 What the bench does not check
 -----------------------------

@@ -19,17 +19,23 @@ help:
 check ci:
 	bash scripts/ci_checks.sh
 
-# Every level to GDS and a full sign-off run, outside CI. The top's flow
-# past placement has not been run yet, so the target fails after the
-# partitions' runs.
+# Every level to GDS, a full sign-off run of each, and the project's own
+# checks on the final databases, outside CI. Every step runs, and the target
+# fails if any of them failed.
+
 signoff:
-	$(MAKE) bank-final directory-final
+	$(MAKE) bank-final directory-final top-final
 	status=0; \
-	for level in rrc_bank rrc_directory; do \
+	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml --out build/signoff/$$level || status=1; \
 	done; \
-	echo "make signoff: the flow of rrc_top past placement has not been run yet, so this target leaves it out"; \
-	exit 1
+	for level in $(LEVELS); do \
+	  $(MAKE) scan-shift check-spares check-vt LEVEL=$$level ODB=build/$$level/eco/results/6_final.odb || status=1; \
+	done; \
+	$(MAKE) flat-timing || status=1; \
+	$(MAKE) check-channels ODB=build/rrc_top/eco/results/6_final.odb || status=1; \
+	$(MAKE) reset-xcheck || status=1; \
+	exit $$status
 
 # Run the protocol models
 model:

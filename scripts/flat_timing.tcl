@@ -39,8 +39,7 @@ proc routed {module} {
 }
 switch $level {
   rrc_top {
-    dict set copies "" [dict create module rrc_top netlist build/rrc_top/results/6_final.v \
-      spef build/rrc_top/results/6_final.spef]
+    dict set copies "" [routed rrc_top]
     foreach instance {u_bank0 u_bank1 u_bank2 u_bank3} {
       dict set copies $instance [routed rrc_bank]
     }

@@ -116,7 +116,11 @@ estimate_parasitics -placement
 # from the ports with no hold budget, so hold takes more buffers than the
 # resizer's default share of the design.
 puts "clock: setup repair"
-repair_timing -setup -setup_margin 0 -verbose
+set setup_options {}
+if {[info exists ::env(CTS_SETUP_REPAIR_ARGS)]} {
+  set setup_options $::env(CTS_SETUP_REPAIR_ARGS)
+}
+repair_timing -setup -setup_margin 0 {*}$setup_options -verbose
 # Free the HB delay cells for hold repair alone. The platform bars them with
 # its other small cells, and left free they were taken as port buffers.
 puts "clock: hold repair"

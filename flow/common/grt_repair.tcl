@@ -18,8 +18,14 @@ foreach {variable option} {SLEW_MARGIN -slew_margin CAP_MARGIN -cap_margin} {
     lappend margins $option $::env($variable)
   }
 }
-repair_design {*}$margins -verbose
-repair_timing -setup -setup_margin 10 -verbose
+if {![info exists ::env(GRT_REPAIR_DESIGN)] || $::env(GRT_REPAIR_DESIGN)} {
+  repair_design {*}$margins -verbose
+}
+set setup_options {}
+if {[info exists ::env(GRT_SETUP_REPAIR_ARGS)]} {
+  set setup_options $::env(GRT_SETUP_REPAIR_ARGS)
+}
+repair_timing -setup -setup_margin 10 {*}$setup_options -verbose
 
 # Free the HB delay cells for hold repair alone, as after the tree
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]

@@ -9,6 +9,12 @@ set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
+# Even out the gated branches before the partitions are timed to the mean
+source flow/rrc_top/gates.tcl
+foreach clock {clk apb_clk} {
+  ::rrc::gates::even $clock 10 4 BUFx4_ASAP7_75t_L 24
+}
+
 # Connect the partitions at their arrival targets
 puts "clock: before the partition branches"
 ::rrc::partition_clock::report {slow SS fast FF}

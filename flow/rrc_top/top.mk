@@ -2,7 +2,7 @@
 
 TOP_DIR := build/rrc_top
 TOP_CONFIG := flow/rrc_top/config.mk
-TOP_CORES := 4
+TOP_CORES := 8
 TOP_FLOW_HOME ?= $(if $(FLOW_HOME),$(FLOW_HOME),/opt/orfs/flow)
 TOP_TECH_LEF := $(TOP_FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 
@@ -141,7 +141,7 @@ top-picture: $(TOP_DIR)/results/3_place.odb
 
 # Clock tree, balanced against the partitions' insertion delay
 $(TOP_DIR)/results/4_cts.odb: $(TOP_DIR)/results/3_place.odb flow/common/clock.tcl \
-  $(addprefix flow/rrc_top/,unfence.tcl pre_clock.tcl partition_clock.tcl clock.tcl)
+  $(addprefix flow/rrc_top/,unfence.tcl pre_clock.tcl partition_clock.tcl gates.tcl clock.tcl)
 	$(top_orfs) do-4_1_cts do-4_cts
 
 top-cts: $(TOP_DIR)/results/4_cts.odb

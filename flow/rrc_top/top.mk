@@ -137,7 +137,7 @@ top-picture: $(TOP_DIR)/results/3_place.odb
 	LEVEL_DIR=$(TOP_DIR) PICTURE=runs/rrc_top_place.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -no_init -gui -exit flow/common/picture.tcl
 
-.PHONY: top-cts top-global-route top-route top-eco top-final
+.PHONY: top-cts top-global-route top-route top-eco top-final top-route-picture
 
 # Clock tree, balanced against the partitions' insertion delay
 $(TOP_DIR)/results/4_cts.odb: $(TOP_DIR)/results/3_place.odb flow/common/clock.tcl \
@@ -184,3 +184,7 @@ $(TOP_ECO_DIR)/results/6_final.gds: $(TOP_ECO_DIR)/results/5_route.odb
 	$(top_eco_orfs) do-finish do-gds
 
 top-final: $(TOP_ECO_DIR)/results/6_final.gds
+
+# Picture of the top's GDS with the partitions merged in
+top-route-picture: $(TOP_ECO_DIR)/results/6_final.gds
+	$(or $(PYTHON_EXE),python3) flow/common/gds_picture.py $< runs/rrc_top_route.png

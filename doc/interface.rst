@@ -299,7 +299,9 @@ page, queued beat and answer in flight is lost, and STATUS and CONTROL
 return to 0. After rst_n rises, wrN_ready and reqN_ready rise within 8 clk
 cycles. A transfer offered after rst_n rises and after the third clk edge
 since rst_n fell is accepted when ready first rises. A producer that was in
-the middle of a row starts that row again from tile 0.
+the middle of a row starts that row again from tile 0. With test_mode at 1
+the reset reaches the logic without the synchronizers, and the readies
+again rise within 8 clk cycles after rst_n rises.
 
 APB reset (apb_rst_n low). The APB bridge and SCRATCH return to their reset
 state, and apb_pready and apb_prdata are 0 while apb_rst_n is low. An

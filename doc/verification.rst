@@ -276,7 +276,9 @@ Plusargs                    What the run does and checks
                             CONTROL 0 afterwards. A short reset follows, then
                             three pulses of rst_n that each span one rising
                             edge of clk at a different phase, each under
-                            traffic, and a reset in test mode.
+                            traffic, and a reset in test mode taken while
+                            every rspN_ready is low and every port has more
+                            requests waiting than its response path holds.
 +test=apb_reset +seed=11    APB resets during a STATUS read, a SCRATCH write
                             and a CONTROL write while core traffic runs. A
                             read started in the first apb_clk cycle after each
@@ -487,14 +489,23 @@ three survivors of its drawn set, and why no port test catches them:
   check rejects a bench that reaches inside the design, so the bench has no
   such backdoor.
 * rrc_top, rst_n stuck at 1 in the test-mode reset of request port 0
-  (rtl/top/rrc_top.sv, line 323): the term is used only while test_mode is
-  1, and every bench run keeps test_mode at 0. A run in test mode that
-  checks req0_ready against rst_n would catch it. No such run exists yet.
+  (rtl/top/rrc_top.sv, line 323): the core_reset run's reset in test mode
+  came while request port 0 still had free queue entries, so the unit that
+  missed the reset kept them and req0_ready rose as usual.
 * rrc_write_port of producer 2, the parity test of a cancel of the closing
   row inverted: cancel_drained then comes as soon as the cancel arrives, a few
   cycles before the row's last beats are written. The directory frees the
   pages early, but a new row in them writes the same addresses only after
   the bank's round robin has written the old beats, so no answer changes.
+
+The core_reset run now catches the test-mode reset mutant. Before its reset
+in test mode every rspN_ready is held low and each port is given 16 op-3
+requests, so every response port holds an answer and every request queue
+is full when rst_n falls. A request port unit that misses the reset then
+never raises its ready again, and a response port unit that misses it (line
+396) hands out an answer that the reset should have discarded. The same
+fault in write port 0 (line 268) fails the run as well, because wr0_ready
+later stays low for good.
 
 Earlier draws also left rrc_apb_bridge with respond stuck at 1, and
 rrc_top with partitions_alive stuck at 1. The first is now caught (see

@@ -1971,8 +1971,27 @@ module rrc_tb;
     // Reset with the synchronizers bypassed
     test_mode = 1;
     wait_edges(4);
+
+    // Stop every answer stream and queue more requests than the response
+    // path holds. Each port unit then holds an answer and has its request
+    // queue full when rst_n falls, and a unit that missed the reset would
+    // hand out a lost answer or never raise its ready again.
+    foreach (fetch[p]) begin
+      fetch[p].ready_low = 1;
+      for (int k = 0; k < 2 * RESPONSE_ANSWERS; k++) void'(fetch[p].send(OP_RESERVED, 0, 0, 0, PURPOSE_TEST));
+    end
+    wait_edges(60);
+
+    // Check that every port holds an answer
+    foreach (fetch[p]) begin
+      if (rsp_valid[p] !== 1'b1) fail($sformatf("rsp%0d offers no answer before the reset in test mode", p));
+      note($sformatf("port %0d before the reset in test mode: rsp_valid %b, req_valid %b, req_ready %b, %0d requests outstanding",
+                     p, rsp_valid[p], req_valid[p], req_ready[p], fetch[p].outstanding()));
+    end
+
     core_reset_assert(0.4);
     wait_edges(10);
+    foreach (fetch[p]) fetch[p].ready_low = 0;
     core_reset_release(0.55);
     wait_edges(600);
     report_traffic("after a reset in test mode");

@@ -81,6 +81,9 @@ rrc_directory, fb32a1d, ECO     sign-off        -17.5    -236.5     -4.3    0   
 rrc_top, routed views           detailed place  -75.9    -336.4     +21.1   123        n/a   7,429.0    38.9%
 rrc_top, routed views           clock tree      -391.0   n/a        -12.5   n/a        n/a   n/a        n/a
 rrc_top, routed views           global route    -616.8   -3,392,009 -216.4  99         n/a   n/a        n/a
+rrc_top, final views            detailed place  -75.1    -302.3     +21.4   236        n/a   7,388.9    38.7%
+rrc_top, gates evened           clock tree      -131.0   -79,071.0  -12.7   n/a        n/a   n/a        n/a
+rrc_top, gates evened           global route    -531.5   -970,449.1 -209.9  308        n/a   n/a        n/a
 =============================== =============== ======== ========== ======= ========== ===== ========== =====
 
 The top's utilization is that of its free rows (strips and channels); 85.7%
@@ -96,6 +99,9 @@ Records:
   that closes the bank's last hold and routing misses.
 * rrc_directory_queue_route.rst: the directory with its queue head chosen
   by fill level, routed, through its ECO round and signed off.
+* rrc_top_full_pass.rst: the top on the partitions' final views, its clock
+  gates evened out per clock, bounded repairs, and its first route and
+  sign-off run.
 * rrc_directory_entry_register.rst: the directory with a register on its
   header SRAM's read data, from synthesis through its ECO round with the
   touchup to sign-off.

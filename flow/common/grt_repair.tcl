@@ -6,6 +6,18 @@
 # underflow in 3D maze routing) in these partitions.
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
+
+# Read the flow constraints again on the global-route parasitics, so that
+# the port budgets count from the mean clock arrival of the routed tree, as
+# the ECO round and sign-off count them. The session loads the budgets that
+# the tree step wrote, and on the top the routed clock came later by so much
+# that 3,340 input paths missed hold by up to 210 ps against them. The
+# parasitics are estimated again, since the constraints' output loads void
+# them.
+set ::clock_tree_built 1
+read_sdc flow/$::env(DESIGN_NAME)/flow.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
 puts "grt repair: before"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

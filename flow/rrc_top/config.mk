@@ -91,10 +91,10 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
 export PRE_CTS_TCL = flow/rrc_top/pre_clock.tcl
 export POST_CTS_TCL = flow/rrc_top/clock.tcl
 # Bound the setup repair after the tree to the worst tenth of its failing
-# endpoints and 300 iterations. Unbounded, it worked through 1,600
+# endpoints, with an iteration bound. Unbounded, it worked through 1,600
 # iterations in 25 minutes on 6,435 endpoints, and bounded to the tenth
-# through 1,000 in 14 minutes, without moving the worst slack, which is the
-# wire of the read data from the far banks.
+# alone through 1,000 in 14 minutes, without moving the worst slack, which
+# is the wire of the read data from the far banks.
 export CTS_SETUP_REPAIR_ARGS = -repair_tns 10 -max_iterations 300
 
 # Routing
@@ -117,7 +117,7 @@ export SKIP_ANTENNA_REPAIR = 1
 # Bound the repair after global route. Its repair_design ran for an hour
 # without finishing on the top (run record rrc_top_route), and setup repair
 # starts from a TNS of some microseconds, so the top repairs only the worst
-# tenth of its failing endpoints, in at most 300 iterations, and leaves the
+# tenth of its failing endpoints, with an iteration bound, and leaves the
 # rest to the ECO round.
 export GRT_REPAIR_DESIGN = 0
 export GRT_SETUP_REPAIR_ARGS = -repair_tns 10 -max_iterations 300

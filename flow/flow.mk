@@ -13,6 +13,12 @@ ECO_CLOCK_WINDOW ?= 20
 ECO_SKIP_BUFFER_REMOVAL_bank := 0
 ECO_SKIP_BUFFER_REMOVAL_directory := 1
 
+# The touchup of the directory's ECO round also mends setup at registers,
+# since its input paths into the queue heads and credit counts missed by up
+# to 17.7 ps after both repair rounds
+ECO_SETUP_MEND_bank := 0
+ECO_SETUP_MEND_directory := 1
+
 # The platform sets DONT_USE_CELLS itself, so the full list goes on make's
 # command line. DFFHQx4 is barred because it has no scan twin.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
@@ -160,7 +166,7 @@ $(1)-route: build/rrc_$(1)/results/5_route.odb
 # again before the next. A last touchup mends the hold that repair leaves
 # and routes again the nets that the router left in violation.
 $(1)_eco_run = $$(call flow_orfs,$(1),build/rrc_$(1)/eco) run RUN_SCRIPT=flow/common/eco.tcl \
-  ECO_SKIP_BUFFER_REMOVAL=$$(ECO_SKIP_BUFFER_REMOVAL_$(1))
+  ECO_SKIP_BUFFER_REMOVAL=$$(ECO_SKIP_BUFFER_REMOVAL_$(1)) ECO_SETUP_MEND=$$(ECO_SETUP_MEND_$(1))
 
 build/rrc_$(1)/eco/results/5_route.odb: build/rrc_$(1)/results/5_route.odb flow/common/eco.tcl flow/common/balance.tcl
 	mkdir -p build/rrc_$(1)/eco/results build/rrc_$(1)/eco/logs build/rrc_$(1)/eco/reports

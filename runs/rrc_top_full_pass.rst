@@ -161,7 +161,63 @@ worked at about ten endpoints a minute::
 After the tree the same constraints gave -10.2 ps of hold on 7 endpoints.
 The session of the repair after global route loads the constraints that
 the tree step wrote, whose port budgets count from the mean clock arrival
-of the tree on placement parasitics. The ECO round and sign-off count them
-from the mean on the wires at hand. The run was stopped, and
+of the tree on placement parasitics, while the ECO round and sign-off count
+them from the mean on the wires at hand. The run was stopped, and
 grt_repair.tcl now reads the flow constraints again on the global-route
-parasitics before it repairs.
+parasitics before it repairs. That was not the cause. The same route
+(the router is deterministic, and it gave the same overflow) then timed
+at::
+
+    grt repair: before
+    worst slack max -531.5
+    worst slack min -200.0
+    tns max -976395.8
+
+so the budgets moved hold by 9.9 ps only, and the input paths' hold misses
+of about 200 ps on global-route parasitics remain. Their clock and data
+paths were not taken apart, so whether the routed clock reaches the write
+ports' registers late, or the data arrives early, is open. The reading
+again is kept, since it matches what the ECO round and sign-off do.
+
+Not reached
+-----------
+
+The repair after global route with the budgets read again ended its
+bounded setup repair at -524.1 ps (u_bank2/wr0_data[229]) and was stopped
+in its hold repair, which would not end within the session at about ten
+endpoints a minute::
+
+        final |      23 |     898 |      249 |      0 |    54 |    +0.0% | -524.126 |  -110553.9 |  -439483.8 |   7136 | u_bank2/wr0_data[229]
+    [INFO RSZ-0046] Found 2813 endpoints with hold violations.
+           10 |       0 |      25 |            0 |    +0.0% | -192.577 | -102671.078 | g_write[0].u_write_port/bus_data[59]$_DFF_P_/SI
+
+The worst hold endpoint is now a scan input between two neighbouring bus
+registers of write port 0, which points at the clock rather than at the
+port budgets. The same route, repeated in a session of its own on a copy of
+the tree database (POST_GLOBAL_ROUTE_TCL set to a timing script), shows the
+path at FF on global-route parasitics. The launching register hangs on the
+ungated register tree at 510.2 ps. The capturing register hangs behind
+write port 0's data gate, whose clock comes from a leaf of the gate tree at
+the far side of the west strip over two wire buffers and one of the new
+gate delay cells::
+
+     1   30.2   26.1  109.0  409.9 ^ g_write[0].u_write_port/u_data_gate/wire6932/Y (BUFx6f_ASAP7_75t_L)
+     1   71.2   13.9   67.7  477.6 ^ g_write[0].u_write_port/u_data_gate/wire6931/Y (BUFx12f_ASAP7_75t_L)
+     1    2.9   24.8  228.5  706.1 ^ clkgate_delay_51/Y (BUFx4_ASAP7_75t_L)
+                26.9    6.4  805.0 ^ g_write[0].u_write_port/bus_data[122]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+                            -200.0   slack (VIOLATED)
+
+The gate tree's long wire to that gate (71.2 fF) and the delay cell's
+228.5 ps on the routed wire put the data registers about 300 ps after the
+ungated registers beside them. The gate tree therefore needs gates driven
+from nearby leaves, or the evening step needs to time its delay cells on
+their final positions, before the repair after global route can end. The top
+therefore still has no detailed route, GDS or sign-off run of its layout,
+and flat timing and the channel check were not run on a routed top. The
+ECO round of the top (flow/rrc_top/top.mk) still runs repair_design without
+a bound, which did not finish in an hour after global route, and was not
+tried.
+
+.. image:: rrc_top_full_pass.png
+   :width: 600
+   :alt: the top after its clock tree, with the four banks, the directory column, the strips and the channels

@@ -230,6 +230,268 @@ if {$step eq "touchup"} {
     return $swaps
   }
 
+  # Worst hold slack at any pin of a cell
+  proc eco_worst_hold {inst} {
+    set worst 1e9
+    foreach pin [get_pins -of_objects $inst] {
+      set slack [get_property $pin slack_min]
+      if {[string is double -strict $slack] && $slack < $worst} {
+        set worst $slack
+      }
+    }
+    return $worst
+  }
+
+  # Put the smallest delay cell at an input pin of the endpoint's worst hold
+  # path, nearest the endpoint first, and keep the first one that brings the
+  # endpoint's hold to the goal within the setup floor. A delay cell at the
+  # endpoint itself costs the floor where a long path ends there too, as at
+  # the directory's queue heads, which the bank grant also reaches.
+  proc eco_branch_delay {end goal floor name} {
+    set path [lindex [find_timing_paths -path_delay min -to $end] 0]
+    set pins {}
+    foreach point [lrange [get_property $path points] 1 end] {
+      set pin [get_property $point pin]
+      if {![get_property $pin is_port] && [get_property $pin direction] eq "input"} {
+        set pins [linsert $pins 0 $pin]
+      }
+    }
+    foreach pin $pins {
+      set worst_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
+      insert_buffer -buffer_cell [lindex [get_lib_cells */HB1xp67_ASAP7_75t_R] 0] -load_pins $pin \
+        -buffer_name $name -net_name ${name}_net
+      set points [get_property [lindex [find_timing_paths -path_delay min -through $pin -to $end] 0] points]
+      set buffer {}
+      for {set index 1} {$index < [llength $points]} {incr index} {
+        if {[get_full_name [get_property [lindex $points $index] pin]] eq [get_full_name $pin]} {
+          set buffer [get_cells -of_objects [get_property [lindex $points [expr {$index - 1}]] pin]]
+          break
+        }
+      }
+      if {$buffer eq "" || [get_property $buffer ref_name] ne "HB1xp67_ASAP7_75t_R"} {
+        error "eco: no delay cell found ahead of [get_full_name $pin]"
+      }
+      if {[get_property $end slack_min] >= $goal && [eco_setup_kept $buffer $worst_before $floor]} {
+        return $buffer
+      }
+      remove_buffers $buffer
+    }
+    return {}
+  }
+
+  # Mend the setup misses that repair leaves. A delay cell that an earlier
+  # hold repair put on the path takes a smaller size while the hold through
+  # it stays at the target. Where that is not enough, the slowest wire of the
+  # path gets a drive buffer, and then the capturing register's clock is
+  # delayed by one tree buffer if its own hold, with a delay cell on a branch
+  # where needed, and the paths that it starts keep their margins. Setup
+  # repair cannot make these moves here, since it leaves the delay cells
+  # alone and the directory's buffering stops on RSZ-0074. An input path
+  # counts from the late arrival of the register nearest the mean and ends
+  # at the early arrival of its own, so the derates take about 40 ps at SS
+  # even from a register on the mean (run record rrc_directory_setup_mend).
+  if {[info exists ::env(ECO_SETUP_MEND)] && $::env(ECO_SETUP_MEND) == 1} {
+    set setup_target 3.0
+
+    # A wire whose slew passes this gets a drive buffer
+    set drive_slew 100.0
+
+    # Hold kept at a delayed register. This session reads the clock nets that
+    # a buffer splits without their wires, and the routed wires took a
+    # delayed register's hold 7.8 ps below the estimate (fill[2] of request
+    # queue 3).
+    set clock_hold [expr {$hold_target + 8.0}]
+    set misses {}
+    foreach path [find_timing_paths -path_delay max -group_path_count 1000 -slack_max $setup_target] {
+      set end [get_property $path endpoint]
+      set delays {}
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {![get_property $pin is_port] && [get_property $pin direction] eq "output"} {
+          set cell [get_cells -of_objects $pin]
+          if {[regexp {^HB[2-4]xp67_ASAP7_75t_[LR]$} [get_property $cell ref_name]]} {
+            lappend delays $cell
+          }
+        }
+      }
+      lappend misses [list [get_full_name $end] $end $delays]
+    }
+    puts "eco: [llength $misses] endpoints below $setup_target ps of setup"
+
+    # Keep a delayed register within 30 ps of the mean clock arrival at
+    # either corner, inside the sign-off bar on port registers
+    set skew_bar 30.0
+    set means {}
+    foreach corner $::env(CORNERS) {
+      dict set means $corner [mean_clock_arrival clk $corner]
+    }
+    proc eco_clock_offset {clock_pin means} {
+      set arrivals [dict get [::clock_arrival::at_vertex [lindex [$clock_pin vertices] 0] rise 1] clk]
+      set offset 0.0
+      dict for {corner mean} $means {
+        set time [sta::time_sta_ui [dict get $arrivals $corner]]
+        if {abs($time - $mean) > abs($offset)} {
+          set offset [expr {$time - $mean}]
+        }
+      }
+      return $offset
+    }
+
+    set resized 0
+    set driven 0
+    set delayed 0
+    set branches 0
+    foreach miss $misses {
+      lassign $miss label end delays
+      set setup_before [get_property $end slack_max]
+      set hold_before [get_property $end slack_min]
+      set changes {}
+
+      # Take each delay cell down one size at a time
+      foreach cell $delays {
+        set original [get_property $cell ref_name]
+        while {[get_property $end slack_max] < $setup_target} {
+          set master [get_property $cell ref_name]
+          regexp {^HB(\d)xp67_ASAP7_75t_(\w+)$} $master -> size flavour
+          if {$size <= 1} {
+            break
+          }
+          set smaller HB[expr {$size - 1}]xp67_ASAP7_75t_$flavour
+          replace_cell $cell $smaller
+          if {[eco_worst_hold $cell] < $hold_target} {
+            replace_cell $cell $master
+            break
+          }
+        }
+        set master [get_property $cell ref_name]
+        if {$master ne $original} {
+          lappend changes "[get_full_name $cell] to $master"
+          incr resized
+        }
+      }
+
+      # Drive the slowest wire of the path from a strong buffer beside its
+      # driver. The SPEF keeps the whole wire on the driver until the next
+      # extraction, so the gain is read low here and the buffer stays if the
+      # endpoint gains at all.
+      if {[get_property $end slack_max] < $setup_target} {
+        set points [get_property [lindex [find_timing_paths -path_delay max -to $end] 0] points]
+        set driver {}
+        set slowest $drive_slew
+        foreach point [lrange $points 1 end] {
+          set pin [get_property $point pin]
+          if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
+            continue
+          }
+          set slew [get_property $pin slew_max]
+          if {$slew > $slowest} {
+            set slowest $slew
+            set driver $pin
+          }
+        }
+        if {$driver ne ""} {
+          set worst_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
+          set slack_before [get_property $end slack_max]
+          lassign [[sta::sta_to_db_pin $driver] getAvgXY] found x y
+          set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+          insert_buffer -buffer_cell [lindex [get_lib_cells */$::rrc::balance::strong_cell] 0] \
+            -net [get_nets -of_objects $driver] -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name touchup_drive_$driven -net_name touchup_drive_net_$driven
+          set buffer {}
+          foreach pin [get_pins -of_objects [get_nets -of_objects $driver]] {
+            if {[get_property $pin direction] eq "input"} {
+              set buffer [get_cells -of_objects $pin]
+            }
+          }
+          set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+          if {$buffer eq ""} {
+            error "eco: no drive buffer found after [get_full_name $driver]"
+          }
+          if {[get_property $buffer ref_name] eq $::rrc::balance::strong_cell
+              && [get_property $end slack_max] > $slack_before && [eco_worst_hold $buffer] >= $hold_target
+              && ($worst >= $worst_before || $worst >= $setup_target)} {
+            lappend changes [format "%s driven by %s from %.0f ps of slew" [get_full_name $driver] [get_full_name $buffer] $slowest]
+            incr driven
+          } elseif {[get_property $buffer ref_name] eq $::rrc::balance::strong_cell} {
+            remove_buffers $buffer
+          } else {
+            error "eco: no drive buffer found after [get_full_name $driver]"
+          }
+        }
+      }
+
+      # Delay the clock of the capturing register
+      if {[get_property $end slack_max] < $setup_target && ![get_property $end is_port]} {
+        set register [get_cells -of_objects $end]
+        set clock_pin {}
+        foreach pin [get_pins -of_objects $register] {
+          if {[string match */CLK [get_full_name $pin]]} {
+            set clock_pin $pin
+          }
+        }
+        set launch_before 1e9
+        foreach pin [get_pins -of_objects $register] {
+          if {[get_property $pin direction] eq "output"} {
+            set launch_before [expr {min($launch_before, [get_property $pin slack_max])}]
+          }
+        }
+        if {$clock_pin ne "" && $launch_before >= $setup_floor} {
+          set worst_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
+          set slack_before [get_property $end slack_max]
+          insert_buffer -buffer_cell [lindex [get_lib_cells */$::rrc::balance::delay_cell] 0] \
+            -load_pins $clock_pin -buffer_name touchup_clock_$delayed -net_name touchup_clock_net_$delayed
+          set clock_iterm [sta::sta_to_db_pin $clock_pin]
+          set buffer [::rrc::balance::driver_inst [$clock_iterm getNet]]
+          set launch 1e9
+          foreach pin [get_pins -of_objects $register] {
+            if {[get_property $pin direction] eq "output"} {
+              set launch [expr {min($launch, [get_property $pin slack_max])}]
+            }
+          }
+          set branch {}
+          foreach pin [get_pins -of_objects $register] {
+            if {[get_property $pin direction] eq "input" && $pin ne $clock_pin
+                && [get_property $pin slack_min] < $clock_hold} {
+              set delay [eco_branch_delay $pin $clock_hold $setup_floor touchup_branch_[expr {$branches + [llength $branch]}]]
+              if {$delay ne ""} {
+                lappend branch $delay
+              }
+            }
+          }
+          set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+          set offset [eco_clock_offset $clock_pin $means]
+          if {[get_property $end slack_max] > $slack_before && $launch >= $setup_floor
+              && [eco_worst_hold $register] >= $clock_hold && abs($offset) <= $skew_bar
+              && ($worst >= $worst_before || $worst >= $setup_target)} {
+            lappend changes [format "clock delayed by %s to %+.1f ps from the mean" [$buffer getName] $offset]
+            incr delayed
+            foreach delay $branch {
+              lappend changes "[get_full_name $delay] inserted"
+              incr branches
+            }
+          } else {
+            foreach delay $branch {
+              remove_buffers $delay
+            }
+            # Take the clock buffer out again and join its nets
+            set input [[$buffer findITerm A] getNet]
+            set output [[$buffer findITerm Y] getNet]
+            $clock_iterm disconnect
+            [$buffer findITerm A] disconnect
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $output
+            $clock_iterm connect $input
+          }
+        }
+      }
+      puts [format "eco: %s setup %.1f to %.1f ps, hold %.1f to %.1f ps, %s" $label $setup_before \
+        [get_property $end slack_max] $hold_before [get_property $end slack_min] \
+        [expr {[llength $changes] ? [join $changes ", "] : "left as it is"}]]
+    }
+    puts "eco: $resized delay cells made smaller, $driven wires given a drive buffer, $delayed register clocks delayed,\
+      $branches branch delay cells inserted"
+  }
+
   # Mend each endpoint once, and look again for endpoints that a delay
   # cell sped up by taking its pin off a shared net
   set twins {}
@@ -289,8 +551,18 @@ if {$step eq "touchup"} {
           incr inserted
         } else {
           remove_buffers $buffer
-          foreach swap $swaps {
-            replace_cell [lindex $swap 0] [lindex $swap 2]
+          set branch {}
+          if {[info exists ::env(ECO_SETUP_MEND)] && $::env(ECO_SETUP_MEND) == 1} {
+            set branch [eco_branch_delay $end [expr {[get_property $end slack_min] + 0.5}] $setup_floor \
+              touchup_hold_$inserted]
+          }
+          if {$branch ne ""} {
+            set swaps [list [list $branch {} inserted] {*}[eco_swap_twins $end $cells $hold_target $setup_floor]]
+            incr inserted
+          } else {
+            foreach swap $swaps {
+              replace_cell [lindex $swap 0] [lindex $swap 2]
+            }
           }
         }
       }

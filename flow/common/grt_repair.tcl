@@ -9,11 +9,9 @@ estimate_parasitics -global_routing
 
 # Read the flow constraints again on the global-route parasitics, so that
 # the port budgets count from the mean clock arrival of the routed tree, as
-# the ECO round and sign-off count them. The session loads the budgets that
-# the tree step wrote, and on the top the routed clock came later by so much
-# that 3,340 input paths missed hold by up to 210 ps against them. The
-# parasitics are estimated again, since the constraints' output loads void
-# them.
+# the ECO round and sign-off count them, rather than from the one that the
+# tree step wrote. The parasitics are estimated again, since the
+# constraints' output loads void them.
 set ::clock_tree_built 1
 read_sdc flow/$::env(DESIGN_NAME)/flow.sdc
 set_propagated_clock [all_clocks]

@@ -169,16 +169,20 @@ if {$step eq "touchup"} {
   set hold_target 2.0
   set setup_floor 15.0
 
-  # Worst setup slack at any pin of a cell
-  proc eco_worst_setup {inst} {
+  # Worst setup (slack_max) or hold (slack_min) slack at any pin of a cell
+  proc eco_worst_slack {inst property} {
     set worst 1e9
     foreach pin [get_pins -of_objects $inst] {
-      set slack [get_property $pin slack_max]
+      set slack [get_property $pin $property]
       if {[string is double -strict $slack] && $slack < $worst} {
         set worst $slack
       }
     }
     return $worst
+  }
+
+  proc eco_worst_setup {inst} {
+    return [eco_worst_slack $inst slack_max]
   }
 
   # Keep a change only if the cell keeps the setup floor and the design's
@@ -230,16 +234,8 @@ if {$step eq "touchup"} {
     return $swaps
   }
 
-  # Worst hold slack at any pin of a cell
   proc eco_worst_hold {inst} {
-    set worst 1e9
-    foreach pin [get_pins -of_objects $inst] {
-      set slack [get_property $pin slack_min]
-      if {[string is double -strict $slack] && $slack < $worst} {
-        set worst $slack
-      }
-    }
-    return $worst
+    return [eco_worst_slack $inst slack_min]
   }
 
   # Put the smallest delay cell at an input pin of the endpoint's worst hold

@@ -73,7 +73,7 @@ export PRE_DETAIL_PLACE_TCL = flow/rrc_top/fences.tcl
 # free row in a bank and 46 um over the directory, where the channel beside
 # it can be full, which is beyond the default reach of 500 sites (27 um).
 export DETAIL_PLACEMENT_ARGS = -max_displacement {100 100}
-export POST_DETAIL_PLACE_TCL = flow/common/connect.tcl
+export POST_DETAIL_PLACE_TCL = flow/rrc_top/place_repair.tcl
 export SKIP_REPORT_METRICS = 1
 
 # Clock tree

@@ -15,18 +15,6 @@ set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
 # 474 ps after the tree step and filled setup repair with its endpoints.
 set_max_delay 9000 -from [get_ports scan_en]
 
-# Partition insertion while the top's clock is ideal
-# The partitions' views carry their own clock insertion in every arc, so
-# until the top has its tree, each partition's clock pin is set that much
-# ahead of the top's registers. The top's tree is later balanced to the
-# same arrivals.
-if {![info exists ::clock_tree_built]} {
-  foreach {pattern views level} [list \
-      {u_bank*/clk} [expr {[info exists ::env(RRC_BANK_VIEWS)] ? $::env(RRC_BANK_VIEWS) : "build/rrc_bank/abstract"}] rrc_bank \
-      {u_directory/clk} [expr {[info exists ::env(RRC_DIRECTORY_VIEWS)] ? $::env(RRC_DIRECTORY_VIEWS) : "build/rrc_directory/abstract"}] rrc_directory] {
-    set file [open $views/${level}_SS.insertion]
-    set insertion [string trim [read $file]]
-    close $file
-    set_clock_latency [expr {-$insertion}] [get_pins $pattern]
-  }
-}
+# The partition pins take no clock latency while the clock is ideal. Their
+# views carry a clock tree path, and OpenSTA already takes it out of every
+# arc of a view until the clock is propagated.

@@ -29,14 +29,10 @@ proc ::rrc::partition_clock::pin_name {iterm} {
 # Take the partition clock pins off the clock net. The tree builder puts
 # blocks whose views carry a clock tree path on a macro tree of their own,
 # together with every clock gate, and delays the register tree behind it.
-# The placement's SDC also holds each partition pin ahead by its insertion
-# while the top clock is ideal, which is dropped here so that it does not
-# count against the built tree.
 proc ::rrc::partition_clock::detach {} {
   set ::rrc_partition_clock_pins {}
   foreach iterm [pins] {
     set name [pin_name $iterm]
-    unset_clock_latency [get_pins $name]
     set net [$iterm getNet]
     if {$net eq "NULL"} {
       utl::error FLW 961 "Partition clock pin $name has no net."

@@ -44,6 +44,7 @@ TOP_RTL = $(sort $(wildcard rtl/common/*.sv rtl/top/*.sv))
 TOP_FLOORPLAN_SCRIPTS = $(addprefix flow/rrc_top/,setup.tcl outline.tcl floorplan.tcl pdn.tcl) \
   $(wildcard flow/common/floorplan.tcl flow/common/scan.tcl)
 TOP_PLACE_SCRIPTS = flow/rrc_top/stitch.tcl flow/rrc_top/fences.tcl flow/rrc_top/repair.tcl flow/rrc_top/bus_repeaters.tcl \
+  flow/rrc_top/place_repair.tcl \
   $(wildcard flow/common/connect.tcl flow/common/spares.tcl)
 
 .PHONY: top-force top-views top-synth top-floorplan top-place top-report top-picture

@@ -464,7 +464,9 @@ port unit keeps this hold in a register of its own beside its pins, loaded
 from the second and third stages, because a single register cannot reach
 both die edges within the period. These copies have no reset, and synthesis
 must keep them apart. The first stage of every synchronizer, which can be
-metastable, drives nothing but the next flip-flop. The copies also stay high
+metastable, drives nothing but the next flip-flop. The flip-flop in the top
+that hands rst_n to the partitions is the one exception, since it drives the
+first stage of each of the five partitions. The copies also stay high
 until every partition's alive output is high, since the flip-flops that
 sample rst_n can resolve one cycle apart. The alive outputs are registered
 where they enter the top, because a bank's output arrives too late to pass

@@ -36,6 +36,12 @@ ring_full.patch           STATUS bit 4 (RING_FULL, W1C) is set in every cycle
 With ring_full.patch the STATUS table of the interface document and the
 top bench's STATUS masks must follow, because bit 4 no longer reads 0.
 
+With arbiter_write_due.patch the top's constraints must no longer hold
+write_due at 0. The base constraints (``flow/rrc_top/func.sdc``,
+``capture.sdc`` and ``shift.sdc``) set it constant because the base banks
+tie it low, so the respun top needs constraints without that line, and the
+directory's 400 ps input budget on write_due then applies at the top.
+
 Spares for each change
 ----------------------
 

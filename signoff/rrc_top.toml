@@ -54,10 +54,34 @@ reason = "the write-port units count beats and tiles from wrN_length, so wrN_til
 
 # Resets and test
 [[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["partition_stage"]
+modes = ["func"]
+reason = "partition_stage is the first stage of every partition's reset synchronizer, whose next stages lie inside the partitions and are checked there. Its five loads can resolve one cycle apart, so the top holds its ports until every partition's alive output is high"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n", "apb_rst_n"]
 modes = ["func"]
-reason = "both resets are asynchronous. rst_n enters the four-stage core synchronizer and the flip-flop that hands it to the partitions' own synchronizers, and apb_rst_n enters the three-stage APB synchronizer"
+reason = "both resets are asynchronous. rst_n enters the four-stage core synchronizer and apb_rst_n the three-stage APB synchronizer"
+
+# APB to core-clock registers
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.core_request", "u_register_block.acknowledge", "u_register_block.in_reset"]
+reason = "the request and acknowledge of the four-phase handshake between the APB bridge and the core-clock registers, and the core-clock reset state that the bridge reads, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.core_control", "u_apb_bridge.core_wdata", "u_apb_bridge.core_write"]
+reason = "the command of the handshake. The bridge holds it from before it raises core_request until the acknowledge returns, and the registers take it only in the cycle after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_block.rdata"]
+to = ["u_apb_bridge.read_data"]
+reason = "the read word. The registers hold it from the acknowledge until the request falls, and the bridge's read gate opens only on the synchronized acknowledge"
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -10,6 +10,12 @@ set_clock_uncertainty -hold 8 [get_clocks {clk apb_clk}]
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
+# Hold write_due low
+# The banks tie write_due low until the respin raises it from their
+# arbiters, so their views give the pin no arc and the directory's inputs
+# would be left unconstrained.
+set_case_analysis 0 [get_pins {u_bank0/write_due u_bank1/write_due u_bank2/write_due u_bank3/write_due}]
+
 # Drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]

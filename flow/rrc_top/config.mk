@@ -109,11 +109,19 @@ export PRE_GLOBAL_ROUTE_TCL = flow/rrc_top/global_route.tcl
 # and leave that to the detailed router. Over the east bank column the
 # router counts only half of M6 across, so it has never reached zero there,
 # and iterations past 15 took 3 to 5 minutes each for a few dozen gcells.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
+# The route is resistance aware, so that long nets such as the clock's
+# trunks into the east strip take the upper layers.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose \
+  -resistance_aware
 # Skip the antenna repair after global route. The platform has no diode
 # cell (GRT-0246), so it changes nothing, and on a route that ends with
 # overflow it drops the global routes, after which the step stops (EST-0005).
 export SKIP_ANTENNA_REPAIR = 1
+# Stop the detailed route after 8 iterations. The east strip holds the
+# response ports and the read crossbar on 55 to 70% of its rows, and the
+# route left 5,353 violations there after 4 iterations of 12 to 20 minutes
+# (run record rrc_top_first_route). What is left goes to sign-off as open.
+export DETAILED_ROUTE_END_ITERATION = 8
 # Skip the repair after global route on the top, and with it the second
 # global route. Its repair_design ran for an hour without finishing (run
 # record rrc_top_route). Its setup repair, bounded to the worst tenth of the

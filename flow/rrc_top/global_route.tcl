@@ -14,6 +14,12 @@ set_global_routing_layer_adjustment M7 0.10
 # the east banks is where the write buses reach their pins.
 set_global_routing_layer_adjustment M2-M5 0.05
 
+# Route the clock nets on M5 to M7. On M2 to M4 the tree's wires from the
+# channel west of the directory into the east strip cost 300 to 370 ps at
+# FF on their own, and the hold misses of the gated branches came from them
+# (run record rrc_top_first_route).
+set_routing_layers -clock M5-M7
+
 # Close every incremental route with congestion allowed. The flow's step
 # reopens the route for power recovery and closes it without the flag,
 # and the router then stops on the overflow that the first route left to

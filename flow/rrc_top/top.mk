@@ -3,6 +3,8 @@
 TOP_DIR := build/rrc_top
 TOP_CONFIG := flow/rrc_top/config.mk
 TOP_CORES := 8
+# The detailed route takes 10 to 20 minutes an iteration with 12 threads
+TOP_ROUTE_CORES := 12
 TOP_FLOW_HOME ?= $(if $(FLOW_HOME),$(FLOW_HOME),/opt/orfs/flow)
 TOP_TECH_LEF := $(TOP_FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 
@@ -156,7 +158,7 @@ top-global-route: $(TOP_DIR)/results/5_1_grt.odb
 
 # Detailed route and fill cells
 $(TOP_DIR)/results/5_route.odb: $(TOP_DIR)/results/5_1_grt.odb
-	$(top_orfs) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(top_orfs) NUM_CORES=$(TOP_ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 top-route: $(TOP_DIR)/results/5_route.odb
 

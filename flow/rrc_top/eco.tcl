@@ -1,4 +1,16 @@
-# rrc_top engineering changes
+# rrc_top ECO round
 
-# No change has been made to the placed top, so this stage has no commands.
-utl::error FLW 962 "The rrc_top ECO stage has no changes to apply."
+# Bound the route of the touched nets. The detailed route of the top ends
+# with violations in the east strip, and the route of the touched nets
+# would otherwise work on all of them for up to 64 iterations.
+if {[info commands ::rrc_detailed_route] eq ""} {
+  rename ::detailed_route ::rrc_detailed_route
+  proc ::detailed_route {args} {
+    if {"-droute_end_iter" ni $args} {
+      lappend args -droute_end_iter $::env(ECO_ROUTE_END_ITERATION)
+    }
+    uplevel 1 [list ::rrc_detailed_route {*}$args]
+  }
+}
+
+source flow/common/eco.tcl

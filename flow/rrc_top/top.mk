@@ -167,16 +167,17 @@ TOP_ECO_DIR := $(TOP_DIR)/eco
 top_eco_orfs = $(subst $(TOP_DIR)/results,$(TOP_ECO_DIR)/results,$(subst $(TOP_DIR)/logs,$(TOP_ECO_DIR)/logs,$(subst \
   $(TOP_DIR)/reports,$(TOP_ECO_DIR)/reports,$(subst $(TOP_DIR)/objects,$(TOP_ECO_DIR)/objects,$(top_orfs)))))
 
-$(TOP_ECO_DIR)/results/5_route.odb: $(TOP_DIR)/results/5_route.odb flow/common/eco.tcl flow/common/balance.tcl
+$(TOP_ECO_DIR)/results/5_route.odb: $(TOP_DIR)/results/5_route.odb flow/rrc_top/eco.tcl flow/common/eco.tcl \
+  flow/common/balance.tcl
 	mkdir -p $(TOP_ECO_DIR)/results $(TOP_ECO_DIR)/logs $(TOP_ECO_DIR)/reports
 	cp $(TOP_DIR)/results/5_route.odb $(TOP_ECO_DIR)/results/5_3_base.odb
 	cp $(TOP_DIR)/results/5_route.sdc $(TOP_ECO_DIR)/results/5_3_base.sdc
-	$(top_eco_orfs) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
+	$(top_eco_orfs) run RUN_SCRIPT=flow/rrc_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
 	  ECO_STEP=extract ECO_ODB=5_3_base ECO_SPEF=5_4_eco_before ECO_LABEL="routed"
-	$(top_eco_orfs) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_STEP=repair \
+	$(top_eco_orfs) run RUN_SCRIPT=flow/rrc_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_STEP=repair \
 	  ECO_ODB=5_3_base ECO_SPEF=5_4_eco_before ECO_OUT=5_route
 	grep -q "^eco: repair database written" $(TOP_ECO_DIR)/logs/5_4_eco.log
-	$(top_eco_orfs) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_check \
+	$(top_eco_orfs) run RUN_SCRIPT=flow/rrc_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_check \
 	  ECO_STEP=extract ECO_ODB=5_route ECO_SPEF=5_4_eco_after ECO_LABEL="after repair"
 	grep -q "^eco: after repair" $(TOP_ECO_DIR)/logs/5_4_eco_check.log
 

@@ -16,8 +16,30 @@ proc is_scan_flop {inst} {
   return [string match "SDFH*_ASAP7_75t_*" [[$inst getMaster] getName]]
 }
 
-# Find what a net feeds through buffers and inverters. Each hit is
-# {flop inst inversions}, {partition inst chain inversions} or
+# Tell whether a net comes from test_mode through buffers
+proc from_test_mode {net} {
+  for {set hop 0} {$hop < 32 && $net ne "NULL"} {incr hop} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq "test_mode"} {
+        return 1
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+# Find what a net feeds through buffers, inverters and test-mode gates.
+# Each hit is {flop inst inversions}, {partition inst chain inversions} or
 # {port name inversions}.
 proc scan_loads {net} {
   set found {}
@@ -48,6 +70,23 @@ proc scan_loads {net} {
         }
       } elseif {[$master isBlock] && [regexp {^scan_in\[(\d+)\]$} $pin -> chain]} {
         lappend found [list partition $inst $chain $inversions]
+      } elseif {[regexp {^AND\d} [$master getName]]} {
+        # Pass the gates that hold scan_out low outside test mode, since
+        # the shift holds test_mode at 1
+        set held 1
+        foreach input [$inst getITerms] {
+          if {[$input isInputSignal] && [[$input getMTerm] getName] ne $pin} {
+            if {[$input getNet] eq "NULL" || ![from_test_mode [$input getNet]]} {
+              set held 0
+            }
+          }
+        }
+        if {$held} {
+          set output [$inst findITerm Y]
+          if {[$output getNet] ne "NULL"} {
+            lappend nets [list [$output getNet] $inversions]
+          }
+        }
       } elseif {[regexp {^(BUF|HB|INV|CKINV)} [$master getName] -> kind]} {
         set flip [expr {$kind in {INV CKINV} ? 1 : 0}]
         foreach output [$inst getITerms] {

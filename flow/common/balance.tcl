@@ -79,10 +79,13 @@ proc ::rrc::balance::measure {{corner_name slow}} {
       lappend inputs $port
     }
   }
-  foreach pin [get_fanout -flat -endpoints_only -from $inputs] {
-    dict set ports [get_full_name [get_cells -of_objects $pin]] 1
-  }
-  foreach pin [get_fanin -flat -startpoints_only -to [all_outputs]] {
+  # Skip ports among the ends. At the top, apb_rst_n forces the APB
+  # outputs low without a register between.
+  foreach pin [concat [get_fanout -flat -endpoints_only -from $inputs] \
+                 [get_fanin -flat -startpoints_only -to [all_outputs]]] {
+    if {[string first / [get_full_name $pin]] < 0} {
+      continue
+    }
     dict set ports [get_full_name [get_cells -of_objects $pin]] 1
   }
 

@@ -143,9 +143,11 @@ export GRT_HOLD_REPAIR = 0
 export ECO_REPAIR_DESIGN = 0
 export ECO_SETUP_REPAIR_ARGS = -repair_tns 10 -max_iterations 300
 export ECO_HOLD_REPAIR = 0
-# The ECO round's route of the touched nets stops after 3 iterations
+# The ECO round's route of the touched nets stops after 6 iterations
 # (flow/rrc_top/eco.tcl), since the detailed route before it is bounded.
-export ECO_ROUTE_END_ITERATION = 3
+# The route's last iterations took 3 to 5 minutes each and still took the
+# violations down by a quarter each.
+export ECO_ROUTE_END_ITERATION = 6
 # Skip the flow's own IR drop report in the final step. The platform's
 # layer resistances stop at M7, so on the top's M8 and M9 mesh the report
 # stops the step (PSM-0021, resistance map with invalid values). Sign-off

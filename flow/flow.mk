@@ -19,6 +19,19 @@ ECO_SKIP_BUFFER_REMOVAL_directory := 1
 ECO_SETUP_MEND_bank := 0
 ECO_SETUP_MEND_directory := 1
 
+# The directory's ECO round ends with a setup mending step on the touched-up
+# database, extracted again first. The touchup's own mending left two input
+# paths from write_due[1] into request queue 3 at -8.8 and -5.8 ps.
+ECO_MEND_SCRIPT_directory := flow/rrc_directory/mend.tcl
+
+define eco_mend_directory
+cp build/rrc_directory/eco/results/5_route.odb build/rrc_directory/eco/results/5_3_touchup.odb
+cp build/rrc_directory/eco/results/5_route.sdc build/rrc_directory/eco/results/5_3_touchup.sdc
+$(directory_eco_run) RUN_LOG_NAME_STEM=5_4_eco_extract5 ECO_STEP=extract ECO_ODB=5_3_touchup ECO_SPEF=5_4_eco_touchup ECO_LABEL="after touchup"
+$(call flow_orfs,directory,build/rrc_directory/eco) run RUN_SCRIPT=$(ECO_MEND_SCRIPT_directory) RUN_LOG_NAME_STEM=5_4_eco_mend ECO_ODB=5_3_touchup ECO_SPEF=5_4_eco_touchup ECO_OUT=5_route
+grep -q "^mend: database written" build/rrc_directory/eco/logs/5_4_eco_mend.log
+endef
+
 # The platform sets DONT_USE_CELLS itself, so the full list goes on make's
 # command line. DFFHQx4 is barred because it has no scan twin.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
@@ -168,7 +181,8 @@ $(1)-route: build/rrc_$(1)/results/5_route.odb
 $(1)_eco_run = $$(call flow_orfs,$(1),build/rrc_$(1)/eco) run RUN_SCRIPT=flow/common/eco.tcl \
   ECO_SKIP_BUFFER_REMOVAL=$$(ECO_SKIP_BUFFER_REMOVAL_$(1)) ECO_SETUP_MEND=$$(ECO_SETUP_MEND_$(1))
 
-build/rrc_$(1)/eco/results/5_route.odb: build/rrc_$(1)/results/5_route.odb flow/common/eco.tcl flow/common/balance.tcl
+build/rrc_$(1)/eco/results/5_route.odb: build/rrc_$(1)/results/5_route.odb flow/common/eco.tcl flow/common/balance.tcl \
+  $$(ECO_MEND_SCRIPT_$(1))
 	mkdir -p build/rrc_$(1)/eco/results build/rrc_$(1)/eco/logs build/rrc_$(1)/eco/reports
 	cp build/rrc_$(1)/results/5_route.odb build/rrc_$(1)/eco/results/5_3_base.odb
 	cp build/rrc_$(1)/results/5_route.sdc build/rrc_$(1)/eco/results/5_3_base.sdc
@@ -197,6 +211,7 @@ build/rrc_$(1)/eco/results/5_route.odb: build/rrc_$(1)/results/5_route.odb flow/
 	$$($(1)_eco_run) RUN_LOG_NAME_STEM=5_4_eco_touchup ECO_STEP=touchup \
 	  ECO_ODB=5_3_repair2 ECO_SPEF=5_4_eco_repair2 ECO_OUT=5_route
 	grep -q "^eco: touchup database written" build/rrc_$(1)/eco/logs/5_4_eco_touchup.log
+	$$(eco_mend_$(1))
 	$$($(1)_eco_run) RUN_LOG_NAME_STEM=5_4_eco_check \
 	  ECO_STEP=extract ECO_ODB=5_route ECO_SPEF=5_4_eco_after ECO_LABEL="after repair"
 	grep -q "^eco: after repair" build/rrc_$(1)/eco/logs/5_4_eco_check.log

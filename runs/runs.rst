@@ -79,6 +79,7 @@ rrc_directory, fb32a1d          global route    -41.0    -2,457.5   -20.7   0   
 rrc_directory, fb32a1d          detailed route  -58.3    -1,757.1   -41.4   0          0     n/a        n/a
 rrc_directory, fb32a1d, ECO     sign-off        -17.5    -236.5     -4.3    0          0     9,065.5    n/a
 rrc_directory, setup mending    sign-off        -8.8     -14.6      +1.4    0          0     9,070.6    n/a
+rrc_directory, mend step        sign-off        +3.9     0.0        +0.5    0          0     9,070.8    n/a
 rrc_top, routed views           detailed place  -75.9    -336.4     +21.1   123        n/a   7,429.0    38.9%
 rrc_top, routed views           clock tree      -391.0   n/a        -12.5   n/a        n/a   n/a        n/a
 rrc_top, routed views           global route    -616.8   -3,392,009 -216.4  99         n/a   n/a        n/a
@@ -114,6 +115,9 @@ Records:
 * rrc_directory_entry_register.rst: the directory with a register on its
   header SRAM's read data, from synthesis through its ECO round with the
   touchup to sign-off.
+* rrc_directory_mend.rst: the mending step after the directory's touchup,
+  which moves two queue loads ahead of their buffers and drives the bank
+  grant's long wire, and the sign-off run without open items.
 * rrc_bank_clock.rst: the bank's clock tree and its first global route,
   which does not converge.
 * rrc_directory_place.rst: the directory's placement runs, each with its

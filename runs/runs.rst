@@ -89,6 +89,12 @@ rrc_top, gates evened           global route    -531.5   -970,449.1 -209.9  308 
 rrc_top, tree database          global route    -619.0   -774,068.0 -195.8  253        n/a   n/a        n/a
 rrc_top, 4 route iterations     detailed route  n/a      n/a        n/a     n/a        5,353 n/a        n/a
 rrc_top, same, no ECO round     sign-off        -591.5   n/a        -204.0  n/a        n/a   n/a        n/a
+rrc_top, e4e2339                detailed place  0.0      0.0        +21.6   242        n/a   7,391.3    38.7%
+rrc_top, e4e2339                clock tree      -109.0   n/a        n/a     n/a        n/a   n/a        n/a
+rrc_top, da735cb clock layers   global route    -416.0   -1,016,203 -58.2   625        n/a   n/a        n/a
+rrc_top, 9 route iterations     detailed route  n/a      n/a        n/a     n/a        920   n/a        n/a
+rrc_top, same, extracted        ECO, routed     -503.5   -1,218,881 -104.8  n/a        n/a   n/a        n/a
+rrc_top, same, no ECO round     sign-off        -503.5   n/a        -104.8  n/a        79    9,034.0    n/a
 =============================== =============== ======== ========== ======= ========== ===== ========== =====
 
 The top's utilization is that of its free rows (strips and channels); 85.7%
@@ -96,6 +102,10 @@ of its core is taken by partitions, rows and cells together.
 
 Records:
 
+* rrc_top_second_route.rst: the top placed within the target after the
+  partition latency and the repeaters moved by legalization were found,
+  its clock nets on M5 to M7, a bounded detailed route, the ECO round that
+  did not end, and its second sign-off run.
 * rrc_top_first_route.rst: the top without repair after global route, the
   gate graft and clock layer trials, its first detailed route, GDS and
   sign-off.

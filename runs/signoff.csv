@@ -31,3 +31,19 @@ rrc_directory,setup_slack_ns,0.003851
 rrc_directory,synth_cells,47885
 rrc_directory,timed_endpoints,53926
 rrc_directory,wire_length_um,381657
+rrc_top,bench_cycles,5178
+rrc_top,bench_read_latency_cycles,10
+rrc_top,bench_segments_per_cycle,3.578
+rrc_top,cell_area_um2,9034.05
+rrc_top,core_area_um2,103856
+rrc_top,die_area_um2,106833
+rrc_top,excepted_endpoints,222
+rrc_top,exceptions,25
+rrc_top,hold_slack_ns,-0.104764
+rrc_top,max_delays_ns,11.543
+rrc_top,period_ns,0.943
+rrc_top,power_mw,206.321
+rrc_top,setup_slack_ns,-0.503508
+rrc_top,synth_cells,33361
+rrc_top,timed_endpoints,80709
+rrc_top,wire_length_um,1.42957e+06

@@ -27,3 +27,8 @@ name = "*"
 modes = ["capture", "shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at 52% utilization, from the RTL freeze (144.072 x 107.46 um)
+[[goal]]
+figure = "die_area_um2"
+max = 15482.0

@@ -26,3 +26,8 @@ name = "*"
 modes = ["capture", "shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at 54% utilization, from the RTL freeze (92.232 x 218.16 um)
+[[goal]]
+figure = "die_area_um2"
+max = 20121.4

@@ -72,3 +72,8 @@ min = 3.95
 [[goal]]
 figure = "bench_read_latency_cycles"
 max = 10
+
+# Outline 2:1 around the partitions and 12 um channels, from the RTL freeze (462.24 x 231.12 um)
+[[goal]]
+figure = "die_area_um2"
+max = 106833.0

@@ -93,29 +93,57 @@ REQ_DEPTH       4       requests held for each port in the directory
 MAX_REFS        15      largest reference count of one core on one slot
 =============== ======= ======================================================
 
-WQ_DEPTH is set from the first synthesis, to bring the placed total nearest
-the specification's 108,000 cells. The counts below are from the flow's
-synthesis (Yosys with the ASAP7 cells, hierarchical, before scan and
-placement). Placement of the bank slice added 15% (10,928 to 12,555 cells),
-and the placed totals assume the same share at every level.
+WQ_DEPTH is set from the cell counts, to bring the placed total nearest the
+specification's 108,000 cells. The counts below are from the flow's
+synthesis of the frozen RTL (Yosys with the ASAP7 cells, hierarchical,
+before scan and placement). They count standard cells, clock gates
+included, without the SRAMs and, at the top, without the partitions. The
+depth 1 figures are those of the last sign-off run of each level (run
+records rrc_bank_clock_balance, rrc_directory_mend and
+rrc_top_second_route), and depths 2 to 4 were synthesized the same way with
+only WQ_DEPTH changed (run record rrc_directory_cells). The directory does
+not use WQ_DEPTH. Placement of the bank slice added 15% at the first
+synthesis (10,928 to 12,555 cells), and the placed totals assume the same
+share at every level.
 
-=========================== ======== ======== ======== ========
-Level                       depth 1  depth 2  depth 3  depth 4
-=========================== ======== ======== ======== ========
-rrc_bank, one slice         7,474    10,934   14,545   17,889
-rrc_directory               45,125   45,125   45,125   45,125
-rrc_top, own logic          33,811   33,811   33,811   33,811
-total at synthesis          108,832  122,672  137,116  150,492
-placed, estimate            125,000  141,000  158,000  173,000
-=========================== ======== ======== ======== ========
+=========================== ======== ======== ======== ======== ==========
+Level                       depth 1  depth 2  depth 3  depth 4  estimate
+=========================== ======== ======== ======== ======== ==========
+rrc_bank, one slice         7,526    10,954   14,438   17,954   18,000
+rrc_directory               47,885   47,885   47,885   47,885   20,000
+rrc_top, own logic          33,361   33,845   33,818   34,288   16,000
+total at synthesis          111,350  125,546  139,455  153,989
+placed, estimate            128,000  144,000  160,000  177,000  108,000
+=========================== ======== ======== ======== ======== ==========
 
-Depth 1 comes nearest, so WQ_DEPTH is 1. Against the specification's
-estimates, the bank slice is smaller (7,474 against 18,000), while the
-directory (45,125 against 20,000) and the top (33,811 against 16,000) are
-larger. The top holds four response buffers of 8 entries of 266 bits. The
-directory's ring (13,503 cells) and slot table (11,358 cells) are most of
-its size. Note that a bank conflict now stalls its producer, which lowers
-the sustained throughput of the workload (see the verification document).
+The total is above 108,000 at every depth, so depth 1 comes nearest and
+WQ_DEPTH is 1. The logic is the same at every depth except for the bank's
+producer queues and the write-port units' credit counters. The counts
+differ from the specification's estimates for these reasons:
+
+* The bank slice is below its estimate of 18,000, which was made for
+  depth 2. At depth 2 it measures 10,954 cells. Besides its producer
+  queues it holds only the SEC-DED encoders, syndromes and decoders (2,304
+  cells), the arbiter and its read and write data registers. Depth 1 takes
+  one entry of 265 bits out of each of the four queues, which saves another
+  3,428 cells.
+* The directory keeps its tables in flip-flops: 64 tags, 64 slot states,
+  reference counts for 64 slots and 4 cores, a page table of 64 entries
+  and the producers' half headers. Every table is read by four ports or
+  written by four producers in the same cycle. The flip-flops, their
+  output inverters and clock gates take 11,751 cells, and the other 36,134
+  are the logic around them. The largest parts are the tag comparators of
+  four look-ups at once (256 comparators of 16 bits, 6,892 cells with
+  their priority encoders), the page table's five read ports of 64 entries
+  (four next-page links and the tail) and its per-page update logic, and
+  the reference counts' four read ports. The ring (13,706 cells) and the
+  slot table (11,379 cells) are more than half of the directory.
+* The top holds four response buffers of 8 entries of 266 bits, which the
+  credit loop requires (review row R7). The four response ports take
+  25,026 of its 33,361 cells.
+
+Note that at depth 1 a bank conflict stalls its producer, which lowers the
+sustained throughput of the workload (see the verification document).
 
 SRAMs, clock gates and synchronizers are instantiated through the wrappers
 rrc_sram_256x128, rrc_sram_256x32, rrc_sram_64x256, rrc_clock_gate and

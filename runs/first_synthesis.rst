@@ -42,7 +42,8 @@ at depth 2, 3.941 at depth 3 and 3.545 at depth 1, against the goal of
 3.95. At depth 1 a beat whose bank queue is full stalls its producer while
 reads hold that bank. The miss is listed in signoff/pending.
 
-Not done: the directory's ring and slot table are more than twice the
-estimate for the whole directory, and the cause has not been analysed. A
-smaller directory would move the choice of depth, so the choice must be
-made again if the directory changes.
+Not done here: the cause of the directory's size. Its ring and slot table
+together (24,861 cells) exceed the estimate for the whole directory, and
+the directory is more than twice it. Run record rrc_directory_cells breaks
+the directory down on the frozen RTL. A smaller directory would move the
+choice of depth, so the choice must be made again if the directory changes.

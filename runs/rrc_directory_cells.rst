@@ -13,8 +13,8 @@ Counts by level
 ---------------
 
 ``make bank-synth directory-synth top-synth FLOW_CORES=1`` on this branch
-gave the same cells_by_module reports as the last flow runs, and for the
-top the same netlist byte for byte. Counted without the SRAMs and the
+gave for the bank and the directory the same cells_by_module reports as
+the last flow runs, and for the top the same netlist byte for byte. Counted without the SRAMs and the
 partitions, they are the synth_cells figures of the last sign-off runs
 (run records rrc_bank_clock_balance, rrc_directory_mend and
 rrc_top_second_route)::
@@ -205,11 +205,13 @@ Not used, not checked
 ---------------------
 
 Mapping each kind of operator in a module of its own (Yosys submod before
-ABC, with the flow's steps) gave 67,116 cells for the directory instead of
-about 48,000, and 23,305 for the ring instead of 13,963. Apart, ABC can no
-longer merge an operator with its neighbours, and every flip-flop output
-that leaves its module needs its own inverter, so that breakdown was
-dropped. The same script's mapping of the whole directory, with the source
+ABC, with the flow's steps) gave 67,116 cells for the directory's modules
+instead of 47,874, and 23,305 for the ring instead of 13,834, clock gates
+included. Mapping each RTL line apart gave 24,563 cells for the ring
+without its clock gates (13,706 in the flow). Apart, ABC can no longer
+merge an operator with its neighbours, and flip-flops whose outputs leave
+their module take an inverter each (the tags came to 2,048 cells for 1,024
+flip-flops), so both breakdowns were dropped. The same script's mapping of the whole directory, with the source
 attributes kept and without the flow's canonical netlist, came to 48,128
 cells against the flow's 47,874 for the same modules. That 0.5% was not
 pursued, since the cone analysis reads the flow's own netlist.

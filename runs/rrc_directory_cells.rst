@@ -13,11 +13,11 @@ Counts by level
 ---------------
 
 ``make bank-synth directory-synth top-synth FLOW_CORES=1`` on this branch
-gave for the bank and the directory the same cells_by_module reports as
-the last flow runs, and for the top the same netlist byte for byte. Counted without the SRAMs and the
-partitions, they are the synth_cells figures of the last sign-off runs
-(run records rrc_bank_clock_balance, rrc_directory_mend and
-rrc_top_second_route)::
+gave for the bank and the directory the same cells_by_module reports as the
+last flow runs, and for the top the same netlist byte for byte. Counted
+without the SRAMs and the partitions, they are the synth_cells figures of
+the last sign-off runs (run records rrc_bank_clock_balance,
+rrc_directory_mend and rrc_top_second_route)::
 
     rrc_bank,synth_cells,7526
     rrc_directory,synth_cells,47885
@@ -211,10 +211,11 @@ included. Mapping each RTL line apart gave 24,563 cells for the ring
 without its clock gates (13,706 in the flow). Apart, ABC can no longer
 merge an operator with its neighbours, and flip-flops whose outputs leave
 their module take an inverter each (the tags came to 2,048 cells for 1,024
-flip-flops), so both breakdowns were dropped. The same script's mapping of the whole directory, with the source
-attributes kept and without the flow's canonical netlist, came to 48,128
-cells against the flow's 47,874 for the same modules. That 0.5% was not
-pursued, since the cone analysis reads the flow's own netlist.
+flip-flops), so both breakdowns were dropped. The same script's mapping of
+the whole directory, with the source attributes kept and without the flow's
+canonical netlist, came to 48,128 cells against the flow's 47,874 for the
+same modules. That 0.5% was not pursued, since the cone analysis reads the
+flow's own netlist.
 
 The directory was not synthesized at depths 2 to 4, and no level was
 placed at the new counts.

@@ -31,7 +31,12 @@ add_pdn_connect -grid {core} -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid {core} -layers {M7 M8}
 add_pdn_connect -grid {core} -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# Join the partitions' M5 supply pins to the M6 straps
+# Join the partitions' M5 supply pins to the M6 straps. The halo above and
+# below a partition is half the rows' 1.0 um, because pdngen stops the M5
+# straps 0.096 um short of the halo. With 1.0 um they ended inside the
+# outermost rows of the row channel, so its edge rails (VSS, y 110.70 and
+# 120.42 um) had vias only in the west strip and the channels beside the
+# bank columns.
 define_pdn_grid -name {partitions} -voltage_domains {CORE} -macro -cells {rrc_bank rrc_directory} \
-  -halo {1.0 1.0 1.0 1.0}
+  -halo {1.0 0.5 1.0 0.5}
 add_pdn_connect -grid {partitions} -layers {M5 M6}

@@ -8,7 +8,13 @@
 # banks on M6 at every height and drop to their pins on M7.
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set repeater_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
+
+# Size the repeaters for the east column's wire. Routed, a repeater's net
+# ran about 250 um on M6 and M7 (about 45 fF with both bank pins), and a
+# BUFx4f took 248 ps with a 230 ps slew on it at the slow corner, the last
+# stage of the worst path into u_bank3. A BUFx12f has about three times
+# the drive.
+set repeater_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
 
 # Find the bank columns and the row channel between the east banks
 set banks [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq "rrc_bank" ? [$inst getBBox] : [continue]}}]

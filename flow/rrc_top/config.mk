@@ -117,28 +117,16 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_ste
 # cell (GRT-0246), so it changes nothing, and on a route that ends with
 # overflow it drops the global routes, after which the step stops (EST-0005).
 export SKIP_ANTENNA_REPAIR = 1
-# Stop the detailed route after 8 iterations. The east strip holds the
-# response ports and the read crossbar on 55 to 70% of its rows, and the
-# route left 5,353 violations there after 4 iterations of 12 to 20 minutes
-# (run record rrc_top_first_route). What is left goes to sign-off as open.
-export DETAILED_ROUTE_END_ITERATION = 8
-# Skip the repair after global route on the top, and with it the second
-# global route. Its repair_design ran for an hour without finishing (run
-# record rrc_top_route). Its setup repair, bounded to the worst tenth of the
-# failing endpoints, took the TNS from -774,068 to -452,102 ps with 178
-# buffers, and two of them over the partitions then found no legal site
-# within the default reach, which stopped the step after 51 minutes (run
-# record rrc_top_first_route). The ECO round makes the same bounded repair
-# on extracted wires.
+# Repair setup and hold on the global-route parasitics, bounded as after the
+# tree. The repairs at placement see Steiner trees, and the routed bus and
+# read data nets ran up to three times longer on M6 and M7 than that, so the
+# worst paths lost up to 400 ps between placement and global route. The
+# repair's buffers over the partitions find legal sites in the channels
+# within the placement reach set above. Design repair stays off here, since
+# placement repairs slew on every net and its pass after global route ran
+# for an hour without finishing (run record rrc_top_route).
 export GRT_REPAIR_DESIGN = 0
-export GRT_SETUP_REPAIR = 0
-# Skip the hold repair after global route on the top. The clock gate tree
-# joins gates from both ends of the die on one leaf, and write port 0's data
-# gate clocks about 300 ps after the ungated registers beside it, so the
-# repair met about 2,800 misses of up to 200 ps at ten endpoints a minute
-# and did not end (run record rrc_top_full_pass). Hold stays open until the
-# gate tree is rebuilt.
-export GRT_HOLD_REPAIR = 0
+export GRT_SETUP_REPAIR_ARGS = -repair_tns 10 -max_iterations 300
 # Bound the ECO round's repairs on the routed top for the same reasons.
 export ECO_REPAIR_DESIGN = 0
 export ECO_SETUP_REPAIR_ARGS = -repair_tns 10 -max_iterations 300

@@ -4,6 +4,7 @@ set level $::env(LEVEL)
 set odb $::env(ODB)
 set out $::env(OUT)
 set damage [expr {[info exists ::env(DAMAGE)] ? $::env(DAMAGE) : ""}]
+set route [expr {[info exists ::env(ROUTE)] && $::env(ROUTE)}]
 
 source flow/$level/setup.tcl
 set reach [expr {[info exists ::env(REACH)] ? $::env(REACH) : $::rrc::level::spare_anchor_reach}]
@@ -403,6 +404,31 @@ foreach inst [$block getInsts] {
   dict set places [$inst getName] [list [$inst getMaster] {*}[$inst getLocation] [$inst getOrient]]
 }
 
+# Signal nets on each pin of a cell
+proc pin_nets {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend pins [[$iterm getMTerm] getName] [$net getName]
+    }
+  }
+  return $pins
+}
+
+# Note every cell's connections, and start the incremental global route
+# before any pin moves, so that the router follows each edit
+if {$route} {
+  if {$damage ne ""} {
+    fail setup "a damaged copy is not routed"
+  }
+  set connections {}
+  foreach inst [$block getInsts] {
+    dict set connections [$inst getName] [pin_nets $inst]
+  }
+  global_route -start_incremental
+}
+
 # Break the copy in memory when asked: take away every spare within reach
 # of the first change's anchor, so that the fit fails, or move one spare
 # that the change uses, so that the final check fails
@@ -693,12 +719,123 @@ foreach name [dict keys $signal] {
 }
 puts "PASS frozen: [llength [$block getInsts]] cells, none created, moved or removed"
 
-# Write the patched database, its netlist and the table of spares used.
-# The new connections are not routed.
+# Write the table of spares used
 set handle [open $out/respin.txt w]
 puts $handle [format "%-18s %-24s %-8s %-18s %5s  %s" change spare master signal gap "nearest other cell on each net, um"]
 puts $handle [join $report \n]
 close $handle
-write_db $out/respin.odb
+
+# Without ROUTE the new connections stay open, for fit and equivalence
+if {!$route} {
+  write_db $out/respin.odb
+  write_verilog $out/respin.v
+  puts "respin: wrote $out/respin.odb, $out/respin.v and $out/respin.txt"
+  exit
+}
+
+# Collect the nets that gained or lost a pin
+set touched {}
+foreach inst [$block getInsts] {
+  set was [dict get $connections [$inst getName]]
+  set now [pin_nets $inst]
+  if {$was eq $now} {
+    continue
+  }
+  foreach pin [lsort -unique [concat [dict keys $was] [dict keys $now]]] {
+    set before [expr {[dict exists $was $pin] ? [dict get $was $pin] : ""}]
+    set after [expr {[dict exists $now $pin] ? [dict get $now $pin] : ""}]
+    if {$before ne $after} {
+      puts "respin: [plain_name $inst]/$pin moves from [expr {$before eq "" ? "no net" : $before}] to [expr {$after eq "" ? "no net" : $after}]"
+      foreach name [list $before $after] {
+        if {$name ne ""} {
+          dict set touched $name 1
+        }
+      }
+    }
+  }
+}
+
+# Destroy the wires of those nets, and the nets that no pin is left on (the
+# QN nets of flops that now drive a port)
+set routed {}
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] == 0} {
+    puts "respin: net $name has no pin left and is removed"
+    odb::dbNet_destroy $net
+  } else {
+    lappend routed $net
+  }
+}
+puts "respin: [llength $routed] nets to route: [join [lsort [lmap net $routed {$net getName}]] {, }]"
+global_route -end_incremental
+
+# Route, and when the router stops on an untouched pin without an access
+# point (DRT-1231), take that pin's net into the route and run again. The
+# message names the pin only in the log.
+set reports $out/reports
+file mkdir $reports $out/results
+set log_file $::env(RESPIN_LOG)
+set retried {}
+for {set attempt 0} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $reports/5_4_respin_drc.rpt -output_maze $out/results/maze_respin.log -verbose 1} message]} {
+    break
+  }
+  flush stdout
+  after 2000
+  set handle [open $log_file]
+  set found [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $handle]]
+  close $handle
+  set pin_name [lindex $found end]
+  if {$attempt >= 8 || $pin_name eq "" || $pin_name in $retried} {
+    fail route "detailed route stopped: $message"
+  }
+  lappend retried $pin_name
+  set slash [string last / $pin_name]
+  set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL"} {
+    fail route "detailed route stopped at $pin_name, which the database does not hold"
+  }
+  set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "respin: route again with the net of $pin_name"
+}
+
+# Judge the route: every touched net has wires, and the router left no
+# violation
+set handle [open $reports/5_4_respin_drc.rpt]
+set violations [regexp -all {violation type:} [read $handle]]
+close $handle
+set open_nets {}
+foreach net $routed {
+  if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend open_nets [$net getName]
+  }
+}
+if {[llength $open_nets]} {
+  fail route "[llength $open_nets] touched nets without wires: [join $open_nets {, }]"
+}
+if {$violations} {
+  fail route "$violations violations left by the router, see $reports/5_4_respin_drc.rpt"
+}
+puts "PASS route: [llength $routed] nets routed, 0 violations"
+
+# Check again that no cell moved in the route
+foreach inst [$block getInsts] {
+  if {[dict get $places [$inst getName]] ne [list [$inst getMaster] {*}[$inst getLocation] [$inst getOrient]]} {
+    fail frozen "[$inst getName] moved in the route"
+  }
+}
+
+# Write the routed database for the flow's finish step
+write_db $out/results/5_route.odb
 write_verilog $out/respin.v
-puts "respin: wrote $out/respin.odb, $out/respin.v and $out/respin.txt"
+puts "respin: routed database written to $out/results/5_route.odb"

@@ -3,10 +3,27 @@ Metal-only respin
 
 The next stepping of Hauerite-RRC changes metal and via layers only. Each
 change is a patch to the RTL in this folder, and ``eco/respin.tcl`` makes the
-same change in a placed or routed database by reconnecting spare cells (the
+same change in the level's final database by reconnecting spare cells (the
 ``spare_*`` instances that ``flow/common/spares.tcl`` inserts). No cell is
-created, moved or removed, and the new connections are left unrouted, so a
-database that the script writes is for equivalence and fit only.
+created, moved, resized or removed. The script then routes only the nets
+that gained or lost a pin, and the flow's own finish steps give the fill,
+the final netlist, the SPEF and the GDS of the respun level.
+
+Routing
+-------
+
+The route follows the metal-only ECO of the sign-off tool's closing notes
+(section ECOs). The incremental global route is started before any pin
+moves, the spares are reconnected, and the wires of every touched net are
+destroyed. The global route then ends and ``detailed_route`` routes those
+nets among the wires that stay. Filler cells stay in place, because the
+base layers must not change.
+
+A spare flop's QN net that moves onto a port leaves an empty net, which is
+removed. When the router stops on an untouched pin without an access point
+(DRT-1231), that pin's net is taken into the route and the router runs
+again. The script fails when a touched net has no wire, when the router
+leaves a violation, or when any cell has moved.
 
 Patches
 -------
@@ -35,6 +52,11 @@ ring_full.patch           STATUS bit 4 (RING_FULL, W1C) is set in every cycle
 
 With ring_full.patch the STATUS table of the interface document and the
 top bench's STATUS masks must follow, because bit 4 no longer reads 0.
+
+With arbiter_write_due.patch the bank bench must model write_due, because
+it no longer reads 0. ``arbiter_write_due_bench.patch`` makes that change to
+``tests/rrc_bank_tb.sv`` in the copy, and the patched bench fails on the
+unpatched RTL.
 
 With arbiter_write_due.patch the top's constraints must no longer hold
 write_due at 0. The base constraints (``flow/rrc_top/func.sdc``,
@@ -69,32 +91,70 @@ Targets
 =========================== ==================================================
 Target                      Result
 =========================== ==================================================
-make respin-bank            arbiter_write_due.patch applied to a copy of
-                            ``rtl/`` in ``build/respin/rrc_bank/src``, and
-                            the spares of the routed bank reconnected
+make respin-bank            arbiter_write_due.patch and its bench patch
+                            applied to a copy of ``rtl/`` and ``tests/`` in
+                            ``build/respin/rrc_bank/src``, the patched RTL
+                            synthesized, the spares of the signed-off bank
                             (``RESPIN_BANK_ODB``, by default
-                            ``build/rrc_bank/results/5_route.odb``)
+                            ``build/rrc_bank/eco/results/6_final.odb``)
+                            reconnected and routed, and the flow's finish
+                            and GDS steps run
 make respin-top             the same with ring_full.patch on the top
                             (``RESPIN_TOP_ODB``, by default
-                            ``build/rrc_top/results/3_place.odb``)
+                            ``build/rrc_top/eco/results/6_final.odb``),
+                            without the synthesis
 make respin-bank-damaged    the script run on copies without the spares
                             beside the arbiter and with a moved spare, where
                             it must fail
-make respin-bank-equiv      ``signoff run --only rtl`` of the patched bank
-                            against the patched RTL
-make respin-bank-frozen     ``signoff run --only frozen`` of the patched bank
-                            against the unpatched database
+make respin-bank-gds        ``scripts/gds_base_layers.py`` on the base and
+                            respun GDS
+make respin-bank-gds-damaged the same comparison with one cell of the respun
+                            GDS moved by a site, where it must fail
+make respin-bank-signoff    a full ``signoff run`` of
+                            ``signoff/rrc_bank_respin.toml``
+make respin-bank-equiv      its rtl and equiv checks alone
+make respin-bank-frozen     its frozen check alone
+make respin-bank-scan-shift ``make scan-shift`` on the respun database
 =========================== ==================================================
 
-Each run writes ``respin.odb``, ``respin.v`` (``write_verilog``) and
-``respin.txt`` into ``build/respin/<level>``. The table in ``respin.txt``
-gives each spare used, its gap to the logic that it joins, and the distance
-to the nearest other cell or port on each of its nets.
+Each run writes into ``build/respin/<level>``:
 
-The two sign-off targets use a configuration that ``eco/respin_config.py``
-writes into ``build/respin/rrc_bank``. It is ``signoff/rrc_bank.toml`` with
-the design pointed at the patched copy and ``files.odb`` at the patched
-database, and a ``[frozen]`` table whose start is the unpatched database.
-That table keeps placement, base layers, outline, pins, ports and the metal
-and via layers. The metal and via layers pass only because nothing is
-routed yet, so after the ECO route you should keep the base layers alone.
+================================ =============================================
+File                             Content
+================================ =============================================
+``src/``                         the patched copy of ``rtl/`` and ``tests/``
+``<level>.json``                 the design file, pointed at the copy by
+                                 ``eco/respin_config.py``
+``synth/results/1_2_yosys.v``    the synthesized patched RTL (bank only)
+``respin.txt``                   each spare used, its gap to the logic that
+                                 it joins, and the distance to the nearest
+                                 other cell or port on each of its nets
+``logs/5_4_respin.log``          the reconnection and route session
+``results/5_route.odb``          the routed database before the finish steps
+``results/6_final.*``            database, DEF, netlist, SPEF and GDS
+================================ =============================================
+
+Without ``ROUTE=1`` the script writes ``respin.odb`` and ``respin.v`` with
+the new connections open, which serves the fit and the damaged runs.
+
+Base layers
+-----------
+
+``scripts/gds_base_layers.py`` compares two GDS files on every layer below
+M1. It takes the layers from the platform's KLayout layer properties (ASAP
+7 nm Technology, ``asap7.lyp``) and leaves out M1 to M9, V1 to V9, text and
+the die outline, which gives 33 layer and datatype pairs from the wells
+and fins up to V0, with the Vt, SDT and boundary layers. Each layer is
+merged flat in both files and the two are XORed. Every differing layer is
+printed with its shape count, area and extent, and the script fails. A
+layer in either file that the layer properties do not name also fails.
+
+Sign-off
+--------
+
+``signoff/rrc_bank_respin.toml`` is the bank's configuration with the
+respun files, the patched design and bench, and no allowance for a
+constant write_due. Its ``[frozen]`` table starts from the signed-off
+database and keeps placement, base layers, clock tree, outline, pins, pin
+order and ports, and the layers above M5. Goals hold cells added, removed,
+moved and resized at 0.

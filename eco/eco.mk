@@ -88,10 +88,10 @@ respin-bank-gds-damaged: $(RESPIN_BANK_FINAL)
 	if DAMAGE=move $(RESPIN_PYTHON) scripts/gds_base_layers.py $(basename $(RESPIN_BANK_ODB)).gds $< > $$log 2>&1; then \
 	  echo "gds_base_layers passed a copy with a moved cell"; exit 1; fi; \
 	grep -q "^FAIL layer" $$log || { tail -5 $$log; echo "gds_base_layers failed without naming a layer, see $$log"; exit 1; }; \
-	grep "^FAIL\|damaged" $$log
+	grep "^FAIL\|damaged\|layers differ\|GDS BASE" $$log
 
 # Sign-off of the respun bank, whole or in parts
-RESPIN_BANK_SIGNOFF = signoff run signoff/rrc_bank_respin.toml
+RESPIN_BANK_SIGNOFF = signoff run signoff/rrc_bank_respin.toml -j $(RESPIN_CORES)
 
 respin-bank-signoff: $(RESPIN_BANK_FINAL)
 	$(RESPIN_BANK_SIGNOFF) --out $(RESPIN_DIR)/signoff/rrc_bank_respin

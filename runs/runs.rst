@@ -95,6 +95,7 @@ rrc_top, da735cb clock layers   global route    -416.0   -1,016,203 -58.2   625 
 rrc_top, 9 route iterations     detailed route  n/a      n/a        n/a     n/a        920   n/a        n/a
 rrc_top, same, extracted        ECO, routed     -503.5   -1,218,881 -104.8  n/a        n/a   n/a        n/a
 rrc_top, same, no ECO round     sign-off        -503.5   n/a        -104.8  n/a        79    9,034.0    n/a
+rrc_bank respin, write_due      sign-off        -18.6    -18.6      +2.0    n/a        0     1,789.3    n/a
 =============================== =============== ======== ========== ======= ========== ===== ========== =====
 
 The top's utilization is that of its free rows (strips and channels); 85.7%

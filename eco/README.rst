@@ -28,27 +28,31 @@ leaves a violation, or when any cell has moved.
 Patches
 -------
 
-Both patches are unified diffs against ``rtl/``. You apply them with
+The patches are unified diffs against the repository's root, the first
+two on ``rtl/`` and the bench patch on ``tests/``. You apply them with
 ``patch -p1`` in a copy of the repository.
 
-========================= ====================================================
-Patch                     Change
-========================= ====================================================
-arbiter_write_due.patch   The bank arbiter raises write_due for one cycle after
-                          the first cycle in which a read holds the write
-                          register back. The directory leaves that bank's next
-                          read slot empty, and the empty slot reaches the
-                          arbiter two cycles later, so the write waits three
-                          cycles in all (design review, row S4). The write
-                          takes the empty slot through the existing read
-                          priority, so the grant logic is unchanged.
-ring_full.patch           STATUS bit 4 (RING_FULL, W1C) is set in every cycle
-                          in which a producer waits for a page and is cleared
-                          by writing one to it. A wait in the same cycle wins
-                          over the clear, as for the other STATUS bits. The
-                          core access fields between the APB bridge and the
-                          register block grow from 4 to 5 bits.
-========================= ====================================================
+============================= ====================================================
+Patch                         Change
+============================= ====================================================
+arbiter_write_due.patch       The bank arbiter raises write_due for one cycle after
+                              the first cycle in which a read holds the write
+                              register back. The directory leaves that bank's next
+                              read slot empty, and the empty slot reaches the
+                              arbiter two cycles later, so the write waits three
+                              cycles in all (design review, row S4). The write
+                              takes the empty slot through the existing read
+                              priority, so the grant logic is unchanged.
+ring_full.patch               STATUS bit 4 (RING_FULL, W1C) is set in every cycle
+                              in which a producer waits for a page and is cleared
+                              by writing one to it. A wait in the same cycle wins
+                              over the clear, as for the other STATUS bits. The
+                              core access fields between the APB bridge and the
+                              register block grow from 4 to 5 bits.
+arbiter_write_due_bench.patch The bank bench expects write_due from its own
+                              write-register and read-valid state, where it
+                              expected 0.
+============================= ====================================================
 
 With ring_full.patch the STATUS table of the interface document and the
 top bench's STATUS masks must follow, because bit 4 no longer reads 0.
@@ -88,34 +92,34 @@ drives an output port, the chain continues through the port net.
 Targets
 -------
 
-=========================== ==================================================
-Target                      Result
-=========================== ==================================================
-make respin-bank            arbiter_write_due.patch and its bench patch
-                            applied to a copy of ``rtl/`` and ``tests/`` in
-                            ``build/respin/rrc_bank/src``, the patched RTL
-                            synthesized, the spares of the signed-off bank
-                            (``RESPIN_BANK_ODB``, by default
-                            ``build/rrc_bank/eco/results/6_final.odb``)
-                            reconnected and routed, and the flow's finish
-                            and GDS steps run
-make respin-top             the same with ring_full.patch on the top
-                            (``RESPIN_TOP_ODB``, by default
-                            ``build/rrc_top/eco/results/6_final.odb``),
-                            without the synthesis
-make respin-bank-damaged    the script run on copies without the spares
-                            beside the arbiter and with a moved spare, where
-                            it must fail
-make respin-bank-gds        ``scripts/gds_base_layers.py`` on the base and
-                            respun GDS
-make respin-bank-gds-damaged the same comparison with one cell of the respun
-                            GDS moved by a site, where it must fail
-make respin-bank-signoff    a full ``signoff run`` of
-                            ``signoff/rrc_bank_respin.toml``
-make respin-bank-equiv      its rtl and equiv checks alone
-make respin-bank-frozen     its frozen check alone
-make respin-bank-scan-shift ``make scan-shift`` on the respun database
-=========================== ==================================================
+============================= ==================================================
+Target                        Result
+============================= ==================================================
+make respin-bank              arbiter_write_due.patch and its bench patch
+                              applied to a copy of ``rtl/`` and ``tests/`` in
+                              ``build/respin/rrc_bank/src``, the patched RTL
+                              synthesized, the spares of the signed-off bank
+                              (``RESPIN_BANK_ODB``, by default
+                              ``build/rrc_bank/eco/results/6_final.odb``)
+                              reconnected and routed, and the flow's finish
+                              and GDS steps run
+make respin-top               the same with ring_full.patch on the top
+                              (``RESPIN_TOP_ODB``, by default
+                              ``build/rrc_top/eco/results/6_final.odb``),
+                              without the synthesis
+make respin-bank-damaged      the script run on copies without the spares
+                              beside the arbiter and with a moved spare, where
+                              it must fail
+make respin-bank-gds          ``scripts/gds_base_layers.py`` on the base and
+                              respun GDS
+make respin-bank-gds-damaged  the same comparison with one cell of the respun
+                              GDS moved by a site, where it must fail
+make respin-bank-signoff      a full ``signoff run`` of
+                              ``signoff/rrc_bank_respin.toml``
+make respin-bank-equiv        its rtl and equiv checks alone
+make respin-bank-frozen       its frozen check alone
+make respin-bank-scan-shift   ``make scan-shift`` on the respun database
+============================= ==================================================
 
 Each run writes into ``build/respin/<level>``:
 
@@ -158,3 +162,7 @@ constant write_due. Its ``[frozen]`` table starts from the signed-off
 database and keeps placement, base layers, clock tree, outline, pins, pin
 order and ports, and the layers above M5. Goals hold cells added, removed,
 moved and resized at 0.
+
+The first respun bank is open on the write_due output, whose spare flop
+drives the pin with no buffer and misses setup at SS, and on the tie cell
+left without connections (run record rrc_bank_respin).

@@ -145,10 +145,10 @@ Base layers
 -----------
 
 ``scripts/gds_base_layers.py`` compares two GDS files on every layer below
-M1. It takes the layers from the platform's KLayout layer properties (ASAP
-7 nm Technology, ``asap7.lyp``) and leaves out M1 to M9, V1 to V9, text and
-the die outline, which gives 33 layer and datatype pairs from the wells
-and fins up to V0, with the Vt, SDT and boundary layers. Each layer is
+M1. It takes the layers from the layer properties of the platform's
+KLayout technology (ASAP 7 nm Technology) and leaves out M1 to M9, V1 to
+V9, text and the die outline. That gives 33 layer and datatype pairs from
+the wells and fins up to V0, with the Vt, SDT and boundary layers. Each layer is
 merged flat in both files and the two are XORed. Every differing layer is
 printed with its shape count, area and extent, and the script fails. A
 layer in either file that the layer properties do not name also fails.

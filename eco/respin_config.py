@@ -9,7 +9,7 @@ out = Path(out)
 out.mkdir(parents=True, exist_ok=True)
 
 # Point the design and its bench at the patched copy. Files that the copy
-# does not hold (bench models and the shared bench) stay where they are.
+# does not hold (bench models and the top bench) stay where they are.
 def moved(name):
     return f"{source}/{name}" if (Path(source) / name).is_file() else name
 

@@ -24,29 +24,32 @@ HANDOFF_PATCHES_base :=
 HANDOFF_PATCHES_respin := eco/arbiter_write_due.patch eco/ring_full.patch
 
 handoff_openroad = openroad -no_splash -no_init -threads $(HANDOFF_THREADS) -exit
-handoff_update_key = if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: database changed"; fi
+handoff_update_key = if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
 
 .PHONY: handoff handoff-force handoff-databases handoff-pin-tables handoff-damaged
 .PHONY: $(foreach revision,$(HANDOFF_REVISIONS),handoff-$(revision))
 
 handoff-force:
 
+# Keys and logs stay beside the views, out of the hand-off itself
+handoff_work = $(HANDOFF_DIR)/work/$(1)/$(2)
+
 # Views of one level of one revision: revision, level
 define handoff_level_rules
-$(HANDOFF_DIR)/$(1)/$(2)/database.key: handoff-force
-	@mkdir -p $$(@D)
+$(call handoff_work,$(1),$(2))/database.key: handoff-force
+	@mkdir -p $$(@D) $(HANDOFF_DIR)/$(1)/$(2)
 	@bash flow/handoff/database.sh $(2) $(1) $(HANDOFF_DB_$(1)_$(2)) > $$@.new || { rm -f $$@.new; exit 1; }
 	@$$(handoff_update_key)
 
-$(HANDOFF_DIR)/$(1)/$(2)/$(2).gds: $(HANDOFF_DIR)/$(1)/$(2)/database.key
+$(HANDOFF_DIR)/$(1)/$(2)/$(2).gds: $(call handoff_work,$(1),$(2))/database.key
 	cp $(basename $(HANDOFF_DB_$(1)_$(2))).gds $$@
 
-$(HANDOFF_DIR)/$(1)/$(2)/$(2).v: $(HANDOFF_DIR)/$(1)/$(2)/database.key
+$(HANDOFF_DIR)/$(1)/$(2)/$(2).v: $(call handoff_work,$(1),$(2))/database.key
 	cp $(basename $(HANDOFF_DB_$(1)_$(2))).v $$@
 
 # The platform has one set of extraction rules, so the routed SPEF is the
 # only one and serves every corner
-$(HANDOFF_DIR)/$(1)/$(2)/$(2).spef: $(HANDOFF_DIR)/$(1)/$(2)/database.key
+$(HANDOFF_DIR)/$(1)/$(2)/$(2).spef: $(call handoff_work,$(1),$(2))/database.key
 	cp $(basename $(HANDOFF_DB_$(1)_$(2))).spef $$@
 	@echo "handoff: $(2) $(1): one SPEF for SS, TT and FF alike, because ASAP7 has one set of extraction rules"
 	@echo "handoff: ($(HANDOFF_RCX_RULES), model 0 only), so no corner SPEF is written"
@@ -55,25 +58,27 @@ $(HANDOFF_DIR)/$(1)/$(2)/$(2)_%.sdc: flow/$(2)/%.sdc flow/handoff/constraints.py
 	@mkdir -p $$(@D)
 	python3 flow/handoff/constraints.py $(2) $(1) $$< $$@
 
-$(HANDOFF_DIR)/$(1)/$(2)/$(2).lef: $(HANDOFF_DIR)/$(1)/$(2)/database.key flow/handoff/views.tcl
+$(HANDOFF_DIR)/$(1)/$(2)/$(2).lef: $(call handoff_work,$(1),$(2))/database.key flow/handoff/views.tcl
 	LEVEL=$(2) VIEW=lef REVISION=$(1) ODB=$(HANDOFF_DB_$(1)_$(2)) OUT=$$(@D) \
-	  $$(handoff_openroad) flow/handoff/views.tcl > $$(@D)/$(2)_lef.log 2>&1 || { tail -5 $$(@D)/$(2)_lef.log; exit 1; }
-	@grep "^views: wrote" $$(@D)/$(2)_lef.log
+	  $$(handoff_openroad) flow/handoff/views.tcl > $(call handoff_work,$(1),$(2))/lef.log 2>&1 \
+	  || { tail -5 $(call handoff_work,$(1),$(2))/lef.log; exit 1; }
+	@grep "^views: wrote" $(call handoff_work,$(1),$(2))/lef.log
 
 # One session for each corner. With several corners loaded, the fast view
 # took the slow clock-to-output and hid hold at the next level.
-$(HANDOFF_DIR)/$(1)/$(2)/$(2)_%.lib: $(HANDOFF_DIR)/$(1)/$(2)/database.key flow/handoff/views.tcl \
+$(HANDOFF_DIR)/$(1)/$(2)/$(2)_%.lib: $(call handoff_work,$(1),$(2))/database.key flow/handoff/views.tcl \
   $(HANDOFF_DIR)/$(1)/$(2)/$(2)_func.sdc \
   $(if $(filter rrc_top,$(2)),$(foreach partition,$(HANDOFF_PARTITIONS),$(HANDOFF_DIR)/$(1)/$(partition)/$(partition)_%.lib))
 	LEVEL=$(2) VIEW=$$* REVISION=$(1) ODB=$(HANDOFF_DB_$(1)_$(2)) SPEF=$(basename $(HANDOFF_DB_$(1)_$(2))).spef \
 	  SDC=$(HANDOFF_DIR)/$(1)/$(2)/$(2)_func.sdc PARTITION_VIEWS=$(HANDOFF_DIR)/$(1) OUT=$$(@D) \
-	  $$(handoff_openroad) flow/handoff/views.tcl > $$(@D)/$(2)_$$*.log 2>&1 || { tail -5 $$(@D)/$(2)_$$*.log; exit 1; }
-	@grep "^views: mean\|^views: wrote" $$(@D)/$(2)_$$*.log
+	  $$(handoff_openroad) flow/handoff/views.tcl > $(call handoff_work,$(1),$(2))/$$*.log 2>&1 \
+	  || { tail -5 $(call handoff_work,$(1),$(2))/$$*.log; exit 1; }
+	@grep "^views: mean\|^views: wrote" $(call handoff_work,$(1),$(2))/$$*.log
 
-$(HANDOFF_DIR)/$(1)/$(2)/$(2)_pins.rst: $(HANDOFF_DIR)/$(1)/$(2)/database.key flow/handoff/pins.tcl
-	ODB=$(HANDOFF_DB_$(1)_$(2)) OUT=$$@ $$(handoff_openroad) flow/handoff/pins.tcl > $$(@D)/$(2)_pins.log 2>&1 \
-	  || { tail -5 $$(@D)/$(2)_pins.log; exit 1; }
-	@grep "^pins: wrote" $$(@D)/$(2)_pins.log
+$(HANDOFF_DIR)/$(1)/$(2)/$(2)_pins.rst: $(call handoff_work,$(1),$(2))/database.key flow/handoff/pins.tcl
+	ODB=$(HANDOFF_DB_$(1)_$(2)) OUT=$$@ $$(handoff_openroad) flow/handoff/pins.tcl \
+	  > $(call handoff_work,$(1),$(2))/pins.log 2>&1 || { tail -5 $(call handoff_work,$(1),$(2))/pins.log; exit 1; }
+	@grep "^pins: wrote" $(call handoff_work,$(1),$(2))/pins.log
 
 handoff-$(1): $(addprefix $(HANDOFF_DIR)/$(1)/$(2)/$(2), .gds .v .spef _pins.rst \
   .lef $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc) $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib))
@@ -82,15 +87,16 @@ endef
 $(foreach revision,$(HANDOFF_REVISIONS),$(foreach level,$(HANDOFF_LEVELS),\
   $(eval $(call handoff_level_rules,$(revision),$(level)))))
 
-# RTL of each revision, the respin's with its patches applied
-define handoff_rtl_rules
-$(HANDOFF_DIR)/$(1)/rtl.key: handoff-force
+# RTL of each revision, the respin's with its patches applied, and the
+# checksums of every file handed off
+define handoff_revision_rules
+$(HANDOFF_DIR)/work/$(1)/rtl.key: handoff-force
 	@mkdir -p $$(@D)
 	@sha256sum $$(sort $$(wildcard rtl/*/*)) $(HANDOFF_PATCHES_$(1)) > $$@.new
 	@$$(handoff_update_key)
 
-$(HANDOFF_DIR)/$(1)/rtl/.done: $(HANDOFF_DIR)/$(1)/rtl.key
-	rm -rf $(HANDOFF_DIR)/$(1)/rtl
+$(HANDOFF_DIR)/work/$(1)/rtl.done: $(HANDOFF_DIR)/work/$(1)/rtl.key
+	rm -rf $(HANDOFF_DIR)/$(1)/rtl && mkdir -p $(HANDOFF_DIR)/$(1)
 	cp -r rtl $(HANDOFF_DIR)/$(1)/rtl
 	for patch in $(HANDOFF_PATCHES_$(1)); do \
 	  patch -p2 --quiet --no-backup-if-mismatch -d $(HANDOFF_DIR)/$(1)/rtl < $$$$patch || exit 1; \
@@ -98,10 +104,12 @@ $(HANDOFF_DIR)/$(1)/rtl/.done: $(HANDOFF_DIR)/$(1)/rtl.key
 	done
 	touch $$@
 
-handoff-$(1): $(HANDOFF_DIR)/$(1)/rtl/.done
+handoff-$(1): $(HANDOFF_DIR)/work/$(1)/rtl.done
+	cd $(HANDOFF_DIR)/$(1) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
+	@echo "handoff: $(HANDOFF_DIR)/$(1) holds $$$$(wc -l < $(HANDOFF_DIR)/$(1)/SHA256SUMS) files, listed in SHA256SUMS"
 endef
 
-$(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_rtl_rules,$(revision))))
+$(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_revision_rules,$(revision))))
 
 # Compare two pin tables below their first line, which names the database
 handoff_same_pins = diff <(tail -n +2 $(1)) <(tail -n +2 $(2)) > $(3) && \
@@ -136,7 +144,7 @@ handoff-pin-tables: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/base/$(leve
 
 # The checks must fail on a missing database, on a SPEF of another level
 # and on a moved pin
-HANDOFF_DAMAGED := $(HANDOFF_DIR)/damaged
+HANDOFF_DAMAGED := $(HANDOFF_DIR)/work/damaged
 
 handoff-damaged: $(HANDOFF_DIR)/base/rrc_bank/rrc_bank_pins.rst
 	@mkdir -p $(HANDOFF_DAMAGED)/wrong_spef

@@ -70,7 +70,7 @@ foreach bterm [$block getBTerms] {
     set position [expr {[$box yMin] + [$box yMax] - 2 * [$die yMin]}]
   }
   if {[regexp {^(.*)\[(\d+)\]$} $name -> base index]} {
-    set index [expr {$index}]
+    scan $index %d index
   } else {
     set base $name
     set index ""
@@ -172,7 +172,10 @@ set edge_text [expr {[llength $edges] > 1 ? "[join [lrange $edges 0 end-1] {, }]
 set table [list [list Pin Side Layer "Position um" "Step um" Count]]
 foreach row $rows {
   lassign $row rank start label side layer step count
-  lappend table [list $label $side $layer [um $start] [expr {$step eq "" ? "" : [um $step]}] $count]
+  if {$step ne ""} {
+    set step [um $step]
+  }
+  lappend table [list $label $side $layer [um $start] $step $count]
 }
 set widths {}
 foreach column {0 1 2 3 4 5} {

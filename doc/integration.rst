@@ -15,49 +15,154 @@ Views
 Every partition goes from synthesis through placement, clock tree, global
 and detailed routing, an ECO round on the routed database and GDS. The top
 follows the same stages on the partitions' views. The README says which of
-them have been run.
+them have been run and which sign-off items are still open.
+
+The hand-off holds two revisions. The base is the first stepping, built by
+the flow from rtl/. The respin is the metal-only second stepping, built from
+the base's routed databases with the respin patches (see Revisions).
+``make handoff`` writes the views of both revisions at every level into
+build/handoff/REVISION/LEVEL, where REVISION is base or respin:
+
+================== ================================ ===========================================
+View               File in build/handoff/REVISION/  Content
+                   LEVEL
+================== ================================ ===========================================
+Layout             LEVEL.gds                        the level's final GDS, at the top with the
+                                                    partitions merged in
+Abstract           LEVEL.lef                        pins and outline, every occupied layer
+                                                    blocked
+Timing models      LEVEL_SS.lib, LEVEL_TT.lib,      Liberty model of the level in functional
+                   LEVEL_FF.lib                     mode, one corner each
+Clock arrival      LEVEL_SS.arrival and the others  mean arrival of each clock at the level's
+                                                    own registers in ps
+Netlist            LEVEL.v                          the final netlist, at the top with the
+                                                    partitions as instances
+Parasitics         LEVEL.spef                       one SPEF for every corner (see below)
+Constraints        LEVEL_func.sdc,                  the level's constraints of each mode
+                   LEVEL_capture.sdc,
+                   LEVEL_shift.sdc
+Pin order          LEVEL_pins.rst                   the pin table of the database
+================== ================================ ===========================================
+
+Beside the levels, build/handoff/REVISION/rtl holds the revision's RTL,
+with the respin patches applied in the respin, and SHA256SUMS lists a
+checksum of every file of the revision.
+
+=========================== ===================================================
+Target                      Result
+=========================== ===================================================
+make handoff                every database of both revisions checked first,
+                            then both revisions written
+make handoff-base           the base revision alone
+make handoff-respin         the respin alone, and its pin tables compared with
+                            the base's
+make handoff-pin-tables     the base pin tables copied into the repository
+                            (documents rrc_bank, rrc_directory and rrc_top pin
+                            order)
+make handoff-damaged        the database check and the pin comparison run on
+                            bad inputs, where they must fail
+=========================== ===================================================
+
+Each level's database is a make variable, HANDOFF_DB_REVISION_LEVEL (for
+example HANDOFF_DB_respin_rrc_top), and the GDS, netlist and SPEF are read
+beside it under the same name. The base reads
+build/LEVEL/eco/results/6_final.odb and the respin
+build/respin/LEVEL/6_final.odb. Set a variable on the command line to
+write the views from another database, for example from a top that was
+built again. A missing file, a SPEF or netlist of another level, or a
+database that holds another design stops the target with a line that
+starts with FAIL and names the file. The views of a level are written
+again only when the checksum of its database changes. Every openroad
+session runs with HANDOFF_THREADS threads (2 by default).
+
+Each Liberty model is written in an OpenROAD session of its own for each
+corner, because with several corners loaded the fast view got the slow
+clock-to-output and hid hold at the next level. The session reads the
+level's routed database, its SPEF and its functional constraints without
+their driving cells, and propagates the clocks. The driving cells are left
+out because write_timing_model counts the clock port's driver into every
+arc. At the top, the session reads the partitions' models of the same
+revision and corner. The first line of each model says what it rests on.
+The models cover the functional mode only, so they have no scan arcs
+(scan_out is held at 0 there). You time the test modes with the netlist,
+the SPEF and the capture and shift constraints.
+
+The ASAP7 platform has one set of OpenRCX extraction rules
+(rcx_patterns.rules), and it holds a single model. Asked for a second model
+(define_process_corner -ext_model_index 1), OpenRCX answers "Cannot find
+model index 1" and extracts nothing. The hand-off therefore has one SPEF
+for each level, extracted with those rules, and it serves SS, TT and FF
+alike, as ``make handoff`` also states when it copies the SPEF. The SS and
+FF models differ from TT in their cells only, and the wires keep their
+typical resistance and capacitance at every corner.
+
+The constraints are those of flow/LEVEL (func.sdc, capture.sdc and
+shift.sdc), headed with a line that names their source. The respin's top
+constraints leave out the hold of write_due (see Revisions). Every budget
+counts from the mean clock arrival, and the SDCs take the reference pin
+from /opt/signoff/sdc.tcl, which is installed with the sign-off tool. Your
+own timing run needs that file or a fixed reference in its place.
+
+The flow's own views stay where the flow writes them:
 
 =========================== ========================================= ====================== ===========================
 View                        Where it is put                           Target                 State
 =========================== ========================================= ====================== ===========================
 RTL                         rtl/common, rtl/top, rtl/bank,            none                   in the repository
                             rtl/directory
-Constraints by mode         flow/rrc_top/func.sdc, capture.sdc,       none                   in the repository
+Constraints by mode         flow/LEVEL/func.sdc, capture.sdc,         none                   in the repository
                             shift.sdc
-Netlist of the top's own    build/rrc_top/results/1_2_yosys.v         make top-synth         partitions as black boxes,
-logic                                                                                        before scan
-Routed partitions           build/rrc_bank/results/5_route.odb,       make bank-route,       before the ECO round
-                            build/rrc_directory/results/5_route.odb   make directory-route
 Final partitions: database, build/rrc_bank/eco/results/6_final.*,     make bank-final,       after the ECO round
 netlist, SPEF, GDS          build/rrc_directory/eco/results/6_final.* make directory-final
 Partition LEF and Liberty   build/rrc_bank/abstract,                  make top-views         from the final partition,
 (SS, TT, FF)                build/rrc_directory/abstract                                     one corner a session
-Placed top                  build/rrc_top/results/3_place.odb,        make top-place         on the partition views
-                            build/rrc_top/reports/place.txt
-Top clock tree, route,      build/rrc_top/results/4_cts.odb and       make top-cts,          defined
-ECO and GDS                 5_route.odb, build/rrc_top/eco/results/   top-route, top-final
-                            6_final.*
+Final top                   build/rrc_top/eco/results/6_final.*       make top-final         routed, not closed
+Respin databases            build/respin/LEVEL                        eco/eco.mk targets     from the base's routed
+                                                                                             databases
 =========================== ========================================= ====================== ===========================
 
 The top's GDS path is the one that signoff/rrc_top.toml names, and the GDS
 merge reads both partitions' final GDS. ``make top-views`` never starts a
-partition's own flow, so you route the partitions first.
+partition's own flow, so you route the partitions first. Its partition
+models match those of the base hand-off, and a file beside each (for
+example rrc_bank_SS.insertion) gives the mean clock arrival at the
+partition's registers, which the top's placement uses while its clock is
+ideal. The top's tree leaves the partitions out, and each partition's clock
+pin is driven through a branch of its own from the clock port, timed so
+that the pin arrival plus that mean meets the mean arrival of the top's
+registers at SS.
 
-Each partition view is written from the final database with its extracted
-parasitics and built clock tree, in a session of its own for each corner,
-and its first line says what it rests on. The clock pin carries the
-partition's insertion delay as a clock tree path, and a file beside each
-Liberty view (for example rrc_bank_SS.insertion) gives the mean clock
-arrival at the partition's registers in ps. While the top's clock is
-ideal, its placement sets each partition's clock pin that much ahead of
-its own registers. The top's tree leaves the partitions out, and each
-partition's clock pin is driven through a branch of its own from the clock
-port, timed so that the pin arrival plus that mean meets the mean arrival
-of the top's registers at SS. The kit's SRAM
-Liberty files (fakeram_256x128, fakeram7_256x32, fakeram7_64x256) hold one
-typical corner only (0.7 V, 25 C), and the same file is read for the SS,
-TT and FF views. Any timing through an SRAM in these views therefore rests
-on a typical-only model and is an estimate.
+Revisions
+---------
+
+The respin changes metal and via layers only, so the outline, the pins and
+every cell stay where the base has them. ``make handoff-respin`` compares
+the respin's pin tables with the base's below their first line, and fails
+if any pin differs. At the boundary of rrc_top the two revisions differ in
+these points:
+
+=================== ======================================= ======================================
+Item                Base                                    Respin
+=================== ======================================= ======================================
+STATUS bit 4        reserved, reads 0                       RING_FULL (W1C), set in every cycle in
+                                                            which a producer waits for a page
+write_due of each   constant 0, so the bank models give     raised for one cycle by the bank's
+bank                the pin no arc, and the top's           arbiter after a read first holds a
+                    constraints hold u_bank0/write_due to   write back, from a register, and the
+                    u_bank3/write_due at 0 in every mode    top's constraints no longer hold it
+Databases           build/LEVEL/eco/results/6_final.*       build/respin/LEVEL/6_final.*
+RTL                 rtl/                                    rtl/ with eco/arbiter_write_due.patch
+                                                            and eco/ring_full.patch
+=================== ======================================= ======================================
+
+With write_due free at the top, the bank's own output budget on it
+(793 ps) and the directory's input budget (400 ps) apply to the wire
+between them. Software sees only STATUS bit 4 change. A driver that masks
+STATUS bits 3:0 works on both revisions. ID reads the same in both, so a
+driver that reads RING_FULL must learn the stepping in some other way. The
+directory has no patch. The respin build is expected to write its
+database too, and if it does not, you set HANDOFF_DB_respin_rrc_directory
+to the base's directory database.
 
 Clocks
 ------
@@ -74,8 +179,28 @@ You may drive the two clocks from unrelated sources, because every crossing ends
 or at a register held by the four-phase APB handshake. The constraints
 bound those crossings to one clk period (943 ps) and leave hold out. The
 block is timed with 30 ps of setup and 8 ps of hold uncertainty on both
-clocks, and with a derate of 5% early and late on cells and nets. The
-block's clock insertion delay is not known until the top has a clock tree.
+clocks, and with a derate of 5% early and late on cells and nets.
+
+The Liberty models count each level's clock tree from its clock pin, so
+their clock-to-output and hold figures include the insertion delay. The
+mean arrival at the registers, from ``make handoff-base`` on the base
+databases (the top from run record rrc_top_second_route, whose database
+is not closed), is:
+
+================= ========= ========= =========
+Clock at          SS ps     TT ps     FF ps
+================= ========= ========= =========
+rrc_top clk       836.7     649.5     543.3
+rrc_top apb_clk   143.5     108.0     88.2
+rrc_bank clk      301.7     238.5     202.0
+rrc_directory clk 330.1     258.6     217.6
+================= ========= ========= =========
+
+The top's figures will change when the top is built again, and the
+.arrival files of the hand-off give those of the databases it was written
+from. In the base top's SS model, clk to wr0_ready takes 1,110.9 ps into
+11.52 fF, and wr0_valid needs 596.2 ps of hold after clk, both estimates
+because the model rests on the partition models.
 
 In capture, your tester must pulse clk and apb_clk in separate cycles,
 since the capture and shift constraints leave hold between them out.
@@ -185,9 +310,11 @@ No pin is on the south edge.
 The die and core figures are not frozen. The outline step
 (flow/rrc_top/outline.tcl) derives them from the partition LEFs each time
 the top's floorplan runs and writes them to build/rrc_top/outline.txt. The
-partitions' own outlines are now 144.072 by 107.46 um for a bank slice and
-92.232 by 218.16 um for the directory, and they too may change. Do not
-reserve an area from these figures.
+base top's die is now 462.24 by 231.12 um, and the partitions' own
+outlines are 144.072 by 107.46 um for a bank slice and 92.232 by 218.16 um
+for the directory. They too may change, so do not reserve an area from
+these figures. The LEF of the hand-off gives the outline of the revision
+that you take.
 
 ============ ====== ====================== ==================================================
 Side         Layer  Span                   Ports
@@ -201,7 +328,13 @@ north        M5     above the east strip   apb_clk, apb_rst_n, apb_p*
 
 On the west and east edges each port's handshake and control pins sit at
 the middle of the edge, and the 256-bit data buses fill the edge to the
-north and south of them.
+north and south of them. The base top has 2,429 signal pins, 97 on the
+north edge, 1,196 on the east edge and 1,136 on the west edge. Every pin's
+position is in the document rrc_top pin order, and those of the
+partitions in rrc_bank pin order and rrc_directory pin order. These tables
+are generated from the base databases by flow/handoff/pins.tcl, which
+finds the pins by query, and ``make handoff`` writes them again for each
+revision.
 
 The partitions route from M2 to M5. The top routes from M2 to M7, and its
 buses cross the partitions on M6 and M7. M8 and M9 carry only the power
@@ -240,6 +373,27 @@ fakeram7_64x256   2     directory (header store)     2.0 mW
 
 The top's sign-off configuration names no SRAM powers yet.
 
+Estimates
+---------
+
+The kit's SRAM Liberty files (fakeram_256x128, fakeram7_256x32,
+fakeram7_64x256) hold one typical corner only (0.7 V, 25 C), and the same
+file is read for the SS, TT and FF views. The partitions' constraints
+derate the SRAM arcs by 10% and their checks by 10% to allow for it. These
+figures rest on the typical-only SRAM views, or on the partition models
+that contain them, and are therefore estimates:
+
+* every arc of the rrc_bank and rrc_directory models whose path passes an
+  SRAM, at every corner,
+* every figure of the rrc_top models, since the top reads the partition
+  models, and every figure of the top quoted in this document,
+* the top's timing in the README and the run records, and the flat timing
+  of the routed hierarchy.
+
+The IR drop figures are estimates too, because the analysis takes the
+assumed SRAM powers of the table under Power grid. The clock arrivals under Clocks do not pass an SRAM, but like every view
+of the hand-off they rest on wires extracted with the typical rules only.
+
 What you must check
 -------------------
 
@@ -247,8 +401,9 @@ What you must check
   0, so the block assumes that your side may add no delay, and any skew of
   your clock against the block's mean arrival is yours to cover.
 * Clock balance. Your registers that launch into or capture from the block
-  must see their clock at the block's mean arrival, which is known only
-  once the top has a clock tree.
+  must see their clock at the block's mean arrival (see Clocks), which
+  changes whenever the top is built again. Take it from the .arrival files
+  of the revision that you integrate.
 * Drivers and loads against BUFx2_ASAP7_75t_R and 10 fF.
 * test_mode and scan_en at 0 in functional operation, and clk running
   during every core reset.
@@ -256,14 +411,21 @@ What you must check
   for fetch units). Without them the block can deadlock, and nothing in it
   detects that. No producer may start a row whose tag is still held in the
   cache.
-* Timing through an SRAM in the partition views is an estimate, as stated
-  under Views.
+* Timing through an SRAM, and every figure of the top's models, is an
+  estimate, as stated under Estimates.
+* Wire corners. The SPEF and every model carry typical wires, so any
+  margin for wires at SS and FF is yours to add.
+* The stepping. STATUS bit 4 and the timing of write_due inside the block
+  differ between the revisions, as given under Revisions.
 
 Open items
 ----------
 
-* The top's routed views, its clock insertion delay and its die and core
-  outline.
+* The top's closure. Its database is routed but not signed off, so its
+  views, its clock arrivals and its die and core outline will change.
+* The respin's databases. The hand-off of the respin is defined but has
+  not been written, since its databases do not yet exist.
+* Extraction rules for the SS and FF corners, which the platform lacks.
 * The chain lengths of the top's scan segments and of chain 4 on apb_clk.
 * The minimum reset pulse width.
 * Bump points on the M8 and M9 mesh, routing over the block, and SRAM

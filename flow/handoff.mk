@@ -135,7 +135,7 @@ handoff-databases:
 	exit $$status
 
 handoff: handoff-databases
-	$(MAKE) --no-print-directory $(addprefix handoff-,$(HANDOFF_REVISIONS))
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(addprefix handoff-,$(HANDOFF_REVISIONS))
 
 # Committed pin tables of the base revision
 handoff-pin-tables: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/base/$(level)/$(level)_pins.rst)

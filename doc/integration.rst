@@ -183,9 +183,8 @@ clocks, and with a derate of 5% early and late on cells and nets.
 
 The Liberty models count each level's clock tree from its clock pin, so
 their clock-to-output and hold figures include the insertion delay. The
-mean arrival at the registers, from ``make handoff-base`` on the base
-databases (the top from run record rrc_top_second_route, whose database
-is not closed), is:
+mean arrival at the registers, from ``make handoff-base`` on the current
+base databases (the top's routed but not closed), is:
 
 ================= ========= ========= =========
 Clock at          SS ps     TT ps     FF ps

@@ -116,7 +116,7 @@ handoff_same_pins = diff <(tail -n +2 $(1)) <(tail -n +2 $(2)) > $(3) && \
   echo "handoff: $(2) keeps every pin of $(1)"
 
 # A metal-only respin must keep every pin where the base has it
-$(HANDOFF_DIR)/respin/pins.txt: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/base/$(level)/$(level)_pins.rst \
+$(HANDOFF_DIR)/work/respin/pins.txt: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/base/$(level)/$(level)_pins.rst \
   $(HANDOFF_DIR)/respin/$(level)/$(level)_pins.rst)
 	@status=0; for level in $(HANDOFF_LEVELS); do \
 	  base=$(HANDOFF_DIR)/base/$$level/$${level}_pins.rst; respin=$(HANDOFF_DIR)/respin/$$level/$${level}_pins.rst; \
@@ -124,7 +124,7 @@ $(HANDOFF_DIR)/respin/pins.txt: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)
 	    { status=1; echo "FAIL pins: $$respin moves pins against $$base"; head -8 $@.$$level; }; \
 	done; [ $$status = 0 ] && touch $@
 
-handoff-respin: $(HANDOFF_DIR)/respin/pins.txt
+handoff-respin: $(HANDOFF_DIR)/work/respin/pins.txt
 
 # Check every database before any view is written
 handoff-databases:

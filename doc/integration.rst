@@ -390,8 +390,9 @@ that contain them, and are therefore estimates:
   of the routed hierarchy.
 
 The IR drop figures are estimates too, because the analysis takes the
-assumed SRAM powers of the table under Power grid. The clock arrivals under Clocks do not pass an SRAM, but like every view
-of the hand-off they rest on wires extracted with the typical rules only.
+assumed SRAM powers of the table under Power grid. The clock arrivals
+under Clocks pass no SRAM, but like every view of the hand-off they rest
+on wires extracted with the typical rules only.
 
 What you must check
 -------------------
@@ -422,8 +423,8 @@ Open items
 
 * The top's closure. Its database is routed but not signed off, so its
   views, its clock arrivals and its die and core outline will change.
-* The respin's databases. The hand-off of the respin is defined but has
-  not been written, since its databases do not yet exist.
+* The respin's hand-off. Its targets are defined but have not been run,
+  since the respin's final databases do not exist yet.
 * Extraction rules for the SS and FF corners, which the platform lacks.
 * The chain lengths of the top's scan segments and of chain 4 on apb_clk.
 * The minimum reset pulse width.

@@ -7,6 +7,7 @@ JOBS ?= 4
 -include flow/flow.mk
 -include flow/rrc_top/top.mk
 -include eco/eco.mk
+-include flow/handoff.mk
 
 .PHONY: help check ci model signoff bench
 
@@ -35,6 +36,8 @@ signoff:
 	$(MAKE) flat-timing || status=1; \
 	$(MAKE) check-channels ODB=build/rrc_top/eco/results/6_final.odb || status=1; \
 	$(MAKE) reset-xcheck || status=1; \
+	$(MAKE) respin-bank-signoff respin-bank-gds respin-bank-scan-shift || status=1; \
+	$(MAKE) handoff-base || status=1; \
 	exit $$status
 
 # Run the protocol models

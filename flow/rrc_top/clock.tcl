@@ -26,3 +26,36 @@ puts "clock: after the partition branches"
 source flow/common/clock.tcl
 puts "clock: after repair"
 ::rrc::partition_clock::report {slow SS fast FF}
+
+# Report the built tree: port-register balance, clock slew at the register
+# pins and the cells that the tree and its balancing added
+source flow/common/balance.tcl
+::rrc::balance::report "tree" slow
+::rrc::balance::report "tree" fast
+set worst_slew 0.0
+set worst_pin ""
+foreach pin [all_registers -clock_pins] {
+  set slew [get_property $pin slew_max_rise]
+  if {$slew ne "" && $slew > $worst_slew} {
+    set worst_slew $slew
+    set worst_pin [get_full_name $pin]
+  }
+}
+puts [format "clock: worst register clock slew %.1f ps at %s" $worst_slew $worst_pin]
+set counts [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  foreach {kind pattern} {trunk clktrunk_* gate_drivers clkgates_* taps clktap_* tree clkbuf_* \
+                          tree_delay delaybuf_* gate_delay clkgate_delay_* root_delay clkroot_* \
+                          leaf clkleaf_* hold hold*} {
+    if {[string match $pattern $name]} {
+      dict incr counts $kind
+      break
+    }
+  }
+  if {[string match clkpart_* $name]} {
+    dict incr counts [expr {[string match BUFx4_* $master] ? "partition_delay" : "partition_repeater"}]
+  }
+}
+puts "clock: cells $counts"

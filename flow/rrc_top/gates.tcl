@@ -2,7 +2,8 @@
 
 namespace eval ::rrc::gates {}
 
-# Walk up the clock path of a register to the clock gate that drives it
+# Walk up the clock path of a register to the clock gate or the trunk tap
+# that drives it
 proc ::rrc::gates::gate_of {inst} {
   for {set hops 0} {$hops < 40} {incr hops} {
     set pin [$inst findITerm CLK]
@@ -21,7 +22,7 @@ proc ::rrc::gates::gate_of {inst} {
     if {$driver eq ""} {
       return ""
     }
-    if {[string match ICG* [[$driver getMaster] getName]]} {
+    if {[string match ICG* [[$driver getMaster] getName]] || [string match clktap_* [$driver getName]]} {
       return $driver
     }
     set inst $driver
@@ -55,10 +56,18 @@ proc ::rrc::gates::measure {clock} {
   return [list [expr {$count ? $total / $count : 0.0}] $means]
 }
 
+proc ::rrc::gates::clock_pin {gate} {
+  set pin [$gate findITerm CLK]
+  if {$pin eq "NULL"} {
+    set pin [$gate findITerm A]
+  }
+  return $pin
+}
+
 # Put a chain of delay cells ahead of a gate's clock pin
 proc ::rrc::gates::delay {gate count master} {
   set block [ord::get_db_block]
-  set pin [$gate findITerm CLK]
+  set pin [clock_pin $gate]
   for {set step 0} {$step < $count} {incr step} {
     set index 0
     while {[$block findInst "clkgate_delay_$index"] ne "NULL" || [$block findNet "clkgate_delay_${index}_net"] ne "NULL"} {
@@ -79,7 +88,7 @@ proc ::rrc::gates::delay {gate count master} {
 # Take up to count delay cells of the tree builder or of this step from
 # ahead of a gate's clock pin, where they drive the gate alone
 proc ::rrc::gates::advance {gate count} {
-  set pin [$gate findITerm CLK]
+  set pin [clock_pin $gate]
   set removed 0
   while {$removed < $count} {
     set net [$pin getNet]
@@ -102,15 +111,14 @@ proc ::rrc::gates::advance {gate count} {
   return $removed
 }
 
-# Even out the gated branches. The tree builder puts the clock gates on a
-# tree of their own, clustered across the whole die, and on the top it left
-# the registers behind different gates up to 105 ps apart at the slow
-# corner, each group within 10 ps. Every gate whose registers' mean is
-# more than the tolerance from the mean of all registers of its clock gets
-# as many delay
-# cells ahead of its clock pin as the difference needs, or loses as many of
-# the delay cells that stand ahead of it alone. Later gate clocks also give
-# the gate enables more time, since their check is at the gate's pin.
+# Even out the gated branches and the trunk taps. The tree builder builds
+# each gated net and each tap on its own, so their registers lie apart by
+# the depth of their trees and by the trunk. Every gate or tap whose
+# registers' mean is more than the tolerance from the mean of all registers
+# of its clock gets as many delay cells ahead of its clock pin as the
+# difference needs, or loses as many of the delay cells that stand ahead of
+# it alone. Later gate clocks also give the gate enables more time, since
+# their check is at the gate's pin.
 proc ::rrc::gates::even {clock tolerance_ps rounds master_name step_ps} {
   set master [[ord::get_db] findMaster $master_name]
   if {$master eq "NULL"} {

@@ -2,9 +2,9 @@
 
 namespace eval ::rrc::partition_clock {
   variable clock clk
-  variable repeater BUFx8_ASAP7_75t_L
+  variable repeater BUFx24_ASAP7_75t_L
   variable delay_cell BUFx4_ASAP7_75t_L
-  variable reach_um 50.0
+  variable reach_um 100.0
   variable tolerance_ps 8.0
   variable rounds 6
 }

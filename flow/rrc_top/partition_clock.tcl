@@ -7,6 +7,7 @@ namespace eval ::rrc::partition_clock {
   variable reach_um 100.0
   variable tolerance_ps 8.0
   variable rounds 6
+  variable detour_um 40.0
 }
 
 # Clock pins of the hardened partitions
@@ -205,6 +206,76 @@ proc ::rrc::partition_clock::insertion {iterm corner_view} {
   return $value
 }
 
+# Points that a branch can start from: the port, and every trunk buffer,
+# with the wire length of the trunk from the port to it
+proc ::rrc::partition_clock::sources {root port} {
+  set found [list [list $root $port 0 "the port"]]
+  set lengths [dict create]
+  set pending {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match clktrunk_* [$inst getName]]} {
+      lappend pending $inst
+    }
+  }
+  # Trunk buffers in the order of their depth, each from its driver
+  set guard 0
+  while {[llength $pending] > 0 && $guard < 100} {
+    incr guard
+    set rest {}
+    foreach inst $pending {
+      set input [[$inst findITerm A] getNet]
+      set driver ""
+      foreach iterm [$input getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      lassign [centre [$inst findITerm A]] x y
+      if {$driver eq ""} {
+        set from $port
+        set base 0
+      } elseif {[dict exists $lengths [$driver getName]]} {
+        lassign [dict get $lengths [$driver getName]] base from
+      } else {
+        lappend rest $inst
+        continue
+      }
+      set length [expr {$base + abs($x - [lindex $from 0]) + abs($y - [lindex $from 1])}]
+      dict set lengths [$inst getName] [list $length [list $x $y]]
+      lappend found [list [[$inst findITerm Y] getNet] [list $x $y] $length [$inst getName]]
+    }
+    set pending $rest
+  }
+  return $found
+}
+
+# Source of a branch: of the points whose trunk and branch together are at
+# most the detour longer than the shortest, the one with the most trunk, so
+# that the partition shares as much of its clock path as it can with the
+# top's registers
+proc ::rrc::partition_clock::source {sources to} {
+  variable detour_um
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  lassign $to x1 y1
+  set shortest ""
+  foreach item $sources {
+    lassign $item net point length
+    set total [expr {$length + abs($x1 - [lindex $point 0]) + abs($y1 - [lindex $point 1])}]
+    if {$shortest eq "" || $total < $shortest} {
+      set shortest $total
+    }
+  }
+  set best ""
+  foreach item $sources {
+    lassign $item net point length
+    set total [expr {$length + abs($x1 - [lindex $point 0]) + abs($y1 - [lindex $point 1])}]
+    if {$total <= $shortest + $detour_um * $dbu && ($best eq "" || $length > [lindex $best 2])} {
+      set best $item
+    }
+  }
+  return $best
+}
+
 # Drive each partition clock pin from the clock port through its own branch,
 # so that its registers (pin arrival plus the view's insertion) meet the mean
 # arrival of the top's registers at the slow corner. Where a branch cannot
@@ -228,27 +299,52 @@ proc ::rrc::partition_clock::balance {corner corner_view} {
     }
   }
 
-  # Connect each partition through repeaters alone
+  # Connect each partition through repeaters alone, from the trunk where
+  # that is about as short as from the port
   set block [ord::get_db_block]
+  set sources [sources $root $port]
   set branches {}
   set index 0
   foreach name $::rrc_partition_clock_pins {
     set iterm [$block findITerm $name]
     set prefix "clkpart_${index}"
+    lassign [source $sources [centre $iterm]] net from - start
     dict set branches $name [dict create iterm $iterm prefix $prefix delays 0 \
-      insertion [insertion $iterm $corner_view] to [centre $iterm]]
-    chain $prefix $root [list $iterm] [branch_points $port [centre $iterm] 0]
+      insertion [insertion $iterm $corner_view] to [centre $iterm] net $net from $from start $start]
+    chain $prefix $net [list $iterm] [branch_points $from [centre $iterm] 0]
     incr index
   }
   update
 
-  # Delay the tree's root where a branch is later than its target
+  # Take a branch that is later than its target back to the port, since
+  # only a branch from the port is early against a delay at the tree's root
   set mean [mean_clock_arrival $::rrc::partition_clock::clock $corner]
+  set moved 0
+  dict for {name branch} $branches {
+    set early [arrival $name $corner]
+    if {[dict get $branch net] ne $root && $early + [dict get $branch insertion] > $mean} {
+      remove_chain [dict get $branch prefix] [dict get $branch net]
+      chain [dict get $branch prefix] $root [list [dict get $branch iterm]] [branch_points $port [dict get $branch to] 0]
+      dict set branches $name net $root
+      dict set branches $name from $port
+      dict set branches $name start "the port"
+      incr moved
+    }
+  }
+  if {$moved > 0} {
+    update
+    set mean [mean_clock_arrival $::rrc::partition_clock::clock $corner]
+  }
+
+  # Delay the tree's root where a branch is later than its target
   set late 0.0
   dict for {name branch} $branches {
     set early [arrival $name $corner]
-    set late [expr {max($late, $early + [dict get $branch insertion] - $mean)}]
-    puts [format "clock: %s fastest %.1f ps, target %.1f ps" $name $early [expr {$mean - [dict get $branch insertion]}]]
+    if {[dict get $branch net] eq $root} {
+      set late [expr {max($late, $early + [dict get $branch insertion] - $mean)}]
+    }
+    puts [format "clock: %s from %s, fastest %.1f ps, target %.1f ps" $name [dict get $branch start] $early \
+      [expr {$mean - [dict get $branch insertion]}]]
   }
   set root_delays 0
   if {$late > 0} {
@@ -273,9 +369,9 @@ proc ::rrc::partition_clock::balance {corner corner_view} {
       set delays [dict get $branch delays]
       set wanted [expr {max(0, $delays - int(round($error / $step)))}]
       if {abs($error) <= $tolerance_ps || $wanted == $delays} continue
-      remove_chain [dict get $branch prefix] $root
-      chain [dict get $branch prefix] $root [list [dict get $branch iterm]] \
-        [branch_points $port [dict get $branch to] $wanted]
+      remove_chain [dict get $branch prefix] [dict get $branch net]
+      chain [dict get $branch prefix] [dict get $branch net] [list [dict get $branch iterm]] \
+        [branch_points [dict get $branch from] [dict get $branch to] $wanted]
       dict set branches $name delays $wanted
       incr changed
     }

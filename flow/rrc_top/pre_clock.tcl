@@ -15,6 +15,7 @@ source flow/rrc_top/partition_clock.tcl
 # the taps and the gates.
 namespace eval ::rrc::trunk {
   variable buffer BUFx24_ASAP7_75t_L
+  variable span_um 120.0
   variable nets {}
 }
 
@@ -37,6 +38,24 @@ proc ::rrc::trunk::box {name} {
 proc ::rrc::trunk::buffer {name input_net x y} {
   variable buffer
   return [::rrc::partition_clock::add_buffer $name $buffer $input_net $x $y]
+}
+
+# Node buffer at a point, with repeaters evenly along the straight run from
+# the previous node where that is longer than the span. Runs over the
+# directory have no row for a repeater, so they are kept within the span.
+proc ::rrc::trunk::node {name input_net from to} {
+  variable span_um
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set stages [expr {max(1, int(ceil($length / double([dbu $span_um]))))}]
+  set net $input_net
+  for {set stage 1} {$stage < $stages} {incr stage} {
+    set x [expr {round($x0 + ($x1 - $x0) * $stage / double($stages))}]
+    set y [expr {round($y0 + ($y1 - $y0) * $stage / double($stages))}]
+    lassign [buffer ${name}_$stage $net $x $y] - net
+  }
+  return [buffer $name $net $x1 $y1]
 }
 
 # Node points of the trunk, from the partitions' outlines: the port, the
@@ -130,13 +149,13 @@ proc ::rrc::trunk::build {} {
   # west and channel nodes from the centre, the east node from the channel
   lassign [buffer clktrunk_root $root_net {*}[dict get $points root]] - root
   set trunk [dict create]
-  lassign [buffer clktrunk_centre $root {*}[dict get $points centre]] - net
+  lassign [node clktrunk_centre $root [dict get $points root] [dict get $points centre]] - net
   dict set trunk centre $net
   foreach node {west channel} {
-    lassign [buffer clktrunk_$node [dict get $trunk centre] {*}[dict get $points $node]] - net
+    lassign [node clktrunk_$node [dict get $trunk centre] [dict get $points centre] [dict get $points $node]] - net
     dict set trunk $node $net
   }
-  lassign [buffer clktrunk_east [dict get $trunk channel] {*}[dict get $points east]] - net
+  lassign [node clktrunk_east [dict get $trunk channel] [dict get $points channel] [dict get $points east]] - net
   dict set trunk east $net
 
   # Drive each node's gates from a buffer at their centre, and its ungated

@@ -130,21 +130,6 @@ proc ::rrc::trunk::build {} {
   set root_net [[::rrc::partition_clock::port_net] getNet]
   set points [points]
 
-  # Sort the sinks of the port net by node, gates apart
-  set registers [dict create]
-  set gates [dict create]
-  foreach iterm [$root_net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    lassign [::rrc::partition_clock::centre $iterm] x y
-    set node [nearest $points $x $y]
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-      dict lappend gates $node:[gate_group $inst] $iterm
-    } else {
-      dict lappend registers $node $iterm
-    }
-  }
-
   # Place the trunk: root beside the port, the centre node below it, the
   # west and channel nodes from the centre, the east node from the channel
   lassign [buffer clktrunk_root $root_net {*}[dict get $points root]] - root
@@ -157,6 +142,51 @@ proc ::rrc::trunk::build {} {
   }
   lassign [node clktrunk_east [dict get $trunk channel] [dict get $points channel] [dict get $points east]] - net
   dict set trunk east $net
+
+  # Trunk buffers in the channels, which can take the channels' registers
+  set channel_taps {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![regexp {^clktrunk_(.+)$} $name -> node] || $node in {west east}} continue
+    lassign [::rrc::partition_clock::centre [$inst findITerm Y]] x y
+    lappend channel_taps [list $node [[$inst findITerm Y] getNet] $x $y]
+    dict set trunk $node [[$inst findITerm Y] getNet]
+  }
+
+  # Sort the sinks of the port net: gates by node, registers of a strip to
+  # its node and the others to the nearest trunk buffer in the channels.
+  # One tap for a strip and the row channel beside it left leaves at the
+  # end of 80 ps of wire.
+  set west_edge [[box u_bank0] xMin]
+  set east_edge [[box u_directory] xMax]
+  set registers [dict create]
+  set gates [dict create]
+  foreach iterm [$root_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match clktrunk_* [$inst getName]]} continue
+    lassign [::rrc::partition_clock::centre $iterm] x y
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      dict lappend gates [nearest $points $x $y]:[gate_group $inst] $iterm
+      continue
+    }
+    if {$x < $west_edge} {
+      set node west
+    } elseif {$x > $east_edge} {
+      set node east
+    } else {
+      set best ""
+      foreach tap $channel_taps {
+        lassign $tap name - tx ty
+        set distance [expr {abs($tx - $x) + abs($ty - $y)}]
+        if {$best eq "" || $distance < $best} {
+          set best $distance
+          set node $name
+        }
+      }
+    }
+    dict lappend registers $node $iterm
+  }
 
   # Drive each node's gates from a buffer at their centre, and its ungated
   # registers from a tap that the tree builder takes as a root
@@ -172,7 +202,7 @@ proc ::rrc::trunk::build {} {
   # whose driver is one of its own buffers from timing repair (CTS-0105)
   set register_count 0
   dict for {node iterms} $registers {
-    lassign [buffer clktap_$node [dict get $trunk $node] {*}[dict get $points $node]] tap net
+    lassign [buffer clktap_$node [dict get $trunk $node] {*}[centroid $iterms]] tap net
     $tap setSourceType NETLIST
     move $iterms $net
     lappend nets [$net getName]

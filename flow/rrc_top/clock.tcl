@@ -48,7 +48,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   set master [[$inst getMaster] getName]
   foreach {kind pattern} {trunk clktrunk_* gate_drivers clkgates_* taps clktap_* tree clkbuf_* \
                           tree_delay delaybuf_* gate_delay clkgate_delay_* root_delay clkroot_* \
-                          leaf clkleaf_* hold hold*} {
+                          leaf clkleaf_* hold hold[0-9]*} {
     if {[string match $pattern $name]} {
       dict incr counts $kind
       break

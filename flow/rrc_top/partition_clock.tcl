@@ -276,11 +276,11 @@ proc ::rrc::partition_clock::source {sources to} {
   return $best
 }
 
-# Drive each partition clock pin from the clock port through its own branch,
-# so that its registers (pin arrival plus the view's insertion) meet the mean
-# arrival of the top's registers at the slow corner. Where a branch cannot
-# be that early, the top's tree is delayed at its root by a chain of delay
-# cells beside the port.
+# Drive each partition clock pin through a branch of its own from the clock
+# port or the top's trunk, so that its registers (pin arrival plus the
+# view's insertion) meet the mean arrival of the top's registers at the slow
+# corner. Where a branch from the port cannot be that early, the top's tree
+# is delayed at its root by a chain of delay cells beside the port.
 proc ::rrc::partition_clock::balance {corner corner_view} {
   variable delay_cell
   variable tolerance_ps

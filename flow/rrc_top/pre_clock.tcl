@@ -9,18 +9,15 @@ source flow/rrc_top/partition_clock.tcl
 # own, and then padded both with 48 delay buffers to balance them against
 # each other. The top's registers ended 761 to 904 ps after the port at SS
 # (run record rrc_top_second_route). Here the port drives a trunk of strong
-# buffers along the channels to one node in each strip and channel. Each
-# node drives the clock gates nearby directly and its ungated registers
-# through a tap of its own, and the tree builder builds only the trees below
-# the taps and the gates.
+# buffers along the channels to a node in each strip and in the directory
+# channel. The gates hang on drivers beside them, one for each port unit,
+# and the ungated registers on taps, one for each strip and one for each
+# trunk buffer in the channels. The tree builder builds only the trees
+# below the taps and the gates (run record rrc_top_clock_trunk).
 namespace eval ::rrc::trunk {
   variable buffer BUFx24_ASAP7_75t_L
   variable span_um 120.0
   variable nets {}
-}
-
-proc ::rrc::trunk::um {value} {
-  return [expr {double($value) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
 }
 
 proc ::rrc::trunk::dbu {value} {
@@ -79,7 +76,7 @@ proc ::rrc::trunk::points {} {
     channel [list $channel $row] east [list $east $row]]
 }
 
-# Nearest node to a pin, by Manhattan distance
+# Nearest strip or channel node to a gate, by Manhattan distance
 proc ::rrc::trunk::nearest {points x y} {
   set best ""
   set best_distance ""
@@ -223,7 +220,7 @@ proc ::rrc::trunk::build {} {
       lappend nets [[$bterm getNet] getName]
     }
   }
-  puts "clock: trunk of [llength [dict keys $trunk]] nodes, $gate_count gates on [dict size $gates] gate drivers,\
+  puts "clock: trunk of [llength [dict keys $trunk]] buffers, $gate_count gates on [dict size $gates] gate drivers,\
  $register_count ungated sinks on [dict size $registers] taps, [llength $nets] nets for the tree builder"
 }
 

@@ -152,8 +152,8 @@ proc ::rrc::trunk::build {} {
 
   # Sort the sinks of the port net: gates by node, registers of a strip to
   # its node and the others to the nearest trunk buffer in the channels.
-  # One tap for a strip and the row channel beside it left leaves at the
-  # end of 80 ps of wire.
+  # With one tap for a strip and the row channel beside it, a leaf there
+  # took 101 ps at FF behind a long wire from its parent.
   set west_edge [[box u_bank0] xMin]
   set east_edge [[box u_directory] xMax]
   set registers [dict create]

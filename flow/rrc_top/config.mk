@@ -83,10 +83,13 @@ export SKIP_REPORT_METRICS = 1
 # on the net, they join the clock gates on the tree builder's macro tree,
 # and its latency balancing then puts the top's registers about 960 ps
 # after the port at the slow corner.
+# pre_clock.tcl builds a BUFx24 trunk to taps in the strips and channels
+# and hands the tree builder only the taps and gated nets, without delay
+# padding (it adds -clk_nets and -no_insertion_delay itself).
 # The port budgets follow the built tree, so the shared clock step reads the
 # constraints again before it repairs.
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -sink_clustering_max_diameter 15
 export PRE_CTS_TCL = flow/rrc_top/pre_clock.tcl
 export POST_CTS_TCL = flow/rrc_top/clock.tcl

@@ -107,7 +107,19 @@
        end
        slot_reuse_check(2);
      end
-@@ -1295,6 +1315,156 @@
+@@ -1058,7 +1078,10 @@
+       end
+       waited = edges - last_edge;
+       note($sformatf("producer %0d: next row began %0d cycles after the last beat of the row before", k, waited));
+-      if (waited > 12)
++
++      // The first beat is for bank 0, which no read holds, so it waits for
++      // the port's own registers alone, whatever the row before
++      if (waited > 4)
+         fail($sformatf("producer %0d: first beat of the next row waited %0d cycles behind a row still being stored", k, waited));
+     end
+ 
+@@ -1295,6 +1318,156 @@
      check_status("end of conflicts");
    endtask
  
@@ -264,7 +276,7 @@
    // Requests with fixed answers
    task automatic test_requests();
      rrc_plan plan[PORTS];
-@@ -1395,6 +1565,7 @@
+@@ -1395,6 +1568,7 @@
      rrc_item last;
      rrc_plan early[2];
      int kept_slot;
@@ -272,7 +284,7 @@
      power_up();
  
      // The ring's first two rows, the second held by port 0 alone, so that
-@@ -1406,6 +1577,7 @@
+@@ -1406,6 +1580,7 @@
      acquire_until_hit(0, early[1].tag, item);
      kept_slot = item.answer_slot;
      note($sformatf("row 0x%04h held by port 0 in slot %0d at the start of the ring", early[1].tag, kept_slot));
@@ -280,7 +292,7 @@
      first_tag = board.next_tag;
      foreach (fetch[p]) begin
        fetch[p].max_held = 200;
-@@ -1433,7 +1605,19 @@
+@@ -1433,7 +1608,19 @@
      held = 0;
      foreach (fetch[p]) held += fetch[p].held.size();
      report_traffic($sformatf("ring full, %0d references held", held));
@@ -301,7 +313,7 @@
  
      // The held row is still whole
      for (int t = 0; t < TILES; t++) last = fetch[0].send(OP_READ, 0, kept_slot, t, PURPOSE_TEST);
-@@ -1451,7 +1635,7 @@
+@@ -1451,7 +1638,7 @@
        if (p != 2 && fetch[p].segments - earlier[p] < 375) fail($sformatf("port %0d stopped streaming while rsp2 was held", p));
      end
      if (fetch[2].segments != earlier[2]) fail("rsp2 handed out answers while not ready");
@@ -310,7 +322,7 @@
      fetch[2].ready_low = 0;
  
      // Release everything and let the ring wrap
-@@ -1472,6 +1656,18 @@
+@@ -1472,6 +1659,18 @@
      drain();
      final_polls();
  
@@ -329,7 +341,7 @@
      // The first rows have left the ring
      for (int k = 0; k < 8; k++) request(k % PORTS, OP_ACQUIRE, first_tag + k, 0, 0, item);
      check_status("end of ring full");
-@@ -1851,7 +2047,7 @@
+@@ -1851,7 +2050,7 @@
      foreach (fetch[p]) fetch[p].read_percent = 50;
      start_traffic(LENGTHS_MIXED);
      for (int k = 0; k < 6; k++) begin
@@ -338,7 +350,7 @@
        reg_write(ADDR_CONTROL, 32'(k % 4) << 2);
        reg_expect(ADDR_CONTROL, 32'(k % 4) << 2, 32'hffff_ffff, "CONTROL under traffic");
        reg_expect(ADDR_SCRATCH, 32'h1357_9bdf, 32'hffff_ffff, "SCRATCH under traffic");
-@@ -2081,7 +2277,7 @@
+@@ -2081,7 +2280,7 @@
      if (write_beats + read_segments - beats_before < 100) fail("core traffic stalled during the APB reset");
      reg_expect(ADDR_SCRATCH, 32'h0, 32'hffff_ffff, "SCRATCH after the APB reset");
      reg_expect(ADDR_CONTROL, 32'h4, 32'hffff_ffff, "CONTROL kept through the APB reset");
@@ -347,7 +359,7 @@
      note("APB reset during a STATUS read checked");
  
      // Reset during a SCRATCH write
-@@ -2147,6 +2343,8 @@
+@@ -2147,6 +2346,8 @@
      window_idle = 0;
      stall_limit = 4000;
      streaming = 0;
@@ -356,7 +368,7 @@
  
      if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
      if (!$value$plusargs("seed=%d", seed)) seed = 1;
-@@ -2164,6 +2362,7 @@
+@@ -2164,6 +2365,7 @@
        "workload": test_workload(0);
        "mixed": test_workload(1);
        "contended": test_workload(0, 1);

@@ -2,10 +2,12 @@
 
 RESPIN_BENCH_DIR := build/respin-bench
 RESPIN_RTL_PATCHES := eco/arbiter_write_due.patch eco/ring_full.patch
-RESPIN_BENCH_PATCHES := eco/bench_figures.patch eco/bench_respin.patch eco/doc_interface.patch
+RESPIN_BENCH_PATCHES := eco/bench_figures.patch eco/bench_respin.patch eco/doc_respin.patch
 RESPIN_JOBS ?= 4
 RESPIN_SIGNOFF = signoff run -j $(RESPIN_JOBS)
 RESPIN_CONFIG = python3 eco/respin_bench.py
+RESPIN_COST_RUNS = "only:+test=workload +seed=1" "+test=workload +seed=2" "+test=workload +seed=3" "+test=workload +seed=4" \
+  "+test=contended +seed=12" "+test=contended +seed=13" "+test=contended +seed=14" "+test=contended +seed=15"
 
 .PHONY: respin-bench-source respin-bench respin-bench-mutants
 .PHONY: respin-bench-base respin-cost
@@ -27,8 +29,8 @@ respin-bench-source:
 	$(RESPIN_CONFIG) rrc_top $(RESPIN_BENCH_DIR)/src $(RESPIN_BENCH_DIR)/config "+test=write_wait +seed=12"
 	$(RESPIN_CONFIG) rrc_bank $(RESPIN_BENCH_DIR)/src $(RESPIN_BENCH_DIR)/config "+test=write_wait +seed=12" "own:+test=due"
 	$(RESPIN_CONFIG) rrc_top $(RESPIN_BENCH_DIR)/onbase $(RESPIN_BENCH_DIR)/onbase-config "+test=write_wait +seed=12"
-	$(RESPIN_CONFIG) rrc_top $(RESPIN_BENCH_DIR)/base $(RESPIN_BENCH_DIR)/cost-base "only:+test=workload +seed=1" "+test=contended +seed=12"
-	$(RESPIN_CONFIG) rrc_top $(RESPIN_BENCH_DIR)/src $(RESPIN_BENCH_DIR)/cost-respin "only:+test=workload +seed=1" "+test=contended +seed=12"
+	$(RESPIN_CONFIG) rrc_top $(RESPIN_BENCH_DIR)/base $(RESPIN_BENCH_DIR)/cost-base $(RESPIN_COST_RUNS)
+	$(RESPIN_CONFIG) rrc_top $(RESPIN_BENCH_DIR)/src $(RESPIN_BENCH_DIR)/cost-respin $(RESPIN_COST_RUNS)
 
 # The top bench on the respun RTL, then the bank's own bench
 respin-bench: respin-bench-source
@@ -37,8 +39,10 @@ respin-bench: respin-bench-source
 
 # Mutants of the respun top and bank, each with its benches
 respin-bench-mutants: respin-bench-source
-	$(RESPIN_SIGNOFF) $(RESPIN_BENCH_DIR)/config/rrc_top.toml --only mutants --out $(RESPIN_BENCH_DIR)/signoff-mutants-top
-	$(RESPIN_SIGNOFF) $(RESPIN_BENCH_DIR)/config/rrc_bank.toml --only mutants --out $(RESPIN_BENCH_DIR)/signoff-mutants-bank
+	status=0; \
+	for level in rrc_top rrc_bank; do \
+	  $(RESPIN_SIGNOFF) $(RESPIN_BENCH_DIR)/config/$$level.toml --only mutants --out $(RESPIN_BENCH_DIR)/signoff-mutants-$$level || status=1; \
+	done; exit $$status
 
 # The respin bench must fail on the base RTL, in its directed runs and in
 # no other, and the bank's write_due run must fail on the base bank

@@ -5,7 +5,7 @@ import re
 import sys
 from pathlib import Path
 
-RUNS = [("workload", "test=workload,seed=1"), ("contended reads", "test=contended,seed=12")]
+RUNS = [("workload", "workload", [1, 2, 3, 4]), ("contended reads", "contended", [12, 13, 14, 15])]
 FIGURES = [("segments_per_cycle", "moves a cycle"), ("window_beats_per_cycle", "beats a cycle"),
            ("window_segments_per_cycle", "segments a cycle"), ("contended_latency_mean", "read latency, mean"),
            ("contended_latency_worst", "read latency, worst")]
@@ -45,11 +45,13 @@ if sys.argv[1] == "failed":
     print(f"respin_cost: the bench failed in {len(failed)} runs, as expected, and passed the other {len(items) - len(failed)} items")
     sys.exit(0)
 
-# Print the figures of both revisions side by side
+# Print the figures of both revisions side by side, for the first seed of
+# each run and as the range over its seeds
 base, respin = sys.argv[2:4]
-print(f"{'run':<16} {'figure':<20} {'base':>8} {'respin':>8}")
-for label, run in RUNS:
-    before = figures(base, run)
-    after = figures(respin, run)
+print(f"{'run':<16} {'figure':<20} {'base':>8} {'respin':>8}   {'base, all seeds':>16} {'respin, all seeds':>18}")
+for label, test, seeds in RUNS:
+    before = [figures(base, f"test={test},seed={seed}") for seed in seeds]
+    after = [figures(respin, f"test={test},seed={seed}") for seed in seeds]
     for name, text in FIGURES:
-        print(f"{label:<16} {text:<20} {before[name]:>8} {after[name]:>8}")
+        span = lambda runs: f"{min(float(run[name]) for run in runs):g} to {max(float(run[name]) for run in runs):g}"
+        print(f"{label:<16} {text:<20} {before[0][name]:>8} {after[0][name]:>8}   {span(before):>16} {span(after):>18}")

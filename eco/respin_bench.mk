@@ -10,7 +10,7 @@ RESPIN_COST_RUNS = "only:+test=workload +seed=1" "+test=workload +seed=2" "+test
   "+test=contended +seed=12" "+test=contended +seed=13" "+test=contended +seed=14" "+test=contended +seed=15"
 
 .PHONY: respin-bench-source respin-bench respin-bench-mutants
-.PHONY: respin-bench-base respin-cost
+.PHONY: respin-bench-base respin-bench-faults respin-cost
 
 # Copy the repository's RTL, benches and documents and patch them: name, patches
 define respin_copy
@@ -53,6 +53,26 @@ respin-bench-base: respin-bench-source
 	python3 eco/respin_cost.py failed $(RESPIN_BENCH_DIR)/signoff-onbase "run/test=ring_full,seed=5" "run/test=write_wait,seed=12"
 	@if bash eco/respin_bank_bench.sh $(RESPIN_BENCH_DIR)/onbase $(RESPIN_BENCH_DIR)/bank-onbase due; then \
 	  echo "the bank's due run passed the base bank"; exit 1; fi
+
+# Each deliberate fault in tests/cases must fail the runs that its header
+# names, and a fault of the bank the bank's own runs that it names
+RESPIN_FAULTS = $(wildcard tests/cases/respin_fault_*.patch)
+
+respin-bench-faults: respin-bench-source
+	@status=0; \
+	for fault in $(RESPIN_FAULTS); do \
+	  name=$$(basename $$fault .patch); copy=$(RESPIN_BENCH_DIR)/$$name; \
+	  echo "$$name: $$(sed -n '1s/^# //p' $$fault)"; \
+	  rm -rf $$copy; cp -r $(RESPIN_BENCH_DIR)/src $$copy; \
+	  patch -p1 --quiet -d $$copy < $$fault || exit 1; \
+	  $(RESPIN_CONFIG) rrc_top $$copy $$copy/config "+test=write_wait +seed=12" > /dev/null; \
+	  $(RESPIN_SIGNOFF) $$copy/config/rrc_top.toml --only design,bench --out $(RESPIN_BENCH_DIR)/signoff-$$name > $$copy/signoff.log 2>&1; \
+	  python3 eco/respin_cost.py failed $(RESPIN_BENCH_DIR)/signoff-$$name $$(sed -n 's/^# fails: //p' $$fault) || status=1; \
+	  runs=$$(sed -n 's/^# bank: //p' $$fault); \
+	  if [ -n "$$runs" ]; then \
+	    if bash eco/respin_bank_bench.sh $$copy $$copy/bank $$runs; then echo "$$name: the bank bench passed"; status=1; fi; \
+	  fi; \
+	done; exit $$status
 
 # Throughput and contended read latency of the base and the respin, from
 # the workload and the contended run of the same bench

@@ -32,9 +32,10 @@ def figures(folder, run):
     return found
 
 
-# Check that exactly the named bench items failed
+# Check that exactly the named bench items failed, or with "nothing" that
+# the bench passed
 if sys.argv[1] == "failed":
-    folder, expected = sys.argv[2], set(sys.argv[3:])
+    folder, expected = sys.argv[2], set(sys.argv[3:]) - {"nothing"}
     items = report(folder)["checks"]["bench"]["items"]
     failed = {item["name"] for item in items if item["status"] != "pass"}
     for item in items:

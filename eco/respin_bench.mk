@@ -9,8 +9,12 @@ RESPIN_CONFIG = python3 eco/respin_bench.py
 RESPIN_COST_RUNS = "only:+test=workload +seed=1" "+test=workload +seed=2" "+test=workload +seed=3" "+test=workload +seed=4" \
   "+test=contended +seed=12" "+test=contended +seed=13" "+test=contended +seed=14" "+test=contended +seed=15"
 
-.PHONY: respin-bench-source respin-bench respin-bench-mutants
+.PHONY: respin-bench-all respin-bench-source respin-bench respin-bench-mutants respin-bench-coverage
 .PHONY: respin-bench-base respin-bench-faults respin-cost
+
+# Every check of the respin benches, then its cost (with -k, the rest
+# still run after a failure)
+respin-bench-all: respin-bench respin-bench-base respin-bench-faults respin-bench-mutants respin-bench-coverage respin-cost
 
 # Copy the repository's RTL, benches and documents and patch them: name, patches
 define respin_copy
@@ -42,6 +46,13 @@ respin-bench-mutants: respin-bench-source
 	status=0; \
 	for level in rrc_top rrc_bank; do \
 	  $(RESPIN_SIGNOFF) $(RESPIN_BENCH_DIR)/config/$$level.toml --only mutants --out $(RESPIN_BENCH_DIR)/signoff-mutants-$$level || status=1; \
+	done; exit $$status
+
+# Line and branch coverage of the respun top and bank
+respin-bench-coverage: respin-bench-source
+	status=0; \
+	for level in rrc_top rrc_bank; do \
+	  $(RESPIN_SIGNOFF) $(RESPIN_BENCH_DIR)/config/$$level.toml --only coverage --out $(RESPIN_BENCH_DIR)/signoff-coverage-$$level || status=1; \
 	done; exit $$status
 
 # The respin bench must fail on the base RTL, in its directed runs and in

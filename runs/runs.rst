@@ -96,6 +96,7 @@ rrc_top, 9 route iterations     detailed route  n/a      n/a        n/a     n/a 
 rrc_top, same, extracted        ECO, routed     -503.5   -1,218,881 -104.8  n/a        n/a   n/a        n/a
 rrc_top, same, no ECO round     sign-off        -503.5   n/a        -104.8  n/a        79    9,034.0    n/a
 rrc_bank respin, write_due      sign-off        -18.6    -18.6      +2.0    n/a        0     1,789.3    n/a
+rrc_top, respin RTL             RTL bench       n/a      n/a        n/a     n/a        n/a   n/a        n/a
 =============================== =============== ======== ========== ======= ========== ===== ========== =====
 
 The top's utilization is that of its free rows (strips and channels); 85.7%
@@ -103,6 +104,9 @@ of its core is taken by partitions, rows and cells together.
 
 Records:
 
+* rrc_respin_cost.rst: the respin's RTL through the top and bank benches
+  with directed runs for both changes, mutants and deliberate faults, and
+  the throughput and read latency that the write_due change costs.
 * rrc_top_second_route.rst: the top placed within the target after the
   partition latency and the repeaters moved by legalization were found,
   its clock nets on M5 to M7, a bounded detailed route, the ECO round that

@@ -115,6 +115,12 @@ directory's use of write_due, which the base never raises (its gate for
 bank 2 inverted, caught by requests). The changes were therefore also
 checked with faults made by hand.
 
+``make respin-bench-coverage`` gives the respun top 100% of lines (978)
+and 99.2% of branches (396 of 399), and the bank 100% of lines (123) and
+96.2% of branches (50 of 52). The branches not taken are those of the
+base, the queue pointers' wrap and the APB bridge's hold in RESPOND
+(verification document, Coverage).
+
 Bad inputs
 ----------
 
@@ -126,8 +132,9 @@ bank's due run fails on the unpatched bank::
     run/test=write_wait,seed=12: fail: BENCH FAIL edge 1849: producer 0: row not accepted within 1500 cycles while ports 1 to 3 read bank 0 (4 beats taken)
     rrc_bank_tb due: BENCH FAIL: write_due is 0, expected 1 (cycle 64, 60000)
 
-``make respin-bench-faults`` applies each patch of tests/cases to the
-respun copy. A fault must fail exactly the runs that its header names:
+``make respin-bench-faults`` (7 min 19 s) applies each patch of
+tests/cases to the respun copy. A fault must fail exactly the runs that
+its header names, and all nine did:
 
 ================= ============================================== ============================
 Fault             Change                                         Failed
@@ -202,7 +209,7 @@ Not checked
 -----------
 
 * Slot 3's stored-flag mutant and the clear-against-wait fault above.
-* Coverage and gate-level simulation of the respun RTL, and its timing.
+* Gate-level simulation of the respun RTL, and its timing.
 * The results tables of the verification document in the patched copy
   still give the base's runs.
 * The interface document gives 2 entries for each producer's bank queue,

@@ -11,7 +11,9 @@ are. ``eco/respin_bench.mk`` copies the repository into
 configurations for them (``eco/respin_bench.py``). It is not included by
 the Makefile yet, so every target below was run as
 ``make -f Makefile -f eco/respin_bench.mk TARGET``. All figures come from
-RTL simulation in Verilator on the commit that adds this record.
+RTL simulation in Verilator on the commit that adds this record. The
+target respin-bench-all ran every target below, one after another, in
+20 min 54 s and ended with exit status 0.
 
 ========================= =====================================================
 Copy                      Contents

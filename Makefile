@@ -8,6 +8,7 @@ JOBS ?= 4
 -include flow/rrc_top/top.mk
 -include eco/eco.mk
 -include flow/handoff.mk
+-include eco/respin_bench.mk
 
 .PHONY: help check ci model signoff bench
 
@@ -37,6 +38,7 @@ signoff:
 	$(MAKE) check-channels ODB=build/rrc_top/eco/results/6_final.odb || status=1; \
 	$(MAKE) reset-xcheck || status=1; \
 	$(MAKE) respin-bank-signoff respin-bank-gds respin-bank-scan-shift || status=1; \
+	$(MAKE) respin-bench-all || status=1; \
 	$(MAKE) handoff-base || status=1; \
 	exit $$status
 

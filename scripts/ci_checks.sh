@@ -23,7 +23,8 @@ start() {
   ) &
 }
 
-# Bench, mutants, coverage and goals of each level
+# Bench, mutants and coverage of each level. The goals check needs a
+# layout since the outline joined the goals, so it runs in make signoff only.
 level_function() {
   local level=$1 checks=$2
   signoff run signoff/$level.toml --only "$checks" --out "$LOGS/$level-function"
@@ -50,7 +51,7 @@ synth_early() {
   signoff run signoff/$level.toml --early build/$level/results/1_2_yosys.v --out "$LOGS/$level-early"
 }
 
-start rrc_top-function level_function rrc_top lock,design,bench,mutants,coverage,goals
+start rrc_top-function level_function rrc_top lock,design,bench,mutants,coverage
 start rrc_bank-function level_function rrc_bank lock,design,bench,mutants,coverage
 start rrc_directory-function level_function rrc_directory lock,design,bench,mutants,coverage
 start rrc_bank-flow bank_flow

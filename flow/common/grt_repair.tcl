@@ -45,7 +45,11 @@ if {![info exists ::env(GRT_SETUP_REPAIR)] || $::env(GRT_SETUP_REPAIR)} {
 # Free the HB delay cells for hold repair alone, as after the tree
 if {![info exists ::env(GRT_HOLD_REPAIR)] || $::env(GRT_HOLD_REPAIR)} {
   unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-  repair_timing -hold -hold_margin 10 -max_buffer_percent 10 -verbose
+  set hold_options {}
+  if {[info exists ::env(GRT_HOLD_REPAIR_ARGS)]} {
+    set hold_options $::env(GRT_HOLD_REPAIR_ARGS)
+  }
+  repair_timing -hold -hold_margin 10 -max_buffer_percent 10 {*}$hold_options -verbose
   set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
   set repaired 1
 }

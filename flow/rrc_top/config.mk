@@ -130,6 +130,11 @@ export SKIP_ANTENNA_REPAIR = 1
 # for an hour without finishing (run record rrc_top_route).
 export GRT_REPAIR_DESIGN = 0
 export GRT_SETUP_REPAIR_ARGS = -repair_tns 10 -max_iterations 300
+# Bound the hold repair after global route. Unbounded, it met 1,247 hold
+# misses, reached -0.92 ps on one endpoint after about 600 iterations and
+# then added a buffer an iteration there without moving it (926 buffers
+# after 1,110 iterations, 2.5 s each).
+export GRT_HOLD_REPAIR_ARGS = -max_iterations 500
 # Bound the ECO round's repairs on the routed top for the same reasons.
 export ECO_REPAIR_DESIGN = 0
 export ECO_SETUP_REPAIR_ARGS = -repair_tns 10 -max_iterations 300

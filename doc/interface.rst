@@ -177,7 +177,7 @@ each direction. The response path of each port holds 8 answers, so a port
 whose rspN_ready stays high streams one segment a cycle.
 
 A bank gives reads priority over writes. A write waits in its producer's
-bank queue (2 entries in each bank) while reads use the bank. Without
+bank queue (one entry in each bank) while reads use the bank. Without
 reads, four producers writing long rows sustain four segments a cycle.
 
 Ring of pages

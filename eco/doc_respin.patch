@@ -14,9 +14,9 @@
  whose rspN_ready stays high streams one segment a cycle.
  
  A bank gives reads priority over writes. A write waits in its producer's
--bank queue (2 entries in each bank) while reads use the bank. Without
+-bank queue (one entry in each bank) while reads use the bank. Without
 -reads, four producers writing long rows sustain four segments a cycle.
-+bank queue (2 entries in each bank) while reads use the bank, but a write
++bank queue (one entry in each bank) while reads use the bank, but a write
 +that has waited three cycles behind reads takes the next cycle, and a read
 +for that bank waits one cycle. Under reads and writes that never stop, a
 +bank therefore gives one cycle in four to a write. Without reads, four

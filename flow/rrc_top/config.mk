@@ -130,11 +130,13 @@ export SKIP_ANTENNA_REPAIR = 1
 # for an hour without finishing (run record rrc_top_route).
 export GRT_REPAIR_DESIGN = 0
 export GRT_SETUP_REPAIR_ARGS = -repair_tns 10 -max_iterations 300
-# Bound the hold repair after global route. Unbounded, it met 1,247 hold
-# misses, reached -0.92 ps on one endpoint after about 600 iterations and
-# then added a buffer an iteration there without moving it (926 buffers
-# after 1,110 iterations, 2.5 s each).
-export GRT_HOLD_REPAIR_ARGS = -max_iterations 500
+# Bound the hold repair after global route by its buffers. Unbounded, it
+# met 1,247 hold misses, reached -0.92 ps on one endpoint after about 840
+# iterations and then added a buffer an iteration there without moving it
+# (926 buffers after 1,110 iterations, 2.5 s each). -max_iterations 500 did
+# not stop its loop (600 iterations and 493 buffers after 25 minutes). A
+# limit of 1% of the cells, about 1,100 buffers, has not been run yet.
+export GRT_HOLD_REPAIR_ARGS = -max_buffer_percent 1
 # Bound the ECO round's repairs on the routed top for the same reasons.
 export ECO_REPAIR_DESIGN = 0
 export ECO_SETUP_REPAIR_ARGS = -repair_tns 10 -max_iterations 300

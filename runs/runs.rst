@@ -97,6 +97,13 @@ rrc_top, same, extracted        ECO, routed     -503.5   -1,218,881 -104.8  n/a 
 rrc_top, same, no ECO round     sign-off        -503.5   n/a        -104.8  n/a        79    9,034.0    n/a
 rrc_bank respin, write_due      sign-off        -18.6    -18.6      +2.0    n/a        0     1,789.3    n/a
 rrc_top, respin RTL             RTL bench       n/a      n/a        n/a     n/a        n/a   n/a        n/a
+rrc_top, 49f59d5 repairs        detailed place  -1.6     -1.6       +21.1   158        n/a   7,768.7    40.6%
+rrc_top, clock trunk 03a0765    clock tree      -80.5    -34,653.3  +8.6    n/a        n/a   n/a        n/a
+rrc_top, 7a81327                detailed place  -0.3     -0.3       +21.0   191        n/a   7,768.3    40.6%
+rrc_top, read repeaters         detailed place  +1.3     0.0        +21.3   2,459      n/a   7,871.8    41.2%
+rrc_top, 7a81327                clock tree      -80.9    n/a        +7.2    n/a        n/a   n/a        n/a
+rrc_top, 7a81327, no repair     global route    -306.9   -418,727.0 -33.1   365        n/a   n/a        n/a
+rrc_top, same, setup repair     global route    -217.1   -810,125.4 n/a     n/a        n/a   n/a        n/a
 =============================== =============== ======== ========== ======= ========== ===== ========== =====
 
 The top's utilization is that of its free rows (strips and channels); 85.7%
@@ -104,6 +111,18 @@ of its core is taken by partitions, rows and cells together.
 
 Records:
 
+* rrc_top_third_pass.rst: the top built again on the mended directory's
+  views with the grid fix, the clock trunk, slew repair behind test_mode,
+  stronger bus repeaters and repair after global route, judged at global
+  route, and the read data repeaters that were dropped.
+* rrc_top_grid.rst: the VSS rails of the row channel without vias to the
+  grid, the halo fix, and the partitions' share of the drop.
+* rrc_top_clock_trunk.rst: a trunk of strong buffers in place of the tree
+  builder's balancing, on the placed top.
+* rrc_directory_cells.rst: the cell counts of the frozen RTL at every
+  WQ_DEPTH and where the directory's cells go.
+* rrc_bank_respin.rst: the write_due change routed on the signed-off
+  bank's spares, its GDS comparison and its sign-off.
 * rrc_respin_cost.rst: the respin's RTL through the top and bank benches
   with directed runs for both changes, mutants and deliberate faults, and
   the throughput and read latency that the write_due change costs.

@@ -229,7 +229,8 @@ module rrc_directory
   // Page ring and row control
   logic [3:0]      row_live;
   logic [3:0][5:0] row_slot;
-  logic [3:0]      acquire_hold;
+  logic [63:0]     slot_evicting;
+  logic [63:0]     slot_acquirable;
   logic [3:0][5:0] link_page;
   logic [3:0][5:0] link_next;
 
@@ -252,6 +253,7 @@ module rrc_directory
     .slot_sealed   (slot_sealed),
     .candidate_slot(candidate_slot),
     .candidate_idle(candidate_idle),
+    .slot_evicting (slot_evicting),
     .open_slot     (open_slot),
     .close_valid   (close_valid),
     .close_slot    (close_slot),
@@ -263,8 +265,6 @@ module rrc_directory
     .mark_slot     (mark_slot),
     .row_live      (row_live),
     .row_slot      (row_slot),
-    .acquire_hold  (acquire_hold),
-    .acquire_slot  (lookup_slot),
     .link_page     (link_page),
     .link_next     (link_next),
     .page_grant    (page_grant),
@@ -274,6 +274,9 @@ module rrc_directory
     .revoke        (revoke),
     .page_wait     (page_wait)
   );
+
+  // Acquire sealed rows that are not marked for eviction
+  assign slot_acquirable = slot_sealed & ~slot_evicting;
 
   // Header store
   logic [3:0]        read_request;
@@ -343,11 +346,10 @@ module rrc_directory
       .lookup_slot      (lookup_slot[p]),
       .lookup_count     (lookup_count[p]),
       .head_counted     (head_counted[p]),
-      .slot_sealed      (slot_sealed),
+      .slot_acquirable  (slot_acquirable),
       .increment_request(increment_request[p]),
       .increment        (increment[p]),
       .decrement        (decrement[p]),
-      .acquire_hold     (acquire_hold[p]),
       .bank_want        (bank_want[p]),
       .bank_address     (bank_address[p]),
       .bank_grant       (bank_grant[p]),

@@ -27,11 +27,10 @@ module rrc_directory_port
   output logic [5:0]        lookup_slot,
   input  logic [3:0]        lookup_count,
   input  logic              head_counted,
-  input  logic [63:0]       slot_sealed,
+  input  logic [63:0]       slot_acquirable,
   output logic              increment_request,
   input  logic              increment,
   output logic              decrement,
-  output logic              acquire_hold,
   output logic [3:0]        bank_want,
   output logic [10:0]       bank_address,
   input  logic              bank_grant,
@@ -105,7 +104,7 @@ module rrc_directory_port
   logic        head_ready;
   logic        request_leave;
   logic        entry_counted;
-  logic        sealed_now;
+  logic        acquirable_now;
   logic        acquire_ready;
   logic        segment_ready;
   logic [14:0] entry_now;
@@ -198,10 +197,9 @@ module rrc_directory_port
 
   // Stage 3: reference, header entry and candidate
   assign lookup_slot = request_slot;
-  assign sealed_now = slot_sealed[request_slot];
-  assign acquire_ready = request_found && sealed_now;
+  assign acquirable_now = slot_acquirable[request_slot];
+  assign acquire_ready = request_found && acquirable_now;
   assign segment_ready = request_valid && request_op == OP_READ && request_counted;
-  assign acquire_hold = request_valid && request_op == OP_ACQUIRE && request_found;
   assign credit_ok = credits != '0;
 
   always_comb begin

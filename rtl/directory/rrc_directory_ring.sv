@@ -20,6 +20,7 @@ module rrc_directory_ring
   input  logic [63:0]     slot_sealed,
   output logic [5:0]      candidate_slot,
   input  logic            candidate_idle,
+  output logic [63:0]     slot_evicting,
   output logic [3:0][5:0] open_slot,
   output logic [3:0]      close_valid,
   output logic [3:0][5:0] close_slot,
@@ -31,8 +32,6 @@ module rrc_directory_ring
   output logic [5:0]      mark_slot,
   output logic [3:0]      row_live,
   output logic [3:0][5:0] row_slot,
-  input  logic [3:0]      acquire_hold,
-  input  logic [3:0][5:0] acquire_slot,
   input  logic [3:0][5:0] link_page,
   output logic [3:0][5:0] link_next,
   output logic [3:0]      page_grant,
@@ -48,6 +47,7 @@ module rrc_directory_ring
   localparam logic [2:0] PAGE_ROW = 3'd2;
   localparam logic [2:0] PAGE_DEAD = 3'd3;
   localparam logic [2:0] PAGE_HELD = 3'd4;
+  localparam logic [5:0] SPARE_AGE = 6'd8;
 
   // Page table and ring pointers
   logic [PAGES-1:0][2:0] page_state;
@@ -75,6 +75,8 @@ module rrc_directory_ring
   logic [3:0][5:0] drain_slot;
   logic            revoke_pending;
   logic [1:0]      revoke_producer;
+  logic            evict_pending;
+  logic [5:0]      evict_slot;
 
   // Tail page examined one cycle ahead
   logic [5:0] candidate_page;
@@ -99,9 +101,12 @@ module rrc_directory_ring
   logic [1:0]  drain_producer;
   logic        examine;
   logic        candidate_row;
-  logic        candidate_acquired;
+  logic        candidate_sealed;
   logic [3:0]  owner_match;
   logic [3:0]  spare_match;
+  logic [3:0]  spare_stale;
+  logic [3:0]  tail_revoke;
+  logic        stale_revoke;
   logic [3:0]  revoke_now;
   logic [3:0]  cancel_now;
 
@@ -183,28 +188,52 @@ module rrc_directory_ring
   assign mark_drain = |drain_ready;
 
   // Examine the tail page when a producer waits. The candidate is one cycle old; that is safe because
-  // the tail moves only past dead pages and returned spares, on which no action is taken.
+  // the tail moves only past dead pages, on which no action is taken.
   assign examine = need && !revoke_pending && !mark_drain;
   assign candidate_row = candidate_state == PAGE_ROW;
 
-  always_comb begin
-    candidate_acquired = 1'b0;
-    for (int p = 0; p < PORTS; p++) begin
-      candidate_acquired = candidate_acquired | (acquire_hold[p] && acquire_slot[p] == candidate_owner);
+  assign candidate_sealed = examine && candidate_row && slot_sealed[candidate_owner];
+
+  // Mark a sealed row at the tail for eviction when a producer waits. Acquires of a marked row miss
+  // from the next cycle, so references already held are bounded and the counts reach zero. The
+  // eviction waits for the mark, so no acquire can raise a count in the cycle of the eviction.
+  assign candidate_slot = candidate_owner;
+  assign mark_evict = candidate_sealed && evict_pending && evict_slot == candidate_owner && candidate_idle;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      evict_pending <= 1'b0;
+    end else if (mark_evict) begin
+      evict_pending <= 1'b0;
+    end else if (candidate_sealed) begin
+      evict_pending <= 1'b1;
     end
   end
 
-  // An acquire held in stage 3 keeps its slot, so evict and count are decided in one cycle
-  assign candidate_slot = candidate_owner;
-  assign mark_evict = examine && candidate_row && slot_sealed[candidate_owner]
-                      && candidate_idle && !candidate_acquired;
+  always_ff @(posedge clk) begin
+    if (candidate_sealed && !evict_pending) begin
+      evict_slot <= candidate_owner;
+    end
+  end
+
+  assign slot_evicting = SLOTS'(evict_pending) << evict_slot;
 
   // Hold a cancel while the producer's page_link or last tile is in the input register
   for (genvar k = 0; k < 4; k++) begin : g_decide
     assign cancel_now[k] = examine && candidate_row && slot_open[candidate_owner] && owner_match[k]
                            && !drain_valid[k] && !page_link[k] && !row_end[k];
-    assign revoke_now[k] = examine && candidate_state == PAGE_SPARE && spare_match[k]
-                           && !row_open[k] && !page_link[k];
+    assign tail_revoke[k] = examine && candidate_state == PAGE_SPARE && spare_match[k]
+                            && !row_open[k] && !page_link[k];
+    assign spare_stale[k] = spare_valid[k] && 6'(head - spare_page[k]) > SPARE_AGE
+                            && !row_open[k] && !page_link[k];
+  end
+
+  // Take back a spare that has fallen more than SPARE_AGE pages behind the head, one producer at a
+  // time. A row opened on it would start next to older rows and leave the ring before them.
+  assign stale_revoke = !revoke_pending && !(|tail_revoke) && |spare_stale;
+
+  for (genvar k = 0; k < 4; k++) begin : g_revoke
+    assign revoke_now[k] = tail_revoke[k] || (stale_revoke && lowest4(spare_stale) == 2'(k));
   end
 
   assign mark_cancel = |cancel_now;
@@ -253,10 +282,10 @@ module rrc_directory_ring
         page_state[p] <= PAGE_ROW;
       end else if (held_hit[p] || (mark_hit && mark_cancel && page_state[p] == PAGE_ROW)) begin
         page_state[p] <= PAGE_HELD;
-      end else if (return_hit[p] || tail_hit[p]) begin
+      end else if (tail_hit[p]) begin
         page_state[p] <= PAGE_FREE;
-      end else if (mark_hit && ((mark_evict && page_state[p] == PAGE_ROW)
-                                || (mark_drain && page_state[p] == PAGE_HELD))) begin
+      end else if (return_hit[p] || (mark_hit && ((mark_evict && page_state[p] == PAGE_ROW)
+                                                  || (mark_drain && page_state[p] == PAGE_HELD)))) begin
         page_state[p] <= PAGE_DEAD;
       end
     end
@@ -318,7 +347,7 @@ module rrc_directory_ring
     end else begin
       head <= head + 6'(grant_valid);
       head_hot <= grant_valid ? {head_hot[PAGES-2:0], head_hot[PAGES-1]} : head_hot;
-      tail <= tail + 6'(tail_dead || |give_back);
+      tail <= tail + 6'(tail_dead);
     end
   end
 

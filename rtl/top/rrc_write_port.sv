@@ -62,6 +62,7 @@ module rrc_write_port
   logic                   spare_valid;
   logic [5:0]             spare_page;
   logic                   revoke_pending;
+  logic                   spare_returned;
   logic [CREDIT_BITS-1:0] credit [BANKS];
 
   // Closing row and cancelled row trackers
@@ -236,8 +237,11 @@ module rrc_write_port
 
   // Hold one spare page. A revoke is answered one cycle after it arrives and
   // the spare cannot be used in that cycle, so any row_open or page_link
-  // that used it has left before a kept answer.
+  // that used it has left before a kept answer. After giving a spare back,
+  // ask for the next page only when a beat needs one, because a page taken
+  // early by an idle producer would only be revoked again.
   logic spare_valid_next;
+  logic spare_returned_next;
 
   always_comb begin
     spare_valid_next = spare_valid;
@@ -248,16 +252,20 @@ module rrc_write_port
     end
   end
 
+  assign spare_returned_next = ((revoke_pending & spare_valid) | spare_returned) & ~(beat_valid & need_page);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       spare_valid <= 1'b0;
+      spare_returned <= 1'b0;
       page_req <= 1'b0;
       revoke_pending <= 1'b0;
       revoke_ack <= 1'b0;
       revoke_kept <= 1'b0;
     end else begin
       spare_valid <= spare_valid_next;
-      page_req <= ~spare_valid_next;
+      spare_returned <= spare_returned_next;
+      page_req <= ~spare_valid_next & ~spare_returned_next;
       revoke_pending <= revoke;
       revoke_ack <= revoke_pending;
       revoke_kept <= revoke_pending & ~spare_valid;

@@ -254,13 +254,30 @@ module rrc_bank
     );
   end
 
-  // Report the write to its producer, and the injection
+  // Return the credit in the cycle in which the macros take the write, so
+  // that one producer can send to the four banks in turn at WQ_DEPTH 1. The
+  // credit register is loaded a cycle ahead from the beat that will then be
+  // in the write register, since only a read from the read command register
+  // can hold that beat back.
+  logic       credit_due;
+  logic [3:0] credit_source;
+
+  assign credit_due = (write_load | (write_valid & ~write_grant)) & ~rd_valid;
+  assign credit_source = write_load ? queue_grant : write_source;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       wr_credit <= '0;
+    end else begin
+      wr_credit <= credit_source & {4{credit_due & ~port_hold}};
+    end
+  end
+
+  // Report the injection
+  always_ff @(posedge clk) begin
+    if (rst) begin
       inject_taken <= 1'b0;
     end else begin
-      wr_credit <= write_source & {4{write_grant & ~port_hold}};
       inject_taken <= write_grant & inject_armed & ~port_hold;
     end
   end

@@ -32,7 +32,7 @@
  
 --- a/rtl/top/rrc_register_block.sv
 +++ b/rtl/top/rrc_register_block.sv
-@@ -9,9 +9,9 @@
+@@ -10,9 +10,9 @@
    input  logic             request,
    input  logic             write,
    input  logic             control,
@@ -44,7 +44,7 @@
    output logic             in_reset,
  
    // Events
-@@ -85,16 +85,19 @@
+@@ -98,16 +98,19 @@
    logic ecc_corr;
    logic ecc_uncorr;
    logic row_cancel;
@@ -64,7 +64,7 @@
      end
    end
  
-@@ -144,7 +147,7 @@
+@@ -170,7 +173,7 @@
      if (rst) begin
        rdata <= '0;
      end else if (access) begin
@@ -75,7 +75,7 @@
  
 --- a/rtl/top/rrc_top.sv
 +++ b/rtl/top/rrc_top.sv
-@@ -417,9 +417,9 @@
+@@ -427,9 +427,9 @@
    logic             core_request;
    logic             core_write;
    logic             core_control;

@@ -696,6 +696,7 @@ module rrc_top_units_tb;
   rrc_register_block u_register_block (
     .clk                (clk),
     .rst                (register_rst),
+    .apb_rst_n          (apb_rst_n),
     .request            (core_request),
     .write              (core_write),
     .control            (core_control),

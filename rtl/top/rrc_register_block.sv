@@ -4,6 +4,7 @@ module rrc_register_block
 (
   input  logic             clk,
   input  logic             rst,
+  input  logic             apb_rst_n,
 
   // Handshake from the APB bridge
   input  logic             request,
@@ -36,8 +37,12 @@ module rrc_register_block
     end
   end
 
-  // Take a request once it is synchronized
+  // Take a request once it is synchronized, and only while the APB side is
+  // out of reset. The bridge resets synchronously, so without apb_clk its
+  // request keeps whatever state it powered up in.
   logic request_seen;
+  logic apb_up;
+  logic request_taken;
   logic access;
   logic status_write;
   logic control_write;
@@ -49,7 +54,15 @@ module rrc_register_block
     .q  (request_seen)
   );
 
-  assign access = request_seen & ~acknowledge;
+  rrc_sync u_apb_up_sync (
+    .clk(clk),
+    .rst(rst),
+    .d  (apb_rst_n),
+    .q  (apb_up)
+  );
+
+  assign request_taken = request_seen & apb_up;
+  assign access = request_taken & ~acknowledge;
   assign status_write = access & write & ~control;
   assign control_write = access & write & control;
 
@@ -57,7 +70,7 @@ module rrc_register_block
     if (rst) begin
       acknowledge <= 1'b0;
     end else begin
-      acknowledge <= request_seen;
+      acknowledge <= request_taken;
     end
   end
 

@@ -126,11 +126,12 @@ module rrc_top
     .rst      (rst)
   );
 
-  // Pass rst_n to the partitions through a first stage of their own. Their
-  // synchronizers then end on the same edge as the top's fourth stage, so a
-  // partition never leaves reset while the top still drives traffic from
-  // before it. test_mode takes rst_n past the flip-flop as it does past the
-  // chains.
+  // Pass rst_n to the partitions through a first stage of their own, so
+  // that their synchronizers are as deep as the top's four stages and a
+  // partition does not leave reset while the top still drives traffic from
+  // before it. This holds for a pulse of at least three clk cycles, which
+  // both samplers catch. test_mode takes rst_n past the flip-flop as it does
+  // past the chains.
   logic partition_stage;
   logic partition_rst_n;
 
@@ -459,6 +460,7 @@ module rrc_top
   rrc_register_block u_register_block (
     .clk                (clk),
     .rst                (rst),
+    .apb_rst_n          (apb_rst_n),
     .request            (core_request),
     .write              (core_write),
     .control            (core_control),

@@ -5,9 +5,10 @@ create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# Test mode on, shift off
+# Test mode on. scan_en is left free and timed as an input below, because
+# it falls between the last shift edge and the capture edge and its tree
+# must settle in that cycle.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 0 [get_ports scan_en]
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
@@ -29,6 +30,10 @@ set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram7_64x256]
 # Port budgets count from the mean clock arrival
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
+
+# Scan enable from the top's tree
+set_input_delay {*}$outside -max 600 [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
 
 # Requests from the request ports
 set requests [get_ports {req_valid* req_op* req_tag* req_slot* req_tile*}]

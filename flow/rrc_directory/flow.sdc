@@ -4,8 +4,8 @@ source flow/rrc_directory/func.sdc
 
 # Free scan_en so that repair buffers its tree and shift paths are timed at
 # speed. scan_en gets the whole period, because it meets the clock gates'
-# test pins, which sit high in the tree; the test modes' own constraints
-# hold its real budget.
+# test pins, which sit high in the tree. Sign-off times it in capture mode
+# with the 600 ps input budget of the other ports.
 unset_case_analysis [get_ports scan_en]
 set_input_delay {*}$outside -max 0 [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]

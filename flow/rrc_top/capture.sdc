@@ -6,9 +6,10 @@ create_clock -name apb_clk -period 10000 [get_ports apb_clk]
 set_clock_uncertainty -setup 30 [get_clocks {clk apb_clk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk apb_clk}]
 
-# Hold test mode on and shift off
+# Hold test mode on. scan_en is left free and timed as an input below,
+# because it falls between the last shift edge and the capture edge and its
+# tree of about 10,000 loads must settle in that cycle.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 0 [get_ports scan_en]
 
 # Hold write_due low
 # The banks tie write_due low until the respin raises it from their
@@ -52,6 +53,12 @@ set_input_delay {*}$apb_outside -max 2000 $apb_inputs
 set_input_delay {*}$apb_outside -min 0 $apb_inputs
 set_output_delay {*}$apb_outside -max 2000 $apb_outputs
 set_output_delay {*}$apb_outside -min 0 $apb_outputs
+
+# Scan enable, which reaches the flops of both clocks
+set_input_delay {*}$core_outside -max 2000 [get_ports scan_en]
+set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+set_input_delay {*}$apb_outside -max 2000 -add_delay [get_ports scan_en]
+set_input_delay {*}$apb_outside -min 0 -add_delay [get_ports scan_en]
 
 # Crossings between clk and apb_clk
 # The crossings are those of the functional mode, each at a two-flop

@@ -9,9 +9,9 @@ unset_case_analysis [get_ports scan_en]
 set_input_delay {*}$core_outside -max 0 [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
 
-# Give scan_en most of the shift period. It is constant in every sign-off
-# mode and changes only between shift and capture, where both clocks run at
-# 10 ns. At the core period its tree of about 10,000 loads failed by up to
+# Give scan_en most of the shift period. It changes only between shift and
+# capture, where both clocks run at 10 ns, and sign-off times it in capture
+# mode. At the core period its tree of about 10,000 loads failed by up to
 # 474 ps after the tree step and filled setup repair with its endpoints.
 set_max_delay 9000 -from [get_ports scan_en]
 

@@ -201,10 +201,11 @@ Found in later work
        keeps its own hold register, loaded from the decode of stages two
        and three, so one gate lies between the register and the port. The
        ports now close on the third edge after rst_n falls. The partitions
-       take rst_n from a flip-flop in the top, so that every level enters
-       and leaves reset on the same edge. The reset path is gone from the
-       worst placed paths (-185.3 ps, output buffers far from the east
-       pins, row L3).
+       take rst_n from a flip-flop in the top, so that every level's
+       synchronizer is four flip-flops deep, and rst_n must stay low for
+       three clk cycles so that the resets of all levels overlap. The
+       reset path is gone from the worst placed paths (-185.3 ps, output
+       buffers far from the east pins, row L3).
      - Top placement run; top bench core_reset run.
    * - L2
      - A read whose bank comes from the header macro reached the grants and

@@ -144,8 +144,8 @@ these points:
 =================== ======================================= ======================================
 Item                Base                                    Respin
 =================== ======================================= ======================================
-STATUS bit 4        reserved, reads 0                       RING_FULL (W1C), set in every cycle in
-                                                            which a producer waits for a page
+STATUS bit 4        reserved, reads 0                       RING_FULL (W1C), set in the cycle after
+                                                            each cycle in which PAGE_WAIT is set
 write_due of each   constant 0, so the bank models give     raised for one cycle by the bank's
 bank                the pin no arc, and the top's           arbiter after a read first holds a
                     constraints hold u_bank0/write_due to   write back, from a register, and the
@@ -208,12 +208,18 @@ Resets
 ------
 
 Both resets are active low and may be asserted and released at any time
-relative to their clock. Each level takes rst_n through its own three-flop
-synchronizer, and the APB side does the same for apb_rst_n. Assertion is
-synchronized as well as release, and the registers have synchronous resets,
-so the core logic sees rst_n only on clk edges. Keep clk running while
-rst_n is low. The logic is reset from the third synchronizer stage. No
-minimum width of the reset pulse is specified yet.
+relative to their clock. The top takes rst_n through a four-stage
+synchronizer and resets its logic from the fourth stage. The partitions
+take rst_n from a flip-flop in the top and have three stages each. The APB
+side takes apb_rst_n through three stages. Assertion is synchronized as
+well as release, and the registers have synchronous resets, so the core
+logic sees rst_n only on clk edges. Keep clk running while rst_n is low.
+
+rst_n must stay low for at least three clk cycles, so that the top's
+synchronizer and the partitions' flip-flop both catch it and the resets of
+all levels overlap. A shorter pulse can reset the top without the
+partitions, or the reverse, and leave the credits between them wrong.
+apb_rst_n must stay low for at least four apb_clk rising edges.
 
 A reset of one domain leaves the other domain running:
 
@@ -224,14 +230,18 @@ rst_n        From the third clk edge after rst_n falls, every wrN_ready,
              reqN_ready and rspN_valid is low. The whole cache is emptied,
              and STATUS and CONTROL return to 0. An APB access to STATUS or
              CONTROL that starts during the reset ends with PSLVERR and
-             PRDATA 0, except that one starting in the 4 apb_clk cycles
-             after rst_n falls can wait for the reset to end and then take
-             effect. After rst_n rises, the readies rise within 8 clk cycles.
+             PRDATA 0, except that one in progress when rst_n falls, or
+             starting in the 4 apb_clk cycles after, can wait for the reset
+             to end and then take effect. After rst_n rises, the readies
+             rise within 8 clk cycles.
 apb_rst_n    The APB bridge and SCRATCH are reset, and apb_pready and
              apb_prdata are 0 while apb_rst_n is low, even without apb_clk. An
              access in progress is abandoned, and a write to STATUS or
              CONTROL in progress may or may not take effect. Core traffic
-             goes on.
+             goes on, and the core domain takes no register access while
+             apb_rst_n is low. An access that starts in the first two
+             apb_clk cycles after apb_rst_n rises can take up to two wait
+             states, on ID and SCRATCH too.
 ============ ===============================================================
 
 A producer that was in the middle of a row when rst_n fell starts that row
@@ -251,17 +261,18 @@ shift     1         1       both 10 ns
 In functional operation you must tie test_mode and scan_en to 0, since the
 functional constraints hold them there. scan_out is gated by test_mode and
 reads 0 in functional operation. With test_mode at 1 the reset
-synchronizers are bypassed and the clock gates are forced open, so in the
-test modes you drive rst_n on clk and apb_rst_n on apb_clk like any other
-input. scan_en reaches about 10,000 loads, and its tree may take the whole
-10 ns shift period.
+synchronizers are bypassed, so in the test modes you drive rst_n on clk and
+apb_rst_n on apb_clk like any other input. The clock gates' test enable is
+scan_en, so they open in shift and follow their enables in capture. scan_en
+reaches about 10,000 loads. The capture constraints time it as an input
+with the 2 ns budget of the other test-mode inputs.
 
 The specification gives five mux-D chains: scan_in[3:0] and scan_out[3:0]
-on clk, and scan_in[4] and scan_out[4] on apb_clk. In the present RTL chain
-k enters bank 0 and runs through banks 1 to 3 and the directory to
-scan_out[k]. The top's own flops are swapped for scan flops at floorplan,
-but the top flow does not stitch them yet. scan_in[4] is unused and
-scan_out[4] is tied to 0. The chain lengths are not reported yet.
+on clk, and scan_in[4] and scan_out[4] on apb_clk. Chain k enters bank 0
+and runs through banks 1 to 3 and the directory, and the top's clk flops
+are stitched behind the directory's chains 0 to 3 to scan_out[k]. The top's
+apb_clk flops form chain 4, from scan_in[4] to scan_out[4]. The chain
+lengths are not listed here yet.
 
 Port timing
 -----------
@@ -427,6 +438,5 @@ Open items
   since the respin's final databases do not exist yet.
 * Extraction rules for the SS and FF corners, which the platform lacks.
 * The chain lengths of the top's scan segments and of chain 4 on apb_clk.
-* The minimum reset pulse width.
 * Bump points on the M8 and M9 mesh, routing over the block, and SRAM
   powers in the top's sign-off configuration.

@@ -17,8 +17,10 @@ rst_n       in    Core reset, active low, asynchronous. It may be asserted
                   and released at any time relative to clk.
 apb_rst_n   in    APB reset, active low, asynchronous.
 test_mode   in    0 in functional operation. 1 bypasses the reset
-                  synchronizers and forces the clock gates open for scan.
-scan_en     in    Scan shift enable, 0 in functional operation.
+                  synchronizers.
+scan_en     in    Scan shift enable, 0 in functional operation. It is also
+                  the clock gates' test enable, so they open in shift and
+                  follow their enables in capture.
 scan_in     in    [4:0] Scan chain inputs. Chains 0 to 3 are on clk,
                   chain 4 is on apb_clk.
 scan_out    out   [4:0] Scan chain outputs, 0 in functional operation.
@@ -68,8 +70,10 @@ wrN_ready is low:
 * while the core domain is in reset, and from the third clk edge after
   rst_n falls;
 * while the bank queue that the beat is addressed to is full;
-* while the producer needs a new page and none is free (page wait, see
-  Ring of pages);
+* after a beat that needs a new page has been accepted while none is free,
+  until a page is given (page wait, see Ring of pages). The beat waits in
+  the write port, so every beat of a row can be accepted while its last
+  page is still missing;
 * on the last beat of a row while the producer's previous row is not yet
   stored in the SRAMs.
 
@@ -126,6 +130,8 @@ Request Condition                              Kind   Slot  Data Last  Error
 acquire a sealed row has the tag, and core N's 1 hit  row's 0    1     0
         count on it is below 15
 acquire a sealed row has the tag, count is 15  2 miss 0     0    1     1
+acquire the row with the tag is marked for     2 miss 0     0    1     0
+        eviction (Ring of pages)
 acquire no sealed row has the tag              2 miss 0     0    1     0
 read    core N's count on the slot is above 0  0 seg  slot  seg  on    ECC
                                                                  final uncorrectable
@@ -154,9 +160,10 @@ so every fetch unit must keep these rules. Without them the block can
 deadlock, and nothing in the block detects it.
 
 * It accepts every answer to the requests that it has sent, within a
-  bounded time, and does not wait on its own core's producer to do so.
-* It releases each reference that it has acquired, without waiting on its
-  own core's producer.
+  bounded time, without waiting for any producer's progress (for example
+  for a row to seal).
+* It releases each reference that it has acquired within a bounded time,
+  without waiting for any producer's progress.
 * It holds at most 15 references on one row.
 
 Latency and throughput
@@ -178,32 +185,39 @@ whose rspN_ready stays high streams one segment a cycle.
 
 A bank gives reads priority over writes. A write waits in its producer's
 bank queue (one entry in each bank) while reads use the bank. Without
-reads, four producers writing long rows sustain four segments a cycle.
+reads, one producer writing a long row sustains one segment a cycle, and
+four producers sustain four segments a cycle.
 
 Ring of pages
 -------------
 
 The store holds 2,048 segments in 64 pages of 32 segments, used as a ring.
 A producer is given pages at the ring's head and takes its next page before
-it needs it. When no page is free, the page at the tail is examined:
+it needs it. A page taken ahead of need that is still unused once 8 more
+pages have been given out is returned, and the producer then takes its
+next page only when a beat needs one. A row therefore starts at most about
+8 pages behind the head, and newer rows leave the ring after older ones.
+When no page is free, the page at the tail is examined:
 
-* It belongs to a sealed row with a count of 0 for all four cores. The row
-  is evicted: its tag no longer hits, its slot is freed, and all its pages
-  are freed in ring order.
+* It belongs to a sealed row. The row is marked for eviction, and every
+  acquire of its tag misses from then on. Once the counts of all four cores
+  on it are 0, the row is evicted: its slot is freed, and all its pages are
+  freed in ring order. Reads and releases of references already held are
+  answered as usual until then.
 * It belongs to a row that is still being written. The row is cancelled.
   Its producer's remaining beats of the row are accepted and dropped,
   STATUS.ROW_CANCEL is set, and the row's pages are freed once every beat
   of the row already accepted has left the bank queues.
 * It is a page that a producer took ahead of need and has not written. It
   is returned and freed.
-* Otherwise (a sealed row with a reference held, or a row whose last beats
-  are still draining) the producer waits, with wrN_ready low, and
-  STATUS.PAGE_WAIT is high while any producer waits.
+* Otherwise (a marked row with a reference still held, or a row whose
+  last beats are still draining) the producer waits, and its wrN_ready is
+  low once a beat needs the page.
 
 A row is sealed, and can be acquired, once every beat of it is in the SRAMs
-and its header is in the header SRAMs. This happens a few cycles after the
-last beat when no reads contend for the banks. Until then an acquire of its
-tag misses, so a fetch unit polls.
+and its header is in the header SRAMs. Once its beats have a page, this
+happens a few cycles after the last beat when no reads contend for the
+banks. Until then an acquire of its tag misses, so a fetch unit polls.
 
 Where requests meet
 -------------------
@@ -211,10 +225,11 @@ Where requests meet
 ================================= ===========================================
 Case                              Outcome
 ================================= ===========================================
-Acquire against eviction of the   Either the acquire hits and the row is not
-same row in the same cycle        evicted, or the row is evicted and the
-                                  acquire misses. The order is free. An
-                                  acquire never hits an evicted row.
+Acquire against eviction of the   An acquire that reaches the counts before
+same row                          the row is marked for eviction hits, and
+                                  the eviction waits for its release. One
+                                  that reaches them after the mark misses.
+                                  An acquire never hits an evicted row.
 Read against release of one slot  In request order on one port. A release by
                                   another port does not affect port N's
                                   reference.
@@ -264,7 +279,10 @@ Bit   Name          Access Description
 0     ECC_CORR      W1C    A read corrected a single-bit error.
 1     ECC_UNCORR    W1C    A read found an error that it could not correct.
 2     ROW_CANCEL    W1C    A row was cancelled at the ring's tail.
-3     PAGE_WAIT     RO     A producer is waiting for a page (live).
+3     PAGE_WAIT     RO     A producer wants a page and none is free at the
+                           head (live). This includes the page taken ahead of
+                           need, while wrN_ready can stay high, and the cycles
+                           before an eviction or a return frees a page.
 4     reserved      RO     Reads 0.
 31:5  reserved      RO     Read 0.
 ===== ============= ====== =====================================================
@@ -275,13 +293,15 @@ CONTROL, reset 0:
 Bit   Name          Access Description
 ===== ============= ====== =====================================================
 1:0   INJECT        RW     1 flips one check bit, 2 flips two check bits, of
-                           the next segment that bank INJECT_BANK writes. 0 and
-                           3 inject nothing. Cleared to 0 by that write.
+                           the next segment that bank INJECT_BANK writes, and
+                           is cleared to 0 by that write. 0 and 3 inject
+                           nothing and stay until written.
 3:2   INJECT_BANK   RW     Bank 0 to 3 (segment address bits 1:0).
 31:4  reserved      RO     Read 0.
 ===== ============= ====== =====================================================
 
-ID and SCRATCH answer with PREADY in the first access cycle. STATUS and
+ID and SCRATCH answer with PREADY in the first access cycle, except just
+after an APB reset (see Resets). STATUS and
 CONTROL are reached through a handshake with the core domain, and PREADY
 comes 4 to 10 apb_clk cycles later. PSLVERR is 0 for these four registers,
 except as stated under Resets.
@@ -291,10 +311,10 @@ Resets
 
 A reset of one domain leaves the other domain running.
 
-Core reset (rst_n low). From the third clk edge after rst_n falls,
-every wrN_ready, reqN_ready and rspN_valid is low. A transfer taken on one
-of the first three clk edges after rst_n falls is lost, even when rst_n has
-already risen again. The reset empties the whole cache: every row, count,
+Core reset (rst_n low). rst_n must stay low for at least three clk cycles.
+From the third clk edge after rst_n falls, every wrN_ready, reqN_ready and
+rspN_valid is low. A transfer taken on one of the first three clk edges
+after rst_n falls is lost. The reset empties the whole cache: every row, count,
 page, queued beat and answer in flight is lost, and STATUS and CONTROL
 return to 0. After rst_n rises, wrN_ready and reqN_ready rise within 8 clk
 cycles. A transfer offered after rst_n rises and after the third clk edge
@@ -303,15 +323,20 @@ the middle of a row starts that row again from tile 0. With test_mode at 1
 the reset reaches the logic without the synchronizers, and the readies
 again rise within 8 clk cycles after rst_n rises.
 
-APB reset (apb_rst_n low). The APB bridge and SCRATCH return to their reset
+APB reset (apb_rst_n low). apb_rst_n must stay low for at least four
+apb_clk rising edges. The APB bridge and SCRATCH return to their reset
 state, and apb_pready and apb_prdata are 0 while apb_rst_n is low. An
 access in progress is abandoned. A write to STATUS or CONTROL that was in
-progress may or may not take effect. Core traffic is not affected.
+progress may or may not take effect. Core traffic is not affected, and the
+core domain takes no register access while apb_rst_n is low, even without
+apb_clk. An access that starts in the first two apb_clk cycles after
+apb_rst_n rises can take up to two wait states, on ID and SCRATCH too.
 
 APB access during a core reset. An access to STATUS or CONTROL that starts
 while the core domain is in reset ends with PSLVERR and PRDATA 0, and has no
-effect. An access that starts in the 4 apb_clk cycles after rst_n falls can
-instead wait until the core reset ends and then take effect.
+effect. An access that is in progress when rst_n falls, or starts in the 4
+apb_clk cycles after, can instead wait until the core reset ends and then
+take effect.
 
 Error injection
 ---------------

@@ -234,7 +234,9 @@ and chosen after the edge, so rspN_ready, which comes late from its pin,
 reaches only the head's clock gate, its valid flag and the credit.
 
 Each port keeps the last half header that it read. A read of a tile in the
-same half row needs no header macro access. The buffer is cleared when the
+same half row needs no header macro access. A read that needs the header
+SRAM loads the buffer even when it misses, so the next read of the half
+held before takes 10 cycles. The buffer is cleared when the
 port's acquire hits the slot that it holds, and by a core reset. A port can
 read a slot only while it holds a reference, and a slot is reused only
 after every reference is released, so between the last read of an old row
@@ -247,8 +249,11 @@ Each producer's write-port unit at the top holds the beat in its port
 register, computes the segment address, and sends the beat on its write
 bus, which reaches all four banks. Only the addressed bank takes it, into
 that producer's queue. The unit keeps a credit count of WQ_DEPTH for each
-bank queue, and the bank returns a credit when it writes an entry to the
-SRAMs.
+bank queue. The bank returns a credit in the cycle in which it writes an
+entry to the SRAMs, from a register that it loads a cycle ahead, since only
+a read taken into its read command register can hold the write back. The
+loop from a beat to its credit is then four cycles, so at WQ_DEPTH 1 one
+producer can send to the four banks in turn without a stall.
 
 A queue entry takes the write bus on every cycle in which it is the next
 free entry, whether or not a beat is offered, so that its clock gate is
@@ -283,10 +288,21 @@ freed before the producer reports that every beat of the row that it has
 sent has drained from the bank queues. A dead page of an evicted row is
 freed without a check, since no beat of a sealed row is still queued.
 
-The reference count of an acquire and an eviction of the same slot are
-decided in one stage. An eviction does not take a slot that an acquire in
-flight has matched, and an acquire whose slot is evicted in that cycle
-misses.
+A spare page that has fallen more than 8 pages behind the head is revoked,
+one producer at a time, and a returned spare becomes dead and is freed
+when the tail reaches it. A producer that has returned its spare asks for
+the next page only when a beat needs one. Otherwise an idle producer's
+spare would sit in the ring until the tail came near it, and the row that
+it later opened there would be the first to leave.
+
+When the tail page belongs to a sealed row, the allocator marks that row
+for eviction, and the ports' acquires of a marked slot miss from the next
+cycle. Without the mark, fetch units that each release their references in
+bounded time could still keep the counts from being all zero at one
+examination, and the waiting producer would starve. The eviction itself
+waits for a cycle in which the mark is already set and the counts of the
+cycle before were zero with no increment since, so no acquire can raise a
+count in the cycle of the eviction.
 
 Partition ports
 ---------------
@@ -312,7 +328,8 @@ alive               out   1      the bank's reset has ended
 wrK_valid           in    1      producer K's beat for this bank, K = 0 to 3
 wrK_addr            in    9      bank address {row, half}
 wrK_data            in    256    segment
-wr_credit           out   4      one entry of queue K was written (a pulse)
+wr_credit           out   4      queue K's entry is written in this cycle
+                                 (a pulse)
 rd_valid            in    1      read command
 rd_addr             in    9      bank address
 rd_port             in    2      port that the segment is for
@@ -380,7 +397,8 @@ revoke              out   4      producer K must return its spare page
 revoke_ack          in    4      answer to revoke
 revoke_kept         in    4      with revoke_ack: the spare was already used,
                                  and its row_open or page_link came before
-page_wait           out   1      a producer waits for a page
+page_wait           out   1      a producer wants a page and none is free at
+                                 the head
 =================== ===== ====== ===============================================
 
 A producer's rows alternate a parity bit, which starts at 0 after reset.
@@ -472,9 +490,13 @@ flip-flops. Assertion is synchronized too, so every register sees the
 reset on a clock edge. The top's synchronizer has four stages and resets the
 top logic from the fourth. A partition's synchronizer has three stages and
 resets the partition from the third, and its rst_n comes from a flip-flop in
-the top rather than from the pin. That flip-flop makes every level enter and
-leave reset on the same edge, so that no partition leaves reset while the
-top still sends it traffic from before the reset.
+the top rather than from the pin. rst_n must stay low for at least three
+clk cycles. Both the top's first stage and that flip-flop then sample it
+low on at least two edges, so the resets of all levels overlap and no
+partition leaves reset while the top still sends it traffic from before the
+reset. A shorter pulse can be caught by one of them alone, which resets
+the top without the partitions or the reverse and leaves the credits
+between the levels wrong.
 
 ====== ============================== =====================================
 Depth  Top                            Partition

@@ -1,6 +1,6 @@
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -169,7 +169,8 @@
+@@ -176,7 +176,8 @@
  cycles.
  Contention means any of these: another request of the same port still
  being answered, a header read of another port or a header write on the same
@@ -10,31 +10,23 @@
  
  Each bank reads or writes one segment a cycle, so the block moves at most
  four segments a cycle, and a port moves at most one segment a cycle in
-@@ -177,8 +178,11 @@
+@@ -184,9 +185,12 @@
  whose rspN_ready stays high streams one segment a cycle.
  
  A bank gives reads priority over writes. A write waits in its producer's
 -bank queue (one entry in each bank) while reads use the bank. Without
--reads, four producers writing long rows sustain four segments a cycle.
+-reads, one producer writing a long row sustains one segment a cycle, and
+-four producers sustain four segments a cycle.
 +bank queue (one entry in each bank) while reads use the bank, but a write
 +that has waited three cycles behind reads takes the next cycle, and a read
 +for that bank waits one cycle. Under reads and writes that never stop, a
-+bank therefore gives one cycle in four to a write. Without reads, four
-+producers writing long rows sustain four segments a cycle.
++bank therefore gives one cycle in four to a write. Without reads, one
++producer writing a long row sustains one segment a cycle, and four
++producers sustain four segments a cycle.
  
  Ring of pages
  -------------
-@@ -198,7 +202,8 @@
-   is returned and freed.
- * Otherwise (a sealed row with a reference held, or a row whose last beats
-   are still draining) the producer waits, with wrN_ready low, and
--  STATUS.PAGE_WAIT is high while any producer waits.
-+  STATUS.PAGE_WAIT is high while any producer waits. STATUS.RING_FULL is
-+  set by the wait and stays set until it is cleared.
- 
- A row is sealed, and can be acquired, once every beat of it is in the SRAMs
- and its header is in the header SRAMs. This happens a few cycles after the
-@@ -228,7 +233,9 @@
+@@ -243,7 +247,9 @@
                                    first and the read waits a cycle.
  Two ports on one bank             One read waits a cycle. The order is free.
                                    Each port's segments stay in order.
@@ -45,13 +37,13 @@
  Two producers needing pages       Served in producer order 0 to 3 within a
                                    cycle.
  STATUS write-one-to-clear against The bit stays set.
-@@ -265,7 +272,8 @@
- 1     ECC_UNCORR    W1C    A read found an error that it could not correct.
- 2     ROW_CANCEL    W1C    A row was cancelled at the ring's tail.
- 3     PAGE_WAIT     RO     A producer is waiting for a page (live).
+@@ -283,7 +289,8 @@
+                            head (live). This includes the page taken ahead of
+                            need, while wrN_ready can stay high, and the cycles
+                            before an eviction or a return frees a page.
 -4     reserved      RO     Reads 0.
-+4     RING_FULL     W1C    A producer has waited for a page. Set in every
-+                           cycle in which PAGE_WAIT is set.
++4     RING_FULL     W1C    A producer has waited for a page. Set in the cycle
++                           after each cycle in which PAGE_WAIT is set.
  31:5  reserved      RO     Read 0.
  ===== ============= ====== =====================================================
  

@@ -237,8 +237,6 @@ module rrc_bank_tb;
       read_track.delete();
     end else begin
       model_alive = !hold_now;
-      model_credit = '0;
-      model_credit[model_write_source] = write_now && !hold_now;
       model_taken = write_now && armed && !hold_now;
 
       // Output register
@@ -292,6 +290,10 @@ module rrc_bank_tb;
       end
       model_inject_used = model_inject_level && (model_inject_used || write_now);
       model_inject_level = inject_valid;
+
+      // Credit the write that the macros take in the next cycle
+      model_credit = '0;
+      model_credit[model_write_source] = model_write_valid && !model_read_valid && !hold_now;
     end
     model_inject_double = inject_double;
   end

@@ -278,3 +278,55 @@ Found in later work
      - Top bench conflict run (every single header SRAM read takes exactly
        10 cycles), pipeline model; directory route and sign-off (run record
        rrc_directory_entry_register).
+   * - L7
+     - The ring's tail waits until every core has released the oldest row,
+       but an acquire in stage 3 blocked the eviction. One fetch unit that
+       acquires, reads and releases the tail row in a loop, or four units
+       that each hold the row finished last for about 100 cycles, kept
+       the counts from being all zero at an examination, and a producer
+       waited for a page for over 20,000 cycles.
+     - serious
+     - When a producer waits and the tail page belongs to a sealed row, the
+       row is marked for eviction and acquires of it miss from the next
+       cycle. The eviction waits for the mark and for counts that were zero
+       in the cycle before, so it needs no check on acquires in flight.
+       The interface's fetch-unit rules now forbid waiting for any
+       producer's progress.
+     - Top bench tail_livelock run.
+   * - L8
+     - A page taken ahead of need kept the ring position of its grant. A
+       row opened on it long after, by a producer that had stopped or
+       been idle, started next to the tail and was cancelled or evicted
+       before about 60 older rows with no reference.
+     - serious
+     - A spare more than 8 pages behind the head is revoked and becomes a
+       dead page, and the producer asks for its next page only when a beat
+       needs one. A row then starts at most about 8 pages behind the head.
+     - Top bench newest_row run.
+   * - L9
+     - At WQ_DEPTH 1 the credit of a bank queue came back a cycle after the
+       SRAM write, so the loop from a beat to its credit took five cycles
+       against the four banks of the rotation. One producer writing alone
+       took 0.8 segments a cycle, four took 3.2.
+     - serious
+     - The bank loads its credit register a cycle ahead from the beat that
+       the next cycle writes, so the credit arrives in the cycle of the
+       write and still means that the beat is stored.
+     - Top bench write_rate run, bank bench.
+   * - L10
+     - With apb_clk stopped and apb_rst_n low, the APB bridge's request and
+       command registers keep their power-up state, since their reset is
+       synchronous. The core-clock registers could take a write that nobody
+       made, such as an error injection.
+     - serious
+     - The core-clock registers synchronize apb_rst_n into clk and take a
+       request only while it is high.
+     - Top bench apb_held_reset run.
+   * - L11
+     - scan_en was held constant in every sign-off mode, so nothing timed
+       its tree of about 10,000 loads from the last shift edge to the
+       capture edge.
+     - moderate
+     - The capture constraints of every level leave scan_en free and give
+       it an input budget.
+     - Sign-off of every level in capture mode.

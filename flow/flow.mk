@@ -174,9 +174,11 @@ build/rrc_$(1)/results/5_route.odb: build/rrc_$(1)/results/5_1_grt.odb
 $(1)-route: build/rrc_$(1)/results/5_route.odb
 
 # ECO round on the routed database, in a folder of its own
-# Two rounds move clock gates and leaves of the port registers on the
+# Three rounds move clock gates and leaves of the port registers on the
 # extracted wires, and two rounds repair timing, each routed and extracted
-# again before the next. A last touchup mends the hold that repair leaves
+# again before the next. The third clock round was added when the rebuilt
+# bank's second round left one port register 49.8 ps late, alone on a
+# leaf that the balance would move one buffer nearer the root. A last touchup mends the hold that repair leaves
 # and routes again the nets that the router left in violation.
 $(1)_eco_run = $$(call flow_orfs,$(1),build/rrc_$(1)/eco) run RUN_SCRIPT=flow/common/eco.tcl \
   ECO_SKIP_BUFFER_REMOVAL=$$(ECO_SKIP_BUFFER_REMOVAL_$(1)) ECO_SETUP_MEND=$$(ECO_SETUP_MEND_$(1))
@@ -198,8 +200,13 @@ build/rrc_$(1)/eco/results/5_route.odb: build/rrc_$(1)/results/5_route.odb flow/
 	grep -q "^eco: clock database written" build/rrc_$(1)/eco/logs/5_4_eco_clock2.log
 	$$($(1)_eco_run) RUN_LOG_NAME_STEM=5_4_eco_extract2 \
 	  ECO_STEP=extract ECO_ODB=5_3_clock2 ECO_SPEF=5_4_eco_clock2 ECO_LABEL="after clock round 2"
+	$$($(1)_eco_run) RUN_LOG_NAME_STEM=5_4_eco_clock3 ECO_STEP=clock ECO_CLOCK_WINDOW=$$(ECO_CLOCK_WINDOW) \
+	  ECO_ODB=5_3_clock2 ECO_SPEF=5_4_eco_clock2 ECO_OUT=5_3_clock3
+	grep -q "^eco: clock database written" build/rrc_$(1)/eco/logs/5_4_eco_clock3.log
+	$$($(1)_eco_run) RUN_LOG_NAME_STEM=5_4_eco_extract2b \
+	  ECO_STEP=extract ECO_ODB=5_3_clock3 ECO_SPEF=5_4_eco_clock3 ECO_LABEL="after clock round 3"
 	$$($(1)_eco_run) RUN_LOG_NAME_STEM=5_4_eco_repair1 ECO_STEP=repair \
-	  ECO_ODB=5_3_clock2 ECO_SPEF=5_4_eco_clock2 ECO_OUT=5_3_repair1
+	  ECO_ODB=5_3_clock3 ECO_SPEF=5_4_eco_clock3 ECO_OUT=5_3_repair1
 	grep -q "^eco: repair database written" build/rrc_$(1)/eco/logs/5_4_eco_repair1.log
 	$$($(1)_eco_run) RUN_LOG_NAME_STEM=5_4_eco_extract3 \
 	  ECO_STEP=extract ECO_ODB=5_3_repair1 ECO_SPEF=5_4_eco_repair1 ECO_LABEL="after repair round 1"

@@ -10,8 +10,9 @@
 -- The port's header buffer is looked up in stage 2 and loaded from the macro
 -- data in stage 3. A read that took the macro registers its entry in its
 -- first cycle in stage 3 and issues no segment in that cycle.
--- Tail examination runs in stage 2 and does not evict a slot that an acquire
--- in stage 2 matches in that cycle, whether or not the acquire moves on.
+-- Tail examination runs in the cycle of the stage 2 decisions. An acquire in
+-- stage 2 tests the eviction mark that the cycle starts with, so an acquire
+-- in the cycle that sets the mark can still hit.
 -- A header macro write takes the macro before any read in that cycle, and
 -- port 0 reads before port 1.
 -- Stage 3 issues one segment or one answer a cycle for each port, and only
@@ -31,6 +32,7 @@ const
   RSP_DEPTH : 2;
   WQ_DEPTH  : 1;
   OUTSTANDING : 2;
+  IDLE_WAIT : 2;
   NO_TAG    : TAGS;
   NO_PAGE   : PAGES;
   NO_SLOT   : SLOTS;
@@ -168,6 +170,10 @@ var
   bank     : array [BankId] of BankState;
   writer   : WriterState;
   paired   : boolean;
+  marked   : boolean;
+  markSlot : SlotId;
+  quiet    : boolean;
+  idleWait : 0..IDLE_WAIT;
 
 -- Row layout: tile 0 is segments 0 and 1 (half 0), tile 1 is segment 2
 -- (half 1). Segment i of a page is in bank i mod 2.
@@ -187,10 +193,14 @@ begin
   return s % BANKS;
 end;
 
-function Acquires(p : PortId; s : SlotId) : boolean;
+function Marked(s : SlotId) : boolean;
 begin
-  return port[p].stage2.op = ACQUIRE & slots[s].status = SEALED
-         & slots[s].tag = port[p].stage2.tag;
+  return marked & markSlot = s;
+end;
+
+function Unreferenced(s : SlotId) : boolean;
+begin
+  return forall p : PortId do slots[s].count[p] = 0 end;
 end;
 
 function Match(t : TagId) : SlotRef;
@@ -353,6 +363,10 @@ begin
   end;
   writer.stored := false;
   writer.waiting := false;
+  marked := false;
+  undefine markSlot;
+  undefine quiet;
+  idleWait := 0;
 end;
 end;
 
@@ -387,6 +401,9 @@ var
   seg       : SegId;
   b         : BankId;
   evict     : SlotRef;
+  candidate : SlotRef;
+  was       : SlotRef;
+  hit       : array [SlotId] of boolean;
   wrote     : array [BankId] of boolean;
   headerWrite : array [Half] of boolean;
 begin
@@ -562,13 +579,19 @@ begin
   end;
 
   -- tail examination for a writer that waits for a page
+  candidate := NO_SLOT;
   evict := NO_SLOT;
   if writer.phase = IDLE & writer.waiting & freePages = 0 then
     s := pageRow[tail];
-    if s != NO_SLOT & slots[s].status = SEALED
-       & forall p : PortId do slots[s].count[p] = 0 & !Acquires(p, s) end then
-      evict := s;
+    if s != NO_SLOT & slots[s].status = SEALED then
+      candidate := s;
+      if Marked(s) & quiet then
+        evict := s;
+      end;
     end;
+  end;
+  for ss : SlotId do
+    hit[ss] := false;
   end;
 
   -- stage 2 decisions
@@ -586,14 +609,18 @@ begin
           t3.slot := 0;
           if s = NO_SLOT then
             t3.outcome := MISS;
+          elsif Marked(s) then
+            t3.outcome := MISS;
           elsif slots[s].count[p] = 1 then
             t3.outcome := MISS_FULL;
           else
+            assert !Marked(s) "acquire hit a marked slot";
             assert s != evict "hit on a slot evicted in the same cycle";
             t3.outcome := HIT;
             t3.slot := s;
             t3.tag := r.tag;
             nextSlots[s].count[p] := 1;
+            hit[s] := true;
             if port[p].buffer.valid & port[p].buffer.slot = s then
               undefine next[p].buffer;
               next[p].buffer.valid := false;
@@ -824,6 +851,38 @@ begin
         freePages := freePages - 1;
       end;
     end;
+  end;
+
+  -- Count the cycles in which the waiting writer finds the tail row without
+  -- a reference and still does not get it. Fetch units that release and
+  -- acquire again in turn could keep such cycles coming without the mark.
+  if candidate != NO_SLOT & Unreferenced(candidate) & evict = NO_SLOT then
+    assert idleWait < IDLE_WAIT "writer starved with the tail row unreferenced";
+    idleWait := idleWait + 1;
+  end;
+
+  -- eviction mark
+  was := NO_SLOT;
+  if marked then
+    was := markSlot;
+  end;
+  if evict != NO_SLOT then
+    marked := false;
+    undefine markSlot;
+  elsif candidate != NO_SLOT & !marked then
+    marked := true;
+    markSlot := candidate;
+  end;
+  if was != NO_SLOT & !Marked(was) then
+    assert evict = was "mark cleared without its eviction";
+  end;
+
+  -- tail row's counts and hits of this cycle, for the next examination
+  if writer.waiting then
+    quiet := Unreferenced(pageRow[tail]) & !hit[pageRow[tail]];
+  else
+    undefine quiet;
+    idleWait := 0;
   end;
 
   for p : PortId do

@@ -119,7 +119,7 @@ type
     slot   : SlotId;
   end;
 
-  TailCase : enum { WAIT, EVICT, CANCEL_ROW, RETURN_SPARE };
+  TailCase : enum { WAIT, EVICT, CANCEL_ROW };
 
 var
   producer     : array [ProducerId] of ProducerState;
@@ -184,6 +184,20 @@ begin
   return exists p : PageId do
     pages[p].status = PAGE_SPARE & pages[p].owner = k
   end;
+end;
+
+-- A beat needs a page when it starts a row or fills the first page of a
+-- two-page row.
+function Needs(k : ProducerId) : boolean;
+begin
+  return producer[k].current = NO_ROW
+         | (producer[k].current = WRITING & producer[k].pages = 2
+            & producer[k].beats = 1 & !producer[k].linked);
+end;
+
+function RowPages(k : ProducerId) : 1..2;
+begin
+  if k < LONG_ROWS then return 2; else return 1; end;
 end;
 
 function Next(p : PageId) : PageId;
@@ -285,6 +299,21 @@ begin
 end;
 
 -- Directory actions
+
+-- Free dead pages as soon as the tail reaches them, since a step of its own
+-- would only add states in which a dead page waits. A stale beat that lands
+-- on a freed page is caught by the owner check.
+procedure Sweep();
+begin
+  while pages[tail].status = PAGE_DEAD & freeCount < PAGES do
+    memory[tail][0] := NO_DATA;
+    memory[tail][1] := NO_DATA;
+    undefine pages[tail];
+    pages[tail].status := PAGE_FREE;
+    tail := Next(tail);
+    freeCount := freeCount + 1;
+  end;
+end;
 
 procedure KillRow(s : SlotId; status : PageStatus);
 begin
@@ -434,6 +463,7 @@ begin
     FreeSlot(s);
     cancelled[k][0] := cancelled[k][1];
     cancelled[k][1] := NO_SLOT;
+    Sweep();
 
   case REVOKE_ACK:
     assert revokePage != NO_PAGE "unexpected revoke_ack";
@@ -444,9 +474,9 @@ begin
     else
       assert pages[p].status = PAGE_SPARE & pages[p].owner = k
         "revoke_ack for a page that is not a spare";
-      assert p = tail "returned spare is not at the tail";
       undefine pages[p];
       pages[p].status := PAGE_DEAD;
+      Sweep();
     end;
     revokePage := NO_PAGE;
 
@@ -465,10 +495,6 @@ begin
     elsif slots[s].status = OPEN & DownRoom(slots[s].producer) >= 1 then
       return CANCEL_ROW;
     end;
-  case PAGE_SPARE:
-    if DownRoom(pages[tail].owner) >= 1 then
-      return RETURN_SPARE;
-    end;
   else
   end;
   return WAIT;
@@ -485,6 +511,7 @@ begin
   tagLive[slots[s].tag] := false;
   undefine tagRow[slots[s].tag];
   FreeSlot(s);
+  Sweep();
 end;
 
 procedure Cancel(s : SlotId);
@@ -577,16 +604,17 @@ end;
 ruleset k : ProducerId do
 
   rule "raise page_req"
-    producer[k].spare = NO_PAGE & !producer[k].requesting & UpRoom(k) >= 1 & Budget(1)
+    producer[k].spare = NO_PAGE & !producer[k].requesting & Needs(k)
+    & UpRoom(k) >= 1 & Budget(1)
   ==>
   begin
     Request(k);
   end;
 
-  ruleset t : TagId; size : 1..2 do
+  ruleset t : TagId do
     rule "open row"
       producer[k].current = NO_ROW & producer[k].spare != NO_PAGE
-      & !tagLive[t] & UpRoom(k) >= 2 & Budget(2) & (size = 1 | k < LONG_ROWS)
+      & !tagLive[t] & UpRoom(k) >= 2 & Budget(2)
     ==>
     var m : UpMessage;
     begin
@@ -595,7 +623,7 @@ ruleset k : ProducerId do
         w.up.old := w.up.count;
         w.down.old := w.down.count;
         w.current := WRITING;
-        w.pages := size;
+        w.pages := RowPages(k);
         w.beats := 0;
         w.page := w.spare;
         w.linked := false;
@@ -753,7 +781,6 @@ ruleset k : ProducerId do
       if producer[k].spare != NO_PAGE then
         producer[k].spare := NO_PAGE;
         SendAck(k, false);
-        Request(k);
       else
         SendAck(k, true);
       end;
@@ -795,26 +822,23 @@ ruleset k : ProducerId do
       Evict(pages[tail].slot);
     case CANCEL_ROW:
       Cancel(pages[tail].slot);
-    case RETURN_SPARE:
-      revokePage := tail;
-      SendDownKind(pages[tail].owner, REVOKE, 0, 0);
     end;
   end;
 
 end;
 
-rule "free tail page"
-  pages[tail].status = PAGE_DEAD
-==>
-begin
-  -- Forget what the page held. A stale beat that lands later is caught by
-  -- the owner check.
-  memory[tail][0] := NO_DATA;
-  memory[tail][1] := NO_DATA;
-  undefine pages[tail];
-  pages[tail].status := PAGE_FREE;
-  tail := Next(tail);
-  freeCount := freeCount + 1;
+-- The directory may take back any unused spare, not only one more than
+-- 8 pages behind the head, which a ring of 3 pages cannot show. This also
+-- covers the spare at the tail.
+ruleset p : PageId do
+  rule "revoke spare"
+    pages[p].status = PAGE_SPARE & revokePage = NO_PAGE
+    & DownRoom(pages[p].owner) >= 1 & Budget(1)
+  ==>
+  begin
+    revokePage := p;
+    SendDownKind(pages[p].owner, REVOKE, 0, 0);
+  end;
 end;
 
 -- Fetch units

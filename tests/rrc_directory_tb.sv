@@ -13,6 +13,16 @@ module rrc_directory_tb;
   localparam int NONE = -1;
   localparam int FAR = 1 << 30;
 
+  // A spare more than SPARE_AGE pages behind the head is revoked. The ring takes one revoke per
+  // five cycles here (the units answer in four), so four stale spares are all revoked well
+  // within STALE_LIMIT cycles.
+  localparam int SPARE_AGE = 8;
+  localparam int STALE_LIMIT = 24;
+
+  // The fetch units of the tests release within a few hundred cycles, so a producer that waits
+  // longer than WAIT_LIMIT cycles for a page finds the ring stuck
+  localparam int WAIT_LIMIT = 2000;
+
   // Row states of the bench
   localparam int ROW_QUEUED = 0;
   localparam int ROW_WRITING = 1;
@@ -115,9 +125,9 @@ module rrc_directory_tb;
   int row_drained_edge [MAX_ROWS];
   int row_slot_seen [MAX_ROWS];
   int row_refs [MAX_ROWS][4];
-  int row_zero_since [MAX_ROWS];
   int row_gone_edge [MAX_ROWS];
-  int row_evicted_edge [MAX_ROWS];
+  int row_mark_edge [MAX_ROWS];
+  int row_marked_edge [MAX_ROWS];
   int tag_row [int];
   int next_tag = 16'h1000;
 
@@ -157,9 +167,9 @@ module rrc_directory_tb;
     row_cancel_edge[r] = FAR;
     row_drained_edge[r] = FAR;
     row_slot_seen[r] = NONE;
-    row_zero_since[r] = FAR;
     row_gone_edge[r] = FAR;
-    row_evicted_edge[r] = FAR;
+    row_mark_edge[r] = FAR;
+    row_marked_edge[r] = FAR;
     for (int p = 0; p < 4; p++) begin
       row_refs[r][p] = 0;
     end
@@ -198,10 +208,17 @@ module rrc_directory_tb;
   int cancels_finished = 0;
   int revokes_returned = 0;
   int revokes_kept = 0;
+  int revokes_stale = 0;
+  int marked_rows = 0;
+  int marked_misses = 0;
   int drains = 0;
   int wait_cycles_seen = 0;
+  int page_wait_run = 0;
+  int page_wait_longest = 0;
   int due_blocks = 0;
-  bit page_wait_at [MAX_EDGES];
+  bit grant_at [MAX_EDGES];
+  bit revoke_at [MAX_EDGES];
+  bit drain_at [MAX_EDGES];
   logic [3:0] page_req_at [MAX_EDGES];
   int reset_edge = FAR;
   int reclaim_check_row [$];
@@ -216,6 +233,7 @@ module rrc_directory_tb;
   int  producer_offset [4];
   bit  producer_spare_valid [4];
   int  producer_spare [4];
+  bit  producer_returned [4];
   int  producer_finished [4];
   int  producer_store_at [4];
   int  producer_drain_rows [4][$];
@@ -233,6 +251,9 @@ module rrc_directory_tb;
   int  producer_open_step [4];
   int  producer_use_edge [4];
   int  producer_grant_edge [4];
+  int  producer_grant_page [4];
+  int  producer_revoke_edge [4];
+  int  producer_stale_cycles [4];
   int  producer_gap [4];
   int  producer_store_delay [4];
   int  producer_drain_delay [4];
@@ -339,6 +360,7 @@ module rrc_directory_tb;
       producer_queue[k].delete();
       producer_row[k] = NONE;
       producer_spare_valid[k] = 1'b0;
+      producer_returned[k] = 1'b0;
       producer_finished[k] = NONE;
       producer_drain_rows[k].delete();
       producer_drain_at[k].delete();
@@ -347,6 +369,9 @@ module rrc_directory_tb;
       producer_open_step[k] = NONE;
       producer_use_edge[k] = NONE;
       producer_grant_edge[k] = NONE;
+      producer_grant_page[k] = NONE;
+      producer_revoke_edge[k] = NONE;
+      producer_stale_cycles[k] = 0;
       sent_hdr_tile[k] = 0;
       sent_hdr_start[k] = 0;
       sent_hdr_length[k] = 0;
@@ -382,6 +407,7 @@ module rrc_directory_tb;
     hdr_event_row.delete();
     hdr_event_tile.delete();
     hdr_event_edge.delete();
+    last_revoke_edge = NONE;
     reclaim_check_row.delete();
     reclaim_check_edge.delete();
   endtask
@@ -454,14 +480,31 @@ module rrc_directory_tb;
     end
   endtask
 
-  // An acquire may miss on a sealed row only if an eviction could have taken it
-  function automatic bit eviction_possible(input int r, input int last_edge);
-    if (row_zero_since[r] == FAR) return 1'b0;
-    for (int x = row_zero_since[r] + 1; x <= last_edge && x < MAX_EDGES; x++) begin
-      if (page_wait_at[x]) return 1'b1;
+  // Follow the ring's eviction marks. While a producer waits no page is free, so the tail is the
+  // head page, which the bench knows. A sealed row on that page may be marked from the edge that
+  // shows the wait; it is surely marked when the page was also the head in the cycle before (no
+  // grant at the last edge) and no revoke or drain could hold the examination. An acquire tests
+  // the mark in its last stage 3 cycle, the one before its stage edge, and may miss from the
+  // first edge on and must miss from the second, since a mark ends only with the eviction.
+  function automatic bit examination_held(input int n);
+    for (int x = n - 4; x <= n - 1; x++) begin
+      if (x >= 0 && (revoke_at[x] || drain_at[x])) return 1'b1;
     end
     return 1'b0;
   endfunction
+
+  task automatic observe_marks(input int n, input int head_before);
+    int r;
+    if (!page_wait) return;
+    r = page_row[head_before];
+    if (r == NONE || row_state[r] != ROW_STORED || row_seal_edge[r] > n - 1 || row_gone_edge[r] != FAR) return;
+    if (row_mark_edge[r] == FAR) row_mark_edge[r] = n;
+    if (row_marked_edge[r] == FAR && !grant_at[n - 1] && !examination_held(n)) begin
+      row_marked_edge[r] = n;
+      marked_rows++;
+      if (trace) $display("  trace: edge %0d row %0d marked on page %0d", n, r, head_before);
+    end
+  endtask
 
   // Work out the answer that a request should get, at its first answer
   task automatic expect_first(input int id, input int p, input int n);
@@ -481,9 +524,8 @@ module rrc_directory_tb;
         request_result_slot[id] = 0;
         if (r != NONE) begin
           sealed_at_match = row_seal_edge[r] <= request_pop[id] - 1
-                            && row_evicted_edge[r] > request_pop[id] - 1
                             && row_gone_edge[r] - 2 > request_pop[id] - 1;
-          if (sealed_at_match && row_gone_edge[r] - 2 > stage) begin
+          if (sealed_at_match && row_gone_edge[r] - 2 > stage && row_marked_edge[r] > stage - 1) begin
             if (row_refs[r][p] == MAX_REFS) begin
               request_error[id] = 1;
             end else begin
@@ -601,12 +643,23 @@ module rrc_directory_tb;
                  row_stored_edge[r], row_written_edge[r][0], row_written_edge[r][1], row_seal_edge[r]);
       end
 
-      // Allow the miss of a sealed row that an eviction may have taken
-      if (request_op[id] == int'(OP_ACQUIRE) && request_kind[id] == int'(KIND_HIT)
-          && kind == int'(KIND_MISS) && error == 1'b0 && eviction_possible(r, stage)) begin
+      // Allow the miss of a sealed row that the ring may have marked by then; the mark is then
+      // certain from this stage on
+      if (request_op[id] == int'(OP_ACQUIRE) && r != NONE
+          && (request_kind[id] == int'(KIND_HIT) || request_error[id] == 1)
+          && kind == int'(KIND_MISS) && error == 1'b0 && row_mark_edge[r] <= stage - 1) begin
         request_kind[id] = int'(KIND_MISS);
         request_result_slot[id] = 0;
-        row_evicted_edge[r] = stage;
+        request_error[id] = 0;
+        if (row_marked_edge[r] > stage - 1) row_marked_edge[r] = stage - 1;
+      end
+      if (request_op[id] == int'(OP_ACQUIRE) && r != NONE && kind == int'(KIND_HIT) && row_marked_edge[r] <= stage - 1) begin
+        fail($sformatf("acquire of row %0d hit in stage 3 at edge %0d, after the ring marked it at edge %0d",
+                       r, stage - 1, row_marked_edge[r]));
+      end
+      if (request_op[id] == int'(OP_ACQUIRE) && r != NONE && kind == int'(KIND_MISS) && row_mark_edge[r] <= stage - 1
+          && row_gone_edge[r] - 2 > stage) begin
+        marked_misses++;
       end
 
       // Learn the slot of a row at its first hit
@@ -652,7 +705,6 @@ module rrc_directory_tb;
       if (kind == int'(KIND_HIT)) begin
         if (row_gone_edge[r] - 2 <= stage) fail($sformatf("hit on row %0d after its pages were reused", r));
         row_refs[r][p]++;
-        row_zero_since[r] = FAR;
         hits++;
       end else if (kind == int'(KIND_MISS)) begin
         misses++;
@@ -660,7 +712,6 @@ module rrc_directory_tb;
       if (request_op[id] == int'(OP_ACQUIRE) && error) saturations++;
       if (kind == int'(KIND_RELEASE) && !error) begin
         row_refs[r][p]--;
-        if (total_refs(r) == 0) row_zero_since[r] = stage;
       end
       if (kind == int'(KIND_RELEASE) && error) over_releases++;
     end
@@ -679,8 +730,9 @@ module rrc_directory_tb;
     if (page != expected_head) fail($sformatf("grant of page %0d, ring head is %0d", page, expected_head));
     expected_head = (expected_head + 1) % 64;
     if (page_spare_of[page] != NONE) fail($sformatf("page %0d granted while producer %0d holds it", page, page_spare_of[page]));
-    if (page_return_edge[page] != NONE && n < page_return_edge[page] + 2) begin
-      fail($sformatf("returned page %0d granted before its revoke_ack arrived", page));
+    // A returned page turns dead with the revoke_ack and is freed only as the tail passes it
+    if (page_return_edge[page] != NONE && n < page_return_edge[page] + 3) begin
+      fail($sformatf("returned page %0d granted before the tail could pass it", page));
     end
     page_return_edge[page] = NONE;
     r = page_row[page];
@@ -693,6 +745,7 @@ module rrc_directory_tb;
         default: begin
           if (row_gone_edge[r] == FAR) begin
             if (row_seal_edge[r] > n - 2) fail($sformatf("row %0d evicted before it was sealed", r));
+            if (row_mark_edge[r] > n - 3) fail($sformatf("row %0d evicted without a mark at the ring's tail", r));
             row_gone_edge[r] = n;
             evictions++;
             reclaim_check_row.push_back(r);
@@ -705,6 +758,55 @@ module rrc_directory_tb;
     page_spare_of[page] = k;
     page_granted_at[page] = n;
     page_grants[page]++;
+    grant_at[n] = 1'b1;
+    producer_grant_edge[k] = n;
+    producer_grant_page[k] = page;
+  endtask
+
+  // Ring view of producer k's spare in cycle c: granted by then, not yet used and not revoked
+  function automatic bit spare_held(input int k, input int c);
+    int g;
+    g = producer_grant_edge[k];
+    if (g == NONE || g > c) return 1'b0;
+    if (producer_use_edge[k] > g && producer_use_edge[k] <= c) return 1'b0;
+    if (producer_revoke_edge[k] >= g && producer_revoke_edge[k] <= c) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic int spare_age(input int k, input int head);
+    return (head - producer_grant_page[k] + 64) % 64;
+  endfunction
+
+  // A revoke takes either a stale spare, lowest producer first, or the spare on the tail page
+  // while a producer waits, and never two at once
+  int last_revoke_edge = NONE;
+
+  task automatic check_revoke(input int k, input int n, input int head_before);
+    int age;
+    bit at_tail;
+    if (producer_grant_edge[k] == NONE || producer_grant_edge[k] > n - 1) begin
+      fail($sformatf("revoke to producer %0d, which holds no spare", k));
+    end
+    if (last_revoke_edge != NONE && n - last_revoke_edge < 5) begin
+      fail($sformatf("revoke to producer %0d while the revoke of edge %0d is pending", k, last_revoke_edge));
+    end
+    age = spare_age(k, head_before);
+    at_tail = page_wait && producer_grant_page[k] == head_before;
+    if (!at_tail && age <= SPARE_AGE) begin
+      fail($sformatf("revoke of producer %0d's page %0d, %0d pages behind the head and not at the tail",
+                     k, producer_grant_page[k], age));
+    end
+    if (!at_tail) begin
+      revokes_stale++;
+      for (int j = 0; j < k; j++) begin
+        if (spare_held(j, n - 1) && spare_age(j, head_before) > SPARE_AGE) begin
+          fail($sformatf("stale spare of producer %0d revoked before the one of producer %0d", k, j));
+        end
+      end
+    end
+    producer_revoke_edge[k] = n;
+    last_revoke_edge = n;
+    revoke_at[n] = 1'b1;
   endtask
 
   // Find the row that a cancel names
@@ -756,7 +858,6 @@ module rrc_directory_tb;
         if (row_written_edge[r][1] > latest) latest = row_written_edge[r][1];
         if (row_close_edge[r] > latest) latest = row_close_edge[r];
         row_seal_edge[r] = latest + 1;
-        if (total_refs(r) == 0) row_zero_since[r] = row_seal_edge[r];
       end
     end
   endtask
@@ -792,6 +893,7 @@ module rrc_directory_tb;
         page_spare_of[producer_spare[k]] = NONE;
         page_return_edge[producer_spare[k]] = n + UP;
         producer_spare_valid[k] = 1'b0;
+        producer_returned[k] = 1'b1;
         revokes_returned++;
       end else begin
         revokes_kept++;
@@ -817,11 +919,18 @@ module rrc_directory_tb;
       void'(producer_drain_at[k].pop_front());
       message_cancel_drained[k] = 1'b1;
       row_drained_edge[r] = n + UP;
+      drain_at[n + UP] = 1'b1;
       drains++;
     end
 
     // Write one beat when the model allows it
     move = producer_enabled[k] && !producer_pause[k] && ($urandom_range(99) >= producer_gap[k]);
+
+    // A unit that gave its spare back asks again only for a beat that needs a page
+    if (move && producer_row[k] == NONE && producer_queue[k].size() > 0 && !producer_no_start[k]
+        && !producer_spare_valid[k]) begin
+      producer_returned[k] = 1'b0;
+    end
     if (move && producer_row[k] == NONE && producer_queue[k].size() > 0 && producer_spare_valid[k]
         && !producer_no_start[k]) begin
       r = producer_queue[k].pop_front();
@@ -864,6 +973,7 @@ module rrc_directory_tb;
         row_page_count[r]++;
         message_page_link[k] = 1'b1;
       end else begin
+        if (!producer_no_link[k]) producer_returned[k] = 1'b0;
         move = 1'b0;
       end
     end
@@ -895,7 +1005,8 @@ module rrc_directory_tb;
         end
       end
     end
-    message_page_req[k] = producer_enabled[k] && !producer_spare_valid[k] && !producer_no_request[k];
+    message_page_req[k] = producer_enabled[k] && !producer_spare_valid[k] && !producer_no_request[k]
+                          && !producer_returned[k];
   endtask
 
   // ---------------------------------------------------------------- one cycle
@@ -904,6 +1015,7 @@ module rrc_directory_tb;
     int found;
     int address;
     int id;
+    int head_before;
     logic [255:0] word;
     logic [63:0] down;
     n = edge_count;
@@ -911,7 +1023,6 @@ module rrc_directory_tb;
 
     // Outputs of edge n
     check_idle_outputs();
-    page_wait_at[n] = page_wait;
     if (page_wait && n > 0 && page_req_at[n - 1] == 4'd0) fail("page_wait without a page request");
     if (reset_edge != FAR && n >= reset_edge + 2 && (alive || |{req_credit, rsp_valid, rd_valid, page_grant, cancel, revoke})) begin
       fail("an output is active in reset");
@@ -953,15 +1064,17 @@ module rrc_directory_tb;
         end
       end
 
-      // Page grants, cancels and revokes
+      // Marks, page grants, cancels and revokes, against the head of the cycle before
+      head_before = expected_head;
+      observe_marks(n, head_before);
       for (int k = 0; k < 4; k++) begin
         if (page_grant[k]) begin
           observe_grant(k, n, page_id[6*k +: 6]);
-          producer_grant_edge[k] = n;
         end
         if (revoke[k] && producer_use_edge[k] > producer_grant_edge[k] && producer_use_edge[k] <= n - 1) begin
           fail($sformatf("revoke to producer %0d after its spare was used at edge %0d", k, producer_use_edge[k]));
         end
+        if (revoke[k]) check_revoke(k, n, head_before);
         if (trace && (revoke[k] || cancel[k] || page_grant[k])) begin
           $display("  trace: edge %0d producer %0d grant %0d page %0d cancel %0d revoke %0d", n, k, page_grant[k],
                    page_id[6*k +: 6], cancel[k], revoke[k]);
@@ -971,6 +1084,9 @@ module rrc_directory_tb;
           if (id == NONE) fail($sformatf("cancel of producer %0d names no row", k));
           if (row_cancel_edge[id] != FAR) fail($sformatf("row %0d cancelled twice", id));
           if (row_last_tile_edge[id] <= n - 1) fail($sformatf("row %0d cancelled after its last tile arrived", id));
+          if (!page_wait || page_row[head_before] != id) begin
+            fail($sformatf("row %0d cancelled while the ring's tail, page %0d, is not one of its pages", id, head_before));
+          end
           row_cancel_edge[id] = n;
           for (int h = 0; h < 2; h++) begin
             if (write_pending_row[k][h] == id) write_pending_row[k][h] = NONE;
@@ -978,6 +1094,22 @@ module rrc_directory_tb;
         end
       end
       if (page_wait) wait_cycles_seen++;
+      page_wait_run = page_wait ? page_wait_run + 1 : 0;
+      if (page_wait_run > page_wait_longest) page_wait_longest = page_wait_run;
+      if (page_wait_run > WAIT_LIMIT) fail($sformatf("a producer waited for a page for %0d cycles", WAIT_LIMIT));
+
+      // Stale spares are revoked in bounded time
+      for (int k = 0; k < 4; k++) begin
+        if (spare_held(k, n) && spare_age(k, expected_head) > SPARE_AGE) begin
+          producer_stale_cycles[k]++;
+          if (producer_stale_cycles[k] > STALE_LIMIT) begin
+            fail($sformatf("producer %0d's spare page %0d more than %0d pages behind the head for %0d cycles without a revoke",
+                           k, producer_grant_page[k], SPARE_AGE, STALE_LIMIT));
+          end
+        end else begin
+          producer_stale_cycles[k] = 0;
+        end
+      end
 
       // Reclaimed rows: every reference was released before the eviction
       while (reclaim_check_edge.size() > 0 && reclaim_check_edge[0] <= n) begin
@@ -1660,13 +1792,19 @@ module rrc_directory_tb;
     end
   endtask
 
-  // Let only producer 0 ask for pages: the others finish their rows and idle with a spare
+  // A producer is idle once its rows are done and it holds a spare or has given its spare back
+  function automatic bit producer_idle(input int k);
+    return producer_row[k] == NONE && producer_finished[k] == NONE
+           && (producer_spare_valid[k] || producer_returned[k]);
+  endfunction
+
+  // Let only producer 0 ask for pages: the others finish their rows and idle
   task automatic quiet_producers();
     for (int k = 1; k < 4; k++) begin
       producer_no_start[k] = 1'b1;
     end
     for (int k = 1; k < 4; k++) begin
-      while (!producer_spare_valid[k] || producer_row[k] != NONE || producer_finished[k] != NONE) begin
+      while (!producer_idle(k)) begin
         @(step_done);
         if (edge_count > MAX_EDGES - 100) fail("producers never went idle");
       end
@@ -2215,19 +2353,19 @@ module rrc_directory_tb;
       producer_no_start[j] = (j != k);
     end
     for (int j = 0; j < 4; j++) begin
-      while (j != k && !producer_no_request[j] && (!producer_spare_valid[j] || producer_row[j] != NONE)) begin
+      while (j != k && !producer_no_request[j] && !producer_idle(j)) begin
         @(step_done);
         if (edge_count > MAX_EDGES - 100) fail("producers never went idle");
       end
     end
     waited = 0;
     forever begin
-      while (!producer_spare_valid[k] || producer_row[k] != NONE) begin
+      while (!producer_idle(k)) begin
         @(step_done);
         waited++;
         if (waited > 8000) fail($sformatf("producer %0d never reached page %0d", k, page));
       end
-      if (producer_spare[k] == page) break;
+      if (producer_spare_valid[k] && producer_spare[k] == page) break;
       r = new_row(k, 0);
       producer_queue[k].push_back(r);
       while (producer_row[k] != r) @(step_done);
@@ -2383,8 +2521,12 @@ module rrc_directory_tb;
     $display("counts: beats %0d rows %0d hits %0d misses %0d segments %0d saturated %0d over-released %0d grants %0d",
              producer_beats[0] + producer_beats[1] + producer_beats[2] + producer_beats[3], row_total,
              hits, misses, segments, saturations, over_releases, grant_count);
-    $display("counts: evictions %0d cancels %0d+%0d drains %0d revokes %0d returned %0d kept, page_wait cycles %0d",
-             evictions, cancels_writing, cancels_finished, drains, revokes_returned, revokes_kept, wait_cycles_seen);
+    $display("counts: evictions %0d cancels %0d+%0d drains %0d revokes %0d returned %0d kept, page_wait cycles %0d, longest %0d",
+             evictions, cancels_writing, cancels_finished, drains, revokes_returned, revokes_kept, wait_cycles_seen,
+             page_wait_longest);
+    $display("counts: stale revokes %0d, rows surely marked %0d, acquire misses on marked rows %0d",
+             revokes_stale, marked_rows, marked_misses);
+    $display("test %s done at edge %0d", test_name, edge_count);
     $display("BENCH PASS");
     $finish;
   end

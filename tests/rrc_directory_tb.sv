@@ -1811,6 +1811,90 @@ module rrc_directory_tb;
     end
   endtask
 
+  // Producer k writes a one-page row if it holds no spare, then idles, paused, with a spare
+  task automatic take_spare(input int k);
+    int waited;
+    if (!producer_spare_valid[k]) begin
+      producer_queue[k].push_back(new_row(k, 0));
+      producer_pause[k] = 1'b0;
+    end
+    waited = 0;
+    while (!(producer_idle(k) && producer_spare_valid[k] && producer_queue[k].size() == 0)) begin
+      @(step_done);
+      waited++;
+      if (waited > 4000) fail($sformatf("producer %0d never idled with a spare", k));
+    end
+    producer_pause[k] = 1'b1;
+  endtask
+
+  // Port p acquires every sealed row that the ring has not yet marked. Eight cycles after the
+  // mark it acquires the row again, which must miss, and releases it. A producer still waits for
+  // the row's page, so the page must come back within RELEASE_LIMIT edges of the edge at which
+  // the release lowers the count, four edges before its answer.
+  localparam int RELEASE_LIMIT = 8;
+
+  task automatic hold_across_marks(input int p, output int held, output logic [63:0] slots, output int slowest);
+    int rows [$];
+    int acquires [$];
+    int releases [$];
+    int released [$];
+    int seconds [$];
+    int r;
+    int id;
+    int start;
+    int delay;
+    held = 0;
+    slots = '0;
+    slowest = 0;
+    start = edge_count;
+
+    // Acquire every sealed row not yet marked
+    for (r = 0; r < row_total; r++) begin
+      if (row_state[r] == ROW_STORED && row_seal_edge[r] <= edge_count && row_gone_edge[r] == FAR
+          && row_mark_edge[r] == FAR) begin
+        rows.push_back(r);
+        acquires.push_back(send(p, int'(OP_ACQUIRE), row_tag_value[r], 0, 0, 1'b0));
+      end
+    end
+
+    // Acquire again and release eight cycles after each mark
+    while (rows.size() > 0) begin
+      @(step_done);
+      if (edge_count > start + 20000) fail($sformatf("%0d held rows never marked", rows.size()));
+      for (int i = rows.size() - 1; i >= 0; i--) begin
+        r = rows[i];
+        if (request_answers[acquires[i]] > 0 && row_marked_edge[r] != FAR && edge_count >= row_marked_edge[r] + 8) begin
+          if (request_kind[acquires[i]] == int'(KIND_HIT)) begin
+            seconds.push_back(send(p, int'(OP_ACQUIRE), row_tag_value[r], 0, 0, 1'b0));
+            id = send(p, int'(OP_RELEASE), 0, request_result_slot[acquires[i]], 0, 1'b0);
+            released.push_back(r);
+            releases.push_back(id);
+            slots[request_result_slot[acquires[i]]] = 1'b1;
+            held++;
+          end
+          rows.delete(i);
+          acquires.delete(i);
+        end
+      end
+    end
+    wait_port(p, 2000);
+    foreach (seconds[i]) begin
+      if (request_kind[seconds[i]] != int'(KIND_MISS)) fail($sformatf("acquire of marked row %0d did not miss", released[i]));
+    end
+
+    // Wait for the last eviction, then time every one from its release
+    if (held == 0) fail("no row held across its mark");
+    while (row_gone_edge[released[released.size() - 1]] == FAR) begin
+      @(step_done);
+      if (edge_count > start + 24000) fail("last released row never evicted");
+    end
+    foreach (released[i]) begin
+      delay = row_gone_edge[released[i]] - (request_first_edge[releases[i]] - 4);
+      if (delay > slowest) slowest = delay;
+      if (delay > RELEASE_LIMIT) fail($sformatf("row %0d evicted %0d edges after its release", released[i], delay));
+    end
+  endtask
+
   // Fill the ring and let it evict, wait and revoke
   task automatic test_ring();
     int first;
@@ -1832,6 +1916,11 @@ module rrc_directory_tb;
     int race_hits;
     int race_misses;
     int since;
+    int kept_before;
+    int returned_before;
+    int held_count;
+    int slowest;
+    logic [63:0] slots_held;
 
     start_producers(0);
 
@@ -1882,6 +1971,15 @@ module rrc_directory_tb;
     grants_before = grant_count;
     cycles(60);
     if (!page_wait || grant_count != grants_before) fail("pages granted while the tail row is held");
+
+    // The held row is marked: a new acquire misses, and the holder still reads it
+    if (row_marked_edge[held_row] == FAR) fail("the ring waited behind the held row, which the bench never saw marked");
+    acquire(0, held_row, slot);
+    if (slot != NONE) fail("acquire of the marked tail row hit");
+    id = send(2, int'(OP_READ), 0, held_slot, 3, 1'b0);
+    wait_port(2, 100);
+    if (request_kind[id] != int'(KIND_SEGMENT)) fail("read of the marked row by its holder missed");
+    $display("  held row marked at edge %0d; acquire missed, holder's read answered", row_marked_edge[held_row]);
     id = send(2, int'(OP_RELEASE), 0, held_slot, 0, 1'b1);
     wait_port(2, 100);
     wait_run = edge_count - 4;
@@ -1950,41 +2048,56 @@ module rrc_directory_tb;
       if (edge_count > 60000) fail("no row reused the first and second rows' slots, or the first row's slot twice");
     end
 
-    // An idle producer's spare reaches the tail and is revoked
+    // Producer 3 writes a row and idles with the spare that it took after the row_open. The spare
+    // falls behind the head and is revoked, and the page comes back once the tail has passed it.
     $display("phase: revoke of an unused spare");
-    producer_pause[3] = 1'b1;
-    while (revokes_returned == 0) begin
+    take_spare(3);
+    spare_page = producer_spare[3];
+    since = edge_count;
+    while (!producer_returned[3]) begin
       @(step_done);
-      if (edge_count > 60000) fail("spare never revoked");
+      if (edge_count > since + 4000) fail("unused spare never revoked");
     end
+    $display("  page %0d revoked at edge %0d with the head at page %0d", spare_page, producer_revoke_edge[3],
+             expected_head);
+    grants_before = page_grants[spare_page];
+    while (page_grants[spare_page] == grants_before) begin
+      @(step_done);
+      if (edge_count > since + 8000) fail($sformatf("returned page %0d never granted again", spare_page));
+    end
+    $display("  page %0d granted again at edge %0d", spare_page, page_granted_at[spare_page]);
 
-    // Only producer 0 asks for pages; producer 3 opens its row one to three cycles after one of
-    // producer 0's row_opens, once the tail has reached producer 3's spare
+    // Only producer 0 asks for pages. Producer 3 opens a row one or two cycles after the grant that
+    // leaves its spare more than SPARE_AGE pages behind the head, so that the stale revoke crosses
+    // the row_open or arrives just before it.
     $display("phase: revoke crossing row_open");
     quiet_producers();
     producer_no_start[3] = 1'b0;
+    kept_before = revokes_kept;
+    returned_before = revokes_returned;
     for (int attempt = 0; attempt < 3; attempt++) begin
-      if (producer_queue[3].size() == 0) producer_queue[3].push_back(new_row(3, 0));
-      while (!producer_spare_valid[3] || producer_row[3] != NONE) begin
-        @(step_done);
-        if (edge_count > MAX_EDGES - 100) fail("producer 3 never got a spare");
-      end
+      take_spare(3);
       spare_page = producer_spare[3];
-      wait_tail(spare_page, producer_grant_edge[3] + 1, 8000);
-      wait_open(0, 200);
-      cycles((attempt + 1) % 3);
+      since = producer_grant_edge[3];
+      producer_queue[3].push_back(new_row(3, 0));
+      while (page_granted_at[(spare_page + SPARE_AGE) % 64] < since) begin
+        @(step_done);
+        if (edge_count > since + 4000) fail($sformatf("head never passed page %0d", (spare_page + SPARE_AGE) % 64));
+      end
+      cycles(attempt % 2);
       producer_pause[3] = 1'b0;
-      cycles(3);
-      producer_pause[3] = 1'b1;
-      cycles(40);
-      producer_pause[3] = 1'b0;
-      while (producer_row[3] != NONE) @(step_done);
-      producer_pause[3] = 1'b1;
+      while (producer_queue[3].size() > 0 || producer_row[3] != NONE) begin
+        @(step_done);
+        if (edge_count > since + 8000) fail("producer 3's row never written");
+      end
+      $display("  spare page %0d, row_open %0d cycles after the grant of page %0d: %0d kept, %0d returned", spare_page,
+               1 + attempt % 2, (spare_page + SPARE_AGE) % 64, revokes_kept - kept_before, revokes_returned - returned_before);
     end
-    $display("  revokes: %0d returned, %0d kept", revokes_returned, revokes_kept);
-    if (revokes_kept == 0) fail("no revoke crossed a row_open");
+    if (revokes_kept == kept_before || revokes_returned == returned_before) begin
+      fail("stale revoke against row_open not exercised both ways");
+    end
 
-    // Acquire of the tail row in the cycles around its eviction
+    // Acquire of the tail row in the cycles around its mark for eviction
     $display("phase: acquire against eviction");
     race_hits = 0;
     race_misses = 0;
@@ -2007,6 +2120,15 @@ module rrc_directory_tb;
     end
     $display("  acquires at eviction: %0d hit, %0d missed", race_hits, race_misses);
     if (race_hits == 0 || race_misses == 0) fail("acquire against eviction not exercised both ways");
+
+    // Port 2 holds a reference on every sealed row in the ring until eight cycles after the ring
+    // marks it, which covers the slots of a whole lap. An acquire after the mark misses, the
+    // ring waits for the release, and the eviction follows the release.
+    $display("phase: rows held across their marks");
+    hold_across_marks(2, held_count, slots_held, slowest);
+    $display("  %0d rows held across their marks, in %0d slots; pages back at most %0d edges after a release",
+             held_count, $countones(slots_held), slowest);
+    if (held_count < 48) fail("too few rows held across their marks");
 
     for (int k = 1; k < 4; k++) begin
       producer_pause[k] = 1'b0;

@@ -2138,9 +2138,9 @@ module rrc_directory_tb;
     wait_rows(20000);
   endtask
 
-  // A producer may open a row in a spare page that it took long ago and that
-  // the ring has since brought near the tail. The row is then cancelled before
-  // it reaches the point under test, so let it drain and start another.
+  // A slow row whose producer is still short of the point under test when the
+  // other producers bring the tail to it is cancelled early, so let it drain
+  // and start another.
   task automatic restart_slow_row(input int slow, inout int retries);
     $display("  row %0d cancelled early at edge %0d, starting another", slow, row_cancel_edge[slow]);
     retries++;
@@ -2163,8 +2163,11 @@ module rrc_directory_tb;
 
     retries = 0;
     start_producers(0);
+
+    // An odd drain delay for each producer's slow row, and an even one for producer 0's later
+    // rows, put cancel_drained on both parities of the cycle
     for (int k = 0; k < 4; k++) begin
-      producer_drain_delay[k] = 40;
+      producer_drain_delay[k] = 41;
     end
 
     // A slow long row of producers 3, 2 and 1 in turn reaches the tail while its producer still
@@ -2225,6 +2228,7 @@ module rrc_directory_tb;
     // Only producer 1 asks for pages. Producer 0 sends its last beat zero or one cycle after
     // one of producer 1's row_opens, once the tail has reached its row
     $display("phase: cancel against the last tile");
+    producer_drain_delay[0] = 40;
     quiet_producers();
     producer_no_start[1] = 1'b0;
     closed = 0;
@@ -2240,8 +2244,13 @@ module rrc_directory_tb;
         restart_slow_row(slow, retries);
         continue;
       end
+      // Let the spare taken at the last page_link go stale and come back, so that producer 0 asks
+      // for no page and no revoke holds the ring during the race
       producer_pause[0] = 1'b1;
-      while (!producer_spare_valid[0]) @(step_done);
+      while (!producer_returned[0]) begin
+        @(step_done);
+        if (edge_count > start_edge + 8000) fail("producer 0's idle spare never revoked");
+      end
       wait_tail(first_page, start_edge, 8000);
       wait_open(1, 200);
       cycles(attempt);
@@ -2253,7 +2262,10 @@ module rrc_directory_tb;
     $display("  last-tile race: %0d closed, %0d cancelled after the last beat", closed, cancels_finished);
     if (cancels_finished == 0 || closed == 0) fail("cancel against the last tile not exercised both ways");
 
-    // Producer 0 stops at a page crossing; its page_link arrives just before or just after the cancel
+    // Producer 0 stops at its second page crossing; its page_link arrives just before or just after
+    // the cancel. The spare taken at the row_open goes stale at the first crossing and comes back,
+    // and producer 0 links its second page only six pages before the head reaches the row, so the
+    // spare that it holds at the second crossing is still young when the tail examines the row.
     $display("phase: cancel against a page_link");
     in_flight = 0;
     attempt = 0;
@@ -2264,6 +2276,17 @@ module rrc_directory_tb;
       while (producer_row[0] != slow) @(step_done);
       first_page = row_pages[slow][0];
       start_edge = edge_count;
+
+      // Give the first spare back, then link the second page six pages before the head wraps
+      while (!(producer_offset[0] == 32 && producer_returned[0]) && row_cancel_edge[slow] == FAR) @(step_done);
+      if (row_cancel_edge[slow] == FAR) begin
+        wait_tail((first_page + 58) % 64, start_edge, 8000);
+        producer_no_link[0] = 1'b0;
+        while (row_page_count[slow] < 2 && row_cancel_edge[slow] == FAR) @(step_done);
+        producer_no_link[0] = 1'b1;
+      end
+
+      // Stop at the second crossing with the young spare, and race its page_link with the cancel
       while (!(producer_offset[0] == 32 && producer_spare_valid[0]) && row_cancel_edge[slow] == FAR) @(step_done);
       if (row_cancel_edge[slow] != FAR) begin
         restart_slow_row(slow, retries);
@@ -2274,11 +2297,12 @@ module rrc_directory_tb;
       cycles(attempt);
       producer_no_link[0] = 1'b0;
       cycles(60);
-      if (row_cancel_edge[slow] == FAR || row_page_count[slow] != 2) fail("row at a page crossing not cancelled with both pages");
+      if (row_cancel_edge[slow] == FAR || row_page_count[slow] != 3) fail("row at a page crossing not cancelled with all three pages");
       if (producer_use_edge[0] >= row_cancel_edge[slow]) in_flight++;
       while (row_drained_edge[slow] == FAR) @(step_done);
       attempt++;
     end
+    $display("  page_link race: %0d of 2 links after the cancel", in_flight);
     if (in_flight == 0) fail("no page_link arrived after its row's cancel");
     feeding = 1'b0;
     for (int k = 0; k < 4; k++) begin
@@ -2287,14 +2311,12 @@ module rrc_directory_tb;
     end
     wait_rows(20000);
 
-    // Rows written after all this still seal and read back. Producer 2's
-    // spare page may be old enough for the ring to cancel its first row.
-    do begin
-      slow = new_row(2, 3);
-      producer_queue[2].push_back(slow);
-      wait_rows(4000);
-      if (row_cancel_edge[slow] != FAR) restart_slow_row(slow, retries);
-    end while (row_cancel_edge[slow] != FAR);
+    // Rows written after all this still seal and read back. The row starts at most SPARE_AGE
+    // pages behind the head, so with no other producer writing it cannot reach the tail.
+    slow = new_row(2, 3);
+    producer_queue[2].push_back(slow);
+    wait_rows(4000);
+    if (row_cancel_edge[slow] != FAR) fail("row written alone was cancelled");
     wait_sealed(slow, 200);
     acquire(3, slow, slot);
     for (int t = 0; t < 32; t++) begin

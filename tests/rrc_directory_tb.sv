@@ -2421,7 +2421,10 @@ module rrc_directory_tb;
 
   // First lap of the ring with every seal polled, then a row opened in a spare taken before the
   // wrap, so that its first page links to a page of the next lap. Each producer takes the old
-  // spare in turn, after a reset, and the store delay moves the seals by a cycle each time.
+  // spare in turn, after a reset, and the store delay moves the seals by a cycle each time. The
+  // spare, page 57 to 60, is used as the head wraps. The ring is full by then and grants a page
+  // at most every three cycles, so the spare is at most SPARE_AGE pages behind the head when the
+  // row_open arrives and is not revoked.
   task automatic test_lap();
     int r;
     int slot;
@@ -2429,6 +2432,7 @@ module rrc_directory_tb;
     int base;
     int others [3];
     int first;
+    int spare;
 
     for (int k = 0; k < 4; k++) begin
       if (k > 0) begin
@@ -2451,7 +2455,7 @@ module rrc_directory_tb;
         poll_rows(others[1], base + 48);
         poll_rows(others[2], base + 48);
       join
-      poll_rows(others[0], base + 57);
+      poll_rows(others[0], base + 57 + k);
       slot = 0;
       for (int i = first; i < row_total; i++) begin
         if (row_slot_seen[i] > slot) slot = row_slot_seen[i];
@@ -2459,7 +2463,8 @@ module rrc_directory_tb;
       $display("  %0d pages granted, highest slot %0d", grant_count - base, slot);
       producer_enabled[k] = 1'b1;
       while (!producer_spare_valid[k]) @(step_done);
-      $display("  producer %0d holds page %0d", k, producer_spare[k]);
+      spare = producer_spare[k];
+      $display("  producer %0d holds page %0d", k, spare);
 
       $display("phase: row of producer %0d in an old spare after the ring wraps", k);
       feeding = 1'b1;
@@ -2468,7 +2473,7 @@ module rrc_directory_tb;
         feed_producer(others[1], 0, 0);
         feed_producer(others[2], 0, 0);
       join_none
-      while (grant_count < base + 64 + 8) begin
+      while (grant_count < base + 64) begin
         @(step_done);
         if (edge_count > MAX_EDGES - 100) fail("ring never wrapped");
       end
@@ -2478,6 +2483,7 @@ module rrc_directory_tb;
       wait_rows(4000);
       wait_sealed(r, 200);
       $display("  row %0d pages %0d %0d %0d", r, row_pages[r][0], row_pages[r][1], row_pages[r][2]);
+      if (row_pages[r][0] != spare) fail("the row did not open in the spare taken before the wrap");
       if (row_pages[r][1] >= row_pages[r][0]) fail("the row's first link does not cross the ring's wrap");
       acquire(k, r, slot);
       if (slot == NONE) fail("row across the wrap missed");

@@ -1650,6 +1650,7 @@ module rrc_directory_tb;
     int tile;
     int winner;
     int loser;
+    int trial;
 
     start_producers(0);
     a = new_row(0, 1);
@@ -1789,6 +1790,43 @@ module rrc_directory_tb;
         end
       end
       $display("  bank %0d: six pairs after each last user, tile %0d", bank, tile);
+    end
+
+    // The same on each header macro, for the three pairs beside the last reader: both reads miss
+    // the buffer, which holds the other half, and want the macro at once. The port after the last
+    // reader in turn reads the macro first, and the other answers exactly one cycle later. The
+    // pair waits zero to three idle cycles after the last read, so that the turn is seen to hold.
+    $display("phase: pairs of ports on each header macro");
+    trial = 0;
+    for (int half = 0; half < 2; half++) begin
+      for (int last = 0; last < 4; last++) begin
+        for (int p = 0; p < 4; p++) begin
+          for (int q = p + 1; q < 4; q++) begin
+            if (p == last || q == last) continue;
+            id = send(last, int'(OP_READ), 0, slot_c, 16 * (1 - half), 1'b0);
+            id = send(p, int'(OP_READ), 0, slot_c, 16 * (1 - half), 1'b0);
+            id = send(q, int'(OP_READ), 0, slot_c, 16 * (1 - half), 1'b0);
+            wait_ports(100);
+            id = send(last, int'(OP_READ), 0, slot_c, 16 * half + 1, 1'b1);
+            wait_port(last, 100);
+            cycles(trial % 4);
+            trial++;
+            first_id = send(p, int'(OP_READ), 0, slot_c, 16 * half + 2, 1'b0);
+            id = send(q, int'(OP_READ), 0, slot_c, 16 * half + 2, 1'b0);
+            wait_port(p, 100);
+            wait_port(q, 100);
+            winner = ((p - last + 3) % 4 < (q - last + 3) % 4) ? first_id : id;
+            loser = (winner == id) ? first_id : id;
+            enqueue = request_enqueue[id];
+            if (request_enqueue[first_id] != enqueue || request_first_edge[winner] != enqueue + 7
+                || request_first_edge[loser] != enqueue + 8) begin
+              fail($sformatf("header macro %0d after port %0d: ports %0d and %0d answered at edges %0d and %0d, enqueued at %0d",
+                             half, last, p, q, request_first_edge[first_id], request_first_edge[id], enqueue));
+            end
+          end
+        end
+      end
+      $display("  header macro %0d: three pairs after each last reader", half);
     end
   endtask
 

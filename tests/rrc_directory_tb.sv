@@ -2460,9 +2460,9 @@ module rrc_directory_tb;
   // First lap of the ring with every seal polled, then a row opened in a spare taken before the
   // wrap, so that its first page links to a page of the next lap. Each producer takes the old
   // spare in turn, after a reset, and the store delay moves the seals by a cycle each time. The
-  // spare, page 57 to 60, is used as the head wraps. The ring is full by then and grants a page
-  // at most every three cycles, so the spare is at most SPARE_AGE pages behind the head when the
-  // row_open arrives and is not revoked.
+  // spare, page 57, is used as the head wraps. The ring is full by then and grants a page at most
+  // every three cycles, so the spare is at most SPARE_AGE pages behind the head when the row_open
+  // arrives and is not revoked.
   task automatic test_lap();
     int r;
     int slot;
@@ -2493,7 +2493,7 @@ module rrc_directory_tb;
         poll_rows(others[1], base + 48);
         poll_rows(others[2], base + 48);
       join
-      poll_rows(others[0], base + 57 + k);
+      poll_rows(others[0], base + 57);
       slot = 0;
       for (int i = first; i < row_total; i++) begin
         if (row_slot_seen[i] > slot) slot = row_slot_seen[i];

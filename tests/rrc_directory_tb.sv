@@ -412,7 +412,7 @@ module rrc_directory_tb;
     reclaim_check_edge.delete();
   endtask
 
-  // ---------------------------------------------------------------- request helpers
+  // ---------------------------------------------------------------- requests
   function automatic int send(input int p, input int op, input int tag, input int slot,
                               input int tile, input bit exact);
     int id;
@@ -1255,7 +1255,7 @@ module rrc_directory_tb;
     if (running) step();
   end
 
-  // ---------------------------------------------------------------- scenario helpers
+  // ---------------------------------------------------------------- scenario steps
   task automatic cycles(input int count);
     repeat (count) @(step_done);
   endtask

@@ -2460,9 +2460,9 @@ module rrc_directory_tb;
   // First lap of the ring with every seal polled, then a row opened in a spare taken before the
   // wrap, so that its first page links to a page of the next lap. Each producer takes the old
   // spare in turn, after a reset, and the store delay moves the seals by a cycle each time. The
-  // spare, page 57, is used as the head wraps. The ring is full by then and grants a page at most
-  // every three cycles, so the spare is at most SPARE_AGE pages behind the head when the row_open
-  // arrives and is not revoked.
+  // spare, page 57, is taken before the lap's last seven rows and used as the head wraps. The ring
+  // is full by then and grants a page at most every three cycles, so the spare is at most
+  // SPARE_AGE pages behind the head when the row_open arrives and is not revoked.
   task automatic test_lap();
     int r;
     int slot;
@@ -2494,32 +2494,35 @@ module rrc_directory_tb;
         poll_rows(others[2], base + 48);
       join
       poll_rows(others[0], base + 57);
+
+      // Take the old spare, then finish the lap
+      producer_enabled[k] = 1'b1;
+      while (!producer_spare_valid[k]) @(step_done);
+      spare = producer_spare[k];
+      $display("  producer %0d holds page %0d", k, spare);
+      poll_rows(others[0], base + 64);
       slot = 0;
       for (int i = first; i < row_total; i++) begin
         if (row_slot_seen[i] > slot) slot = row_slot_seen[i];
       end
       $display("  %0d pages granted, highest slot %0d", grant_count - base, slot);
-      producer_enabled[k] = 1'b1;
-      while (!producer_spare_valid[k]) @(step_done);
-      spare = producer_spare[k];
-      $display("  producer %0d holds page %0d", k, spare);
 
+      // Open the row as the head wraps, with the others writing beside it
       $display("phase: row of producer %0d in an old spare after the ring wraps", k);
+      r = new_row(k, 1);
+      producer_queue[k].push_back(r);
       feeding = 1'b1;
       fork
         feed_producer(others[0], 0, 0);
         feed_producer(others[1], 0, 0);
         feed_producer(others[2], 0, 0);
       join_none
-      while (grant_count < base + 64) begin
-        @(step_done);
-        if (edge_count > MAX_EDGES - 100) fail("ring never wrapped");
-      end
-      r = new_row(k, 1);
-      producer_queue[k].push_back(r);
+      while (producer_row[k] != r) @(step_done);
       feeding = 1'b0;
+
+      // Poll its seal too, as on the first lap
+      poll_until_hit(k, r, 4000, slot);
       wait_rows(4000);
-      wait_sealed(r, 200);
       $display("  row %0d pages %0d %0d %0d", r, row_pages[r][0], row_pages[r][1], row_pages[r][2]);
       if (row_pages[r][0] != spare) fail("the row did not open in the spare taken before the wrap");
       if (row_pages[r][1] >= row_pages[r][0]) fail("the row's first link does not cross the ring's wrap");

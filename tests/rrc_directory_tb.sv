@@ -13,6 +13,16 @@ module rrc_directory_tb;
   localparam int NONE = -1;
   localparam int FAR = 1 << 30;
 
+  // A spare more than SPARE_AGE pages behind the head is revoked. The ring takes one revoke per
+  // five cycles here (the units answer in four), so four stale spares are all revoked well
+  // within STALE_LIMIT cycles.
+  localparam int SPARE_AGE = 8;
+  localparam int STALE_LIMIT = 24;
+
+  // The fetch units of the tests release within a few hundred cycles, so a producer that waits
+  // longer than WAIT_LIMIT cycles for a page finds the ring stuck
+  localparam int WAIT_LIMIT = 2000;
+
   // Row states of the bench
   localparam int ROW_QUEUED = 0;
   localparam int ROW_WRITING = 1;
@@ -115,9 +125,9 @@ module rrc_directory_tb;
   int row_drained_edge [MAX_ROWS];
   int row_slot_seen [MAX_ROWS];
   int row_refs [MAX_ROWS][4];
-  int row_zero_since [MAX_ROWS];
   int row_gone_edge [MAX_ROWS];
-  int row_evicted_edge [MAX_ROWS];
+  int row_mark_edge [MAX_ROWS];
+  int row_marked_edge [MAX_ROWS];
   int tag_row [int];
   int next_tag = 16'h1000;
 
@@ -157,9 +167,9 @@ module rrc_directory_tb;
     row_cancel_edge[r] = FAR;
     row_drained_edge[r] = FAR;
     row_slot_seen[r] = NONE;
-    row_zero_since[r] = FAR;
     row_gone_edge[r] = FAR;
-    row_evicted_edge[r] = FAR;
+    row_mark_edge[r] = FAR;
+    row_marked_edge[r] = FAR;
     for (int p = 0; p < 4; p++) begin
       row_refs[r][p] = 0;
     end
@@ -198,10 +208,17 @@ module rrc_directory_tb;
   int cancels_finished = 0;
   int revokes_returned = 0;
   int revokes_kept = 0;
+  int revokes_stale = 0;
+  int marked_rows = 0;
+  int marked_misses = 0;
   int drains = 0;
   int wait_cycles_seen = 0;
+  int page_wait_run = 0;
+  int page_wait_longest = 0;
   int due_blocks = 0;
-  bit page_wait_at [MAX_EDGES];
+  bit grant_at [MAX_EDGES];
+  bit revoke_at [MAX_EDGES];
+  bit drain_at [MAX_EDGES];
   logic [3:0] page_req_at [MAX_EDGES];
   int reset_edge = FAR;
   int reclaim_check_row [$];
@@ -216,6 +233,7 @@ module rrc_directory_tb;
   int  producer_offset [4];
   bit  producer_spare_valid [4];
   int  producer_spare [4];
+  bit  producer_returned [4];
   int  producer_finished [4];
   int  producer_store_at [4];
   int  producer_drain_rows [4][$];
@@ -233,6 +251,9 @@ module rrc_directory_tb;
   int  producer_open_step [4];
   int  producer_use_edge [4];
   int  producer_grant_edge [4];
+  int  producer_grant_page [4];
+  int  producer_revoke_edge [4];
+  int  producer_stale_cycles [4];
   int  producer_gap [4];
   int  producer_store_delay [4];
   int  producer_drain_delay [4];
@@ -339,6 +360,7 @@ module rrc_directory_tb;
       producer_queue[k].delete();
       producer_row[k] = NONE;
       producer_spare_valid[k] = 1'b0;
+      producer_returned[k] = 1'b0;
       producer_finished[k] = NONE;
       producer_drain_rows[k].delete();
       producer_drain_at[k].delete();
@@ -347,6 +369,9 @@ module rrc_directory_tb;
       producer_open_step[k] = NONE;
       producer_use_edge[k] = NONE;
       producer_grant_edge[k] = NONE;
+      producer_grant_page[k] = NONE;
+      producer_revoke_edge[k] = NONE;
+      producer_stale_cycles[k] = 0;
       sent_hdr_tile[k] = 0;
       sent_hdr_start[k] = 0;
       sent_hdr_length[k] = 0;
@@ -382,11 +407,12 @@ module rrc_directory_tb;
     hdr_event_row.delete();
     hdr_event_tile.delete();
     hdr_event_edge.delete();
+    last_revoke_edge = NONE;
     reclaim_check_row.delete();
     reclaim_check_edge.delete();
   endtask
 
-  // ---------------------------------------------------------------- request helpers
+  // ---------------------------------------------------------------- requests
   function automatic int send(input int p, input int op, input int tag, input int slot,
                               input int tile, input bit exact);
     int id;
@@ -454,14 +480,31 @@ module rrc_directory_tb;
     end
   endtask
 
-  // An acquire may miss on a sealed row only if an eviction could have taken it
-  function automatic bit eviction_possible(input int r, input int last_edge);
-    if (row_zero_since[r] == FAR) return 1'b0;
-    for (int x = row_zero_since[r] + 1; x <= last_edge && x < MAX_EDGES; x++) begin
-      if (page_wait_at[x]) return 1'b1;
+  // Follow the ring's eviction marks. While a producer waits no page is free, so the tail is the
+  // head page, which the bench knows. A sealed row on that page may be marked from the edge that
+  // shows the wait; it is surely marked when the page was also the head in the cycle before (no
+  // grant at the last edge) and no revoke or drain could hold the examination. An acquire tests
+  // the mark in its last stage 3 cycle, the one before its stage edge, and may miss from the
+  // first edge on and must miss from the second, since a mark ends only with the eviction.
+  function automatic bit examination_held(input int n);
+    for (int x = n - 4; x <= n - 1; x++) begin
+      if (x >= 0 && (revoke_at[x] || drain_at[x])) return 1'b1;
     end
     return 1'b0;
   endfunction
+
+  task automatic observe_marks(input int n, input int head_before);
+    int r;
+    if (!page_wait) return;
+    r = page_row[head_before];
+    if (r == NONE || row_state[r] != ROW_STORED || row_seal_edge[r] > n - 1 || row_gone_edge[r] != FAR) return;
+    if (row_mark_edge[r] == FAR) row_mark_edge[r] = n;
+    if (row_marked_edge[r] == FAR && !grant_at[n - 1] && !examination_held(n)) begin
+      row_marked_edge[r] = n;
+      marked_rows++;
+      if (trace) $display("  trace: edge %0d row %0d marked on page %0d", n, r, head_before);
+    end
+  endtask
 
   // Work out the answer that a request should get, at its first answer
   task automatic expect_first(input int id, input int p, input int n);
@@ -481,9 +524,8 @@ module rrc_directory_tb;
         request_result_slot[id] = 0;
         if (r != NONE) begin
           sealed_at_match = row_seal_edge[r] <= request_pop[id] - 1
-                            && row_evicted_edge[r] > request_pop[id] - 1
                             && row_gone_edge[r] - 2 > request_pop[id] - 1;
-          if (sealed_at_match && row_gone_edge[r] - 2 > stage) begin
+          if (sealed_at_match && row_gone_edge[r] - 2 > stage && row_marked_edge[r] > stage - 1) begin
             if (row_refs[r][p] == MAX_REFS) begin
               request_error[id] = 1;
             end else begin
@@ -601,12 +643,23 @@ module rrc_directory_tb;
                  row_stored_edge[r], row_written_edge[r][0], row_written_edge[r][1], row_seal_edge[r]);
       end
 
-      // Allow the miss of a sealed row that an eviction may have taken
-      if (request_op[id] == int'(OP_ACQUIRE) && request_kind[id] == int'(KIND_HIT)
-          && kind == int'(KIND_MISS) && error == 1'b0 && eviction_possible(r, stage)) begin
+      // Allow the miss of a sealed row that the ring may have marked by then; the mark is then
+      // certain from this stage on
+      if (request_op[id] == int'(OP_ACQUIRE) && r != NONE
+          && (request_kind[id] == int'(KIND_HIT) || request_error[id] == 1)
+          && kind == int'(KIND_MISS) && error == 1'b0 && row_mark_edge[r] <= stage - 1) begin
         request_kind[id] = int'(KIND_MISS);
         request_result_slot[id] = 0;
-        row_evicted_edge[r] = stage;
+        request_error[id] = 0;
+        if (row_marked_edge[r] > stage - 1) row_marked_edge[r] = stage - 1;
+      end
+      if (request_op[id] == int'(OP_ACQUIRE) && r != NONE && kind == int'(KIND_HIT) && row_marked_edge[r] <= stage - 1) begin
+        fail($sformatf("acquire of row %0d hit in stage 3 at edge %0d, after the ring marked it at edge %0d",
+                       r, stage - 1, row_marked_edge[r]));
+      end
+      if (request_op[id] == int'(OP_ACQUIRE) && r != NONE && kind == int'(KIND_MISS) && row_mark_edge[r] <= stage - 1
+          && row_gone_edge[r] - 2 > stage) begin
+        marked_misses++;
       end
 
       // Learn the slot of a row at its first hit
@@ -652,7 +705,6 @@ module rrc_directory_tb;
       if (kind == int'(KIND_HIT)) begin
         if (row_gone_edge[r] - 2 <= stage) fail($sformatf("hit on row %0d after its pages were reused", r));
         row_refs[r][p]++;
-        row_zero_since[r] = FAR;
         hits++;
       end else if (kind == int'(KIND_MISS)) begin
         misses++;
@@ -660,7 +712,6 @@ module rrc_directory_tb;
       if (request_op[id] == int'(OP_ACQUIRE) && error) saturations++;
       if (kind == int'(KIND_RELEASE) && !error) begin
         row_refs[r][p]--;
-        if (total_refs(r) == 0) row_zero_since[r] = stage;
       end
       if (kind == int'(KIND_RELEASE) && error) over_releases++;
     end
@@ -679,8 +730,9 @@ module rrc_directory_tb;
     if (page != expected_head) fail($sformatf("grant of page %0d, ring head is %0d", page, expected_head));
     expected_head = (expected_head + 1) % 64;
     if (page_spare_of[page] != NONE) fail($sformatf("page %0d granted while producer %0d holds it", page, page_spare_of[page]));
-    if (page_return_edge[page] != NONE && n < page_return_edge[page] + 2) begin
-      fail($sformatf("returned page %0d granted before its revoke_ack arrived", page));
+    // A returned page turns dead with the revoke_ack and is freed only as the tail passes it
+    if (page_return_edge[page] != NONE && n < page_return_edge[page] + 3) begin
+      fail($sformatf("returned page %0d granted before the tail could pass it", page));
     end
     page_return_edge[page] = NONE;
     r = page_row[page];
@@ -693,6 +745,7 @@ module rrc_directory_tb;
         default: begin
           if (row_gone_edge[r] == FAR) begin
             if (row_seal_edge[r] > n - 2) fail($sformatf("row %0d evicted before it was sealed", r));
+            if (row_mark_edge[r] > n - 3) fail($sformatf("row %0d evicted without a mark at the ring's tail", r));
             row_gone_edge[r] = n;
             evictions++;
             reclaim_check_row.push_back(r);
@@ -705,6 +758,55 @@ module rrc_directory_tb;
     page_spare_of[page] = k;
     page_granted_at[page] = n;
     page_grants[page]++;
+    grant_at[n] = 1'b1;
+    producer_grant_edge[k] = n;
+    producer_grant_page[k] = page;
+  endtask
+
+  // Ring view of producer k's spare in cycle c: granted by then, not yet used and not revoked
+  function automatic bit spare_held(input int k, input int c);
+    int g;
+    g = producer_grant_edge[k];
+    if (g == NONE || g > c) return 1'b0;
+    if (producer_use_edge[k] > g && producer_use_edge[k] <= c) return 1'b0;
+    if (producer_revoke_edge[k] >= g && producer_revoke_edge[k] <= c) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic int spare_age(input int k, input int head);
+    return (head - producer_grant_page[k] + 64) % 64;
+  endfunction
+
+  // A revoke takes either a stale spare, lowest producer first, or the spare on the tail page
+  // while a producer waits, and never two at once
+  int last_revoke_edge = NONE;
+
+  task automatic check_revoke(input int k, input int n, input int head_before);
+    int age;
+    bit at_tail;
+    if (producer_grant_edge[k] == NONE || producer_grant_edge[k] > n - 1) begin
+      fail($sformatf("revoke to producer %0d, which holds no spare", k));
+    end
+    if (last_revoke_edge != NONE && n - last_revoke_edge < 5) begin
+      fail($sformatf("revoke to producer %0d while the revoke of edge %0d is pending", k, last_revoke_edge));
+    end
+    age = spare_age(k, head_before);
+    at_tail = page_wait && producer_grant_page[k] == head_before;
+    if (!at_tail && age <= SPARE_AGE) begin
+      fail($sformatf("revoke of producer %0d's page %0d, %0d pages behind the head and not at the tail",
+                     k, producer_grant_page[k], age));
+    end
+    if (!at_tail) begin
+      revokes_stale++;
+      for (int j = 0; j < k; j++) begin
+        if (spare_held(j, n - 1) && spare_age(j, head_before) > SPARE_AGE) begin
+          fail($sformatf("stale spare of producer %0d revoked before the one of producer %0d", k, j));
+        end
+      end
+    end
+    producer_revoke_edge[k] = n;
+    last_revoke_edge = n;
+    revoke_at[n] = 1'b1;
   endtask
 
   // Find the row that a cancel names
@@ -756,7 +858,6 @@ module rrc_directory_tb;
         if (row_written_edge[r][1] > latest) latest = row_written_edge[r][1];
         if (row_close_edge[r] > latest) latest = row_close_edge[r];
         row_seal_edge[r] = latest + 1;
-        if (total_refs(r) == 0) row_zero_since[r] = row_seal_edge[r];
       end
     end
   endtask
@@ -792,6 +893,7 @@ module rrc_directory_tb;
         page_spare_of[producer_spare[k]] = NONE;
         page_return_edge[producer_spare[k]] = n + UP;
         producer_spare_valid[k] = 1'b0;
+        producer_returned[k] = 1'b1;
         revokes_returned++;
       end else begin
         revokes_kept++;
@@ -817,11 +919,18 @@ module rrc_directory_tb;
       void'(producer_drain_at[k].pop_front());
       message_cancel_drained[k] = 1'b1;
       row_drained_edge[r] = n + UP;
+      drain_at[n + UP] = 1'b1;
       drains++;
     end
 
     // Write one beat when the model allows it
     move = producer_enabled[k] && !producer_pause[k] && ($urandom_range(99) >= producer_gap[k]);
+
+    // A unit that gave its spare back asks again only for a beat that needs a page
+    if (move && producer_row[k] == NONE && producer_queue[k].size() > 0 && !producer_no_start[k]
+        && !producer_spare_valid[k]) begin
+      producer_returned[k] = 1'b0;
+    end
     if (move && producer_row[k] == NONE && producer_queue[k].size() > 0 && producer_spare_valid[k]
         && !producer_no_start[k]) begin
       r = producer_queue[k].pop_front();
@@ -864,6 +973,7 @@ module rrc_directory_tb;
         row_page_count[r]++;
         message_page_link[k] = 1'b1;
       end else begin
+        if (!producer_no_link[k]) producer_returned[k] = 1'b0;
         move = 1'b0;
       end
     end
@@ -895,7 +1005,8 @@ module rrc_directory_tb;
         end
       end
     end
-    message_page_req[k] = producer_enabled[k] && !producer_spare_valid[k] && !producer_no_request[k];
+    message_page_req[k] = producer_enabled[k] && !producer_spare_valid[k] && !producer_no_request[k]
+                          && !producer_returned[k];
   endtask
 
   // ---------------------------------------------------------------- one cycle
@@ -904,6 +1015,7 @@ module rrc_directory_tb;
     int found;
     int address;
     int id;
+    int head_before;
     logic [255:0] word;
     logic [63:0] down;
     n = edge_count;
@@ -911,7 +1023,6 @@ module rrc_directory_tb;
 
     // Outputs of edge n
     check_idle_outputs();
-    page_wait_at[n] = page_wait;
     if (page_wait && n > 0 && page_req_at[n - 1] == 4'd0) fail("page_wait without a page request");
     if (reset_edge != FAR && n >= reset_edge + 2 && (alive || |{req_credit, rsp_valid, rd_valid, page_grant, cancel, revoke})) begin
       fail("an output is active in reset");
@@ -953,15 +1064,17 @@ module rrc_directory_tb;
         end
       end
 
-      // Page grants, cancels and revokes
+      // Marks, page grants, cancels and revokes, against the head of the cycle before
+      head_before = expected_head;
+      observe_marks(n, head_before);
       for (int k = 0; k < 4; k++) begin
         if (page_grant[k]) begin
           observe_grant(k, n, page_id[6*k +: 6]);
-          producer_grant_edge[k] = n;
         end
         if (revoke[k] && producer_use_edge[k] > producer_grant_edge[k] && producer_use_edge[k] <= n - 1) begin
           fail($sformatf("revoke to producer %0d after its spare was used at edge %0d", k, producer_use_edge[k]));
         end
+        if (revoke[k]) check_revoke(k, n, head_before);
         if (trace && (revoke[k] || cancel[k] || page_grant[k])) begin
           $display("  trace: edge %0d producer %0d grant %0d page %0d cancel %0d revoke %0d", n, k, page_grant[k],
                    page_id[6*k +: 6], cancel[k], revoke[k]);
@@ -971,6 +1084,9 @@ module rrc_directory_tb;
           if (id == NONE) fail($sformatf("cancel of producer %0d names no row", k));
           if (row_cancel_edge[id] != FAR) fail($sformatf("row %0d cancelled twice", id));
           if (row_last_tile_edge[id] <= n - 1) fail($sformatf("row %0d cancelled after its last tile arrived", id));
+          if (!page_wait || page_row[head_before] != id) begin
+            fail($sformatf("row %0d cancelled while the ring's tail, page %0d, is not one of its pages", id, head_before));
+          end
           row_cancel_edge[id] = n;
           for (int h = 0; h < 2; h++) begin
             if (write_pending_row[k][h] == id) write_pending_row[k][h] = NONE;
@@ -978,6 +1094,22 @@ module rrc_directory_tb;
         end
       end
       if (page_wait) wait_cycles_seen++;
+      page_wait_run = page_wait ? page_wait_run + 1 : 0;
+      if (page_wait_run > page_wait_longest) page_wait_longest = page_wait_run;
+      if (page_wait_run > WAIT_LIMIT) fail($sformatf("a producer waited for a page for %0d cycles", WAIT_LIMIT));
+
+      // Stale spares are revoked in bounded time
+      for (int k = 0; k < 4; k++) begin
+        if (spare_held(k, n) && spare_age(k, expected_head) > SPARE_AGE) begin
+          producer_stale_cycles[k]++;
+          if (producer_stale_cycles[k] > STALE_LIMIT) begin
+            fail($sformatf("producer %0d's spare page %0d more than %0d pages behind the head for %0d cycles without a revoke",
+                           k, producer_grant_page[k], SPARE_AGE, STALE_LIMIT));
+          end
+        end else begin
+          producer_stale_cycles[k] = 0;
+        end
+      end
 
       // Reclaimed rows: every reference was released before the eviction
       while (reclaim_check_edge.size() > 0 && reclaim_check_edge[0] <= n) begin
@@ -1123,7 +1255,7 @@ module rrc_directory_tb;
     if (running) step();
   end
 
-  // ---------------------------------------------------------------- scenario helpers
+  // ---------------------------------------------------------------- scenario steps
   task automatic cycles(input int count);
     repeat (count) @(step_done);
   endtask
@@ -1518,6 +1650,7 @@ module rrc_directory_tb;
     int tile;
     int winner;
     int loser;
+    int trial;
 
     start_producers(0);
     a = new_row(0, 1);
@@ -1658,18 +1791,145 @@ module rrc_directory_tb;
       end
       $display("  bank %0d: six pairs after each last user, tile %0d", bank, tile);
     end
+
+    // The same on each header macro, for the three pairs beside the last reader: both reads miss
+    // the buffer, which holds the other half, and want the macro at once. The port after the last
+    // reader in turn reads the macro first, and the other answers exactly one cycle later. The
+    // pair waits zero to three idle cycles after the last read, so that the turn is seen to hold.
+    $display("phase: pairs of ports on each header macro");
+    trial = 0;
+    for (int half = 0; half < 2; half++) begin
+      for (int last = 0; last < 4; last++) begin
+        for (int p = 0; p < 4; p++) begin
+          for (int q = p + 1; q < 4; q++) begin
+            if (p == last || q == last) continue;
+            id = send(last, int'(OP_READ), 0, slot_c, 16 * (1 - half), 1'b0);
+            id = send(p, int'(OP_READ), 0, slot_c, 16 * (1 - half), 1'b0);
+            id = send(q, int'(OP_READ), 0, slot_c, 16 * (1 - half), 1'b0);
+            wait_ports(100);
+            id = send(last, int'(OP_READ), 0, slot_c, 16 * half + 1, 1'b1);
+            wait_port(last, 100);
+            cycles(trial % 4);
+            trial++;
+            first_id = send(p, int'(OP_READ), 0, slot_c, 16 * half + 2, 1'b0);
+            id = send(q, int'(OP_READ), 0, slot_c, 16 * half + 2, 1'b0);
+            wait_port(p, 100);
+            wait_port(q, 100);
+            winner = ((p - last + 3) % 4 < (q - last + 3) % 4) ? first_id : id;
+            loser = (winner == id) ? first_id : id;
+            enqueue = request_enqueue[id];
+            if (request_enqueue[first_id] != enqueue || request_first_edge[winner] != enqueue + 7
+                || request_first_edge[loser] != enqueue + 8) begin
+              fail($sformatf("header macro %0d after port %0d: ports %0d and %0d answered at edges %0d and %0d, enqueued at %0d",
+                             half, last, p, q, request_first_edge[first_id], request_first_edge[id], enqueue));
+            end
+          end
+        end
+      end
+      $display("  header macro %0d: three pairs after each last reader", half);
+    end
   endtask
 
-  // Let only producer 0 ask for pages: the others finish their rows and idle with a spare
+  // A producer is idle once its rows are done and it holds a spare or has given its spare back
+  function automatic bit producer_idle(input int k);
+    return producer_row[k] == NONE && producer_finished[k] == NONE
+           && (producer_spare_valid[k] || producer_returned[k]);
+  endfunction
+
+  // Let only producer 0 ask for pages: the others finish their rows and idle
   task automatic quiet_producers();
     for (int k = 1; k < 4; k++) begin
       producer_no_start[k] = 1'b1;
     end
     for (int k = 1; k < 4; k++) begin
-      while (!producer_spare_valid[k] || producer_row[k] != NONE || producer_finished[k] != NONE) begin
+      while (!producer_idle(k)) begin
         @(step_done);
         if (edge_count > MAX_EDGES - 100) fail("producers never went idle");
       end
+    end
+  endtask
+
+  // Producer k writes a one-page row if it holds no spare, then idles, paused, with a spare
+  task automatic take_spare(input int k);
+    int waited;
+    if (!producer_spare_valid[k]) begin
+      producer_queue[k].push_back(new_row(k, 0));
+      producer_pause[k] = 1'b0;
+    end
+    waited = 0;
+    while (!(producer_idle(k) && producer_spare_valid[k] && producer_queue[k].size() == 0)) begin
+      @(step_done);
+      waited++;
+      if (waited > 4000) fail($sformatf("producer %0d never idled with a spare", k));
+    end
+    producer_pause[k] = 1'b1;
+  endtask
+
+  // Port p acquires every sealed row that the ring has not yet marked. Eight cycles after the
+  // mark it acquires the row again, which must miss, and releases it. A producer still waits for
+  // the row's page, so the page must come back within RELEASE_LIMIT edges of the edge at which
+  // the release lowers the count, four edges before its answer.
+  localparam int RELEASE_LIMIT = 8;
+
+  task automatic hold_across_marks(input int p, output int held, output logic [63:0] slots, output int slowest);
+    int rows [$];
+    int acquires [$];
+    int releases [$];
+    int released [$];
+    int seconds [$];
+    int r;
+    int id;
+    int start;
+    int delay;
+    held = 0;
+    slots = '0;
+    slowest = 0;
+    start = edge_count;
+
+    // Acquire every sealed row not yet marked
+    for (r = 0; r < row_total; r++) begin
+      if (row_state[r] == ROW_STORED && row_seal_edge[r] <= edge_count && row_gone_edge[r] == FAR
+          && row_mark_edge[r] == FAR) begin
+        rows.push_back(r);
+        acquires.push_back(send(p, int'(OP_ACQUIRE), row_tag_value[r], 0, 0, 1'b0));
+      end
+    end
+
+    // Acquire again and release eight cycles after each mark
+    while (rows.size() > 0) begin
+      @(step_done);
+      if (edge_count > start + 20000) fail($sformatf("%0d held rows never marked", rows.size()));
+      for (int i = rows.size() - 1; i >= 0; i--) begin
+        r = rows[i];
+        if (request_answers[acquires[i]] > 0 && row_marked_edge[r] != FAR && edge_count >= row_marked_edge[r] + 8) begin
+          if (request_kind[acquires[i]] == int'(KIND_HIT)) begin
+            seconds.push_back(send(p, int'(OP_ACQUIRE), row_tag_value[r], 0, 0, 1'b0));
+            id = send(p, int'(OP_RELEASE), 0, request_result_slot[acquires[i]], 0, 1'b0);
+            released.push_back(r);
+            releases.push_back(id);
+            slots[request_result_slot[acquires[i]]] = 1'b1;
+            held++;
+          end
+          rows.delete(i);
+          acquires.delete(i);
+        end
+      end
+    end
+    wait_port(p, 2000);
+    foreach (seconds[i]) begin
+      if (request_kind[seconds[i]] != int'(KIND_MISS)) fail($sformatf("acquire of marked row %0d did not miss", released[i]));
+    end
+
+    // Wait for the last eviction, then time every one from its release
+    if (held == 0) fail("no row held across its mark");
+    while (row_gone_edge[released[released.size() - 1]] == FAR) begin
+      @(step_done);
+      if (edge_count > start + 24000) fail("last released row never evicted");
+    end
+    foreach (released[i]) begin
+      delay = row_gone_edge[released[i]] - (request_first_edge[releases[i]] - 4);
+      if (delay > slowest) slowest = delay;
+      if (delay > RELEASE_LIMIT) fail($sformatf("row %0d evicted %0d edges after its release", released[i], delay));
     end
   endtask
 
@@ -1694,6 +1954,11 @@ module rrc_directory_tb;
     int race_hits;
     int race_misses;
     int since;
+    int kept_before;
+    int returned_before;
+    int held_count;
+    int slowest;
+    logic [63:0] slots_held;
 
     start_producers(0);
 
@@ -1744,6 +2009,15 @@ module rrc_directory_tb;
     grants_before = grant_count;
     cycles(60);
     if (!page_wait || grant_count != grants_before) fail("pages granted while the tail row is held");
+
+    // The held row is marked: a new acquire misses, and the holder still reads it
+    if (row_marked_edge[held_row] == FAR) fail("the ring waited behind the held row, which the bench never saw marked");
+    acquire(0, held_row, slot);
+    if (slot != NONE) fail("acquire of the marked tail row hit");
+    id = send(2, int'(OP_READ), 0, held_slot, 3, 1'b0);
+    wait_port(2, 100);
+    if (request_kind[id] != int'(KIND_SEGMENT)) fail("read of the marked row by its holder missed");
+    $display("  held row marked at edge %0d; acquire missed, holder's read answered", row_marked_edge[held_row]);
     id = send(2, int'(OP_RELEASE), 0, held_slot, 0, 1'b1);
     wait_port(2, 100);
     wait_run = edge_count - 4;
@@ -1812,41 +2086,56 @@ module rrc_directory_tb;
       if (edge_count > 60000) fail("no row reused the first and second rows' slots, or the first row's slot twice");
     end
 
-    // An idle producer's spare reaches the tail and is revoked
+    // Producer 3 writes a row and idles with the spare that it took after the row_open. The spare
+    // falls behind the head and is revoked, and the page comes back once the tail has passed it.
     $display("phase: revoke of an unused spare");
-    producer_pause[3] = 1'b1;
-    while (revokes_returned == 0) begin
+    take_spare(3);
+    spare_page = producer_spare[3];
+    since = edge_count;
+    while (!producer_returned[3]) begin
       @(step_done);
-      if (edge_count > 60000) fail("spare never revoked");
+      if (edge_count > since + 4000) fail("unused spare never revoked");
     end
+    $display("  page %0d revoked at edge %0d with the head at page %0d", spare_page, producer_revoke_edge[3],
+             expected_head);
+    grants_before = page_grants[spare_page];
+    while (page_grants[spare_page] == grants_before) begin
+      @(step_done);
+      if (edge_count > since + 8000) fail($sformatf("returned page %0d never granted again", spare_page));
+    end
+    $display("  page %0d granted again at edge %0d", spare_page, page_granted_at[spare_page]);
 
-    // Only producer 0 asks for pages; producer 3 opens its row one to three cycles after one of
-    // producer 0's row_opens, once the tail has reached producer 3's spare
+    // Only producer 0 asks for pages. Producer 3 opens a row one or two cycles after the grant that
+    // leaves its spare more than SPARE_AGE pages behind the head, so that the stale revoke crosses
+    // the row_open or arrives just before it.
     $display("phase: revoke crossing row_open");
     quiet_producers();
     producer_no_start[3] = 1'b0;
+    kept_before = revokes_kept;
+    returned_before = revokes_returned;
     for (int attempt = 0; attempt < 3; attempt++) begin
-      if (producer_queue[3].size() == 0) producer_queue[3].push_back(new_row(3, 0));
-      while (!producer_spare_valid[3] || producer_row[3] != NONE) begin
-        @(step_done);
-        if (edge_count > MAX_EDGES - 100) fail("producer 3 never got a spare");
-      end
+      take_spare(3);
       spare_page = producer_spare[3];
-      wait_tail(spare_page, producer_grant_edge[3] + 1, 8000);
-      wait_open(0, 200);
-      cycles((attempt + 1) % 3);
+      since = producer_grant_edge[3];
+      producer_queue[3].push_back(new_row(3, 0));
+      while (page_granted_at[(spare_page + SPARE_AGE) % 64] < since) begin
+        @(step_done);
+        if (edge_count > since + 4000) fail($sformatf("head never passed page %0d", (spare_page + SPARE_AGE) % 64));
+      end
+      cycles(attempt % 2);
       producer_pause[3] = 1'b0;
-      cycles(3);
-      producer_pause[3] = 1'b1;
-      cycles(40);
-      producer_pause[3] = 1'b0;
-      while (producer_row[3] != NONE) @(step_done);
-      producer_pause[3] = 1'b1;
+      while (producer_queue[3].size() > 0 || producer_row[3] != NONE) begin
+        @(step_done);
+        if (edge_count > since + 8000) fail("producer 3's row never written");
+      end
+      $display("  spare page %0d, row_open %0d cycles after the grant of page %0d: %0d kept, %0d returned", spare_page,
+               1 + attempt % 2, (spare_page + SPARE_AGE) % 64, revokes_kept - kept_before, revokes_returned - returned_before);
     end
-    $display("  revokes: %0d returned, %0d kept", revokes_returned, revokes_kept);
-    if (revokes_kept == 0) fail("no revoke crossed a row_open");
+    if (revokes_kept == kept_before || revokes_returned == returned_before) begin
+      fail("stale revoke against row_open not exercised both ways");
+    end
 
-    // Acquire of the tail row in the cycles around its eviction
+    // Acquire of the tail row in the cycles around its mark for eviction
     $display("phase: acquire against eviction");
     race_hits = 0;
     race_misses = 0;
@@ -1870,6 +2159,15 @@ module rrc_directory_tb;
     $display("  acquires at eviction: %0d hit, %0d missed", race_hits, race_misses);
     if (race_hits == 0 || race_misses == 0) fail("acquire against eviction not exercised both ways");
 
+    // Port 2 holds a reference on every sealed row in the ring until eight cycles after the ring
+    // marks it, which covers the slots of a whole lap. An acquire after the mark misses, the
+    // ring waits for the release, and the eviction follows the release.
+    $display("phase: rows held across their marks");
+    hold_across_marks(2, held_count, slots_held, slowest);
+    $display("  %0d rows held across their marks, in %0d slots; pages back at most %0d edges after a release",
+             held_count, $countones(slots_held), slowest);
+    if (held_count < 48) fail("too few rows held across their marks");
+
     for (int k = 1; k < 4; k++) begin
       producer_pause[k] = 1'b0;
       producer_no_start[k] = 1'b0;
@@ -1878,9 +2176,9 @@ module rrc_directory_tb;
     wait_rows(20000);
   endtask
 
-  // A producer may open a row in a spare page that it took long ago and that
-  // the ring has since brought near the tail. The row is then cancelled before
-  // it reaches the point under test, so let it drain and start another.
+  // A slow row whose producer is still short of the point under test when the
+  // other producers bring the tail to it is cancelled early, so let it drain
+  // and start another.
   task automatic restart_slow_row(input int slow, inout int retries);
     $display("  row %0d cancelled early at edge %0d, starting another", slow, row_cancel_edge[slow]);
     retries++;
@@ -1903,8 +2201,11 @@ module rrc_directory_tb;
 
     retries = 0;
     start_producers(0);
+
+    // An odd drain delay for each producer's slow row, and an even one for producer 0's later
+    // rows, put cancel_drained on both parities of the cycle
     for (int k = 0; k < 4; k++) begin
-      producer_drain_delay[k] = 40;
+      producer_drain_delay[k] = 41;
     end
 
     // A slow long row of producers 3, 2 and 1 in turn reaches the tail while its producer still
@@ -1965,6 +2266,7 @@ module rrc_directory_tb;
     // Only producer 1 asks for pages. Producer 0 sends its last beat zero or one cycle after
     // one of producer 1's row_opens, once the tail has reached its row
     $display("phase: cancel against the last tile");
+    producer_drain_delay[0] = 40;
     quiet_producers();
     producer_no_start[1] = 1'b0;
     closed = 0;
@@ -1980,8 +2282,13 @@ module rrc_directory_tb;
         restart_slow_row(slow, retries);
         continue;
       end
+      // Let the spare taken at the last page_link go stale and come back, so that producer 0 asks
+      // for no page and no revoke holds the ring during the race
       producer_pause[0] = 1'b1;
-      while (!producer_spare_valid[0]) @(step_done);
+      while (!producer_returned[0]) begin
+        @(step_done);
+        if (edge_count > start_edge + 8000) fail("producer 0's idle spare never revoked");
+      end
       wait_tail(first_page, start_edge, 8000);
       wait_open(1, 200);
       cycles(attempt);
@@ -1993,7 +2300,10 @@ module rrc_directory_tb;
     $display("  last-tile race: %0d closed, %0d cancelled after the last beat", closed, cancels_finished);
     if (cancels_finished == 0 || closed == 0) fail("cancel against the last tile not exercised both ways");
 
-    // Producer 0 stops at a page crossing; its page_link arrives just before or just after the cancel
+    // Producer 0 stops at its second page crossing; its page_link arrives just before or just after
+    // the cancel. The spare taken at the row_open goes stale at the first crossing and comes back,
+    // and producer 0 links its second page only six pages before the head reaches the row, so the
+    // spare that it holds at the second crossing is still young when the tail examines the row.
     $display("phase: cancel against a page_link");
     in_flight = 0;
     attempt = 0;
@@ -2004,6 +2314,17 @@ module rrc_directory_tb;
       while (producer_row[0] != slow) @(step_done);
       first_page = row_pages[slow][0];
       start_edge = edge_count;
+
+      // Give the first spare back, then link the second page six pages before the head wraps
+      while (!(producer_offset[0] == 32 && producer_returned[0]) && row_cancel_edge[slow] == FAR) @(step_done);
+      if (row_cancel_edge[slow] == FAR) begin
+        wait_tail((first_page + 58) % 64, start_edge, 8000);
+        producer_no_link[0] = 1'b0;
+        while (row_page_count[slow] < 2 && row_cancel_edge[slow] == FAR) @(step_done);
+        producer_no_link[0] = 1'b1;
+      end
+
+      // Stop at the second crossing with the young spare, and race its page_link with the cancel
       while (!(producer_offset[0] == 32 && producer_spare_valid[0]) && row_cancel_edge[slow] == FAR) @(step_done);
       if (row_cancel_edge[slow] != FAR) begin
         restart_slow_row(slow, retries);
@@ -2014,11 +2335,12 @@ module rrc_directory_tb;
       cycles(attempt);
       producer_no_link[0] = 1'b0;
       cycles(60);
-      if (row_cancel_edge[slow] == FAR || row_page_count[slow] != 2) fail("row at a page crossing not cancelled with both pages");
+      if (row_cancel_edge[slow] == FAR || row_page_count[slow] != 3) fail("row at a page crossing not cancelled with all three pages");
       if (producer_use_edge[0] >= row_cancel_edge[slow]) in_flight++;
       while (row_drained_edge[slow] == FAR) @(step_done);
       attempt++;
     end
+    $display("  page_link race: %0d of 2 links after the cancel", in_flight);
     if (in_flight == 0) fail("no page_link arrived after its row's cancel");
     feeding = 1'b0;
     for (int k = 0; k < 4; k++) begin
@@ -2027,14 +2349,12 @@ module rrc_directory_tb;
     end
     wait_rows(20000);
 
-    // Rows written after all this still seal and read back. Producer 2's
-    // spare page may be old enough for the ring to cancel its first row.
-    do begin
-      slow = new_row(2, 3);
-      producer_queue[2].push_back(slow);
-      wait_rows(4000);
-      if (row_cancel_edge[slow] != FAR) restart_slow_row(slow, retries);
-    end while (row_cancel_edge[slow] != FAR);
+    // Rows written after all this still seal and read back. The row starts at most SPARE_AGE
+    // pages behind the head, so with no other producer writing it cannot reach the tail.
+    slow = new_row(2, 3);
+    producer_queue[2].push_back(slow);
+    wait_rows(4000);
+    if (row_cancel_edge[slow] != FAR) fail("row written alone was cancelled");
     wait_sealed(slow, 200);
     acquire(3, slow, slot);
     for (int t = 0; t < 32; t++) begin
@@ -2139,7 +2459,10 @@ module rrc_directory_tb;
 
   // First lap of the ring with every seal polled, then a row opened in a spare taken before the
   // wrap, so that its first page links to a page of the next lap. Each producer takes the old
-  // spare in turn, after a reset, and the store delay moves the seals by a cycle each time.
+  // spare in turn, after a reset, and the store delay moves the seals by a cycle each time. The
+  // spare, page 57, is taken before the lap's last seven rows and used as the head wraps. The ring
+  // is full by then and grants a page at most every three cycles, so the spare is at most
+  // SPARE_AGE pages behind the head when the row_open arrives and is not revoked.
   task automatic test_lap();
     int r;
     int slot;
@@ -2147,6 +2470,7 @@ module rrc_directory_tb;
     int base;
     int others [3];
     int first;
+    int spare;
 
     for (int k = 0; k < 4; k++) begin
       if (k > 0) begin
@@ -2170,32 +2494,37 @@ module rrc_directory_tb;
         poll_rows(others[2], base + 48);
       join
       poll_rows(others[0], base + 57);
+
+      // Take the old spare, then finish the lap
+      producer_enabled[k] = 1'b1;
+      while (!producer_spare_valid[k]) @(step_done);
+      spare = producer_spare[k];
+      $display("  producer %0d holds page %0d", k, spare);
+      poll_rows(others[0], base + 64);
       slot = 0;
       for (int i = first; i < row_total; i++) begin
         if (row_slot_seen[i] > slot) slot = row_slot_seen[i];
       end
       $display("  %0d pages granted, highest slot %0d", grant_count - base, slot);
-      producer_enabled[k] = 1'b1;
-      while (!producer_spare_valid[k]) @(step_done);
-      $display("  producer %0d holds page %0d", k, producer_spare[k]);
 
+      // Open the row as the head wraps, with the others writing beside it
       $display("phase: row of producer %0d in an old spare after the ring wraps", k);
+      r = new_row(k, 1);
+      producer_queue[k].push_back(r);
       feeding = 1'b1;
       fork
         feed_producer(others[0], 0, 0);
         feed_producer(others[1], 0, 0);
         feed_producer(others[2], 0, 0);
       join_none
-      while (grant_count < base + 64 + 8) begin
-        @(step_done);
-        if (edge_count > MAX_EDGES - 100) fail("ring never wrapped");
-      end
-      r = new_row(k, 1);
-      producer_queue[k].push_back(r);
+      while (producer_row[k] != r) @(step_done);
       feeding = 1'b0;
+
+      // Poll its seal too, as on the first lap
+      poll_until_hit(k, r, 4000, slot);
       wait_rows(4000);
-      wait_sealed(r, 200);
       $display("  row %0d pages %0d %0d %0d", r, row_pages[r][0], row_pages[r][1], row_pages[r][2]);
+      if (row_pages[r][0] != spare) fail("the row did not open in the spare taken before the wrap");
       if (row_pages[r][1] >= row_pages[r][0]) fail("the row's first link does not cross the ring's wrap");
       acquire(k, r, slot);
       if (slot == NONE) fail("row across the wrap missed");
@@ -2215,19 +2544,19 @@ module rrc_directory_tb;
       producer_no_start[j] = (j != k);
     end
     for (int j = 0; j < 4; j++) begin
-      while (j != k && !producer_no_request[j] && (!producer_spare_valid[j] || producer_row[j] != NONE)) begin
+      while (j != k && !producer_no_request[j] && !producer_idle(j)) begin
         @(step_done);
         if (edge_count > MAX_EDGES - 100) fail("producers never went idle");
       end
     end
     waited = 0;
     forever begin
-      while (!producer_spare_valid[k] || producer_row[k] != NONE) begin
+      while (!producer_idle(k)) begin
         @(step_done);
         waited++;
         if (waited > 8000) fail($sformatf("producer %0d never reached page %0d", k, page));
       end
-      if (producer_spare[k] == page) break;
+      if (producer_spare_valid[k] && producer_spare[k] == page) break;
       r = new_row(k, 0);
       producer_queue[k].push_back(r);
       while (producer_row[k] != r) @(step_done);
@@ -2383,8 +2712,12 @@ module rrc_directory_tb;
     $display("counts: beats %0d rows %0d hits %0d misses %0d segments %0d saturated %0d over-released %0d grants %0d",
              producer_beats[0] + producer_beats[1] + producer_beats[2] + producer_beats[3], row_total,
              hits, misses, segments, saturations, over_releases, grant_count);
-    $display("counts: evictions %0d cancels %0d+%0d drains %0d revokes %0d returned %0d kept, page_wait cycles %0d",
-             evictions, cancels_writing, cancels_finished, drains, revokes_returned, revokes_kept, wait_cycles_seen);
+    $display("counts: evictions %0d cancels %0d+%0d drains %0d revokes %0d returned %0d kept, page_wait cycles %0d, longest %0d",
+             evictions, cancels_writing, cancels_finished, drains, revokes_returned, revokes_kept, wait_cycles_seen,
+             page_wait_longest);
+    $display("counts: stale revokes %0d, rows surely marked %0d, acquire misses on marked rows %0d",
+             revokes_stale, marked_rows, marked_misses);
+    $display("test %s done at edge %0d", test_name, edge_count);
     $display("BENCH PASS");
     $finish;
   end

@@ -174,11 +174,10 @@ build/rrc_$(1)/results/5_route.odb: build/rrc_$(1)/results/5_1_grt.odb
 $(1)-route: build/rrc_$(1)/results/5_route.odb
 
 # ECO round on the routed database, in a folder of its own
-# Three rounds move clock gates and leaves of the port registers on the
-# extracted wires, and two rounds repair timing, each routed and extracted
-# again before the next. The third clock round was added when the rebuilt
-# bank's second round left one port register 49.8 ps late, alone on a
-# leaf that the balance would move one buffer nearer the root. A last touchup mends the hold that repair leaves
+# Two rounds move clock gates and leaves of the port registers on the
+# extracted wires, a third moves each port register still late and alone on
+# a tree buffer onto a nearby leaf, and two rounds repair timing, each
+# routed and extracted again before the next. A last touchup mends the hold that repair leaves
 # and routes again the nets that the router left in violation.
 $(1)_eco_run = $$(call flow_orfs,$(1),build/rrc_$(1)/eco) run RUN_SCRIPT=flow/common/eco.tcl \
   ECO_SKIP_BUFFER_REMOVAL=$$(ECO_SKIP_BUFFER_REMOVAL_$(1)) ECO_SETUP_MEND=$$(ECO_SETUP_MEND_$(1))
@@ -201,7 +200,7 @@ build/rrc_$(1)/eco/results/5_route.odb: build/rrc_$(1)/results/5_route.odb flow/
 	$$($(1)_eco_run) RUN_LOG_NAME_STEM=5_4_eco_extract2 \
 	  ECO_STEP=extract ECO_ODB=5_3_clock2 ECO_SPEF=5_4_eco_clock2 ECO_LABEL="after clock round 2"
 	$$($(1)_eco_run) RUN_LOG_NAME_STEM=5_4_eco_clock3 ECO_STEP=clock ECO_CLOCK_WINDOW=$$(ECO_CLOCK_WINDOW) \
-	  ECO_ODB=5_3_clock2 ECO_SPEF=5_4_eco_clock2 ECO_OUT=5_3_clock3
+	  ECO_CLOCK_REHOME=1 ECO_ODB=5_3_clock2 ECO_SPEF=5_4_eco_clock2 ECO_OUT=5_3_clock3
 	grep -q "^eco: clock database written" build/rrc_$(1)/eco/logs/5_4_eco_clock3.log
 	$$($(1)_eco_run) RUN_LOG_NAME_STEM=5_4_eco_extract2b \
 	  ECO_STEP=extract ECO_ODB=5_3_clock3 ECO_SPEF=5_4_eco_clock3 ECO_LABEL="after clock round 3"

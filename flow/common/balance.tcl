@@ -257,6 +257,87 @@ proc ::rrc::balance::upsize_gate {inst} {
   return 1
 }
 
+# Move each port register that sits alone on a tree buffer more than a
+# window and a buffer after the mean onto the nearest leaf of the same gate
+# whose registers lie at most limit ps after the mean, within reach um.
+# Moving such a buffer nearer the root loads the upper net with it: on the
+# rebuilt bank a third round of leaf moves took the lone read_addr[7] from
+# +49.8 to +50.4 ps and its neighbours later with it.
+proc ::rrc::balance::rehome {window {limit 35.0} {reach 20.0}} {
+  variable buffer_delay_ps
+  set block [ord::get_db_block]
+  set units [[ord::get_db_tech] getDbUnitsPerMicron]
+  set state [measure]
+  set mean [dict get $state mean]
+  set leaves [dict get $state leaves]
+  set moves 0
+  dict for {leaf items} $leaves {
+    if {[llength $items] != 1} continue
+    lassign [lindex $items 0] time port iterm
+    if {!$port || $time - $mean <= $window + $buffer_delay_ps} continue
+    set gate [gate_above [$block findInst $leaf]]
+    set gate_name [expr {$gate eq "NULL" ? "" : [$gate getName]}]
+    lassign [[$iterm getInst] getLocation] x y
+
+    # Pick the nearest early enough leaf of the same gate
+    set best "NULL"
+    set best_distance [expr {$reach * $units}]
+    dict for {other other_items} $leaves {
+      if {$other eq $leaf} continue
+      set other_inst [$block findInst $other]
+      if {[is_gate $other_inst] || ![drives_registers_only $other_inst]} continue
+      set other_gate [gate_above $other_inst]
+      if {[expr {$other_gate eq "NULL" ? "" : [$other_gate getName]}] ne $gate_name} continue
+      set sum 0.0
+      set distance inf
+      foreach item $other_items {
+        lassign $item other_time other_port other_iterm
+        set sum [expr {$sum + $other_time}]
+        lassign [[$other_iterm getInst] getLocation] other_x other_y
+        set distance [expr {min($distance, abs($other_x - $x) + abs($other_y - $y))}]
+      }
+      if {$sum / [llength $other_items] - $mean > $limit} continue
+      if {$distance < $best_distance} {
+        set best $other_inst
+        set best_distance $distance
+      }
+    }
+    if {$best eq "NULL"} {
+      puts [format "balance: %s %+.1f ps, no leaf within %.0f um to take it" [[$iterm getInst] getName] \
+              [expr {$time - $mean}] $reach]
+      continue
+    }
+
+    # Take the register onto the leaf's output net
+    set net "NULL"
+    foreach best_iterm [$best getITerms] {
+      if {[$best_iterm isOutputSignal]} {
+        set net [$best_iterm getNet]
+      }
+    }
+    set old_net [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $net
+    puts [format "balance: %s moved from %s to %s, %.1f um away" [[$iterm getInst] getName] $leaf \
+            [$best getName] [expr {$best_distance / $units}]]
+    incr moves
+
+    # Take out the buffer that now drives nothing
+    if {[llength [$old_net getITerms]] == 1 && [llength [$old_net getBTerms]] == 0} {
+      set old_leaf [$block findInst $leaf]
+      foreach leaf_iterm [$old_leaf getITerms] {
+        if {[$leaf_iterm getNet] ne "NULL" && ![[$leaf_iterm getNet] isSpecial]} {
+          $leaf_iterm disconnect
+        }
+      }
+      odb::dbInst_destroy $old_leaf
+      odb::dbNet_destroy $old_net
+      puts "balance: $leaf removed"
+    }
+  }
+  return $moves
+}
+
 # Move each clock gate, then each leaf, whose port registers lie more than
 # window ps from the mean. Early gates and leaves get delay buffers. Late
 # leaves are resized, and those still more than a buffer late move one
@@ -268,6 +349,14 @@ proc ::rrc::balance::upsize_gate {inst} {
 # the next round, which reads the new wires.
 proc ::rrc::balance::adjust {window} {
   variable buffer_delay_ps
+
+  # Move lone late port registers alone in a round that asks for it
+  if {[info exists ::env(ECO_CLOCK_REHOME)] && $::env(ECO_CLOCK_REHOME)} {
+    set moves [rehome $window]
+    puts "balance: $moves registers moved"
+    return $moves
+  }
+
   set block [ord::get_db_block]
   set state [measure]
   set mean [dict get $state mean]

@@ -34,8 +34,8 @@
        model_inject_level = 1'b0;
        model_inject_used = 1'b0;
        for (int index = 0; index < 4; index++) begin
-@@ -241,6 +247,11 @@
-       model_credit[model_write_source] = write_now && !hold_now;
+@@ -239,6 +245,11 @@
+       model_alive = !hold_now;
        model_taken = write_now && armed && !hold_now;
  
 +      // write_due rises after the first cycle in which a read holds the
@@ -46,7 +46,7 @@
        // Output register
        model_rdata_valid = model_fetch_valid && !hold_now;
        model_corrected = model_rdata_valid && model_fetch_error == ERROR_SINGLE;
-@@ -309,7 +320,7 @@
+@@ -311,7 +322,7 @@
    always @(negedge clk) begin
      if (checking) begin
        if (scan_out !== 4'b0000) fail("scan_out is not 0");

@@ -112,6 +112,7 @@ package rrc_ref_model_pkg;
     longint first_hit;
     longint gone_time;
     bit cancelled;
+    bit marked;
     int ring_count;
     rrc_row previous;
 
@@ -133,6 +134,7 @@ package rrc_ref_model_pkg;
       first_hit = -1;
       gone_time = -1;
       cancelled = 0;
+      marked = 0;
       ring_count = 0;
       previous = null;
     endfunction
@@ -160,6 +162,7 @@ package rrc_ref_model_pkg;
     logic [1:0] expected_kind;
     int expected_slot;
     bit expected_error;
+    bit either_error;
     bit free_outcome;
     rrc_row row;
 
@@ -173,6 +176,7 @@ package rrc_ref_model_pkg;
       decided = 0;
       answers = 0;
       expected_answers = 1;
+      either_error = 0;
       free_outcome = 0;
       row = null;
     endfunction
@@ -323,18 +327,21 @@ package rrc_ref_model_pkg;
       if (after == 0) firm_rise[slot] = -1;
     endfunction
 
-    // Record that a row is no longer in the cache
-    function void mark_gone(rrc_row row, longint event_time, string reason);
+    // Record that a row is no longer in the cache. A row marked for eviction
+    // misses every acquire from the mark on, but stays for the cores that
+    // still hold it, so references held at the mark are no failure.
+    function void mark_gone(rrc_row row, longint event_time, string reason, bit marked = 0);
       int held;
       if (row.gone_time >= 0) return;
       row.gone_time = now;
+      row.marked = marked;
       foreach (live[i]) begin
         if (live[i] == row) begin
           live.delete(i);
           break;
         end
       end
-      if (row.slot >= 0 && binding[row.slot] == row) begin
+      if (row.slot >= 0 && binding[row.slot] == row && !marked) begin
         held = firm(row.slot);
         if (held > 0) fail($sformatf("%s left the cache (%s) while %0d references on slot %0d were held", row.name(), reason, held, row.slot));
       end
@@ -446,10 +453,13 @@ package rrc_ref_model_pkg;
       rrc_row row;
       bit present;
       bit unsealed;
+      bit markable;
+      bit late;
       port = request.port;
       request.decided = 1;
       request.expected_answers = 1;
       request.expected_error = 0;
+      request.either_error = 0;
       request.free_outcome = 0;
       case (request.op)
         OP_RESERVED: begin
@@ -490,6 +500,8 @@ package rrc_ref_model_pkg;
           request.row = row;
           present = 0;
           unsealed = 1;
+          markable = 0;
+          late = 0;
           if (row != null) begin
             unsealed = row.first_time < 0 || row.last_time < 0 || row.last_time >= now || row.gone_time >= 0;
             if (row.slot >= 0 && row.gone_time < 0) begin
@@ -498,16 +510,33 @@ package rrc_ref_model_pkg;
                 present = count[port][slot] > 0 || (firm(slot) > 0 && firm_rise[slot] >= 0 && firm_rise[slot] <= request.time_in);
               end
             end
+
+            // A producer that needs a page marks the tail's sealed row for
+            // eviction, held or not, once the ring can have reached it
+            markable = row.gone_time < 0 && !must_be_present(row);
+
+            // An acquire sent before the miss that showed the mark may have
+            // been decided before the mark
+            late = row.marked && row.slot >= 0 && request.time_in <= row.gone_time;
           end
           if (present) begin
             if (count[port][slot] >= MAX_REFS) begin
               request.expected_kind = KIND_MISS;
               request.expected_slot = 0;
               request.expected_error = 1;
+              request.either_error = markable;
+            end else if (markable) begin
+              request.free_outcome = 1;
+              request.expected_kind = KIND_HIT;
+              request.expected_slot = slot;
             end else begin
               request.expected_kind = KIND_HIT;
               request.expected_slot = slot;
             end
+          end else if (late) begin
+            request.free_outcome = 1;
+            request.expected_kind = KIND_HIT;
+            request.expected_slot = row.slot;
           end else if (unsealed) begin
             request.expected_kind = KIND_MISS;
             request.expected_slot = 0;
@@ -598,14 +627,19 @@ package rrc_ref_model_pkg;
             if (must_be_present(request.row))
               fail($sformatf("%s: %s missed though too few pages were opened since it began for the ring to reach it",
                              request.name(), request.row.name()));
-            mark_gone(request.row, now, "acquire missed after a hit");
+            mark_gone(request.row, now, "acquire missed after a hit", 1);
           end
-        end else begin
+        end else if (kind !== KIND_MISS || slot !== 6'd0 || error !== 1'b1 || request.row.slot < 0 || count[port][request.row.slot] < MAX_REFS) begin
+          // A miss with error 1 is right only for a core that holds 15
           fail($sformatf("%s: got %s slot %0d error %0b, expected a hit or a miss with error 0", request.name(), kind_name(kind), slot, error));
         end
-      end else if (kind !== request.expected_kind || slot !== request.expected_slot[5:0] || error !== request.expected_error) begin
-        fail($sformatf("%s: got %s slot %0d error %0b, expected %s slot %0d error %0b", request.name(), kind_name(kind), slot, error,
-                       kind_name(request.expected_kind), request.expected_slot, request.expected_error));
+      end else if (kind !== request.expected_kind || slot !== request.expected_slot[5:0] ||
+                   (error !== request.expected_error && !(request.either_error && error === 1'b0))) begin
+        fail($sformatf("%s: got %s slot %0d error %0b, expected %s slot %0d error %0b%s", request.name(), kind_name(kind), slot, error,
+                       kind_name(request.expected_kind), request.expected_slot, request.expected_error,
+                       request.either_error ? " or 0" : ""));
+      end else if (request.either_error && error === 1'b0) begin
+        mark_gone(request.row, now, "acquire missed at 15 references", 1);
       end
 
       // Update the counts from what was answered
@@ -616,7 +650,8 @@ package rrc_ref_model_pkg;
             if (request.row == null) begin
               fail($sformatf("%s hit a tag that no written row has", request.name()));
             end else begin
-              if (request.row.gone_time >= 0) fail($sformatf("%s hit %s, which has left the cache", request.name(), request.row.name()));
+              if (request.row.gone_time >= 0 && !(request.row.marked && request.time_in <= request.row.gone_time))
+                fail($sformatf("%s hit %s, which has left the cache", request.name(), request.row.name()));
               if (request.row.slot < 0 || binding[slot] != request.row) bind_row(request.row, slot);
               held_before = firm(slot);
               count[port][slot]++;

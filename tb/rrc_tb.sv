@@ -233,11 +233,14 @@ module rrc_tb;
     end
   end
 
-  // Give apb_clk a phase unrelated to clk
+  // Give apb_clk a phase unrelated to clk, and let a test stop it
+  bit apb_clock_stopped;
+
   initial begin
     apb_clk = 0;
     #3.217ns;
     forever begin
+      if (apb_clock_stopped) wait (!apb_clock_stopped);
       #5ns;
       apb_clk = ~apb_clk;
     end
@@ -2069,6 +2072,82 @@ module rrc_tb;
     check_status("end of APB reset");
   endtask
 
+  // Core traffic from power-up with apb_clk stopped and apb_rst_n low
+  task automatic test_apb_held_reset();
+    rrc_plan plan;
+    rrc_item item;
+    int start_mode;
+    int slot;
+    bit outputs_low;
+    longint checked;
+
+    // The APB registers keep their power-up state while apb_clk stands, and
+    // a start of all zeros is the one state that hides a request
+    if (!$value$plusargs("verilator+rand+reset+%d", start_mode)) start_mode = 0;
+    if (start_mode != 1 && start_mode != 2) begin
+      fail("apb_held_reset needs flops that power up other than 0: add +verilator+rand+reset+2 and +verilator+seed+N, or +verilator+rand+reset+1");
+      finish_run();
+      return;
+    end
+    note($sformatf("power-up state from +verilator+rand+reset+%0d, apb_clk stopped and apb_rst_n low", start_mode));
+
+    // Reset the core for seven cycles
+    rst_n = 0;
+    apb_rst_n = 0;
+    fall_edge = 0;
+    apb_fall_edge = 0;
+    repeat (6) @(posedge clk);
+    core_reset_release(0.37);
+    checks_on = 1;
+
+    // Check the APB outputs while apb_clk stands
+    outputs_low = 1;
+    checked = 0;
+    fork
+      while (apb_clock_stopped) begin
+        @(negedge clk);
+        checked++;
+        if (outputs_low && (apb_pready !== 1'b0 || apb_prdata !== 32'b0 || apb_pslverr !== 1'b0)) begin
+          fail($sformatf("apb_pready %b apb_prdata 0x%08h apb_pslverr %b while apb_rst_n is low and apb_clk stopped",
+                         apb_pready, apb_prdata, apb_pslverr));
+          outputs_low = 0;
+        end
+      end
+    join_none
+    wait_edges(10);
+
+    // Write a row of 195 segments
+    plan = make_plan(0, LENGTHS_ONE);
+    foreach (plan.lengths[t]) plan.lengths[t] = t < 3 ? 7 : 6;
+    write_row(0, plan);
+
+    // Read tiles 0 and 1
+    acquire_until_hit(3, plan.tag, item);
+    slot = item.answer_slot;
+    for (int t = 0; t < 2; t++) begin
+      request(3, OP_READ, 0, slot, t, item);
+      if (item.error_segments != 0)
+        fail($sformatf("port 3: tile %0d came back with %0d of %0d segments flagged uncorrectable, with apb_rst_n low and no APB access made",
+                       t, item.error_segments, item.segments));
+    end
+    request(3, OP_RELEASE, 0, slot, 0, item);
+    wait_edges(40);
+    note($sformatf("row 0x%04h of %0d segments written and tiles 0 and 1 read while APB was held in reset", plan.tag, model.by_tag[plan.tag].total));
+
+    // Start apb_clk and end the APB reset
+    apb_clock_stopped = 0;
+    repeat (6) @(posedge apb_clk);
+    #1.3ns;
+    apb_rst_n = 1;
+    repeat (6) @(posedge apb_clk);
+    note($sformatf("apb_clk started and apb_rst_n released; APB outputs checked in %0d clk cycles before", checked));
+
+    // Check the core registers
+    reg_expect(ADDR_CONTROL, 32'h0, 32'hffff_ffff, "CONTROL after power-up with APB held in reset");
+    reg_expect(ADDR_STATUS, 32'h0, 32'hffff_ffff, "STATUS after power-up with APB held in reset");
+    check_status("after power-up with APB held in reset");
+  endtask
+
   // Run the test named on the command line
   initial begin
     test_mode = 0;
@@ -2118,6 +2197,7 @@ module rrc_tb;
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    apb_clock_stopped = test_name == "apb_held_reset";
     model = new();
     board = new(16'h0100 + 16'(seed % 64) * 16'h0100);
     foreach (producers[p]) producers[p] = new(p, model, board, 64'(seed) * 64'h100 + 64'(p));
@@ -2140,6 +2220,7 @@ module rrc_tb;
       "registers": test_registers();
       "core_reset": test_core_reset();
       "apb_reset": test_apb_reset();
+      "apb_held_reset": test_apb_held_reset();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

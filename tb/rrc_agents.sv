@@ -12,6 +12,7 @@ package rrc_agents_pkg;
   localparam int LENGTHS_ANY = 5;
   localparam int LENGTHS_HALF_LONG = 6;
   localparam int LENGTHS_QUARTER_LONG = 7;
+  localparam int LENGTHS_TWELVE = 8;
 
   // Purposes of a request
   localparam int PURPOSE_TEST = 0;
@@ -71,6 +72,7 @@ package rrc_agents_pkg;
           LENGTHS_ANY: lengths[t] = random.range(1, 12);
           LENGTHS_HALF_LONG: lengths[t] = t < 16 ? random.range(8, 12) : random.range(1, 2);
           LENGTHS_QUARTER_LONG: lengths[t] = t < 8 ? random.range(8, 12) : random.range(1, 2);
+          LENGTHS_TWELVE: lengths[t] = 12;
           default: lengths[t] = long_row ? random.range(1, 12) : random.range(1, 2);
         endcase
       end

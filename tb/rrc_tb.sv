@@ -2072,6 +2072,56 @@ module rrc_tb;
     check_status("end of APB reset");
   endtask
 
+  // Beats taken per cycle over a window
+  task automatic measure_writes(input int cycles, output real rate, output longint stalls);
+    window_edges = 0;
+    window_moves = 0;
+    window_writes = 0;
+    window_stalls = 0;
+    window_idle = 0;
+    measuring = 1;
+    wait_edges(cycles);
+    measuring = 0;
+    rate = real'(window_writes) / real'(window_edges);
+    stalls = window_stalls;
+  endtask
+
+  // Write throughput without reads
+  task automatic test_write_rate();
+    localparam int WINDOW = 4000;
+    real rate;
+    longint stalls;
+    power_up();
+
+    // Measure one producer
+    producers[0].length_mode = LENGTHS_TWELVE;
+    producers[0].auto_rows = 1;
+    wait_edges(300);
+    measure_writes(WINDOW, rate, stalls);
+    note($sformatf("producer 0 alone: %0d beats in %0d cycles, %0.3f a cycle, %0d cycles offered and not taken, %0d rows written",
+                   window_writes, window_edges, rate, stalls, producers[0].rows_done));
+    if (rate < 0.98)
+      fail($sformatf("producer 0 writing alone took %0.3f segments a cycle over %0d cycles with wr0_valid high throughout (%0d cycles not ready), expected at least 0.98",
+                     rate, WINDOW, stalls));
+
+    // Measure four producers
+    foreach (producers[p]) begin
+      producers[p].length_mode = LENGTHS_TWELVE;
+      producers[p].auto_rows = 1;
+    end
+    wait_edges(300);
+    measure_writes(WINDOW, rate, stalls);
+    note($sformatf("four producers: %0d beats in %0d cycles, %0.3f a cycle, %0d port cycles offered and not taken",
+                   window_writes, window_edges, rate, stalls));
+    if (rate < 3.95)
+      fail($sformatf("four producers writing alone took %0.3f segments a cycle over %0d cycles with every wrN_valid high throughout (%0d port cycles not ready), expected at least 3.95",
+                     rate, WINDOW, stalls));
+    report_traffic("write rate");
+    drain();
+    final_polls();
+    check_status("end of write rate");
+  endtask
+
   // Core traffic from power-up with apb_clk stopped and apb_rst_n low
   task automatic test_apb_held_reset();
     rrc_plan plan;
@@ -2220,6 +2270,7 @@ module rrc_tb;
       "registers": test_registers();
       "core_reset": test_core_reset();
       "apb_reset": test_apb_reset();
+      "write_rate": test_write_rate();
       "apb_held_reset": test_apb_held_reset();
       default: fail($sformatf("unknown test %s", test_name));
     endcase

@@ -2072,6 +2072,258 @@ module rrc_tb;
     check_status("end of APB reset");
   endtask
 
+  // Longest wait of an offered beat
+  function automatic int longest_offer(output int producer);
+    int longest;
+    longest = 0;
+    producer = -1;
+    foreach (producers[p]) begin
+      if (producers[p].valid && producers[p].offered_since >= 0 && edges - producers[p].offered_since > longest) begin
+        longest = int'(edges - producers[p].offered_since);
+        producer = p;
+      end
+    end
+    return longest;
+  endfunction
+
+  // Row finished last in this reset
+  function automatic rrc_row newest_row();
+    rrc_row found;
+    found = null;
+    for (int i = model.all_rows.size() - 1; i >= 0; i--) begin
+      if (model.all_rows[i].epoch != model.epoch) break;
+      if (model.all_rows[i].last_time < 0) continue;
+      if (found == null) found = model.all_rows[i];
+      else if (model.all_rows[i].last_time > found.last_time) found = model.all_rows[i];
+    end
+    return found;
+  endfunction
+
+  // Empty the cache
+  task automatic empty_cache();
+    core_reset_assert(0.3);
+    wait_edges(10);
+    core_reset_release(0.6);
+    wait_edges(12);
+  endtask
+
+  // Acquire, read and release one row without pause. The loop ends after a
+  // release, so that the port holds nothing once it has drained.
+  bit tail_looping;
+  rrc_item tail_items[$];
+
+  task automatic reacquire_loop(input int port, input logic [15:0] tag, input int slot);
+    int step;
+    step = 0;
+    tail_items.delete();
+    while (tail_looping || step % 3 != 0) begin
+      if (fetch[port].to_send.size() < 2) begin
+        case (step % 3)
+          0: tail_items.push_back(fetch[port].send(OP_ACQUIRE, tag, 0, 0, PURPOSE_TEST));
+          1: tail_items.push_back(fetch[port].send(OP_READ, 0, slot, fetch[port].random.range(0, TILES - 1), PURPOSE_TEST));
+          default: tail_items.push_back(fetch[port].send(OP_RELEASE, 0, slot, 0, PURPOSE_TEST));
+        endcase
+        step++;
+      end
+      @(posedge clk);
+    end
+    while (fetch[port].outstanding() > 0) @(posedge clk);
+  endtask
+
+  // Read six tiles of the newest row, over and over
+  bit newest_reading;
+
+  task automatic newest_reader(input int port, input longint from_edge);
+    rrc_row row;
+    rrc_item item;
+    rrc_item last;
+    while (edges < from_edge) @(posedge clk);
+    while (newest_reading) begin
+      row = newest_row();
+      if (row == null) begin
+        @(posedge clk);
+        continue;
+      end
+      while (newest_reading && edges < row.last_time + 40) @(posedge clk);
+      if (!newest_reading) break;
+      request(port, OP_ACQUIRE, row.tag, 0, 0, item);
+      if (!item.hit) begin
+        wait_edges(4);
+        continue;
+      end
+      for (int k = 0; k < 6; k++) last = fetch[port].send(OP_READ, 0, item.answer_slot, fetch[port].random.range(0, TILES - 1), PURPOSE_TEST);
+      last = fetch[port].send(OP_RELEASE, 0, item.answer_slot, 0, PURPOSE_TEST);
+      wait_item(last);
+    end
+  endtask
+
+  // Producers against fetch units that keep acquiring the ring's tail row
+  task automatic test_tail_livelock();
+    localparam int PAGE_ROWS = 68;
+    localparam int WAIT_LIMIT = 2000;
+    rrc_plan rows[$];
+    rrc_plan plan;
+    rrc_item item;
+    logic [31:0] value;
+    int tail;
+    int slot;
+    int hits;
+    int misses;
+    int free_reads;
+    int free_releases;
+    int producer;
+    int waited;
+    bit stuck;
+    longint started;
+    longint phase_end;
+    power_up();
+
+    // Fill the ring with one-page rows
+    foreach (fetch[p]) begin
+      fetch[p].share = 0;
+      fetch[p].reads_min = 0;
+      fetch[p].reads_max = 0;
+      fetch[p].poll_interval = 6;
+    end
+    auto_poll = 1;
+    fetch[0].auto_mode = 1;
+    for (int r = 0; r < PAGE_ROWS; r++) begin
+      plan = make_plan(0, LENGTHS_ONE);
+      rows.push_back(plan);
+      producers[0].plans.push_back(plan);
+    end
+    started = edges;
+    while (producers[0].busy() || !fetch[0].quiet() || fetch[0].held.size() > 0) begin
+      @(posedge clk);
+      if (edges - started > 8000) begin
+        fail($sformatf("producer 0's %0d rows of one page were not all written and seen sealed in 8000 cycles", PAGE_ROWS));
+        finish_run();
+      end
+    end
+    fetch[0].auto_mode = 0;
+    auto_poll = 0;
+    report_traffic($sformatf("%0d rows of one page written, each acquired once and released", PAGE_ROWS));
+
+    // Find the tail row
+    tail = -1;
+    for (int r = 0; r < rows.size() && tail < 0; r++) begin
+      request(1, OP_ACQUIRE, rows[r].tag, 0, 0, item);
+      if (item.hit) begin
+        tail = r;
+        slot = item.answer_slot;
+        request(1, OP_RELEASE, 0, slot, 0, item);
+      end
+    end
+    if (tail < 0) begin
+      fail("no row of producer 0 hit after the ring filled");
+      finish_run();
+    end
+    note($sformatf("row %0d of %0d (tag 0x%04h, slot %0d) is the oldest left in the cache", tail, PAGE_ROWS, rows[tail].tag, slot));
+
+    // Loop on the tail row
+    tail_looping = 1;
+    fork
+      reacquire_loop(1, rows[tail].tag, slot);
+    join_none
+    wait_edges(40);
+
+    // Offer a row of two pages
+    plan = make_plan(2, LENGTHS_TWO);
+    producers[2].plans.push_back(plan);
+    stuck = 0;
+    started = edges;
+    while (producers[2].busy()) begin
+      @(posedge clk);
+      waited = producers[2].valid && producers[2].offered_since >= 0 ? int'(edges - producers[2].offered_since) : 0;
+      if (waited > WAIT_LIMIT) begin
+        reg_read(ADDR_STATUS, value);
+        fail($sformatf("producer 2 waited %0d cycles for a page while fetch unit 1 kept acquiring, reading and releasing the tail row 0x%04h (STATUS 0x%08h, %0d beats of its row taken)",
+                       waited, rows[tail].tag, value, producers[2].sent));
+        stuck = 1;
+        break;
+      end
+    end
+    if (!stuck) note($sformatf("producer 2 wrote its row of two pages in %0d cycles against the acquire loop", edges - started));
+
+    // Stop the loop
+    tail_looping = 0;
+    while (fetch[1].outstanding() > 0) @(posedge clk);
+    hits = 0;
+    misses = 0;
+    free_reads = 0;
+    free_releases = 0;
+    foreach (tail_items[i]) begin
+      if (!tail_items[i].done) continue;
+      if (tail_items[i].op == OP_ACQUIRE && tail_items[i].hit) hits++;
+      if (tail_items[i].op == OP_ACQUIRE && !tail_items[i].hit) misses++;
+      if (tail_items[i].op == OP_READ && tail_items[i].kind == KIND_MISS) free_reads++;
+      if (tail_items[i].op == OP_RELEASE && tail_items[i].error) free_releases++;
+    end
+    note($sformatf("fetch unit 1: %0d requests, acquires %0d hit and %0d missed, %0d reads missed and %0d releases flagged with no reference held",
+                   tail_items.size(), hits, misses, free_reads, free_releases));
+
+    // Check producer 2's row
+    started = edges;
+    while (producers[2].busy()) begin
+      @(posedge clk);
+      if (edges - started > WAIT_LIMIT) begin
+        fail("producer 2's row was not taken even after fetch unit 1 stopped");
+        finish_run();
+      end
+    end
+    acquire_until_hit(2, plan.tag, item, WAIT_LIMIT);
+    if (item.hit) begin
+      request(2, OP_READ, 0, item.answer_slot, 0, item);
+      request(2, OP_READ, 0, item.answer_slot, TILES - 1, item);
+      request(2, OP_RELEASE, 0, item.answer_slot, 0, item);
+    end
+    final_polls();
+    check_status("one fetch unit on the tail row");
+
+    // Start four producers in one cycle
+    empty_cache();
+    foreach (producers[p]) begin
+      producers[p].paused = 1;
+      producers[p].length_mode = LENGTHS_LONG;
+      producers[p].auto_rows = 1;
+    end
+    wait_edges(2);
+    foreach (producers[p]) producers[p].paused = 0;
+    started = edges;
+
+    // Read the newest row from cycle 1,500
+    newest_reading = 1;
+    foreach (fetch[p]) begin
+      automatic int port = p;
+      fork
+        newest_reader(port, started + 1500);
+      join_none
+    end
+
+    // Bound every producer's wait
+    stuck = 0;
+    phase_end = started + 9000;
+    while (edges < phase_end) begin
+      @(posedge clk);
+      waited = longest_offer(producer);
+      if (waited > WAIT_LIMIT) begin
+        reg_read(ADDR_STATUS, value);
+        fail($sformatf("producer %0d waited %0d cycles to write while all four fetch units kept reading the row finished last (STATUS 0x%08h)",
+                       producer, waited, value));
+        stuck = 1;
+        break;
+      end
+      if ((edges - started) % 1500 == 0) report_traffic($sformatf("four producers, cycle %0d", edges - started));
+    end
+    newest_reading = 0;
+    if (!stuck) note($sformatf("no producer waited more than %0d cycles in %0d cycles of reads of the newest row", WAIT_LIMIT, phase_end - started));
+    foreach (fetch[p]) while (fetch[p].outstanding() > 0) @(posedge clk);
+    report_traffic("four fetch units on the newest row");
+    drain();
+    final_polls();
+    check_status("four fetch units on the newest row");
+  endtask
+
   // Beats taken per cycle over a window
   task automatic measure_writes(input int cycles, output real rate, output longint stalls);
     window_edges = 0;
@@ -2270,6 +2522,7 @@ module rrc_tb;
       "registers": test_registers();
       "core_reset": test_core_reset();
       "apb_reset": test_apb_reset();
+      "tail_livelock": test_tail_livelock();
       "write_rate": test_write_rate();
       "apb_held_reset": test_apb_held_reset();
       default: fail($sformatf("unknown test %s", test_name));

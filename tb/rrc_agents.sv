@@ -92,6 +92,7 @@ package rrc_agents_pkg;
     int gap_percent;
     bit paused;
     int pause_tile;
+    int pause_beats;
     bit hold_through_reset;
 
     // Work
@@ -119,6 +120,7 @@ package rrc_agents_pkg;
       gap_percent = 0;
       paused = 0;
       pause_tile = -1;
+      pause_beats = -1;
       hold_through_reset = 0;
       plan = null;
       row = null;
@@ -164,6 +166,7 @@ package rrc_agents_pkg;
       end
       if (paused) return;
       if (pause_tile >= 0 && tile == pause_tile && beat == 0) return;
+      if (pause_beats >= 0 && sent == pause_beats) return;
       if (gap_percent > 0 && random.chance(gap_percent)) return;
       valid = 1;
       offered_since = now;

@@ -2086,6 +2086,16 @@ module rrc_tb;
     return longest;
   endfunction
 
+  // Sealed rows held by no core
+  function automatic int idle_rows();
+    int found;
+    found = 0;
+    foreach (model.live[i]) begin
+      if (model.live[i].first_hit >= 0 && model.live[i].slot >= 0 && model.firm(model.live[i].slot) == 0) found++;
+    end
+    return found;
+  endfunction
+
   // Row finished last in this reset
   function automatic rrc_row newest_row();
     rrc_row found;
@@ -2324,6 +2334,125 @@ module rrc_tb;
     check_status("four fetch units on the newest row");
   endtask
 
+  // Poll a new row, and read it whole once it hits
+  task automatic poll_new_row(input int port, input rrc_plan plan, input int limit, output bit hit, output int polls);
+    rrc_item item;
+    rrc_row row;
+    rrc_item last;
+    hit = 0;
+    polls = 0;
+    forever begin
+      request(port, OP_ACQUIRE, plan.tag, 0, 0, item);
+      polls++;
+      if (item.hit) break;
+      row = model.by_tag.exists(plan.tag) ? model.by_tag[plan.tag] : null;
+      if (row != null) begin
+        if (row.last_time >= 0 && edges - row.last_time > limit) return;
+      end
+      wait_edges(2);
+    end
+    hit = 1;
+    for (int t = 0; t < TILES; t++) last = fetch[port].send(OP_READ, 0, item.answer_slot, t, PURPOSE_TEST);
+    last = fetch[port].send(OP_RELEASE, 0, item.answer_slot, 0, PURPOSE_TEST);
+    wait_item(last);
+  endtask
+
+  // A row just written stays in the cache behind older rows
+  task automatic test_newest_row();
+    localparam int POLL_LIMIT = 1500;
+    localparam int BULK_ROWS = 52;
+    int idle_cycles[2] = '{850, 1000};
+    rrc_plan stopped;
+    rrc_plan plan;
+    logic [31:0] value;
+    longint started;
+    int rows_before;
+    int polls;
+    bit hit;
+    power_up();
+
+    // Stop producer 1 after 40 beats
+    stopped = make_plan(1, LENGTHS_TWELVE);
+    producers[1].pause_beats = 40;
+    producers[1].plans.push_back(stopped);
+    started = edges;
+    while (producers[1].sent < 40 || producers[1].valid) begin
+      @(posedge clk);
+      if (edges - started > 1000) begin
+        fail("producer 1 did not write the first 40 beats of its row");
+        finish_run();
+      end
+    end
+    note($sformatf("producer 1 stopped after 40 beats of row 0x%04h", stopped.tag));
+
+    // Wrap the ring until the stopped row is cancelled. Past the rows that
+    // cannot fill the ring, producer 0 writes one row at a time and STATUS
+    // is read after each, so that it stops within a row of the cancel and
+    // the tail has not yet reached producer 1's spare page.
+    foreach (fetch[p]) begin
+      fetch[p].share = 0;
+      fetch[p].reads_min = 0;
+      fetch[p].reads_max = 0;
+      fetch[p].poll_interval = 6;
+    end
+    auto_poll = 1;
+    fetch[0].auto_mode = 1;
+    for (int r = 0; r < BULK_ROWS; r++) producers[0].plans.push_back(make_plan(0, LENGTHS_ONE));
+    while (producers[0].busy()) @(posedge clk);
+    do begin
+      write_row(0, make_plan(0, LENGTHS_ONE));
+      reg_read(ADDR_STATUS, value);
+      if (producers[0].rows_done > BULK_ROWS + 40) begin
+        fail($sformatf("STATUS.ROW_CANCEL still 0 after %0d rows of one page past producer 1's stopped row", producers[0].rows_done));
+        finish_run();
+      end
+    end while (!value[STATUS_ROW_CANCEL]);
+    report_traffic($sformatf("STATUS.ROW_CANCEL read 1 after %0d rows of producer 0", producers[0].rows_done));
+
+    // Finish the cancelled row, then poll the next
+    plan = make_plan(1, LENGTHS_ONE);
+    foreach (plan.lengths[t]) plan.lengths[t] = producers[1].random.range(1, 3);
+    producers[1].plans.push_back(plan);
+    producers[1].pause_beats = -1;
+    poll_new_row(2, plan, POLL_LIMIT, hit, polls);
+    if (hit) begin
+      note($sformatf("producer 1's row 0x%04h after the cancelled one hit after %0d polls and read back whole", plan.tag, polls));
+    end else begin
+      fail($sformatf("producer 1's row 0x%04h after its cancelled row missed %0d polls up to %0d cycles after its last beat, while the model saw %0d older sealed rows with no reference still held",
+                     plan.tag, polls, POLL_LIMIT, idle_rows()));
+    end
+    while (producers[1].busy() || !fetch[0].quiet() || fetch[0].held.size() > 0) @(posedge clk);
+    fetch[0].auto_mode = 0;
+    auto_poll = 0;
+    final_polls();
+    check_status("new row after a cancelled one");
+
+    // Write one row after an idle start
+    foreach (idle_cycles[k]) begin
+      empty_cache();
+      for (int p = 1; p <= 2; p++) begin
+        producers[p].length_mode = LENGTHS_LONG;
+        producers[p].auto_rows = 1;
+      end
+      wait_edges(idle_cycles[k]);
+      plan = make_plan(0, LENGTHS_ONE);
+      foreach (plan.lengths[t]) plan.lengths[t] = producers[0].random.range(4, 8);
+      rows_before = producers[1].rows_done + producers[2].rows_done;
+      producers[0].plans.push_back(plan);
+      poll_new_row(3, plan, POLL_LIMIT, hit, polls);
+      if (hit) begin
+        note($sformatf("producer 0 idle %0d cycles: row 0x%04h hit after %0d polls and read back whole", idle_cycles[k], plan.tag, polls));
+      end else begin
+        fail($sformatf("producer 0 idle %0d cycles: row 0x%04h missed %0d polls up to %0d cycles after its last beat, while producers 1 and 2 finished %0d rows",
+                       idle_cycles[k], plan.tag, polls, POLL_LIMIT, producers[1].rows_done + producers[2].rows_done - rows_before));
+      end
+      report_traffic($sformatf("producer 0 idle %0d cycles", idle_cycles[k]));
+      drain();
+      final_polls();
+      check_status($sformatf("producer 0 idle %0d cycles", idle_cycles[k]));
+    end
+  endtask
+
   // Beats taken per cycle over a window
   task automatic measure_writes(input int cycles, output real rate, output longint stalls);
     window_edges = 0;
@@ -2523,6 +2652,7 @@ module rrc_tb;
       "core_reset": test_core_reset();
       "apb_reset": test_apb_reset();
       "tail_livelock": test_tail_livelock();
+      "newest_row": test_newest_row();
       "write_rate": test_write_rate();
       "apb_held_reset": test_apb_held_reset();
       default: fail($sformatf("unknown test %s", test_name));

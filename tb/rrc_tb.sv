@@ -2507,20 +2507,18 @@ module rrc_tb;
   task automatic test_apb_held_reset();
     rrc_plan plan;
     rrc_item item;
-    int start_mode;
     int slot;
     bit outputs_low;
     longint checked;
 
     // The APB registers keep their power-up state while apb_clk stands, and
     // a start of all zeros is the one state that hides a request
-    if (!$value$plusargs("verilator+rand+reset+%d", start_mode)) start_mode = 0;
-    if (start_mode != 1 && start_mode != 2) begin
+    if (!$test$plusargs("verilator+rand+reset+1") && !$test$plusargs("verilator+rand+reset+2")) begin
       fail("apb_held_reset needs flops that power up other than 0: add +verilator+rand+reset+2 and +verilator+seed+N, or +verilator+rand+reset+1");
       finish_run();
       return;
     end
-    note($sformatf("power-up state from +verilator+rand+reset+%0d, apb_clk stopped and apb_rst_n low", start_mode));
+    note("flops power up as +verilator+rand+reset sets them, with apb_clk stopped and apb_rst_n low");
 
     // Reset the core for seven cycles
     rst_n = 0;

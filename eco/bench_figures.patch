@@ -1,6 +1,6 @@
 --- a/tb/rrc_agents.sv
 +++ b/tb/rrc_agents.sv
-@@ -320,6 +320,12 @@
+@@ -325,6 +325,12 @@
      int share_misses;
      int reuse_reads;
  
@@ -13,7 +13,7 @@
      function new(int index, rrc_ref_model model, rrc_board board, logic [63:0] seed);
        this.index = index;
        this.model = model;
-@@ -356,6 +362,10 @@
+@@ -361,6 +367,10 @@
        share_hits = 0;
        share_misses = 0;
        reuse_reads = 0;
@@ -24,7 +24,7 @@
      endfunction
  
      // Queue a request
-@@ -488,6 +498,11 @@
+@@ -493,6 +503,11 @@
          item.kind = kind;
          item.answer_slot = slot;
          item.error = error;
@@ -38,7 +38,7 @@
          item.segments++;
 --- a/tb/rrc_tb.sv
 +++ b/tb/rrc_tb.sv
-@@ -911,9 +911,39 @@
+@@ -914,9 +914,39 @@
      fetch[0].auto_mode = 1;
    endtask
  
@@ -80,7 +80,7 @@
      power_up();
      reg_expect(ADDR_ID, ID_VALUE, 32'hffff_ffff, "ID");
      board.capacity = 4;
-@@ -928,21 +958,23 @@
+@@ -931,21 +961,23 @@
        fetch[p].poll_interval = 8;
        fetch[p].ready_percent = mixed ? 70 : 100;
        producers[p].gap_percent = mixed ? 10 : 0;
@@ -111,7 +111,7 @@
      end else begin
        repeat (2) begin
          wait_edges(1000);
-@@ -953,7 +985,7 @@
+@@ -956,7 +988,7 @@
      report_traffic("traffic");
      drain();
      final_polls();
@@ -120,7 +120,7 @@
      foreach (fetch[p]) note($sformatf("port %0d: %0d requests, %0d segments, poll hits %0d misses %0d, shared hits %0d misses %0d, slot reuse reads %0d",
                                        p, fetch[p].requests, fetch[p].segments, fetch[p].poll_hits, fetch[p].poll_misses,
                                        fetch[p].share_hits, fetch[p].share_misses, fetch[p].reuse_reads));
-@@ -2131,6 +2163,7 @@
+@@ -2640,6 +2672,7 @@
      case (test_name)
        "workload": test_workload(0);
        "mixed": test_workload(1);

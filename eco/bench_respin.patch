@@ -8,7 +8,7 @@
  
    // Mix a 64-bit value (splitmix64 finalizer)
    function automatic logic [63:0] mix64(logic [63:0] value);
-@@ -226,6 +227,7 @@
+@@ -230,6 +231,7 @@
      bit [3:0] control;
      bit [2:0] status_must;
      longint cancel_clear_time;
@@ -16,7 +16,7 @@
  
      // Statistics
      int rows_completed;
-@@ -250,6 +252,7 @@
+@@ -254,6 +256,7 @@
        control = 0;
        status_must = 0;
        cancel_clear_time = 0;
@@ -24,7 +24,7 @@
        armed_kind = 0;
        armed_bank = 0;
        clear_state();
-@@ -292,6 +295,7 @@
+@@ -296,6 +299,7 @@
        control = 0;
        status_must = 0;
        cancel_clear_time = now;
@@ -32,7 +32,7 @@
      endfunction
  
      function void core_release();
-@@ -667,6 +671,13 @@
+@@ -702,6 +706,13 @@
        return 0;
      endfunction
  
@@ -62,7 +62,7 @@
    // Report a bench failure
    function automatic void fail(string message);
      model.fail(message);
-@@ -404,6 +411,7 @@
+@@ -407,6 +414,7 @@
      foreach (producers[p]) begin
        if (wr_valid[p] && s_wr_ready[p] === 1'b1) begin
          producers[p].transfer(next_edge);
@@ -70,7 +70,7 @@
          write_beats++;
          fires++;
          if (producers[p].completed.size() > 0) begin
-@@ -434,6 +442,15 @@
+@@ -437,6 +445,15 @@
        end
      end
  
@@ -86,7 +86,7 @@
      // Count moves through the banks
      if (measuring) begin
        window_edges++;
-@@ -582,7 +599,10 @@
+@@ -585,7 +602,10 @@
      logic [31:0] value;
      bit cancel_free;
      reg_read(ADDR_STATUS, value);
@@ -98,7 +98,7 @@
      if (value[STATUS_PAGE_WAIT] !== 1'b0) fail($sformatf("%s: STATUS.PAGE_WAIT set with no producer waiting", what));
      if (value[1:0] !== model.status_must[1:0])
        fail($sformatf("%s: STATUS ECC bits %b, expected %b", what, value[1:0], model.status_must[1:0]));
-@@ -978,7 +998,7 @@
+@@ -981,7 +1001,7 @@
      end else begin
        repeat (2) begin
          wait_edges(1000);
@@ -107,7 +107,7 @@
        end
        slot_reuse_check(2);
      end
-@@ -1058,7 +1078,10 @@
+@@ -1061,7 +1081,10 @@
        end
        waited = edges - last_edge;
        note($sformatf("producer %0d: next row began %0d cycles after the last beat of the row before", k, waited));
@@ -119,7 +119,7 @@
          fail($sformatf("producer %0d: first beat of the next row waited %0d cycles behind a row still being stored", k, waited));
      end
  
-@@ -1295,6 +1318,156 @@
+@@ -1298,6 +1321,156 @@
      check_status("end of conflicts");
    endtask
  
@@ -276,7 +276,7 @@
    // Requests with fixed answers
    task automatic test_requests();
      rrc_plan plan[PORTS];
-@@ -1395,6 +1568,7 @@
+@@ -1398,6 +1571,7 @@
      rrc_item last;
      rrc_plan early[2];
      int kept_slot;
@@ -284,7 +284,7 @@
      power_up();
  
      // The ring's first two rows, the second held by port 0 alone, so that
-@@ -1406,6 +1580,7 @@
+@@ -1409,6 +1583,7 @@
      acquire_until_hit(0, early[1].tag, item);
      kept_slot = item.answer_slot;
      note($sformatf("row 0x%04h held by port 0 in slot %0d at the start of the ring", early[1].tag, kept_slot));
@@ -292,7 +292,7 @@
      first_tag = board.next_tag;
      foreach (fetch[p]) begin
        fetch[p].max_held = 200;
-@@ -1433,7 +1608,19 @@
+@@ -1436,7 +1611,19 @@
      held = 0;
      foreach (fetch[p]) held += fetch[p].held.size();
      report_traffic($sformatf("ring full, %0d references held", held));
@@ -313,7 +313,7 @@
  
      // The held row is still whole
      for (int t = 0; t < TILES; t++) last = fetch[0].send(OP_READ, 0, kept_slot, t, PURPOSE_TEST);
-@@ -1451,7 +1638,7 @@
+@@ -1454,7 +1641,7 @@
        if (p != 2 && fetch[p].segments - earlier[p] < 375) fail($sformatf("port %0d stopped streaming while rsp2 was held", p));
      end
      if (fetch[2].segments != earlier[2]) fail("rsp2 handed out answers while not ready");
@@ -322,7 +322,7 @@
      fetch[2].ready_low = 0;
  
      // Release everything and let the ring wrap
-@@ -1472,6 +1659,18 @@
+@@ -1475,6 +1662,18 @@
      drain();
      final_polls();
  
@@ -341,7 +341,7 @@
      // The first rows have left the ring
      for (int k = 0; k < 8; k++) request(k % PORTS, OP_ACQUIRE, first_tag + k, 0, 0, item);
      check_status("end of ring full");
-@@ -1851,7 +2050,7 @@
+@@ -1854,7 +2053,7 @@
      foreach (fetch[p]) fetch[p].read_percent = 50;
      start_traffic(LENGTHS_MIXED);
      for (int k = 0; k < 6; k++) begin
@@ -350,7 +350,7 @@
        reg_write(ADDR_CONTROL, 32'(k % 4) << 2);
        reg_expect(ADDR_CONTROL, 32'(k % 4) << 2, 32'hffff_ffff, "CONTROL under traffic");
        reg_expect(ADDR_SCRATCH, 32'h1357_9bdf, 32'hffff_ffff, "SCRATCH under traffic");
-@@ -2081,7 +2280,7 @@
+@@ -2084,7 +2283,7 @@
      if (write_beats + read_segments - beats_before < 100) fail("core traffic stalled during the APB reset");
      reg_expect(ADDR_SCRATCH, 32'h0, 32'hffff_ffff, "SCRATCH after the APB reset");
      reg_expect(ADDR_CONTROL, 32'h4, 32'hffff_ffff, "CONTROL kept through the APB reset");
@@ -359,7 +359,7 @@
      note("APB reset during a STATUS read checked");
  
      // Reset during a SCRATCH write
-@@ -2147,6 +2346,8 @@
+@@ -2655,6 +2854,8 @@
      window_idle = 0;
      stall_limit = 4000;
      streaming = 0;
@@ -368,7 +368,7 @@
  
      if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
      if (!$value$plusargs("seed=%d", seed)) seed = 1;
-@@ -2164,6 +2365,7 @@
+@@ -2673,6 +2874,7 @@
        "workload": test_workload(0);
        "mixed": test_workload(1);
        "contended": test_workload(0, 1);

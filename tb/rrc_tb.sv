@@ -2339,8 +2339,10 @@ module rrc_tb;
     rrc_item item;
     rrc_row row;
     rrc_item last;
+    longint started;
     hit = 0;
     polls = 0;
+    started = edges;
     forever begin
       request(port, OP_ACQUIRE, plan.tag, 0, 0, item);
       polls++;
@@ -2348,6 +2350,10 @@ module rrc_tb;
       row = model.by_tag.exists(plan.tag) ? model.by_tag[plan.tag] : null;
       if (row != null) begin
         if (row.last_time >= 0 && edges - row.last_time > limit) return;
+      end
+      if ((row == null || row.last_time < 0) && edges - started > 4 * limit) begin
+        fail($sformatf("row 0x%04h was not written within %0d cycles", plan.tag, 4 * limit));
+        return;
       end
       wait_edges(2);
     end
@@ -2421,7 +2427,14 @@ module rrc_tb;
       fail($sformatf("producer 1's row 0x%04h after its cancelled row missed %0d polls up to %0d cycles after its last beat, while the model saw %0d older sealed rows with no reference still held",
                      plan.tag, polls, POLL_LIMIT, idle_rows()));
     end
-    while (producers[1].busy() || !fetch[0].quiet() || fetch[0].held.size() > 0) @(posedge clk);
+    started = edges;
+    while (producers[1].busy() || !fetch[0].quiet() || fetch[0].held.size() > 0) begin
+      @(posedge clk);
+      if (edges - started > 6000) begin
+        fail("producer 1 or fetch unit 0 still busy 6000 cycles after the new row was polled");
+        finish_run();
+      end
+    end
     fetch[0].auto_mode = 0;
     auto_poll = 0;
     final_polls();

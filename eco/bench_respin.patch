@@ -359,7 +359,7 @@
      note("APB reset during a STATUS read checked");
  
      // Reset during a SCRATCH write
-@@ -2655,6 +2854,8 @@
+@@ -2668,6 +2867,8 @@
      window_idle = 0;
      stall_limit = 4000;
      streaming = 0;
@@ -368,7 +368,7 @@
  
      if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
      if (!$value$plusargs("seed=%d", seed)) seed = 1;
-@@ -2673,6 +2874,7 @@
+@@ -2686,6 +2887,7 @@
        "workload": test_workload(0);
        "mixed": test_workload(1);
        "contended": test_workload(0, 1);

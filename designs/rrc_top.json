@@ -76,11 +76,7 @@
       "+test=ecc +seed=8",
       "+test=registers +seed=9",
       "+test=core_reset +seed=10",
-      "+test=apb_reset +seed=11",
-      "+test=tail_livelock +seed=12",
-      "+test=newest_row +seed=13",
-      "+test=write_rate +seed=14",
-      "+test=apb_held_reset +seed=15 +verilator+rand+reset+2 +verilator+seed+10"
+      "+test=apb_reset +seed=11 +verilator+rand+reset+2 +verilator+seed+10"
     ]
   },
   "spec": "doc/specification.rst",

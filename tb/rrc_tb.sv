@@ -166,6 +166,7 @@ module rrc_tb;
   bit checks_on;
   bit auto_poll;
   bit finished;
+  int phase;
 
   // Reset tracking
   bit core_in_reset;
@@ -1264,6 +1265,10 @@ module rrc_tb;
     closing_overlap();
     report_traffic("next rows streamed behind rows being stored");
     check_status("end of conflicts");
+
+    // Write throughput without reads
+    next_phase("write_rate");
+    write_rate_phase();
   endtask
 
   // Requests with fixed answers
@@ -1446,6 +1451,10 @@ module rrc_tb;
     // The first rows have left the ring
     for (int k = 0; k < 8; k++) request(k % PORTS, OP_ACQUIRE, first_tag + k, 0, 0, item);
     check_status("end of ring full");
+
+    // Fetch units on the ring's tail row
+    next_phase("tail_livelock");
+    tail_livelock_phase();
   endtask
 
   // A producer pauses mid-row while the ring wraps
@@ -1540,6 +1549,10 @@ module rrc_tb;
     reg_write(ADDR_STATUS, 32'h4);
     model.clear_status(3'b100);
     check_status("ROW_CANCEL cleared");
+
+    // A new row after a cancelled one or an idle start
+    next_phase("newest_row");
+    newest_row_phase();
   endtask
 
   // Read freshly sealed rows while other ports saturate the banks
@@ -2034,7 +2047,10 @@ module rrc_tb;
     bit slverr;
     int waits;
     bit abandoned;
-    power_up();
+
+    // Power up with APB held in reset
+    apb_held_reset_phase();
+    next_phase("apb_reset");
     reg_write(ADDR_SCRATCH, 32'hcafe_f00d);
     reg_write(ADDR_CONTROL, 32'h4);
     model.arm_injection(0, 1);
@@ -2117,6 +2133,18 @@ module rrc_tb;
     wait_edges(12);
   endtask
 
+  // Start a further phase of the run from an empty cache. Its producers and
+  // fetch units are new, with settings and counts as at the start of a run
+  // and random streams of their own.
+  task automatic next_phase(input string name);
+    phase++;
+    note($sformatf("phase %0d: %s, from a core reset", phase, name));
+    empty_cache();
+    board = new(16'h0100 + 16'(seed % 64) * 16'h0100);
+    foreach (producers[p]) producers[p] = new(p, model, board, 64'(seed) * 64'h100 + 64'(phase) * 64'h10 + 64'(p));
+    foreach (fetch[p]) fetch[p] = new(p, model, board, 64'(seed) * 64'h100 + 64'(phase) * 64'h10 + 64'(p) + 64'h80);
+  endtask
+
   // Acquire, read and release one row without pause. The loop ends after a
   // release, so that the port holds nothing once it has drained.
   bit tail_looping;
@@ -2168,7 +2196,7 @@ module rrc_tb;
   endtask
 
   // Producers against fetch units that keep acquiring the ring's tail row
-  task automatic test_tail_livelock();
+  task automatic tail_livelock_phase();
     localparam int PAGE_ROWS = 68;
     localparam int WAIT_LIMIT = 2000;
     rrc_plan rows[$];
@@ -2186,7 +2214,6 @@ module rrc_tb;
     bit stuck;
     longint started;
     longint phase_end;
-    power_up();
 
     // Fill the ring with one-page rows
     foreach (fetch[p]) begin
@@ -2364,7 +2391,7 @@ module rrc_tb;
   endtask
 
   // A row just written stays in the cache behind older rows
-  task automatic test_newest_row();
+  task automatic newest_row_phase();
     localparam int POLL_LIMIT = 1500;
     localparam int BULK_ROWS = 52;
     int idle_cycles[2] = '{850, 1000};
@@ -2375,7 +2402,6 @@ module rrc_tb;
     int rows_before;
     int polls;
     bit hit;
-    power_up();
 
     // Stop producer 1 after 40 beats
     stopped = make_plan(1, LENGTHS_TWELVE);
@@ -2481,11 +2507,10 @@ module rrc_tb;
   endtask
 
   // Write throughput without reads
-  task automatic test_write_rate();
+  task automatic write_rate_phase();
     localparam int WINDOW = 4000;
     real rate;
     longint stalls;
-    power_up();
 
     // Measure one producer
     producers[0].length_mode = LENGTHS_TWELVE;
@@ -2517,7 +2542,7 @@ module rrc_tb;
   endtask
 
   // Core traffic from power-up with apb_clk stopped and apb_rst_n low
-  task automatic test_apb_held_reset();
+  task automatic apb_held_reset_phase();
     rrc_plan plan;
     rrc_item item;
     int slot;
@@ -2623,6 +2648,7 @@ module rrc_tb;
     checks_on = 0;
     auto_poll = 0;
     finished = 0;
+    phase = 0;
     core_in_reset = 0;
     rise_pending = 0;
     write_beats = 0;
@@ -2639,7 +2665,7 @@ module rrc_tb;
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    apb_clock_stopped = test_name == "apb_held_reset";
+    apb_clock_stopped = test_name == "apb_reset";
     model = new();
     board = new(16'h0100 + 16'(seed % 64) * 16'h0100);
     foreach (producers[p]) producers[p] = new(p, model, board, 64'(seed) * 64'h100 + 64'(p));
@@ -2662,10 +2688,6 @@ module rrc_tb;
       "registers": test_registers();
       "core_reset": test_core_reset();
       "apb_reset": test_apb_reset();
-      "tail_livelock": test_tail_livelock();
-      "newest_row": test_newest_row();
-      "write_rate": test_write_rate();
-      "apb_held_reset": test_apb_held_reset();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

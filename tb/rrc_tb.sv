@@ -1457,45 +1457,41 @@ module rrc_tb;
     tail_livelock_phase();
   endtask
 
-  // A producer pauses mid-row while the ring wraps
-  task automatic test_cancel();
+  // Two producers pause mid-row while the other two wrap the ring
+  task automatic cancel_round(input int first);
     localparam int PAUSED = 2;
     rrc_plan plan[PAUSED];
     rrc_row row[PAUSED];
     rrc_item item;
     longint started;
     int earlier[PAUSED];
+    int paused[PAUSED];
     bit waiting;
-    power_up();
-    foreach (fetch[p]) begin
-      fetch[p].max_held = 2;
-      fetch[p].read_percent = 40;
-      fetch[p].reads_min = 1;
-      fetch[p].reads_max = 3;
-      fetch[p].poll_interval = 6;
-    end
 
-    // Open a long row on producers 0 and 1 and stop them at tiles 4 and 9
+    // Open a long row on two producers and stop them at tiles 4 and 9
     for (int k = 0; k < PAUSED; k++) begin
-      plan[k] = make_plan(k, LENGTHS_LONG);
-      producers[k].pause_tile = 4 + 5 * k;
-      producers[k].plans.push_back(plan[k]);
+      paused[k] = first + k;
+      plan[k] = make_plan(paused[k], LENGTHS_LONG);
+      producers[paused[k]].pause_tile = 4 + 5 * k;
+      producers[paused[k]].plans.push_back(plan[k]);
     end
     wait_edges(150);
     for (int k = 0; k < PAUSED; k++) begin
-      row[k] = producers[k].row;
-      if (row[k] == null || producers[k].tile != producers[k].pause_tile) begin
-        fail($sformatf("producer %0d did not reach its pause", k));
+      row[k] = producers[paused[k]].row;
+      if (row[k] == null || producers[paused[k]].tile != producers[paused[k]].pause_tile) begin
+        fail($sformatf("producer %0d did not reach its pause", paused[k]));
         finish_run();
       end
-      note($sformatf("%s paused at tile %0d after %0d beats", row[k].name(), producers[k].pause_tile, row[k].accepted));
+      note($sformatf("%s paused at tile %0d after %0d beats", row[k].name(), producers[paused[k]].pause_tile, row[k].accepted));
     end
 
     // Let the other producers wrap the ring
     auto_poll = 1;
-    for (int p = PAUSED; p < PORTS; p++) begin
-      producers[p].length_mode = p == PORTS - 1 ? LENGTHS_ONE : LENGTHS_TWO;
-      producers[p].auto_rows = 1;
+    for (int p = 0; p < PORTS; p++) begin
+      if (p != paused[0] && p != paused[1]) begin
+        producers[p].length_mode = p == (first + PORTS - 1) % PORTS ? LENGTHS_ONE : LENGTHS_TWO;
+        producers[p].auto_rows = 1;
+      end
     end
     foreach (fetch[p]) fetch[p].auto_mode = 1;
     started = edges;
@@ -1514,33 +1510,33 @@ module rrc_tb;
 
     // Finish the cancelled rows, then write more rows
     for (int k = 0; k < PAUSED; k++) begin
-      earlier[k] = producers[k].rows_done;
-      producers[k].pause_tile = -1;
+      earlier[k] = producers[paused[k]].rows_done;
+      producers[paused[k]].pause_tile = -1;
     end
     started = edges;
     for (int k = 0; k < PAUSED; k++) begin
-      while (producers[k].rows_done == earlier[k]) begin
+      while (producers[paused[k]].rows_done == earlier[k]) begin
         @(posedge clk);
         if (edges - started > 3000) begin
-          fail($sformatf("the beats of producer %0d's cancelled row were not accepted", k));
+          fail($sformatf("the beats of producer %0d's cancelled row were not accepted", paused[k]));
           finish_run();
         end
       end
     end
     note("rest of the cancelled rows accepted");
     for (int k = 0; k < PAUSED; k++) begin
-      producers[k].length_mode = LENGTHS_MIXED;
-      producers[k].auto_rows = 1;
+      producers[paused[k]].length_mode = LENGTHS_MIXED;
+      producers[paused[k]].auto_rows = 1;
     end
     wait_edges(2500);
     for (int p = 0; p < PORTS; p++) begin
       foreach (plan[k]) begin
         request(p, OP_ACQUIRE, plan[k].tag, 0, 0, item);
-        if (item.hit) fail($sformatf("the cancelled row of producer %0d hit", k));
+        if (item.hit) fail($sformatf("the cancelled row of producer %0d hit", paused[k]));
       end
     end
     for (int k = 0; k < PAUSED; k++) begin
-      if (producers[k].rows_done - earlier[k] < 3) fail($sformatf("producer %0d wrote too few rows after the cancel", k));
+      if (producers[paused[k]].rows_done - earlier[k] < 3) fail($sformatf("producer %0d wrote too few rows after the cancel", paused[k]));
     end
     report_traffic("after the cancel");
     drain();
@@ -1549,6 +1545,20 @@ module rrc_tb;
     reg_write(ADDR_STATUS, 32'h4);
     model.clear_status(3'b100);
     check_status("ROW_CANCEL cleared");
+  endtask
+
+  // Producers pause mid-row while the ring wraps, first 0 and 1, then 2 and 3
+  task automatic test_cancel();
+    power_up();
+    foreach (fetch[p]) begin
+      fetch[p].max_held = 2;
+      fetch[p].read_percent = 40;
+      fetch[p].reads_min = 1;
+      fetch[p].reads_max = 3;
+      fetch[p].poll_interval = 6;
+    end
+    cancel_round(0);
+    cancel_round(2);
 
     // A new row after a cancelled one or an idle start
     next_phase("newest_row");

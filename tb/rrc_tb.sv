@@ -1452,9 +1452,91 @@ module rrc_tb;
     for (int k = 0; k < 8; k++) request(k % PORTS, OP_ACQUIRE, first_tag + k, 0, 0, item);
     check_status("end of ring full");
 
+    // Rows of a full ring released oldest first, each producer in turn
+    foreach (producers[k]) begin
+      next_phase($sformatf("held_tail of producer %0d", k));
+      held_tail_phase(k);
+    end
+
     // Fetch units on the ring's tail row
     next_phase("tail_livelock");
     tail_livelock_phase();
+  endtask
+
+  // One producer fills the ring with rows of one page, which its fetch unit
+  // holds as they seal. They are then released oldest first. After each
+  // release the tail must give the producer room for a new row and stop at
+  // the next held row, whose first and last segments must read back after
+  // the pages around it were written again.
+  task automatic held_tail_phase(input int writer);
+    localparam int STALL = 24;
+    rrc_reference held[$];
+    rrc_item item;
+    longint started;
+    int rows_before;
+    bit stalled;
+
+    // Fill the ring with held rows
+    fetch[writer].keep_references = 1;
+    fetch[writer].max_held = SLOTS;
+    fetch[writer].share = 0;
+    fetch[writer].read_percent = 0;
+    fetch[writer].poll_interval = 6;
+    fetch[writer].auto_mode = 1;
+    auto_poll = 1;
+    producers[writer].length_mode = LENGTHS_ONE;
+    producers[writer].auto_rows = 1;
+    started = edges;
+    do begin
+      @(posedge clk);
+      stalled = producers[writer].valid && producers[writer].offered_since >= 0 && edges - producers[writer].offered_since > 400 &&
+                fetch[writer].polls.size() == 0;
+      if (edges - started > 8000) begin
+        fail($sformatf("producer %0d did not stall with the ring full of held rows", writer));
+        finish_run();
+      end
+    end while (!stalled);
+    while (fetch[writer].outstanding() > 0) @(posedge clk);
+    held = fetch[writer].held;
+    fetch[writer].held.delete();
+    report_traffic($sformatf("ring full of %0d held rows of producer %0d", held.size(), writer));
+
+    // Later rows are released as soon as they seal
+    fetch[writer].keep_references = 0;
+    fetch[writer].reads_min = 0;
+    fetch[writer].reads_max = 0;
+
+    // Release the rows oldest first
+    foreach (held[i]) begin
+      rows_before = producers[writer].rows_done;
+      request(writer, OP_RELEASE, 0, held[i].slot, 0, item);
+      if (i == held.size() - 1) break;
+
+      // Check that a new row goes in and the producer waits again
+      started = edges;
+      do begin
+        @(posedge clk);
+        stalled = producers[writer].rows_done > rows_before && producers[writer].valid && producers[writer].offered_since >= 0 &&
+                  edges - producers[writer].offered_since > STALL;
+        if (edges - started > 1500) begin
+          if (producers[writer].rows_done == rows_before)
+            fail($sformatf("producer %0d wrote no row in 1500 cycles after held row %0d of %0d (slot %0d) was released",
+                           writer, i, held.size(), held[i].slot));
+          else
+            fail($sformatf("producer %0d wrote %0d rows after held row %0d of %0d was released without waiting at the next held row",
+                           writer, producers[writer].rows_done - rows_before, i, held.size()));
+          finish_run();
+        end
+      end while (!stalled);
+
+      // Read the next held row at both ends
+      request(writer, OP_READ, 0, held[i + 1].slot, 0, item);
+      request(writer, OP_READ, 0, held[i + 1].slot, TILES - 1, item);
+    end
+    report_traffic($sformatf("%0d held rows of producer %0d released oldest first", held.size(), writer));
+    drain();
+    final_polls();
+    check_status($sformatf("held rows of producer %0d released oldest first", writer));
   endtask
 
   // Two producers pause mid-row while the other two wrap the ring
@@ -1638,6 +1720,7 @@ module rrc_tb;
     drain();
     final_polls();
     check_status("end of seal race");
+
   endtask
 
   // Arm an injection, write a row behind it and read the segment back

@@ -1721,6 +1721,77 @@ module rrc_tb;
     final_polls();
     check_status("end of seal race");
 
+    // Rows of four producers that end together
+    next_phase("aligned_ends");
+    aligned_ends_phase();
+  endtask
+
+  // Rows of the four producers that end in the same cycle. The producers
+  // start one cycle apart, and each writes one segment fewer than the one
+  // before, so no two meet at a bank and the headers of their last tiles
+  // arrive together. The slot table writes one header half a cycle, lowest
+  // producer first, so producer 3's half is written three cycles late, after
+  // the report that its last beat is stored. The start order turns each
+  // round, so that producer 3 takes slots in every position. Every row must
+  // still seal.
+  task automatic aligned_ends_phase();
+    localparam int ROUNDS = 16;
+    rrc_plan plans[PORTS];
+    rrc_item item;
+    longint ends[PORTS];
+    longint started;
+    int done_before[PORTS];
+    int slots[PORTS];
+    int order[PORTS];
+    bit busy;
+    for (int round = 0; round < ROUNDS; round++) begin
+
+      // Queue one row on each producer, held back
+      foreach (producers[k]) begin
+        order[k] = (k + PORTS - round % PORTS) % PORTS;
+        plans[k] = make_plan(k, LENGTHS_ONE);
+        plans[k].lengths[0] = PORTS - order[k];
+        producers[k].paused = 1;
+        producers[k].plans.push_back(plans[k]);
+        done_before[k] = producers[k].rows_done;
+      end
+      wait_edges(2);
+
+      // Start the producers one cycle apart
+      for (int position = 0; position < PORTS; position++) begin
+        foreach (producers[k]) if (order[k] == position) producers[k].paused = 0;
+        @(posedge clk);
+      end
+      started = edges;
+      do begin
+        @(posedge clk);
+        busy = 0;
+        foreach (producers[k]) if (producers[k].rows_done == done_before[k]) busy = 1;
+        if (edges - started > 400) begin
+          fail($sformatf("round %0d: the four rows of one page or two were not written in 400 cycles", round));
+          finish_run();
+        end
+      end while (busy);
+
+      // Check that the rows ended in one cycle
+      foreach (plans[k]) ends[k] = model.by_tag[plans[k].tag].last_time;
+      if (ends[1] != ends[0] || ends[2] != ends[0] || ends[3] != ends[0])
+        fail($sformatf("round %0d: last beats taken at edges %0d %0d %0d %0d, not in one cycle", round, ends[0], ends[1], ends[2], ends[3]));
+
+      // Each row seals and reads back its last tile
+      foreach (plans[k]) begin
+        acquire_until_hit(k, plans[k].tag, item, 1000);
+        if (!item.hit) continue;
+        slots[k] = item.answer_slot;
+        request(k, OP_READ, 0, slots[k], TILES - 1, item);
+        request(k, OP_RELEASE, 0, slots[k], 0, item);
+      end
+      note($sformatf("round %0d: rows ended together at edge %0d in slots %0d %0d %0d %0d and sealed", round, ends[0],
+                     slots[0], slots[1], slots[2], slots[3]));
+    end
+    report_traffic("rows of four producers ended together");
+    final_polls();
+    check_status("rows ended together");
   endtask
 
   // Arm an injection, write a row behind it and read the segment back

@@ -76,7 +76,7 @@
       "+test=ecc +seed=8",
       "+test=registers +seed=9",
       "+test=core_reset +seed=10",
-      "+test=apb_reset +seed=11 +verilator+rand+reset+2 +verilator+seed+10"
+      "+test=apb_held_reset +seed=11 +verilator+rand+reset+2 +verilator+seed+10"
     ]
   },
   "spec": "doc/specification.rst",

@@ -2205,16 +2205,20 @@ module rrc_tb;
     apb_rst_n = 1;
   endtask
 
-  task automatic test_apb_reset();
+  task automatic test_apb_reset(input bit held);
     longint beats_before;
     logic [31:0] rdata;
     bit slverr;
     int waits;
     bit abandoned;
 
-    // Power up with APB held in reset
-    apb_held_reset_phase();
-    next_phase("apb_reset");
+    // Power up, with APB held in reset when asked
+    if (held) begin
+      apb_held_reset_phase();
+      next_phase("apb_reset");
+    end else begin
+      power_up();
+    end
     reg_write(ADDR_SCRATCH, 32'hcafe_f00d);
     reg_write(ADDR_CONTROL, 32'h4);
     model.arm_injection(0, 1);
@@ -2829,7 +2833,7 @@ module rrc_tb;
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    apb_clock_stopped = test_name == "apb_reset";
+    apb_clock_stopped = test_name == "apb_held_reset";
     model = new();
     board = new(16'h0100 + 16'(seed % 64) * 16'h0100);
     foreach (producers[p]) producers[p] = new(p, model, board, 64'(seed) * 64'h100 + 64'(p));
@@ -2851,7 +2855,8 @@ module rrc_tb;
       "ecc": test_ecc();
       "registers": test_registers();
       "core_reset": test_core_reset();
-      "apb_reset": test_apb_reset();
+      "apb_reset": test_apb_reset(0);
+      "apb_held_reset": test_apb_reset(1);
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

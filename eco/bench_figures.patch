@@ -38,7 +38,7 @@
          item.segments++;
 --- a/tb/rrc_tb.sv
 +++ b/tb/rrc_tb.sv
-@@ -914,9 +914,39 @@
+@@ -915,9 +915,39 @@
      fetch[0].auto_mode = 1;
    endtask
  
@@ -80,7 +80,7 @@
      power_up();
      reg_expect(ADDR_ID, ID_VALUE, 32'hffff_ffff, "ID");
      board.capacity = 4;
-@@ -931,21 +961,23 @@
+@@ -932,21 +962,23 @@
        fetch[p].poll_interval = 8;
        fetch[p].ready_percent = mixed ? 70 : 100;
        producers[p].gap_percent = mixed ? 10 : 0;
@@ -111,7 +111,7 @@
      end else begin
        repeat (2) begin
          wait_edges(1000);
-@@ -956,7 +988,7 @@
+@@ -957,7 +989,7 @@
      report_traffic("traffic");
      drain();
      final_polls();
@@ -120,7 +120,7 @@
      foreach (fetch[p]) note($sformatf("port %0d: %0d requests, %0d segments, poll hits %0d misses %0d, shared hits %0d misses %0d, slot reuse reads %0d",
                                        p, fetch[p].requests, fetch[p].segments, fetch[p].poll_hits, fetch[p].poll_misses,
                                        fetch[p].share_hits, fetch[p].share_misses, fetch[p].reuse_reads));
-@@ -2653,6 +2685,7 @@
+@@ -2847,6 +2879,7 @@
      case (test_name)
        "workload": test_workload(0);
        "mixed": test_workload(1);

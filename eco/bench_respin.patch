@@ -48,7 +48,7 @@
        if (bits[STATUS_ROW_CANCEL]) cancel_clear_time = now;
 --- a/tb/rrc_tb.sv
 +++ b/tb/rrc_tb.sv
-@@ -208,6 +208,13 @@
+@@ -209,6 +209,13 @@
    longint apb_setup_edge;
    longint apb_done_edge;
  
@@ -62,7 +62,7 @@
    // Report a bench failure
    function automatic void fail(string message);
      model.fail(message);
-@@ -407,6 +414,7 @@
+@@ -408,6 +415,7 @@
      foreach (producers[p]) begin
        if (wr_valid[p] && s_wr_ready[p] === 1'b1) begin
          producers[p].transfer(next_edge);
@@ -70,7 +70,7 @@
          write_beats++;
          fires++;
          if (producers[p].completed.size() > 0) begin
-@@ -437,6 +445,15 @@
+@@ -438,6 +446,15 @@
        end
      end
  
@@ -86,7 +86,7 @@
      // Count moves through the banks
      if (measuring) begin
        window_edges++;
-@@ -585,7 +602,10 @@
+@@ -586,7 +603,10 @@
      logic [31:0] value;
      bit cancel_free;
      reg_read(ADDR_STATUS, value);
@@ -98,7 +98,7 @@
      if (value[STATUS_PAGE_WAIT] !== 1'b0) fail($sformatf("%s: STATUS.PAGE_WAIT set with no producer waiting", what));
      if (value[1:0] !== model.status_must[1:0])
        fail($sformatf("%s: STATUS ECC bits %b, expected %b", what, value[1:0], model.status_must[1:0]));
-@@ -981,7 +1001,7 @@
+@@ -982,7 +1002,7 @@
      end else begin
        repeat (2) begin
          wait_edges(1000);
@@ -107,7 +107,7 @@
        end
        slot_reuse_check(2);
      end
-@@ -1061,7 +1081,10 @@
+@@ -1062,7 +1082,10 @@
        end
        waited = edges - last_edge;
        note($sformatf("producer %0d: next row began %0d cycles after the last beat of the row before", k, waited));
@@ -119,8 +119,8 @@
          fail($sformatf("producer %0d: first beat of the next row waited %0d cycles behind a row still being stored", k, waited));
      end
  
-@@ -1298,6 +1321,156 @@
-     check_status("end of conflicts");
+@@ -1303,6 +1326,156 @@
+     write_rate_phase();
    endtask
  
 +
@@ -276,7 +276,7 @@
    // Requests with fixed answers
    task automatic test_requests();
      rrc_plan plan[PORTS];
-@@ -1398,6 +1571,7 @@
+@@ -1403,6 +1576,7 @@
      rrc_item last;
      rrc_plan early[2];
      int kept_slot;
@@ -284,7 +284,7 @@
      power_up();
  
      // The ring's first two rows, the second held by port 0 alone, so that
-@@ -1409,6 +1583,7 @@
+@@ -1414,6 +1588,7 @@
      acquire_until_hit(0, early[1].tag, item);
      kept_slot = item.answer_slot;
      note($sformatf("row 0x%04h held by port 0 in slot %0d at the start of the ring", early[1].tag, kept_slot));
@@ -292,7 +292,7 @@
      first_tag = board.next_tag;
      foreach (fetch[p]) begin
        fetch[p].max_held = 200;
-@@ -1436,7 +1611,19 @@
+@@ -1441,7 +1616,19 @@
      held = 0;
      foreach (fetch[p]) held += fetch[p].held.size();
      report_traffic($sformatf("ring full, %0d references held", held));
@@ -313,7 +313,7 @@
  
      // The held row is still whole
      for (int t = 0; t < TILES; t++) last = fetch[0].send(OP_READ, 0, kept_slot, t, PURPOSE_TEST);
-@@ -1454,7 +1641,7 @@
+@@ -1459,7 +1646,7 @@
        if (p != 2 && fetch[p].segments - earlier[p] < 375) fail($sformatf("port %0d stopped streaming while rsp2 was held", p));
      end
      if (fetch[2].segments != earlier[2]) fail("rsp2 handed out answers while not ready");
@@ -322,7 +322,7 @@
      fetch[2].ready_low = 0;
  
      // Release everything and let the ring wrap
-@@ -1475,6 +1662,18 @@
+@@ -1480,6 +1667,18 @@
      drain();
      final_polls();
  
@@ -341,7 +341,7 @@
      // The first rows have left the ring
      for (int k = 0; k < 8; k++) request(k % PORTS, OP_ACQUIRE, first_tag + k, 0, 0, item);
      check_status("end of ring full");
-@@ -1854,7 +2053,7 @@
+@@ -2031,7 +2230,7 @@
      foreach (fetch[p]) fetch[p].read_percent = 50;
      start_traffic(LENGTHS_MIXED);
      for (int k = 0; k < 6; k++) begin
@@ -350,7 +350,7 @@
        reg_write(ADDR_CONTROL, 32'(k % 4) << 2);
        reg_expect(ADDR_CONTROL, 32'(k % 4) << 2, 32'hffff_ffff, "CONTROL under traffic");
        reg_expect(ADDR_SCRATCH, 32'h1357_9bdf, 32'hffff_ffff, "SCRATCH under traffic");
-@@ -2084,7 +2283,7 @@
+@@ -2268,7 +2467,7 @@
      if (write_beats + read_segments - beats_before < 100) fail("core traffic stalled during the APB reset");
      reg_expect(ADDR_SCRATCH, 32'h0, 32'hffff_ffff, "SCRATCH after the APB reset");
      reg_expect(ADDR_CONTROL, 32'h4, 32'hffff_ffff, "CONTROL kept through the APB reset");
@@ -359,7 +359,7 @@
      note("APB reset during a STATUS read checked");
  
      // Reset during a SCRATCH write
-@@ -2668,6 +2867,8 @@
+@@ -2862,6 +3061,8 @@
      window_idle = 0;
      stall_limit = 4000;
      streaming = 0;
@@ -368,7 +368,7 @@
  
      if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
      if (!$value$plusargs("seed=%d", seed)) seed = 1;
-@@ -2686,6 +2887,7 @@
+@@ -2880,6 +3081,7 @@
        "workload": test_workload(0);
        "mixed": test_workload(1);
        "contended": test_workload(0, 1);
@@ -412,8 +412,8 @@
        model_inject_level = 1'b0;
        model_inject_used = 1'b0;
        for (int index = 0; index < 4; index++) begin
-@@ -241,6 +247,10 @@
-       model_credit[model_write_source] = write_now && !hold_now;
+@@ -239,6 +245,10 @@
+       model_alive = !hold_now;
        model_taken = write_now && armed && !hold_now;
  
 +      // write_due for one cycle after the first cycle of a hold by reads
@@ -423,7 +423,7 @@
        // Output register
        model_rdata_valid = model_fetch_valid && !hold_now;
        model_corrected = model_rdata_valid && model_fetch_error == ERROR_SINGLE;
-@@ -304,12 +314,13 @@
+@@ -306,12 +316,13 @@
    logic [1:0]          previous_rdata_port;
    logic [SEG_BITS-1:0] expected_data [$];
    int                  taken_seen = 0;
@@ -438,7 +438,7 @@
        if (alive !== model_alive) fail($sformatf("alive is %b, expected %b", alive, model_alive));
        if (wr_credit !== model_credit) fail($sformatf("wr_credit is %b, expected %b", wr_credit, model_credit));
        if (inject_taken !== model_taken) fail($sformatf("inject_taken is %b, expected %b", inject_taken, model_taken));
-@@ -771,6 +782,149 @@
+@@ -773,6 +784,149 @@
      if (taken_seen != taken_before) fail("withdrawn injection was used");
    endtask
  
@@ -588,7 +588,7 @@
    // Directed reset checks
    task automatic test_reset();
      int edges;
-@@ -864,7 +1018,7 @@
+@@ -866,7 +1020,7 @@
      void'($value$plusargs("seed=%d", seed));
      void'($urandom(seed));
      $display("rrc_bank_tb: test %s, WQ_DEPTH %0d, period %0.3f ns", test_name, WQ_DEPTH, period_ns);
@@ -597,7 +597,7 @@
        fail($sformatf("unknown test %s", test_name));
      end
      power_up();
-@@ -881,6 +1035,9 @@
+@@ -883,6 +1037,9 @@
      if (test_name == "reset" || test_name == "all") begin
        test_reset();
      end

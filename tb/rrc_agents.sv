@@ -12,6 +12,7 @@ package rrc_agents_pkg;
   localparam int LENGTHS_ANY = 5;
   localparam int LENGTHS_HALF_LONG = 6;
   localparam int LENGTHS_QUARTER_LONG = 7;
+  localparam int LENGTHS_TWELVE = 8;
 
   // Purposes of a request
   localparam int PURPOSE_TEST = 0;
@@ -71,6 +72,7 @@ package rrc_agents_pkg;
           LENGTHS_ANY: lengths[t] = random.range(1, 12);
           LENGTHS_HALF_LONG: lengths[t] = t < 16 ? random.range(8, 12) : random.range(1, 2);
           LENGTHS_QUARTER_LONG: lengths[t] = t < 8 ? random.range(8, 12) : random.range(1, 2);
+          LENGTHS_TWELVE: lengths[t] = 12;
           default: lengths[t] = long_row ? random.range(1, 12) : random.range(1, 2);
         endcase
       end
@@ -90,6 +92,7 @@ package rrc_agents_pkg;
     int gap_percent;
     bit paused;
     int pause_tile;
+    int pause_beats;
     bit hold_through_reset;
 
     // Work
@@ -117,6 +120,7 @@ package rrc_agents_pkg;
       gap_percent = 0;
       paused = 0;
       pause_tile = -1;
+      pause_beats = -1;
       hold_through_reset = 0;
       plan = null;
       row = null;
@@ -162,6 +166,7 @@ package rrc_agents_pkg;
       end
       if (paused) return;
       if (pause_tile >= 0 && tile == pause_tile && beat == 0) return;
+      if (pause_beats >= 0 && sent == pause_beats) return;
       if (gap_percent > 0 && random.chance(gap_percent)) return;
       valid = 1;
       offered_since = now;

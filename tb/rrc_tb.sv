@@ -166,6 +166,7 @@ module rrc_tb;
   bit checks_on;
   bit auto_poll;
   bit finished;
+  int phase;
 
   // Reset tracking
   bit core_in_reset;
@@ -233,11 +234,14 @@ module rrc_tb;
     end
   end
 
-  // Give apb_clk a phase unrelated to clk
+  // Give apb_clk a phase unrelated to clk, and let a test stop it
+  bit apb_clock_stopped;
+
   initial begin
     apb_clk = 0;
     #3.217ns;
     forever begin
+      if (apb_clock_stopped) wait (!apb_clock_stopped);
       #5ns;
       apb_clk = ~apb_clk;
     end
@@ -1261,6 +1265,10 @@ module rrc_tb;
     closing_overlap();
     report_traffic("next rows streamed behind rows being stored");
     check_status("end of conflicts");
+
+    // Write throughput without reads
+    next_phase("write_rate");
+    write_rate_phase();
   endtask
 
   // Requests with fixed answers
@@ -1443,47 +1451,129 @@ module rrc_tb;
     // The first rows have left the ring
     for (int k = 0; k < 8; k++) request(k % PORTS, OP_ACQUIRE, first_tag + k, 0, 0, item);
     check_status("end of ring full");
+
+    // Rows of a full ring released oldest first, each producer in turn
+    foreach (producers[k]) begin
+      next_phase($sformatf("held_tail of producer %0d", k));
+      held_tail_phase(k);
+    end
+
+    // Fetch units on the ring's tail row
+    next_phase("tail_livelock");
+    tail_livelock_phase();
   endtask
 
-  // A producer pauses mid-row while the ring wraps
-  task automatic test_cancel();
+  // One producer fills the ring with rows of one page, which its fetch unit
+  // holds as they seal. They are then released oldest first. After each
+  // release the tail must give the producer room for a new row and stop at
+  // the next held row, whose first and last segments must read back after
+  // the pages around it were written again.
+  task automatic held_tail_phase(input int writer);
+    localparam int STALL = 24;
+    rrc_reference held[$];
+    rrc_item item;
+    longint started;
+    int rows_before;
+    bit stalled;
+
+    // Fill the ring with held rows
+    fetch[writer].keep_references = 1;
+    fetch[writer].max_held = SLOTS;
+    fetch[writer].share = 0;
+    fetch[writer].read_percent = 0;
+    fetch[writer].poll_interval = 6;
+    fetch[writer].auto_mode = 1;
+    auto_poll = 1;
+    producers[writer].length_mode = LENGTHS_ONE;
+    producers[writer].auto_rows = 1;
+    started = edges;
+    do begin
+      @(posedge clk);
+      stalled = producers[writer].valid && producers[writer].offered_since >= 0 && edges - producers[writer].offered_since > 400 &&
+                fetch[writer].polls.size() == 0;
+      if (edges - started > 8000) begin
+        fail($sformatf("producer %0d did not stall with the ring full of held rows", writer));
+        finish_run();
+      end
+    end while (!stalled);
+    while (fetch[writer].outstanding() > 0) @(posedge clk);
+    held = fetch[writer].held;
+    fetch[writer].held.delete();
+    report_traffic($sformatf("ring full of %0d held rows of producer %0d", held.size(), writer));
+
+    // Later rows are released as soon as they seal
+    fetch[writer].keep_references = 0;
+    fetch[writer].reads_min = 0;
+    fetch[writer].reads_max = 0;
+
+    // Release the rows oldest first
+    foreach (held[i]) begin
+      rows_before = producers[writer].rows_done;
+      request(writer, OP_RELEASE, 0, held[i].slot, 0, item);
+      if (i == held.size() - 1) break;
+
+      // Check that a new row goes in and the producer waits again
+      started = edges;
+      do begin
+        @(posedge clk);
+        stalled = producers[writer].rows_done > rows_before && producers[writer].valid && producers[writer].offered_since >= 0 &&
+                  edges - producers[writer].offered_since > STALL;
+        if (edges - started > 1500) begin
+          if (producers[writer].rows_done == rows_before)
+            fail($sformatf("producer %0d wrote no row in 1500 cycles after held row %0d of %0d (slot %0d) was released",
+                           writer, i, held.size(), held[i].slot));
+          else
+            fail($sformatf("producer %0d wrote %0d rows after held row %0d of %0d was released without waiting at the next held row",
+                           writer, producers[writer].rows_done - rows_before, i, held.size()));
+          finish_run();
+        end
+      end while (!stalled);
+
+      // Read the next held row at both ends
+      request(writer, OP_READ, 0, held[i + 1].slot, 0, item);
+      request(writer, OP_READ, 0, held[i + 1].slot, TILES - 1, item);
+    end
+    report_traffic($sformatf("%0d held rows of producer %0d released oldest first", held.size(), writer));
+    drain();
+    final_polls();
+    check_status($sformatf("held rows of producer %0d released oldest first", writer));
+  endtask
+
+  // Two producers pause mid-row while the other two wrap the ring
+  task automatic cancel_round(input int first);
     localparam int PAUSED = 2;
     rrc_plan plan[PAUSED];
     rrc_row row[PAUSED];
     rrc_item item;
     longint started;
     int earlier[PAUSED];
+    int paused[PAUSED];
     bit waiting;
-    power_up();
-    foreach (fetch[p]) begin
-      fetch[p].max_held = 2;
-      fetch[p].read_percent = 40;
-      fetch[p].reads_min = 1;
-      fetch[p].reads_max = 3;
-      fetch[p].poll_interval = 6;
-    end
 
-    // Open a long row on producers 0 and 1 and stop them at tiles 4 and 9
+    // Open a long row on two producers and stop them at tiles 4 and 9
     for (int k = 0; k < PAUSED; k++) begin
-      plan[k] = make_plan(k, LENGTHS_LONG);
-      producers[k].pause_tile = 4 + 5 * k;
-      producers[k].plans.push_back(plan[k]);
+      paused[k] = first + k;
+      plan[k] = make_plan(paused[k], LENGTHS_LONG);
+      producers[paused[k]].pause_tile = 4 + 5 * k;
+      producers[paused[k]].plans.push_back(plan[k]);
     end
     wait_edges(150);
     for (int k = 0; k < PAUSED; k++) begin
-      row[k] = producers[k].row;
-      if (row[k] == null || producers[k].tile != producers[k].pause_tile) begin
-        fail($sformatf("producer %0d did not reach its pause", k));
+      row[k] = producers[paused[k]].row;
+      if (row[k] == null || producers[paused[k]].tile != producers[paused[k]].pause_tile) begin
+        fail($sformatf("producer %0d did not reach its pause", paused[k]));
         finish_run();
       end
-      note($sformatf("%s paused at tile %0d after %0d beats", row[k].name(), producers[k].pause_tile, row[k].accepted));
+      note($sformatf("%s paused at tile %0d after %0d beats", row[k].name(), producers[paused[k]].pause_tile, row[k].accepted));
     end
 
     // Let the other producers wrap the ring
     auto_poll = 1;
-    for (int p = PAUSED; p < PORTS; p++) begin
-      producers[p].length_mode = p == PORTS - 1 ? LENGTHS_ONE : LENGTHS_TWO;
-      producers[p].auto_rows = 1;
+    for (int p = 0; p < PORTS; p++) begin
+      if (p != paused[0] && p != paused[1]) begin
+        producers[p].length_mode = p == (first + PORTS - 1) % PORTS ? LENGTHS_ONE : LENGTHS_TWO;
+        producers[p].auto_rows = 1;
+      end
     end
     foreach (fetch[p]) fetch[p].auto_mode = 1;
     started = edges;
@@ -1502,33 +1592,33 @@ module rrc_tb;
 
     // Finish the cancelled rows, then write more rows
     for (int k = 0; k < PAUSED; k++) begin
-      earlier[k] = producers[k].rows_done;
-      producers[k].pause_tile = -1;
+      earlier[k] = producers[paused[k]].rows_done;
+      producers[paused[k]].pause_tile = -1;
     end
     started = edges;
     for (int k = 0; k < PAUSED; k++) begin
-      while (producers[k].rows_done == earlier[k]) begin
+      while (producers[paused[k]].rows_done == earlier[k]) begin
         @(posedge clk);
         if (edges - started > 3000) begin
-          fail($sformatf("the beats of producer %0d's cancelled row were not accepted", k));
+          fail($sformatf("the beats of producer %0d's cancelled row were not accepted", paused[k]));
           finish_run();
         end
       end
     end
     note("rest of the cancelled rows accepted");
     for (int k = 0; k < PAUSED; k++) begin
-      producers[k].length_mode = LENGTHS_MIXED;
-      producers[k].auto_rows = 1;
+      producers[paused[k]].length_mode = LENGTHS_MIXED;
+      producers[paused[k]].auto_rows = 1;
     end
     wait_edges(2500);
     for (int p = 0; p < PORTS; p++) begin
       foreach (plan[k]) begin
         request(p, OP_ACQUIRE, plan[k].tag, 0, 0, item);
-        if (item.hit) fail($sformatf("the cancelled row of producer %0d hit", k));
+        if (item.hit) fail($sformatf("the cancelled row of producer %0d hit", paused[k]));
       end
     end
     for (int k = 0; k < PAUSED; k++) begin
-      if (producers[k].rows_done - earlier[k] < 3) fail($sformatf("producer %0d wrote too few rows after the cancel", k));
+      if (producers[paused[k]].rows_done - earlier[k] < 3) fail($sformatf("producer %0d wrote too few rows after the cancel", paused[k]));
     end
     report_traffic("after the cancel");
     drain();
@@ -1537,6 +1627,24 @@ module rrc_tb;
     reg_write(ADDR_STATUS, 32'h4);
     model.clear_status(3'b100);
     check_status("ROW_CANCEL cleared");
+  endtask
+
+  // Producers pause mid-row while the ring wraps, first 0 and 1, then 2 and 3
+  task automatic test_cancel();
+    power_up();
+    foreach (fetch[p]) begin
+      fetch[p].max_held = 2;
+      fetch[p].read_percent = 40;
+      fetch[p].reads_min = 1;
+      fetch[p].reads_max = 3;
+      fetch[p].poll_interval = 6;
+    end
+    cancel_round(0);
+    cancel_round(2);
+
+    // A new row after a cancelled one or an idle start
+    next_phase("newest_row");
+    newest_row_phase();
   endtask
 
   // Read freshly sealed rows while other ports saturate the banks
@@ -1612,6 +1720,78 @@ module rrc_tb;
     drain();
     final_polls();
     check_status("end of seal race");
+
+    // Rows of four producers that end together
+    next_phase("aligned_ends");
+    aligned_ends_phase();
+  endtask
+
+  // Rows of the four producers that end in the same cycle. The producers
+  // start one cycle apart, and each writes one segment fewer than the one
+  // before, so no two meet at a bank and the headers of their last tiles
+  // arrive together. The slot table writes one header half a cycle, lowest
+  // producer first, so producer 3's half is written three cycles late, after
+  // the report that its last beat is stored. The start order turns each
+  // round, so that producer 3 takes slots in every position. Every row must
+  // still seal.
+  task automatic aligned_ends_phase();
+    localparam int ROUNDS = 16;
+    rrc_plan plans[PORTS];
+    rrc_item item;
+    longint ends[PORTS];
+    longint started;
+    int done_before[PORTS];
+    int slots[PORTS];
+    int order[PORTS];
+    bit busy;
+    for (int round = 0; round < ROUNDS; round++) begin
+
+      // Queue one row on each producer, held back
+      foreach (producers[k]) begin
+        order[k] = (k + PORTS - round % PORTS) % PORTS;
+        plans[k] = make_plan(k, LENGTHS_ONE);
+        plans[k].lengths[0] = PORTS - order[k];
+        producers[k].paused = 1;
+        producers[k].plans.push_back(plans[k]);
+        done_before[k] = producers[k].rows_done;
+      end
+      wait_edges(2);
+
+      // Start the producers one cycle apart
+      for (int position = 0; position < PORTS; position++) begin
+        foreach (producers[k]) if (order[k] == position) producers[k].paused = 0;
+        @(posedge clk);
+      end
+      started = edges;
+      do begin
+        @(posedge clk);
+        busy = 0;
+        foreach (producers[k]) if (producers[k].rows_done == done_before[k]) busy = 1;
+        if (edges - started > 400) begin
+          fail($sformatf("round %0d: the four rows of one page or two were not written in 400 cycles", round));
+          finish_run();
+        end
+      end while (busy);
+
+      // Check that the rows ended in one cycle
+      foreach (plans[k]) ends[k] = model.by_tag[plans[k].tag].last_time;
+      if (ends[1] != ends[0] || ends[2] != ends[0] || ends[3] != ends[0])
+        fail($sformatf("round %0d: last beats taken at edges %0d %0d %0d %0d, not in one cycle", round, ends[0], ends[1], ends[2], ends[3]));
+
+      // Each row seals and reads back its last tile
+      foreach (plans[k]) begin
+        acquire_until_hit(k, plans[k].tag, item, 1000);
+        if (!item.hit) continue;
+        slots[k] = item.answer_slot;
+        request(k, OP_READ, 0, slots[k], TILES - 1, item);
+        request(k, OP_RELEASE, 0, slots[k], 0, item);
+      end
+      note($sformatf("round %0d: rows ended together at edge %0d in slots %0d %0d %0d %0d and sealed", round, ends[0],
+                     slots[0], slots[1], slots[2], slots[3]));
+    end
+    report_traffic("rows of four producers ended together");
+    final_polls();
+    check_status("rows ended together");
   endtask
 
   // Arm an injection, write a row behind it and read the segment back
@@ -2025,13 +2205,20 @@ module rrc_tb;
     apb_rst_n = 1;
   endtask
 
-  task automatic test_apb_reset();
+  task automatic test_apb_reset(input bit held);
     longint beats_before;
     logic [31:0] rdata;
     bit slverr;
     int waits;
     bit abandoned;
-    power_up();
+
+    // Power up, with APB held in reset when asked
+    if (held) begin
+      apb_held_reset_phase();
+      next_phase("apb_reset");
+    end else begin
+      power_up();
+    end
     reg_write(ADDR_SCRATCH, 32'hcafe_f00d);
     reg_write(ADDR_CONTROL, 32'h4);
     model.arm_injection(0, 1);
@@ -2069,6 +2256,533 @@ module rrc_tb;
     check_status("end of APB reset");
   endtask
 
+  // Longest wait of an offered beat
+  function automatic int longest_offer(output int producer);
+    int longest;
+    longest = 0;
+    producer = -1;
+    foreach (producers[p]) begin
+      if (producers[p].valid && producers[p].offered_since >= 0 && edges - producers[p].offered_since > longest) begin
+        longest = int'(edges - producers[p].offered_since);
+        producer = p;
+      end
+    end
+    return longest;
+  endfunction
+
+  // Sealed rows held by no core
+  function automatic int idle_rows();
+    int found;
+    found = 0;
+    foreach (model.live[i]) begin
+      if (model.live[i].first_hit >= 0 && model.live[i].slot >= 0 && model.firm(model.live[i].slot) == 0) found++;
+    end
+    return found;
+  endfunction
+
+  // Row finished last in this reset
+  function automatic rrc_row newest_row();
+    rrc_row found;
+    found = null;
+    for (int i = model.all_rows.size() - 1; i >= 0; i--) begin
+      if (model.all_rows[i].epoch != model.epoch) break;
+      if (model.all_rows[i].last_time < 0) continue;
+      if (found == null) found = model.all_rows[i];
+      else if (model.all_rows[i].last_time > found.last_time) found = model.all_rows[i];
+    end
+    return found;
+  endfunction
+
+  // Empty the cache
+  task automatic empty_cache();
+    core_reset_assert(0.3);
+    wait_edges(10);
+    core_reset_release(0.6);
+    wait_edges(12);
+  endtask
+
+  // Start a further phase of the run from an empty cache. Its producers and
+  // fetch units are new, with settings and counts as at the start of a run
+  // and random streams of their own.
+  task automatic next_phase(input string name);
+    phase++;
+    note($sformatf("phase %0d: %s, from a core reset", phase, name));
+    empty_cache();
+    board = new(16'h0100 + 16'(seed % 64) * 16'h0100);
+    foreach (producers[p]) producers[p] = new(p, model, board, 64'(seed) * 64'h100 + 64'(phase) * 64'h10 + 64'(p));
+    foreach (fetch[p]) fetch[p] = new(p, model, board, 64'(seed) * 64'h100 + 64'(phase) * 64'h10 + 64'(p) + 64'h80);
+  endtask
+
+  // Acquire, read and release one row without pause. The loop ends after a
+  // release, so that the port holds nothing once it has drained.
+  bit tail_looping;
+  rrc_item tail_items[$];
+
+  task automatic reacquire_loop(input int port, input logic [15:0] tag, input int slot);
+    int step;
+    step = 0;
+    tail_items.delete();
+    while (tail_looping || step % 3 != 0) begin
+      if (fetch[port].to_send.size() < 2) begin
+        case (step % 3)
+          0: tail_items.push_back(fetch[port].send(OP_ACQUIRE, tag, 0, 0, PURPOSE_TEST));
+          1: tail_items.push_back(fetch[port].send(OP_READ, 0, slot, fetch[port].random.range(0, TILES - 1), PURPOSE_TEST));
+          default: tail_items.push_back(fetch[port].send(OP_RELEASE, 0, slot, 0, PURPOSE_TEST));
+        endcase
+        step++;
+      end
+      @(posedge clk);
+    end
+    while (fetch[port].outstanding() > 0) @(posedge clk);
+  endtask
+
+  // Read six tiles of the newest row, over and over
+  bit newest_reading;
+
+  task automatic newest_reader(input int port, input longint from_edge);
+    rrc_row row;
+    rrc_item item;
+    rrc_item last;
+    while (edges < from_edge) @(posedge clk);
+    while (newest_reading) begin
+      row = newest_row();
+      if (row == null) begin
+        @(posedge clk);
+        continue;
+      end
+      while (newest_reading && edges < row.last_time + 40) @(posedge clk);
+      if (!newest_reading) break;
+      request(port, OP_ACQUIRE, row.tag, 0, 0, item);
+      if (!item.hit) begin
+        wait_edges(4);
+        continue;
+      end
+      for (int k = 0; k < 6; k++) last = fetch[port].send(OP_READ, 0, item.answer_slot, fetch[port].random.range(0, TILES - 1), PURPOSE_TEST);
+      last = fetch[port].send(OP_RELEASE, 0, item.answer_slot, 0, PURPOSE_TEST);
+      wait_item(last);
+    end
+  endtask
+
+  // Producers against fetch units that keep acquiring the ring's tail row
+  task automatic tail_livelock_phase();
+    localparam int PAGE_ROWS = 68;
+    localparam int WAIT_LIMIT = 2000;
+    rrc_plan rows[$];
+    rrc_plan plan;
+    rrc_item item;
+    logic [31:0] value;
+    int tail;
+    int slot;
+    int hits;
+    int misses;
+    int free_reads;
+    int free_releases;
+    int producer;
+    int waited;
+    bit stuck;
+    longint started;
+    longint phase_end;
+
+    // Fill the ring with one-page rows
+    foreach (fetch[p]) begin
+      fetch[p].share = 0;
+      fetch[p].reads_min = 0;
+      fetch[p].reads_max = 0;
+      fetch[p].poll_interval = 6;
+    end
+    auto_poll = 1;
+    fetch[0].auto_mode = 1;
+    for (int r = 0; r < PAGE_ROWS; r++) begin
+      plan = make_plan(0, LENGTHS_ONE);
+      rows.push_back(plan);
+      producers[0].plans.push_back(plan);
+    end
+    started = edges;
+    while (producers[0].busy() || !fetch[0].quiet() || fetch[0].held.size() > 0) begin
+      @(posedge clk);
+      if (edges - started > 8000) begin
+        fail($sformatf("producer 0's %0d rows of one page were not all written and seen sealed in 8000 cycles", PAGE_ROWS));
+        finish_run();
+      end
+    end
+    fetch[0].auto_mode = 0;
+    auto_poll = 0;
+    report_traffic($sformatf("%0d rows of one page written, each acquired once and released", PAGE_ROWS));
+
+    // Find the tail row
+    tail = -1;
+    for (int r = 0; r < rows.size() && tail < 0; r++) begin
+      request(1, OP_ACQUIRE, rows[r].tag, 0, 0, item);
+      if (item.hit) begin
+        tail = r;
+        slot = item.answer_slot;
+        request(1, OP_RELEASE, 0, slot, 0, item);
+      end
+    end
+    if (tail < 0) begin
+      fail("no row of producer 0 hit after the ring filled");
+      finish_run();
+    end
+    note($sformatf("row %0d of %0d (tag 0x%04h, slot %0d) is the oldest left in the cache", tail, PAGE_ROWS, rows[tail].tag, slot));
+
+    // Loop on the tail row
+    tail_looping = 1;
+    fork
+      reacquire_loop(1, rows[tail].tag, slot);
+    join_none
+    wait_edges(40);
+
+    // Offer a row of two pages
+    plan = make_plan(2, LENGTHS_TWO);
+    producers[2].plans.push_back(plan);
+    stuck = 0;
+    started = edges;
+    while (producers[2].busy()) begin
+      @(posedge clk);
+      waited = producers[2].valid && producers[2].offered_since >= 0 ? int'(edges - producers[2].offered_since) : 0;
+      if (waited > WAIT_LIMIT) begin
+        reg_read(ADDR_STATUS, value);
+        fail($sformatf("producer 2 waited %0d cycles for a page while fetch unit 1 kept acquiring, reading and releasing the tail row 0x%04h (STATUS 0x%08h, %0d beats of its row taken)",
+                       waited, rows[tail].tag, value, producers[2].sent));
+        stuck = 1;
+        break;
+      end
+    end
+    if (!stuck) note($sformatf("producer 2 wrote its row of two pages in %0d cycles against the acquire loop", edges - started));
+
+    // Stop the loop
+    tail_looping = 0;
+    while (fetch[1].outstanding() > 0) @(posedge clk);
+    hits = 0;
+    misses = 0;
+    free_reads = 0;
+    free_releases = 0;
+    foreach (tail_items[i]) begin
+      if (!tail_items[i].done) continue;
+      if (tail_items[i].op == OP_ACQUIRE && tail_items[i].hit) hits++;
+      if (tail_items[i].op == OP_ACQUIRE && !tail_items[i].hit) misses++;
+      if (tail_items[i].op == OP_READ && tail_items[i].kind == KIND_MISS) free_reads++;
+      if (tail_items[i].op == OP_RELEASE && tail_items[i].error) free_releases++;
+    end
+    note($sformatf("fetch unit 1: %0d requests, acquires %0d hit and %0d missed, %0d reads missed and %0d releases flagged with no reference held",
+                   tail_items.size(), hits, misses, free_reads, free_releases));
+
+    // Check producer 2's row
+    started = edges;
+    while (producers[2].busy()) begin
+      @(posedge clk);
+      if (edges - started > WAIT_LIMIT) begin
+        fail("producer 2's row was not taken even after fetch unit 1 stopped");
+        finish_run();
+      end
+    end
+    acquire_until_hit(2, plan.tag, item, WAIT_LIMIT);
+    if (item.hit) begin
+      request(2, OP_READ, 0, item.answer_slot, 0, item);
+      request(2, OP_READ, 0, item.answer_slot, TILES - 1, item);
+      request(2, OP_RELEASE, 0, item.answer_slot, 0, item);
+    end
+    final_polls();
+    check_status("one fetch unit on the tail row");
+
+    // Start four producers in one cycle
+    empty_cache();
+    foreach (producers[p]) begin
+      producers[p].paused = 1;
+      producers[p].length_mode = LENGTHS_LONG;
+      producers[p].auto_rows = 1;
+    end
+    wait_edges(2);
+    foreach (producers[p]) producers[p].paused = 0;
+    started = edges;
+
+    // Read the newest row from cycle 1,500
+    newest_reading = 1;
+    foreach (fetch[p]) begin
+      automatic int port = p;
+      fork
+        newest_reader(port, started + 1500);
+      join_none
+    end
+
+    // Bound every producer's wait
+    stuck = 0;
+    phase_end = started + 9000;
+    while (edges < phase_end) begin
+      @(posedge clk);
+      waited = longest_offer(producer);
+      if (waited > WAIT_LIMIT) begin
+        reg_read(ADDR_STATUS, value);
+        fail($sformatf("producer %0d waited %0d cycles to write while all four fetch units kept reading the row finished last (STATUS 0x%08h)",
+                       producer, waited, value));
+        stuck = 1;
+        break;
+      end
+      if ((edges - started) % 1500 == 0) report_traffic($sformatf("four producers, cycle %0d", edges - started));
+    end
+    newest_reading = 0;
+    if (!stuck) note($sformatf("no producer waited more than %0d cycles in %0d cycles of reads of the newest row", WAIT_LIMIT, phase_end - started));
+    foreach (fetch[p]) while (fetch[p].outstanding() > 0) @(posedge clk);
+    report_traffic("four fetch units on the newest row");
+    drain();
+    final_polls();
+    check_status("four fetch units on the newest row");
+  endtask
+
+  // Poll a new row, and read it whole once it hits
+  task automatic poll_new_row(input int port, input rrc_plan plan, input int limit, output bit hit, output int polls);
+    rrc_item item;
+    rrc_row row;
+    rrc_item last;
+    longint started;
+    hit = 0;
+    polls = 0;
+    started = edges;
+    forever begin
+      request(port, OP_ACQUIRE, plan.tag, 0, 0, item);
+      polls++;
+      if (item.hit) break;
+      row = model.by_tag.exists(plan.tag) ? model.by_tag[plan.tag] : null;
+      if (row != null) begin
+        if (row.last_time >= 0 && edges - row.last_time > limit) return;
+      end
+      if ((row == null || row.last_time < 0) && edges - started > 4 * limit) begin
+        fail($sformatf("row 0x%04h was not written within %0d cycles", plan.tag, 4 * limit));
+        return;
+      end
+      wait_edges(2);
+    end
+    hit = 1;
+    for (int t = 0; t < TILES; t++) last = fetch[port].send(OP_READ, 0, item.answer_slot, t, PURPOSE_TEST);
+    last = fetch[port].send(OP_RELEASE, 0, item.answer_slot, 0, PURPOSE_TEST);
+    wait_item(last);
+  endtask
+
+  // A row just written stays in the cache behind older rows
+  task automatic newest_row_phase();
+    localparam int POLL_LIMIT = 1500;
+    localparam int BULK_ROWS = 52;
+    int idle_cycles[2] = '{850, 1000};
+    rrc_plan stopped;
+    rrc_plan plan;
+    logic [31:0] value;
+    longint started;
+    int rows_before;
+    int polls;
+    bit hit;
+
+    // Stop producer 1 after 40 beats
+    stopped = make_plan(1, LENGTHS_TWELVE);
+    producers[1].pause_beats = 40;
+    producers[1].plans.push_back(stopped);
+    started = edges;
+    while (producers[1].sent < 40 || producers[1].valid) begin
+      @(posedge clk);
+      if (edges - started > 1000) begin
+        fail("producer 1 did not write the first 40 beats of its row");
+        finish_run();
+      end
+    end
+    note($sformatf("producer 1 stopped after 40 beats of row 0x%04h", stopped.tag));
+
+    // Wrap the ring until the stopped row is cancelled. Past the rows that
+    // cannot fill the ring, producer 0 writes one row at a time and STATUS
+    // is read after each, so that it stops within a row of the cancel and
+    // the tail has not yet reached producer 1's spare page.
+    foreach (fetch[p]) begin
+      fetch[p].share = 0;
+      fetch[p].reads_min = 0;
+      fetch[p].reads_max = 0;
+      fetch[p].poll_interval = 6;
+    end
+    auto_poll = 1;
+    fetch[0].auto_mode = 1;
+    for (int r = 0; r < BULK_ROWS; r++) producers[0].plans.push_back(make_plan(0, LENGTHS_ONE));
+    while (producers[0].busy()) @(posedge clk);
+    do begin
+      write_row(0, make_plan(0, LENGTHS_ONE));
+      reg_read(ADDR_STATUS, value);
+      if (producers[0].rows_done > BULK_ROWS + 40) begin
+        fail($sformatf("STATUS.ROW_CANCEL still 0 after %0d rows of one page past producer 1's stopped row", producers[0].rows_done));
+        finish_run();
+      end
+    end while (!value[STATUS_ROW_CANCEL]);
+    report_traffic($sformatf("STATUS.ROW_CANCEL read 1 after %0d rows of producer 0", producers[0].rows_done));
+
+    // Finish the cancelled row, then poll the next
+    plan = make_plan(1, LENGTHS_ONE);
+    foreach (plan.lengths[t]) plan.lengths[t] = producers[1].random.range(1, 3);
+    producers[1].plans.push_back(plan);
+    producers[1].pause_beats = -1;
+    poll_new_row(2, plan, POLL_LIMIT, hit, polls);
+    if (hit) begin
+      note($sformatf("producer 1's row 0x%04h after the cancelled one hit after %0d polls and read back whole", plan.tag, polls));
+    end else begin
+      fail($sformatf("producer 1's row 0x%04h after its cancelled row missed %0d polls up to %0d cycles after its last beat, while the model saw %0d older sealed rows with no reference still held",
+                     plan.tag, polls, POLL_LIMIT, idle_rows()));
+    end
+    started = edges;
+    while (producers[1].busy() || !fetch[0].quiet() || fetch[0].held.size() > 0) begin
+      @(posedge clk);
+      if (edges - started > 6000) begin
+        fail("producer 1 or fetch unit 0 still busy 6000 cycles after the new row was polled");
+        finish_run();
+      end
+    end
+    fetch[0].auto_mode = 0;
+    auto_poll = 0;
+    final_polls();
+    check_status("new row after a cancelled one");
+
+    // Write one row after an idle start
+    foreach (idle_cycles[k]) begin
+      empty_cache();
+      for (int p = 1; p <= 2; p++) begin
+        producers[p].length_mode = LENGTHS_LONG;
+        producers[p].auto_rows = 1;
+      end
+      wait_edges(idle_cycles[k]);
+      plan = make_plan(0, LENGTHS_ONE);
+      foreach (plan.lengths[t]) plan.lengths[t] = producers[0].random.range(4, 8);
+      rows_before = producers[1].rows_done + producers[2].rows_done;
+      producers[0].plans.push_back(plan);
+      poll_new_row(3, plan, POLL_LIMIT, hit, polls);
+      if (hit) begin
+        note($sformatf("producer 0 idle %0d cycles: row 0x%04h hit after %0d polls and read back whole", idle_cycles[k], plan.tag, polls));
+      end else begin
+        fail($sformatf("producer 0 idle %0d cycles: row 0x%04h missed %0d polls up to %0d cycles after its last beat, while producers 1 and 2 finished %0d rows",
+                       idle_cycles[k], plan.tag, polls, POLL_LIMIT, producers[1].rows_done + producers[2].rows_done - rows_before));
+      end
+      report_traffic($sformatf("producer 0 idle %0d cycles", idle_cycles[k]));
+      drain();
+      final_polls();
+      check_status($sformatf("producer 0 idle %0d cycles", idle_cycles[k]));
+    end
+  endtask
+
+  // Beats taken per cycle over a window
+  task automatic measure_writes(input int cycles, output real rate, output longint stalls);
+    window_edges = 0;
+    window_moves = 0;
+    window_writes = 0;
+    window_stalls = 0;
+    window_idle = 0;
+    measuring = 1;
+    wait_edges(cycles);
+    measuring = 0;
+    rate = real'(window_writes) / real'(window_edges);
+    stalls = window_stalls;
+  endtask
+
+  // Write throughput without reads
+  task automatic write_rate_phase();
+    localparam int WINDOW = 4000;
+    real rate;
+    longint stalls;
+
+    // Measure one producer
+    producers[0].length_mode = LENGTHS_TWELVE;
+    producers[0].auto_rows = 1;
+    wait_edges(300);
+    measure_writes(WINDOW, rate, stalls);
+    note($sformatf("producer 0 alone: %0d beats in %0d cycles, %0.3f a cycle, %0d cycles offered and not taken, %0d rows written",
+                   window_writes, window_edges, rate, stalls, producers[0].rows_done));
+    if (rate < 0.98)
+      fail($sformatf("producer 0 writing alone took %0.3f segments a cycle over %0d cycles with wr0_valid high throughout (%0d cycles not ready), expected at least 0.98",
+                     rate, WINDOW, stalls));
+
+    // Measure four producers
+    foreach (producers[p]) begin
+      producers[p].length_mode = LENGTHS_TWELVE;
+      producers[p].auto_rows = 1;
+    end
+    wait_edges(300);
+    measure_writes(WINDOW, rate, stalls);
+    note($sformatf("four producers: %0d beats in %0d cycles, %0.3f a cycle, %0d port cycles offered and not taken",
+                   window_writes, window_edges, rate, stalls));
+    if (rate < 3.95)
+      fail($sformatf("four producers writing alone took %0.3f segments a cycle over %0d cycles with every wrN_valid high throughout (%0d port cycles not ready), expected at least 3.95",
+                     rate, WINDOW, stalls));
+    report_traffic("write rate");
+    drain();
+    final_polls();
+    check_status("end of write rate");
+  endtask
+
+  // Core traffic from power-up with apb_clk stopped and apb_rst_n low
+  task automatic apb_held_reset_phase();
+    rrc_plan plan;
+    rrc_item item;
+    int slot;
+    bit outputs_low;
+    longint checked;
+
+    // The APB registers keep their power-up state while apb_clk stands, and
+    // a start of all zeros is the one state that hides a request
+    if (!$test$plusargs("verilator+rand+reset+1") && !$test$plusargs("verilator+rand+reset+2")) begin
+      fail("apb_held_reset needs flops that power up other than 0: add +verilator+rand+reset+2 and +verilator+seed+N, or +verilator+rand+reset+1");
+      finish_run();
+      return;
+    end
+    note("flops power up as +verilator+rand+reset sets them, with apb_clk stopped and apb_rst_n low");
+
+    // Reset the core for seven cycles
+    rst_n = 0;
+    apb_rst_n = 0;
+    fall_edge = 0;
+    apb_fall_edge = 0;
+    repeat (6) @(posedge clk);
+    core_reset_release(0.37);
+    checks_on = 1;
+
+    // Check the APB outputs while apb_clk stands
+    outputs_low = 1;
+    checked = 0;
+    fork
+      while (apb_clock_stopped) begin
+        @(negedge clk);
+        checked++;
+        if (outputs_low && (apb_pready !== 1'b0 || apb_prdata !== 32'b0 || apb_pslverr !== 1'b0)) begin
+          fail($sformatf("apb_pready %b apb_prdata 0x%08h apb_pslverr %b while apb_rst_n is low and apb_clk stopped",
+                         apb_pready, apb_prdata, apb_pslverr));
+          outputs_low = 0;
+        end
+      end
+    join_none
+    wait_edges(10);
+
+    // Write a row of 195 segments
+    plan = make_plan(0, LENGTHS_ONE);
+    foreach (plan.lengths[t]) plan.lengths[t] = t < 3 ? 7 : 6;
+    write_row(0, plan);
+
+    // Read tiles 0 and 1
+    acquire_until_hit(3, plan.tag, item);
+    slot = item.answer_slot;
+    for (int t = 0; t < 2; t++) begin
+      request(3, OP_READ, 0, slot, t, item);
+      if (item.error_segments != 0)
+        fail($sformatf("port 3: tile %0d came back with %0d of %0d segments flagged uncorrectable, with apb_rst_n low and no APB access made",
+                       t, item.error_segments, item.segments));
+    end
+    request(3, OP_RELEASE, 0, slot, 0, item);
+    wait_edges(40);
+    note($sformatf("row 0x%04h of %0d segments written and tiles 0 and 1 read while APB was held in reset", plan.tag, model.by_tag[plan.tag].total));
+
+    // Start apb_clk and end the APB reset
+    apb_clock_stopped = 0;
+    repeat (6) @(posedge apb_clk);
+    #1.3ns;
+    apb_rst_n = 1;
+    repeat (6) @(posedge apb_clk);
+    note($sformatf("apb_clk started and apb_rst_n released; APB outputs checked in %0d clk cycles before", checked));
+
+    // Check the core registers
+    reg_expect(ADDR_CONTROL, 32'h0, 32'hffff_ffff, "CONTROL after power-up with APB held in reset");
+    reg_expect(ADDR_STATUS, 32'h0, 32'hffff_ffff, "STATUS after power-up with APB held in reset");
+    check_status("after power-up with APB held in reset");
+  endtask
+
   // Run the test named on the command line
   initial begin
     test_mode = 0;
@@ -2102,6 +2816,7 @@ module rrc_tb;
     checks_on = 0;
     auto_poll = 0;
     finished = 0;
+    phase = 0;
     core_in_reset = 0;
     rise_pending = 0;
     write_beats = 0;
@@ -2118,6 +2833,7 @@ module rrc_tb;
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    apb_clock_stopped = test_name == "apb_held_reset";
     model = new();
     board = new(16'h0100 + 16'(seed % 64) * 16'h0100);
     foreach (producers[p]) producers[p] = new(p, model, board, 64'(seed) * 64'h100 + 64'(p));
@@ -2139,7 +2855,8 @@ module rrc_tb;
       "ecc": test_ecc();
       "registers": test_registers();
       "core_reset": test_core_reset();
-      "apb_reset": test_apb_reset();
+      "apb_reset": test_apb_reset(0);
+      "apb_held_reset": test_apb_reset(1);
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -292,7 +292,7 @@ Found in later work
        in the cycle before, so it needs no check on acquires in flight.
        The interface's fetch-unit rules now forbid waiting for any
        producer's progress.
-     - Top bench tail_livelock run.
+     - Top bench, tail_livelock phase of the ring_full run.
    * - L8
      - A page taken ahead of need kept the ring position of its grant. A
        row opened on it long after, by a producer that had stopped or
@@ -302,7 +302,7 @@ Found in later work
      - A spare more than 8 pages behind the head is revoked and becomes a
        dead page, and the producer asks for its next page only when a beat
        needs one. A row then starts at most about 8 pages behind the head.
-     - Top bench newest_row run.
+     - Top bench, newest_row phase of the cancel run.
    * - L9
      - At WQ_DEPTH 1 the credit of a bank queue came back a cycle after the
        SRAM write, so the loop from a beat to its credit took five cycles
@@ -312,7 +312,7 @@ Found in later work
      - The bank loads its credit register a cycle ahead from the beat that
        the next cycle writes, so the credit arrives in the cycle of the
        write and still means that the beat is stored.
-     - Top bench write_rate run, bank bench.
+     - Top bench, write_rate phase of the conflict run, bank bench.
    * - L10
      - With apb_clk stopped and apb_rst_n low, the APB bridge's request and
        command registers keep their power-up state, since their reset is
@@ -321,7 +321,7 @@ Found in later work
      - serious
      - The core-clock registers synchronize apb_rst_n into clk and take a
        request only while it is high.
-     - Top bench apb_held_reset run.
+     - Top bench, first phase of the apb_held_reset run.
    * - L11
      - scan_en was held constant in every sign-off mode, so nothing timed
        its tree of about 10,000 loads from the last shift edge to the

@@ -226,6 +226,11 @@ Plusargs                    What the run does and checks
                             the row before is stored. Port 0 polls the waiting
                             row, and a hit must already read back its last
                             tile. Twice per producer, in both row parities.
+                            Then, after a core reset, the write_rate phase:
+                            rows of 12-segment tiles with wrN_valid high in
+                            every cycle and no reads. Producer 0 alone must
+                            take at least 0.98 segments a cycle over 4,000
+                            cycles, and all four at least 3.95.
 +test=requests +seed=4      Acquire misses, op 3, reads and releases without a
                             reference, 15 acquires and a sixteenth on every
                             port, a release by another port, and reads
@@ -239,15 +244,38 @@ Plusargs                    What the run does and checks
                             whole. rsp2 is held not ready for 1,500 cycles,
                             and every other port must hand out at least 375
                             segments meanwhile. Then all rows are released and
-                            the ring must wrap.
+                            the ring must wrap. The held_tail phases follow:
+                            each producer in turn fills the ring with rows of
+                            one page that its fetch unit holds, and releases
+                            them oldest first. After each release the
+                            producer must write a new row and wait again at
+                            the next held row, whose first and last segments
+                            must still read back. Then, after a core reset,
+                            the tail_livelock phase: producer 0 fills the ring
+                            with rows of one page that fetch unit 0 acquires
+                            and releases, fetch unit 1 acquires, reads and
+                            releases the tail row in a loop, and producer 2
+                            must write a row of two pages. Then all four
+                            producers stream rows of 8 to 12 segments a tile
+                            while every fetch unit holds the row finished last
+                            for about 100 cycles. No producer may wait for a
+                            page for more than 2,000 cycles.
 +test=cancel +seed=6        Producers 0 and 1 stop at tiles 4 and 9 of long
                             rows while producer 2, with rows of two pages, and
                             producer 3, with rows of one page, wrap the ring.
                             The model must see both rows overrun, ROW_CANCEL
                             must read 1, the rest of each row must be
                             accepted, their tags must never hit, and later
-                            rows of producers 0 and 1 must read back. Ends
-                            with a write-one-to-clear of ROW_CANCEL.
+                            rows of producers 0 and 1 must read back. The
+                            round then runs again with producers 2 and 3
+                            paused. Ends with a write-one-to-clear of
+                            ROW_CANCEL. Then, after a core reset, the
+                            newest_row phase: a row that producer 1 writes
+                            after its paused row was cancelled, and rows that
+                            producer 0 writes after idling for 850 and 1,000
+                            cycles while producers 1 and 2 stream long rows,
+                            must each hit within 1,500 cycles of their last
+                            beat and read back whole.
 +test=seal_race +seed=7     First, the first rows of producers 1 to 3, each
                             with its last beat held behind reads of bank 3 as
                             in the conflict run; a hit while the beat waits
@@ -256,7 +284,11 @@ Plusargs                    What the run does and checks
                             port 0 polls eight new rows, of producers 3, 0, 1
                             and 2 in turn, from their first beat, and reads
                             all 32 tiles, the last first, as soon as each
-                            hits.
+                            hits. The aligned_ends phase follows: sixteen
+                            rounds of one row per producer, started a cycle
+                            apart with one segment fewer each, so that the
+                            four rows end in the same cycle, and every row
+                            must seal and read back.
 +test=ecc +seed=8           INJECT 1 and 2 on each bank through CONTROL,
                             with the injected segment at the start, middle and
                             end of a tile. Checks INJECT clearing, rspN_error,
@@ -279,7 +311,15 @@ Plusargs                    What the run does and checks
                             traffic, and a reset in test mode taken while
                             every rspN_ready is low and every port has more
                             requests waiting than its response path holds.
-+test=apb_reset +seed=11    APB resets during a STATUS read, a SCRATCH write
++test=apb_held_reset        First, from a random power-up of every flip-flop
++seed=11                    (Verilator's random reset, seed 10), apb_rst_n
++verilator+rand+reset+2     stays low and apb_clk still while rst_n is low for
++verilator+seed+10          7 clk cycles. Producer 0 writes a row of 195
+                            segments and fetch unit 3 reads tiles 0 and 1: no
+                            segment may carry an error, and once apb_clk runs
+                            and the APB reset has ended, STATUS and CONTROL
+                            must read 0. Then the apb_reset phases: APB resets
+                            during a STATUS read, a SCRATCH write
                             and a CONTROL write while core traffic runs. A
                             read started in the first apb_clk cycle after each
                             reset must complete with the right data. SCRATCH
@@ -313,43 +353,46 @@ cycles                     Length of the workload run in clk cycles.
 Results on the RTL
 ------------------
 
-With WQ_DEPTH 1, all eleven runs take about 4 s of simulation together on the
-build machine (sign-off bench check, 15 of 15 items passed).
+With WQ_DEPTH 1, all eleven runs take about 5.5 s of simulation together on
+the build machine (sign-off bench check at commit 7a38b08, 15 of 15 items
+passed).
 
 =========================== ======= =============================================
 Run                         Result  Notes
 =========================== ======= =============================================
-+test=workload +seed=1      pass    segments_per_cycle 3.578 (goal 3.95 missed),
-                                    read_latency_cycles 10, every answer right,
-                                    49 gone rows missed again
++test=workload +seed=1      pass    segments_per_cycle 3.817 (goal 3.95 missed),
+                                    read_latency_cycles 10, every answer right
 +test=mixed +seed=2         pass    slot reuse seen twice, once with the
                                     acquire and read queued behind held answers
-+test=conflict +seed=3      pass    768 aligned beats in 242 cycles; 147 to 148
-                                    reads per port in 600 cycles of header
-                                    contention (197 to 198 with three ports);
-                                    every single read after any pair of ports
-                                    took 10 cycles; every next row began 2
-                                    cycles after the last beat of a row that
-                                    was not yet sealed
++test=conflict +seed=3      pass    768 aligned beats in 199 cycles; write_rate
+                                    phase 0.998 segments a cycle for producer 0
+                                    alone and 3.979 for all four
 +test=requests +seed=4      pass
-+test=ring_full +seed=5     pass    held row in slot 1 read back whole with the
-                                    ring full; about 1,060 segments on each
-                                    other port while rsp2 was held
-+test=cancel +seed=6        pass    paused rows overrun after 1,566 cycles, 153
-                                    gone rows missed again
-+test=seal_race +seed=7     pass    first rows not sealed while their last beat
-                                    waited; 185 polls for 8 rows
++test=ring_full +seed=5     pass    held_tail and tail_livelock phases, no
+                                    producer waited more than 2,000 cycles
++test=cancel +seed=6        pass    newest_row phase, the three new rows hit
+                                    after 36, 20 and 18 polls
++test=seal_race +seed=7     pass    aligned_ends phase, 16 rounds of four rows
+                                    that ended together and sealed
 +test=ecc +seed=8           pass
 +test=registers +seed=9     pass
 +test=core_reset +seed=10   pass
-+test=apb_reset +seed=11    pass
++test=apb_held_reset ...    pass
 =========================== ======= =============================================
+
+On the RTL of commit 0038261, before the mends of the faults found at the
+ports, the conflict, ring_full, cancel, seal_race and apb_held_reset runs fail
+in their new phases alone, for example "producer 0 writing alone took 0.800
+segments a cycle" and "producer 2 waited 2001 cycles for a page while fetch
+unit 1 kept acquiring, reading and releasing the tail row" (run record
+rrc_port_faults). The bank's and the directory's lists run the top bench
+with +test=apb_reset +seed=11, which is the apb_held_reset run without its
+first phase and its random power-up.
 
 The throughput shortfall comes from writes that wait behind reads. A producer
 whose next beat is for a bank busy with reads stops, and its queues for the
-other banks run dry. With WQ_DEPTH 2 the workload gave 3.927 (3.92 to 3.94
-over seven seeds), and with reads switched off and references released within
-8 cycles, 3.98 for rows of long tiles and 3.95 for the mixed rows.
+other banks run dry. On the mended RTL the workload gave 3.919 at WQ_DEPTH 2,
+3.928 at 3 and 3.972 at 4, in copies of the tree with only WQ_DEPTH changed.
 
 Benches of the partitions
 -------------------------
@@ -371,11 +414,31 @@ request order to know which reads need the SRAM. Run against the RTL from
 before the header entry register, the basic and contention runs fail on
 this check.
 
-The directory bench's cancel run cancels a slow row of each producer in turn
-while the other three wrap the ring. A row opened in a spare page that the
-producer took long before can sit near the tail already and be cancelled at
-once; the run then lets it drain and starts another row, at most four times.
-Its ring run keeps a half header in the buffer of every port. After the ring
+The directory bench follows the ring's rules from what it sees at the
+ports. While a producer waits, no page is free, so the tail is the head page,
+which the bench tracks. A sealed row on that page may be marked for eviction
+from the edge that shows the wait, and must be marked one edge later if no
+grant, revoke or drain came between. An acquire of the row may miss from the
+first of those edges and must miss from the second, and a row may be evicted
+only after its mark. A spare left unused while more than 8 later pages are
+granted must be revoked within 24 cycles, every revoke must take a stale
+spare (lowest producer first) or the spare on the tail page, a returned page
+may not be granted again within 3 edges of its revoke_ack, and no producer
+may wait for a page for more than 2,000 cycles. The bench's write-port units
+give a revoked spare back and ask again only when a beat needs a page. Two
+checks have no stimulus that reaches them: a tail revoke, since a spare is
+taken back 9 pages behind the head long before it can reach the tail, and
+the lowest-producer order, which needs two spares stale at one decision.
+
+The cancel run cancels a slow row of each producer in turn while the other
+three wrap the ring. The first spare is left to go stale and come back, and
+the page_link of a later page, on a young spare, races the cancel. The last
+row is written alone and must not be cancelled, and the cancel_drained delay
+alternates between odd and even. The ring run opens a row one or two cycles
+after the grant that makes producer 3's spare stale, and must see both a
+kept and a returned revoke. Port 2 holds every sealed row until 8 cycles
+after its mark, and the acquire after the mark must miss and the page must
+come back within 8 edges of the release. The ring run also keeps a half header in the buffer of every port. After the ring
 gives the first row's slot to a new row, port 0 reads once its acquire has
 answered, and ports 1 and 2 read right behind their acquires (port 2 in the
 second row's slot). Port 3 first uses up its response credits, so that its
@@ -388,9 +451,8 @@ last tile's fields, once at tile 15 and once at tile 31 of a row that has
 just been followed by the next, while each port reads from the two header
 halves in turn with exact timing. The lap run, four passes with a reset
 between them, polls every row's seal through the first lap of the ring,
-holds one producer back until it takes page 57 as a spare, and after the
-wrap opens a row of 12 pages from it, so that page 57 links into the next
-lap; all 32 tiles are read back with their addresses checked. Idle
+has each producer take page 57 before the last 7 rows of the first lap and
+open its row as the head wraps, so that page 57 links into the next lap; all 32 tiles are read back with their addresses checked. Idle
 producer fields are driven with noise from the bench's own generator.
 
 The contention run ends with every pair of ports on every bank, after each

@@ -32,15 +32,19 @@
      endfunction
  
      function void core_release();
-@@ -702,6 +706,13 @@
+@@ -702,6 +706,17 @@
        return 0;
      endfunction
  
 +    // True once enough pages were opened for the ring to have been full. A
 +    // producer waits only for the tail, which needs every page in use, and
-+    // two spare pages of each producer are allowed for.
++    // two spare pages of each producer are allowed for. A spare that falls
++    // 8 pages behind the head is returned as a dead page that only the tail
++    // frees, and a producer asks again only when a beat needs a page, so
++    // each producer holds at most one dead page for each page that it
++    // opened, and one more.
 +    function bit ring_full_possible();
-+      return page_starts.size() + 2 * PORTS >= PAGES;
++      return 2 * page_starts.size() + 3 * PORTS >= PAGES;
 +    endfunction
 +
      function void clear_status(bit [2:0] bits);

@@ -58,7 +58,7 @@
  tests/rrc_directory_tb.sv
                            Module rrc_directory_tb: the directory alone, with models
                            of the write-port units, the banks and the response ports
-@@ -234,12 +234,18 @@
+@@ -239,12 +239,18 @@
                              port 0 alone holds the second, so that the tail
                              evicts the first row and must stop at the second.
                              The fetch units then keep every row, so the ring
@@ -67,7 +67,7 @@
 -                            whole. rsp2 is held not ready for 1,500 cycles,
 -                            and every other port must hand out at least 375
 -                            segments meanwhile. Then all rows are released and
--                            the ring must wrap.
+-                            the ring must wrap. The held_tail phases follow:
 +                            fills and every producer stalls. STATUS.RING_FULL
 +                            must read 0 before the stall, and PAGE_WAIT and
 +                            RING_FULL 1 during it. A write of one to RING_FULL
@@ -79,11 +79,11 @@
 +                            must wrap. Once no producer waits, RING_FULL must
 +                            still read 1, and again after writes of 0 and of
 +                            ones to every other bit, and 0 after a write of
-+                            one to it.
- +test=cancel +seed=6        Producers 0 and 1 stop at tiles 4 and 9 of long
-                             rows while producer 2, with rows of two pages, and
-                             producer 3, with rows of one page, wrap the ring.
-@@ -285,12 +291,32 @@
++                            one to it. The held_tail phases follow:
+                             each producer in turn fills the ring with rows of
+                             one page that its fetch unit holds, and releases
+                             them oldest first. After each release the
+@@ -325,12 +331,32 @@
                              reset must complete with the right data. SCRATCH
                              returns to 0, CONTROL keeps its value, and core
                              traffic continues.
@@ -117,7 +117,7 @@
  
  ========================== ===================================================
  Figure                     Meaning
-@@ -307,6 +333,13 @@
+@@ -347,6 +373,13 @@
                             24 uncontended reads. The run fails above 10, and
                             also when an uncontended acquire or release answer
                             takes more than 10.

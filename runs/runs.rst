@@ -119,6 +119,9 @@ rrc_directory, 0929e29 touchup  sign-off        -10.6    n/a        -0.42   0   
 rrc_top, trial, routed views    global route    -61.7    -1,883.2   -2.3    0          n/a   n/a        n/a
 rrc_top, same, grt repair       global route    -37.7    -4,160.0   +8.1    0          n/a   n/a        n/a
 rrc_top, 92bd453, final views   global route    -19.7    -1,062.6   +4.5    0          n/a   n/a        n/a
+rrc_bank, mended RTL, 2 rounds  sign-off        +7.4     n/a        +2.2    0          0     1,824.6    n/a
+rrc_bank, 91029c2               sign-off        +6.8     n/a        +2.6    0          0     1,824.2    n/a
+rrc_directory, 91029c2          global route    -33.9    -3,476.8   -30.9   0          n/a   n/a        n/a
 =============================== =============== ======== ========== ======= ========== ===== ========== =====
 
 The top's utilization is that of its free rows (strips and channels); 85.7%
@@ -137,6 +140,10 @@ Records:
   hold repair bounded, and why the global router saw half of M6 over the
   partitions (their M5 obstruction), the band that cut M6 at the east
   banks' edge, and the global route without overflow on trial views.
+* rrc_port_faults.rst: four faults of the RTL and scan_en untimed, found
+  at the ports, their mends and bench phases, the protocol models on the
+  new ring rules, and the bank rebuilt and signed off on the mended RTL
+  with a clock round for a lone late port register.
 * rrc_top_fifth_pass.rst: the top on routed partition views, the reach
   of the legalization after global route, slew margins in that repair,
   the global route by make and a trial detailed route.

@@ -1,0 +1,205 @@
+Faults found at the ports, and the relayout that follows
+========================================================
+
+Driving rrc_top through its ports against the interface document found
+four faults of the RTL and one of the constraints. They are in the base
+RTL, so the respin carries them too. Each RTL fault now has a phase in a
+run of the top bench that fails on the RTL before the mend (commit
+0038261) and passes after it: write_rate in the conflict run,
+tail_livelock in the ring_full run, newest_row in the cancel run, and the
+held APB reset at the start of the apb_held_reset run. The bench may have
+twelve runs at most, and the respin's bench adds one, so the phases joined
+existing runs. Every level is laid out again on the mended RTL.
+
+Tail row livelock
+-----------------
+
+A fetch unit that acquires, reads and releases the ring's tail row in a
+loop kept the row alive for good, although it released every reference
+at once. The eviction needed the counts to be zero at the edge before, no
+count raised at the last edge and no acquire of the slot in stage 3, and
+an acquire that reached stage 3 within about three cycles of the release
+always blocked it. Four fetch units that each held the row finished last
+for about 100 cycles starved a producer the same way. The mend marks a
+sealed row at the tail for eviction when a producer waits for a page.
+Acquires of a marked slot miss from the next cycle, and the eviction
+waits for the mark and for counts that were zero in the cycle before
+(commit 1fa572c). The interface's rules for fetch units now forbid
+waiting for any producer's progress, since a unit that holds the tail row
+and waits for another core's row deadlocks the ring just as well. The
+ring_full run's tail_livelock phase gave, before the mend::
+
+    BENCH FAIL edge 5115: producer 2 waited 2001 cycles for a page while fetch unit 1 kept acquiring, reading and releasing the tail row 0x0d08 (STATUS 0x00000008, 33 beats of its row taken)
+    edge 9760: producer 2 waited 2001 cycles to write while all four fetch units kept reading the row finished last (STATUS 0x00000008)
+
+and after it::
+
+    no producer waited more than 2000 cycles in 9000 cycles of reads of the newest row
+
+Newest row on a stale spare
+---------------------------
+
+The page that a producer takes ahead of need kept the ring position of
+its grant. A row opened on it long after, by a producer that had stopped
+mid-row or been idle, started next to the tail and was cancelled or
+evicted before about 60 older rows with no reference. A spare more than 8
+pages behind the head is now revoked and becomes a dead page, freed when
+the tail reaches it, and the write port asks for its next page only when
+a beat needs one (commit 1fa572c). The cancel run's newest_row phase gave,
+before the mend::
+
+    BENCH FAIL edge 5009: producer 1's row 0x0e3d after its cancelled row missed 161 polls up to 1500 cycles after its last beat, while the model saw 59 older sealed rows with no reference still held
+
+with the same miss after 850 and 1,000 idle cycles of producer 0, and
+after it each polled row hit and read back whole.
+
+Write rate at WQ_DEPTH 1
+------------------------
+
+The credit of a bank queue came back a cycle after the SRAM write, so the
+loop from a beat to its credit took five cycles against the four banks of
+the rotation. The bank now loads its credit register a cycle ahead from
+the beat that the next cycle writes, since only a read taken into the
+read command register can hold that beat back, and the credit still means
+that the beat is in the SRAMs by the end of its cycle (commit d46ca7b).
+The conflict run's write_rate phase:
+
+===================================== ============ ===========
+No reads, rows of 12-segment tiles    0038261      d46ca7b
+===================================== ============ ===========
+producer 0 alone, segments a cycle    0.800        0.998
+four producers, segments a cycle      3.217        3.979
+===================================== ============ ===========
+
+The workload run with reads went from 3.578 to 3.817 segments a cycle. At
+WQ_DEPTH 2, 3 and 4 it gives 3.919, 3.928 and 3.972 on the mended RTL, in
+copies of the tree with only WQ_DEPTH changed. What remains below 3.95 at
+depth 1 is the stall of a producer whose bank queue is full while reads
+hold that bank (signoff/pending).
+
+Register write with apb_clk stopped
+-----------------------------------
+
+The APB bridge's request and command registers reset synchronously on
+apb_clk, so with apb_clk stopped and apb_rst_n low they keep their
+power-up state, and the core-clock registers took the request. The
+register block now synchronizes apb_rst_n into clk and takes a request
+only while it is high (commit 317db48). The apb_held_reset run starts from a
+random power-up (Verilator's random reset, seed 10, which powers the
+bridge up with a pending CONTROL write) and holds apb_clk still. Before
+the mend::
+
+    BENCH FAIL edge 297: port 3 read slot 0 tile 0 (request at edge 285) answer 2: got segment slot 0 last 0 error 1 data right, expected segment 2 of row 1 (tag 0x1000, producer 0) slot 0 last 0 error 0
+
+and CONTROL then read 0x8 and STATUS 0x2. After it the run passes.
+
+scan_en in sign-off
+-------------------
+
+func, capture and shift all held scan_en constant, so no sign-off mode
+timed its tree between the last shift edge and the capture edge. The
+capture constraints of every level now leave it free, with the 600 ps
+input budget of the partitions' other ports and the 2 ns of the top's
+test-mode inputs on both clocks (commit d780925). The partitions' timing
+views are written in func mode, where scan_en is constant, so the top's
+sign-off times scan_en to its own flops only, and its arrival at the
+partitions' pins is not compared with their 600 ps budget.
+
+Protocol models
+---------------
+
+Both Murphi models follow the new ring rules (commits 3c9de8f and
+3b72abb). The pipeline model marks the tail row and evicts it as the RTL
+does, and counts the cycles in which the waiting writer finds the tail
+row unreferenced and still does not get it. On a copy with the old rule
+(no mark, an acquire in stage 2 blocks the eviction) it stopped with::
+
+    Assertion failed: no_mark.m:863.5-79: writer starved with the tail row unreferenced
+
+after 45,971 states. The message model takes back unused spares at any
+time and frees them as dead pages at the tail. A copy that freed a
+returned spare at once failed its ring-gap invariant after 161 states.
+One make model run with 4 threads then gave no error in either model
+(doc/protocol_models.rst, Results).
+
+Benches, mutants and coverage
+-----------------------------
+
+The top bench's four new phases, and the phases that the mutant runs
+asked for (held_tail in the ring_full run, a second paused pair in the
+cancel run, aligned_ends in the seal_race run), bring the top's control
+mutants from 13 of 20 to 17 of 20 (signoff run signoff/rrc_top.toml --only
+mutants,coverage), 28 of 30 drawn, with lines at 100% and branches at
+99.5%. The directory bench models the eviction mark, the stale revokes and
+the dead returned pages. With it the directory's mutant run catches 30 of
+30 and 19 of 20. In that run, made before the top bench's new phases, the
+top bench alone caught 23 of 30 and 14 of 20, below the release bar of 26
+of 30. The bank bench's cycle model
+raises the credit a cycle earlier, and the bank's mutant check passes.
+
+The cell counts at synthesis moved with the RTL (make bank-synth,
+directory-synth and top-synth at 91029c2, the SRAMs and partitions left
+out):
+
+============================ ============ ============
+Level                        fb32a1d      91029c2
+============================ ============ ============
+rrc_bank, one slice          7,526        7,532
+rrc_directory                47,885       47,926
+rrc_top, own logic           33,361       33,391
+total                        111,350      111,445
+============================ ============ ============
+
+The bank on the mended RTL
+--------------------------
+
+make bank-final and a full sign-off run at 91029c2 first gave SIGNOFF FAIL
+on one port register and on the recorded figures::
+
+    fail port_skew/func/SS/clk: 0.049819 ns (at most 0.04715), read_addr[7]$_DFF_P_/CLK at 0.4039, mean 0.3541; 1 of 1352 port registers over
+
+The ECO round's extractions showed where it came from::
+
+    balance: routed, slow, port registers 1352, worst offset +84.5 ps, 15 beyond 47.15 ps
+    balance: after clock round 1, slow, port registers 1352, worst offset +52.6 ps, 8 beyond 47.15 ps
+    balance: after clock round 2, slow, port registers 1352, worst offset +49.8 ps, 1 beyond 47.15 ps
+
+The second clock round had moved the H-tree buffer clkbuf_4_8__f_clk_regs,
+which by then drove read_addr[7] alone, one buffer nearer the root. A
+third round of the same moves took it above clkbuf_1_1_0_clk_regs with five
+leaves of its neighbourhood, and the result was worse, because each move
+loads the upper net::
+
+    balance: after clock round 3, slow, port registers 1352, worst offset +50.4 ps, 2 beyond 47.15 ps
+
+That run was stopped. The third round now moves only a port register that
+is late and alone on a tree buffer, onto the nearest leaf of the same gate
+within 20 um whose registers lie at most 35 ps after the mean, and takes
+out the buffer that then drives nothing (commit 91029c2). The ECO round was
+run again from the second clock round with the recipe's commands::
+
+    balance: read_addr\[7\]$_DFF_P_ moved from clkbuf_4_8__f_clk_regs to clkleaf_16_clknet_4_10__leaf_clk_regs, 0.0 um away
+    balance: clkbuf_4_8__f_clk_regs removed
+    balance: after clock round 3, slow, port registers 1352, worst offset +32.1 ps, 0 beyond 47.15 ps
+
+The main route had ended with one M4 spacing between a repair buffer's net
+(net5384) and the edge of g_half[1].u_data_high, which every ECO route kept
+until the touchup routed that net again and ended with 0 violations. The
+sign-off run with --record then gave SIGNOFF PASS (28 checks):
+
+=============================== ============= ============= ============
+Figure                          3f3c3f0       91029c2       Limit
+=============================== ============= ============= ============
+setup, SS                       +2.6 ps       +6.8 ps       0
+hold, worst mode and corner     +0.6 ps       +2.6 ps       0
+port-register skew, SS          38.7 ps       32.3 ps       47.15 ps
+clock slew, TT                  54.0 ps       43.6 ps       60 ps
+static drop, VDD                0.81%         0.89%         1.0%
+timed endpoints                 14,485        16,484
+wire length                     125,222 um    128,468 um
+=============================== ============= ============= ============
+
+The endpoints grew with scan_en, now timed in capture mode, where the
+worst setup slack is 8.50 ns. make scan-shift, check-spares and check-vt on
+the final database pass: four chains of 498 flops, spares at 2.85% of the
+cell area in 20 squares, no SLVT cell.

@@ -306,9 +306,10 @@ Plusargs                    What the run does and checks
                             and transfers offered in the first cycle after the
                             release. The cache must be empty and STATUS and
                             CONTROL 0 afterwards. A short reset follows, then
-                            three pulses of rst_n that each span one rising
-                            edge of clk at a different phase, each under
-                            traffic, and a reset in test mode taken while
+                            three pulses of rst_n of the shortest allowed
+                            width, three clk cycles, each at a different
+                            phase and under traffic, and a reset in test mode
+                            taken while
                             every rspN_ready is low and every port has more
                             requests waiting than its response path holds.
 +test=apb_held_reset        First, from a random power-up of every flip-flop

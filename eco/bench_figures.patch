@@ -120,7 +120,7 @@
      foreach (fetch[p]) note($sformatf("port %0d: %0d requests, %0d segments, poll hits %0d misses %0d, shared hits %0d misses %0d, slot reuse reads %0d",
                                        p, fetch[p].requests, fetch[p].segments, fetch[p].poll_hits, fetch[p].poll_misses,
                                        fetch[p].share_hits, fetch[p].share_misses, fetch[p].reuse_reads));
-@@ -2847,6 +2879,7 @@
+@@ -2849,6 +2881,7 @@
      case (test_name)
        "workload": test_workload(0);
        "mixed": test_workload(1);

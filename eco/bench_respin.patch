@@ -354,7 +354,7 @@
        reg_write(ADDR_CONTROL, 32'(k % 4) << 2);
        reg_expect(ADDR_CONTROL, 32'(k % 4) << 2, 32'hffff_ffff, "CONTROL under traffic");
        reg_expect(ADDR_SCRATCH, 32'h1357_9bdf, 32'hffff_ffff, "SCRATCH under traffic");
-@@ -2268,7 +2467,7 @@
+@@ -2270,7 +2469,7 @@
      if (write_beats + read_segments - beats_before < 100) fail("core traffic stalled during the APB reset");
      reg_expect(ADDR_SCRATCH, 32'h0, 32'hffff_ffff, "SCRATCH after the APB reset");
      reg_expect(ADDR_CONTROL, 32'h4, 32'hffff_ffff, "CONTROL kept through the APB reset");
@@ -363,7 +363,7 @@
      note("APB reset during a STATUS read checked");
  
      // Reset during a SCRATCH write
-@@ -2862,6 +3061,8 @@
+@@ -2864,6 +3063,8 @@
      window_idle = 0;
      stall_limit = 4000;
      streaming = 0;
@@ -372,7 +372,7 @@
  
      if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
      if (!$value$plusargs("seed=%d", seed)) seed = 1;
-@@ -2880,6 +3081,7 @@
+@@ -2882,6 +3083,7 @@
        "workload": test_workload(0);
        "mixed": test_workload(1);
        "contended": test_workload(0, 1);

@@ -83,7 +83,7 @@
                              each producer in turn fills the ring with rows of
                              one page that its fetch unit holds, and releases
                              them oldest first. After each release the
-@@ -325,12 +331,32 @@
+@@ -326,12 +332,32 @@
                              reset must complete with the right data. SCRATCH
                              returns to 0, CONTROL keeps its value, and core
                              traffic continues.
@@ -117,7 +117,7 @@
  
  ========================== ===================================================
  Figure                     Meaning
-@@ -347,6 +373,13 @@
+@@ -348,6 +374,13 @@
                             24 uncontended reads. The run fails above 10, and
                             also when an uncontended acquire or release answer
                             takes more than 10.

@@ -2140,12 +2140,14 @@ module rrc_tb;
     wait_edges(1200);
     report_traffic("after the short reset");
 
-    // Pulses of rst_n that span one rising edge, each at another phase
+    // Pulses of rst_n of the shortest allowed width, three clk cycles, each
+    // at another phase
     for (int k = 0; k < 3; k++) begin
       core_reset_assert(0.55 + 0.15 * k);
-      core_reset_release(0.6 + 0.1 * k);
+      wait_edges(2);
+      core_reset_release(0.6 + 0.15 * k);
       wait_edges(700);
-      report_traffic($sformatf("after a reset over one edge, pulse %0d", k));
+      report_traffic($sformatf("after a reset of three cycles, pulse %0d", k));
     end
 
     // Reset with the synchronizers bypassed

@@ -505,18 +505,17 @@ with the benches as described here:
 Level          30 drawn        20 in control   By the design's bench alone,
                (need 26)       (need 14)       which binds at a release
 ============== =============== =============== ==============================
-rrc_top        27 caught       15 caught       the same (no extra bench)
+rrc_top        28 caught       17 caught       the same (no extra bench)
 rrc_bank       27 caught       20 caught       24 of 30, 18 of 20
-rrc_directory  30 caught       18 caught       21 of 30, 13 of 20
+rrc_directory  30 caught       19 caught       25 of 30, 15 of 20
 ============== =============== =============== ==============================
 
 At a release only the bench of designs/LEVEL.json counts. For both partitions
 that is the top bench at the partition's instance, and a partition's own bench
-counts only outside a release. The directory therefore stays below the release
-bars (21 and 13 against 26 and 14) whatever its own bench catches. The
-directory's row comes from signoff run signoff/rrc_directory.toml --only
-mutants with the eight runs of its bench (235 s), on the RTL whose stage 2
-starts from registers.
+counts only outside a release. Both partitions therefore stay below the
+release bar of 26 drawn mutants (24 and 25 of 30) whatever their own benches
+catch. The rows come from the CI run at commit 312ffcf (signoff run CONFIG
+--only lock,design,bench,mutants,coverage for each level).
 
 The directory bench alone used to miss one mutant of the drawn set and four of
 the control set, and three of them are now caught. With bit 1 of

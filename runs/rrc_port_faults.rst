@@ -203,3 +203,19 @@ The endpoints grew with scan_en, now timed in capture mode, where the
 worst setup slack is 8.50 ns. make scan-shift, check-spares and check-vt on
 the final database pass: four chains of 498 flops, spares at 2.85% of the
 cell area in 20 squares, no SLVT cell.
+
+The respin on the rebuilt bank
+------------------------------
+
+make respin-bank routed the write_due change on the new bank's spares (5
+spare cells within 5 um of the arbiter, 44,149 cells none created, moved
+or removed, 12 nets routed with 0 violations). make respin-bank-signoff
+gave SIGNOFF FAIL (27 checks passed)::
+
+    fail output_setup/func/SS: -0.0384 ns (at least 0), spare_54_flop/QN to write_due; 1 of 272 endpoints miss, by 0.0384 ns in all
+    fail hold/func/FF: -0.004177 ns (at least 0), spare_u_arbiter_0_flop/QN to spare_54_flop/D; 1 of 4558 endpoints miss, by 0.004177 ns in all
+
+with the buffer at write_due still open as before. On the earlier bank the
+same change had +10.8 ps of setup at write_due. Why the spares' paths are
+slower here has not been analysed, and no spare cell is a buffer or delay
+cell that could mend the hold. Both stand in signoff/pending.

@@ -215,7 +215,9 @@ gave SIGNOFF FAIL (27 checks passed)::
     fail output_setup/func/SS: -0.0384 ns (at least 0), spare_54_flop/QN to write_due; 1 of 272 endpoints miss, by 0.0384 ns in all
     fail hold/func/FF: -0.004177 ns (at least 0), spare_u_arbiter_0_flop/QN to spare_54_flop/D; 1 of 4558 endpoints miss, by 0.004177 ns in all
 
-with the buffer at write_due still open as before. On the earlier bank the
+with the buffer at write_due still open as before. make respin-bank-gds
+found the 33 layers below M1 the same as the base's, and make
+respin-bank-scan-shift passed all four chains of 498 flops. On the earlier bank the
 same change had +10.8 ps of setup at write_due. Why the spares' paths are
 slower here has not been analysed, and no spare cell is a buffer or delay
 cell that could mend the hold. Both stand in signoff/pending.

@@ -218,6 +218,10 @@ gave SIGNOFF FAIL (27 checks passed)::
 with the buffer at write_due still open as before. make respin-bank-gds
 found the 33 layers below M1 the same as the base's, and make
 respin-bank-scan-shift passed all four chains of 498 flops. On the earlier bank the
-same change had +10.8 ps of setup at write_due. Why the spares' paths are
-slower here has not been analysed, and no spare cell is a buffer or delay
-cell that could mend the hold. Both stand in signoff/pending.
+same change had +10.8 ps of setup at write_due. The flop that drives
+write_due, spare_54_flop, takes its clock from
+clkleaf_16_clknet_4_10__leaf_clk_regs at 414.5 ps, 31.8 ps after the
+reference register, and its QN drives the pin's 11.5 fF in 124.6 ps. That
+leaf serves the late south-east corner whose registers the clock rounds
+moved. No spare cell is a buffer or delay cell that could mend the hold.
+Both stand in signoff/pending.

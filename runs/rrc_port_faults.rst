@@ -225,3 +225,34 @@ reference register, and its QN drives the pin's 11.5 fF in 124.6 ps. That
 leaf serves the late south-east corner whose registers the clock rounds
 moved. No spare cell is a buffer or delay cell that could mend the hold.
 Both stand in signoff/pending.
+
+The directory on the mended RTL
+-------------------------------
+
+make directory-final at 91029c2 gave setup -29.0 ps and hold -21.8 ps
+after the tree's repair (-29.2 and -20.3 ps before the mends), then setup -33.9 ps and hold -30.9 ps after repair at global route with no
+overflow, and routed with 0 violations. Its port registers lie within the
+limit from the start (worst offset -22.2 ps), so the clock rounds moved
+little and the third moved nothing. The ECO round's extractions read::
+
+    eco: routed                      worst slack max -43.7   min -53.4   tns max -1980.6
+    eco: after repair round 1        worst slack max -22.7   min -22.9   tns max -205.8
+    eco: after repair round 2        worst slack max -13.0   min -20.8   tns max -91.2
+
+The touchup then found far more hold to mend than on the RTL before the
+mends, and its route did not end clean::
+
+    eco: pass 1, 567 endpoints below 2.0 ps of hold
+    eco: pass 2, 282 endpoints below 2.0 ps of hold
+    eco: pass 3, 41 endpoints below 2.0 ps of hold
+    eco: 530 cells swapped to their RVT twin, 792 delay cells inserted
+    eco: 30 route violations left
+
+The earlier build's touchup started from 70 endpoints and inserted 60
+delay cells. The violations (11 shorts, 12 end-of-line keep-outs, 2
+spacings, 4 rechecks and one end-of-line spacing) lie among the queue
+entries' hold cells at x 82 to 91 um. Which endpoints the repair rounds
+now leave below the hold target, and why, was not looked into. The runs
+were stopped before the mending step ended, so the directory has no
+final database or sign-off on the mended RTL. The touchup's database is
+kept as build/rrc_directory/eco/results/5_3_touchup.odb.

@@ -122,6 +122,7 @@ rrc_top, 92bd453, final views   global route    -19.7    -1,062.6   +4.5    0   
 rrc_bank, mended RTL, 2 rounds  sign-off        +7.4     n/a        +2.2    0          0     1,824.6    n/a
 rrc_bank, 91029c2               sign-off        +6.8     n/a        +2.6    0          0     1,824.2    n/a
 rrc_directory, 91029c2          global route    -33.9    -3,476.8   -30.9   0          n/a   n/a        n/a
+rrc_directory, 91029c2          ECO touchup     -13.0    -91.2      -20.8   n/a        30    n/a        n/a
 =============================== =============== ======== ========== ======= ========== ===== ========== =====
 
 The top's utilization is that of its free rows (strips and channels); 85.7%

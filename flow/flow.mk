@@ -19,6 +19,12 @@ ECO_SKIP_BUFFER_REMOVAL_directory := 1
 ECO_SETUP_MEND_bank := 0
 ECO_SETUP_MEND_directory := 1
 
+# The touchup of the directory's ECO round first gives the registers that
+# miss hold on one net a shared delay cell, since its request inputs each
+# reach four queue entries that all miss hold at FF
+ECO_HOLD_SHARE_bank := 0
+ECO_HOLD_SHARE_directory := 1
+
 # The directory's ECO round ends with a setup mending step on the touched-up
 # database, extracted again first. The touchup's own mending left two input
 # paths from write_due[1] into request queue 3 at -8.8 and -5.8 ps.
@@ -180,7 +186,8 @@ $(1)-route: build/rrc_$(1)/results/5_route.odb
 # routed and extracted again before the next. A last touchup mends the hold that repair leaves
 # and routes again the nets that the router left in violation.
 $(1)_eco_run = $$(call flow_orfs,$(1),build/rrc_$(1)/eco) run RUN_SCRIPT=flow/common/eco.tcl \
-  ECO_SKIP_BUFFER_REMOVAL=$$(ECO_SKIP_BUFFER_REMOVAL_$(1)) ECO_SETUP_MEND=$$(ECO_SETUP_MEND_$(1))
+  ECO_SKIP_BUFFER_REMOVAL=$$(ECO_SKIP_BUFFER_REMOVAL_$(1)) ECO_SETUP_MEND=$$(ECO_SETUP_MEND_$(1)) \
+  ECO_HOLD_SHARE=$$(ECO_HOLD_SHARE_$(1))
 
 build/rrc_$(1)/eco/results/5_route.odb: build/rrc_$(1)/results/5_route.odb flow/common/eco.tcl flow/common/balance.tcl \
   $$(ECO_MEND_SCRIPT_$(1))

@@ -496,6 +496,84 @@ if {$step eq "touchup"} {
       $branches branch delay cells inserted"
   }
 
+  # Give the registers that miss hold on one net a delay cell of their own
+  # together, the smallest that brings the worst of them to the target within
+  # the setup floor, placed at their centre, before the passes below give
+  # each endpoint its own. Each request input of the directory drives four
+  # queue entries, late on the tree at FF, beside two gates of the head path,
+  # and hold repair buffered none of them: the touchup put 792 delay cells
+  # among the entries, and their route kept 30 violations (run record
+  # rrc_port_faults, section The directory on the mended RTL).
+  proc eco_driver {pin} {
+    return [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]]
+  }
+
+  proc eco_share_hold {target floor} {
+    set nets [dict create]
+    foreach path [find_timing_paths -path_delay min -group_path_count 2000 -slack_max $target] {
+      set end [get_property $path endpoint]
+      if {![get_property $end is_port]} {
+        dict lappend nets [get_full_name [get_nets -of_objects $end]] $end
+      }
+    }
+    set micron [[ord::get_db_block] getDbUnitsPerMicron]
+    set shared 0
+    set ends 0
+    dict for {net loads} $nets {
+      if {[llength $loads] < 2} {
+        continue
+      }
+      set x 0
+      set y 0
+      foreach end $loads {
+        lassign [[sta::sta_to_db_inst [get_cells -of_objects $end]] getLocation] px py
+        set x [expr {$x + double($px) / $micron / [llength $loads]}]
+        set y [expr {$y + double($py) / $micron / [llength $loads]}]
+      }
+      set worst_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
+      set kept {}
+      foreach size {HB1xp67 HB2xp67 HB3xp67 HB4xp67} {
+        set name eco_share_$shared
+        insert_buffer -buffer_cell [lindex [get_lib_cells */${size}_ASAP7_75t_R] 0] -load_pins $loads \
+          -location [list $x $y] -buffer_name $name -net_name ${name}_net
+        set buffer [eco_driver [lindex $loads 0]]
+        if {![string match "${name}*" [get_full_name $buffer]]} {
+          error "eco: no shared delay cell found ahead of [get_full_name [lindex $loads 0]]"
+        }
+        set hold 1e9
+        foreach end $loads {
+          set hold [expr {min($hold, [get_property $end slack_min])}]
+        }
+        if {![eco_setup_kept $buffer $worst_before $floor]} {
+          remove_buffers $buffer
+          break
+        }
+        set kept [list $size $hold]
+        if {$hold >= $target} {
+          break
+        }
+        remove_buffers $buffer
+      }
+      if {$kept eq ""} {
+        puts "eco: $net, [llength $loads] loads, no shared delay cell keeps the setup floor"
+        continue
+      }
+      lassign $kept size hold
+      if {![string match "eco_share_${shared}*" [get_full_name [eco_driver [lindex $loads 0]]]]} {
+        insert_buffer -buffer_cell [lindex [get_lib_cells */${size}_ASAP7_75t_R] 0] -load_pins $loads \
+          -location [list $x $y] -buffer_name eco_share_$shared -net_name eco_share_${shared}_net
+      }
+      puts [format "eco: %s, %d loads share %s, worst hold %.1f ps" $net [llength $loads] $size $hold]
+      incr shared
+      incr ends [llength $loads]
+    }
+    puts "eco: $shared shared delay cells for $ends endpoints"
+  }
+
+  if {[info exists ::env(ECO_HOLD_SHARE)] && $::env(ECO_HOLD_SHARE) == 1} {
+    eco_share_hold $hold_target $setup_floor
+  }
+
   # Mend the endpoints in up to three passes, and look again for endpoints
   # that a delay cell sped up by taking its pin off a shared net. An endpoint
   # that took a delay cell and is still below the target comes back in the

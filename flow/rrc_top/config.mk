@@ -62,6 +62,13 @@ export IO_PLACER_V = M5
 
 # Placement
 export PLACE_DENSITY = 0.55
+# Take smaller steps in global placement than the flow's 1.05. On the views
+# of the partitions rebuilt on the mended RTL, the top-level region, which
+# holds the unfenced read crossbar among the fixed partitions, stayed at
+# 0.99 overflow for 170 iterations, fell to 0.60 at iteration 224 and then
+# rose to 0.95 with 15% more wirelength in 40 iterations, and placement
+# stopped (GPL-0307, which asks for a smaller step coefficient).
+export MAX_PLACE_STEP_COEF = 1.03
 # Timing-driven global placement stops on signal 11 in its first resizer
 # iteration once the strip fences exist, so the top places by wirelength and
 # routability, with the fences holding the port units at their pins.

@@ -126,11 +126,14 @@ $(TOP_DIR)/results/3_place.odb: $(TOP_DIR)/place.key
 	$(top_orfs) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp \
 	  do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
-# Timing, congestion and M6 use of the placed top
+# Timing, congestion and M6 use of the placed top. Its trial global route
+# legalizes its repair with the placement's reach, as the flow's own does.
+TOP_GRT_PLACEMENT_ARGS := $(shell sed -n 's/^export DETAIL_PLACEMENT_ARGS = //p' $(TOP_CONFIG))
+
 $(TOP_DIR)/reports/place.txt: $(TOP_DIR)/results/3_place.odb flow/rrc_top/report.tcl \
   flow/rrc_top/global_route.tcl flow/common/global_route.tcl
 	set -o pipefail; LEVEL_DIR=$(TOP_DIR) STAGE=3_place PARTITION_LIBS='$(filter %_SS.lib,$(TOP_LIBS))' \
-	  $(top_openroad) flow/rrc_top/report.tcl | tee $@.log
+	  RRC_GRT_PLACEMENT_ARGS='$(TOP_GRT_PLACEMENT_ARGS)' $(top_openroad) flow/rrc_top/report.tcl | tee $@.log
 	mv $@.log $@
 
 top-place: $(TOP_DIR)/reports/place.txt

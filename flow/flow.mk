@@ -25,17 +25,21 @@ ECO_SETUP_MEND_directory := 1
 ECO_HOLD_SHARE_bank := 0
 ECO_HOLD_SHARE_directory := 1
 
-# The directory's ECO round ends with a setup mending step on the touched-up
-# database, extracted again first. The touchup's own mending left two input
-# paths from write_due[1] into request queue 3 at -8.8 and -5.8 ps.
-ECO_MEND_SCRIPT_directory := flow/rrc_directory/mend.tcl
-
+# The directory's ECO round ends with a second touchup on the touched-up
+# database, extracted again, which mends the hold that the routed wires of
+# the first took back: on the mended RTL the first touchup passed queue 0's
+# head[12] at +2.5 ps on its estimate, and its extraction read -3.0 ps.
+# The setup mending step that followed the touchup before the mends
+# (flow/rrc_directory/mend.tcl, run record rrc_directory_mend) is left out:
+# on the mended RTL it moved loads onto weak drivers whose wires it timed
+# with their old parasitics, estimated -5.8 ps and routed to -40.6 ps,
+# against -12.0 ps before it (run record rrc_port_faults).
 define eco_mend_directory
 cp build/rrc_directory/eco/results/5_route.odb build/rrc_directory/eco/results/5_3_touchup.odb
 cp build/rrc_directory/eco/results/5_route.sdc build/rrc_directory/eco/results/5_3_touchup.sdc
 $(directory_eco_run) RUN_LOG_NAME_STEM=5_4_eco_extract5 ECO_STEP=extract ECO_ODB=5_3_touchup ECO_SPEF=5_4_eco_touchup ECO_LABEL="after touchup"
-$(call flow_orfs,directory,build/rrc_directory/eco) run RUN_SCRIPT=$(ECO_MEND_SCRIPT_directory) RUN_LOG_NAME_STEM=5_4_eco_mend ECO_ODB=5_3_touchup ECO_SPEF=5_4_eco_touchup ECO_OUT=5_route
-grep -q "^mend: database written" build/rrc_directory/eco/logs/5_4_eco_mend.log
+$(directory_eco_run) RUN_LOG_NAME_STEM=5_4_eco_touchup2 ECO_STEP=touchup ECO_ODB=5_3_touchup ECO_SPEF=5_4_eco_touchup ECO_OUT=5_route
+grep -q "^eco: touchup database written" build/rrc_directory/eco/logs/5_4_eco_touchup2.log
 endef
 
 # The platform sets DONT_USE_CELLS itself, so the full list goes on make's

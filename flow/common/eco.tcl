@@ -844,6 +844,38 @@ foreach net [dict values $::touched] {
 # rrc_directory_queue_route).
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_eco.rpt
 
+# A touched net with two or more pins and no guides gets none from the
+# router either, which leaves it open with no violation counted: the
+# directory's first touchup on the mended RTL left three nets between a
+# delay cell and its register so, and sign-off LVS found them open (run
+# record rrc_port_faults). Such a net is marked for the incremental route
+# by connecting one of its pins again, and a net still without guides stops
+# the step.
+proc eco_unguided {} {
+  set found {}
+  foreach net [dict values $::touched] {
+    if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+      lappend found $net
+    }
+  }
+  return $found
+}
+set unguided [eco_unguided]
+if {[llength $unguided]} {
+  puts "eco: [llength $unguided] touched nets without guides, routed again: [join [lmap net $unguided {$net getName}] {, }]"
+  global_route -start_incremental
+  foreach net $unguided {
+    set iterm [lindex [$net getITerms] 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_eco_unguided.rpt
+  set unguided [eco_unguided]
+  if {[llength $unguided]} {
+    error "eco: [llength $unguided] touched nets still without guides: [join [lmap net $unguided {$net getName}] {, }]"
+  }
+}
+
 # Route, and when the router stops on an untouched pin that has lost its
 # access point beside a new cell (DRT-1231, u_slots/tag[590]/SI in the
 # directory's first round), take that pin's net into the route and run
@@ -886,6 +918,18 @@ if {[dict size $::touched] == 0} {
   set left [regexp -all {violation type:} [read $file]]
   close $file
   puts "eco: $left route violations left"
+
+  # The router counts no open, so every touched net with two or more pins
+  # must have a wire
+  set open {}
+  foreach net [dict values $::touched] {
+    if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+      lappend open [$net getName]
+    }
+  }
+  if {[llength $open]} {
+    error "eco: [llength $open] touched nets without a wire: [join $open {, }]"
+  }
 }
 filler_placement $::env(FILL_CELLS)
 global_connect

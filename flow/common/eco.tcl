@@ -844,13 +844,14 @@ foreach net [dict values $::touched] {
 # rrc_directory_queue_route).
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_eco.rpt
 
-# A touched net with two or more pins and no guides gets none from the
-# router either, which leaves it open with no violation counted: the
-# directory's first touchup on the mended RTL left three nets between a
-# delay cell and its register so, and sign-off LVS found them open (run
-# record rrc_port_faults). Such a net is marked for the incremental route
-# by connecting one of its pins again, and a net still without guides stops
-# the step.
+# A touched net with two or more pins and no guides is left open by the
+# router with no violation counted: the directory's first touchup on the
+# mended RTL left three nets between a delay cell and its register so, in
+# the row beside it, and sign-off LVS found them open. The incremental
+# route gave them none again when a pin was connected anew (run record
+# rrc_port_faults). Such a net gets guides on M1 to M3 over the global
+# route cells that its pins span, and a net still without guides stops the
+# step.
 proc eco_unguided {} {
   set found {}
   foreach net [dict values $::touched] {
@@ -860,16 +861,50 @@ proc eco_unguided {} {
   }
   return $found
 }
+
+# The grid line at or below a coordinate, or at or above it
+proc eco_grid_line {lines value side} {
+  set best {}
+  foreach line $lines {
+    if {$side eq "below" && $line <= $value && ($best eq "" || $line > $best)} {
+      set best $line
+    }
+    if {$side eq "above" && $line >= $value && ($best eq "" || $line < $best)} {
+      set best $line
+    }
+  }
+  return $best
+}
+
 set unguided [eco_unguided]
 if {[llength $unguided]} {
-  puts "eco: [llength $unguided] touched nets without guides, routed again: [join [lmap net $unguided {$net getName}] {, }]"
-  global_route -start_incremental
+  puts "eco: [llength $unguided] touched nets without guides, given guides: [join [lmap net $unguided {$net getName}] {, }]"
+  set grid [$block getGCellGrid]
+  set die [$block getDieArea]
+  set grid_x [concat [$grid getGridX] [$die xMax]]
+  set grid_y [concat [$grid getGridY] [$die yMax]]
+  set tech [[ord::get_db] getTech]
   foreach net $unguided {
-    set iterm [lindex [$net getITerms] 0]
-    $iterm disconnect
-    $iterm connect $net
+    set x0 {}
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      if {$x0 eq ""} {
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+      } else {
+        set x0 [expr {min($x0, [$box xMin])}]
+        set y0 [expr {min($y0, [$box yMin])}]
+        set x1 [expr {max($x1, [$box xMax])}]
+        set y1 [expr {max($y1, [$box yMax])}]
+      }
+    }
+    set rect [odb::Rect]
+    $rect init [eco_grid_line $grid_x $x0 below] [eco_grid_line $grid_y $y0 below] \
+      [eco_grid_line $grid_x $x1 above] [eco_grid_line $grid_y $y1 above]
+    foreach name {M1 M2 M3} {
+      set layer [$tech findLayer $name]
+      odb::dbGuide_create $net $layer $layer $rect 0
+    }
   }
-  global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_eco_unguided.rpt
   set unguided [eco_unguided]
   if {[llength $unguided]} {
     error "eco: [llength $unguided] touched nets still without guides: [join [lmap net $unguided {$net getName}] {, }]"

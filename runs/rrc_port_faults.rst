@@ -250,9 +250,154 @@ mends, and its route did not end clean::
 
 The earlier build's touchup started from 70 endpoints and inserted 60
 delay cells. The violations (11 shorts, 12 end-of-line keep-outs, 2
-spacings, 4 rechecks and one end-of-line spacing) lie among the queue
-entries' hold cells at x 82 to 91 um. Which endpoints the repair rounds
-now leave below the hold target, and why, was not looked into. The runs
-were stopped before the mending step ended, so the directory has no
-final database or sign-off on the mended RTL. The touchup's database is
-kept as build/rrc_directory/eco/results/5_3_touchup.odb.
+spacings, 4 rechecks and one end-of-line spacing) lay among the queue
+entries' hold cells at x 82 to 91 um. The runs were stopped in the mending
+step that followed.
+
+Why the queue entries miss hold
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Timed on the second repair round's database and its extraction (fast
+corner), 536 endpoints lay below 2 ps of hold. 273 nets reach them, and
+the nets of the request inputs each drive four queue entries, of which
+three or four miss, beside two gates of the head path::
+
+    group: 219 req_tag[*] -> g_queue[*].u_queue/entry[*]$_DFF_P_/D
+    group: 79 req_slot[*] -> g_queue[*].u_queue/entry[*]$_DFF_P_/D
+    group: 55 req_tile[*] -> g_queue[*].u_queue/entry[*]$_DFF_P_/D
+    group: 46 req_tag[*] -> g_queue[*].u_queue/head[*]$_DFF_P_/D
+    group: 40 row_open[*] -> row_tag_q[*]$_DFFE_PP_/D
+
+An input path counts from the register nearest the mean clock arrival,
+here 226.9 ps at FF, and g_queue[3]'s entry[36] takes its clock at 265.7
+ps, so its input buffer and wire (42 ps) fall 9.1 ps short of the 4.3 ps
+hold time and 8 ps of uncertainty. Every load on those nets had 90 to 160
+ps of setup, yet the repair rounds' hold repair inserted no buffer (647
+endpoints found, 14 cells resized); why it declined was not found. The
+touchup then gave almost every entry a delay cell of its own.
+
+The touchup now first gives the failing loads of one net a single delay
+cell at their centre, the smallest of HB1 to HB4 that brings the worst of
+them to the target within the setup floor (commit 2490dda, on for the
+directory alone). From the same database::
+
+    eco: 97 shared delay cells for 362 endpoints
+    eco: pass 1, 219 endpoints below 2.0 ps of hold
+    eco: pass 2, 58 endpoints below 2.0 ps of hold
+    eco: pass 3, 41 endpoints below 2.0 ps of hold
+    eco: 213 cells swapped to their RVT twin, 246 delay cells inserted
+    eco: 343 new cells, 2301 nets touched
+    eco: 0 route violations left
+
+against 792 delay cells and 30 violations before. Its extraction read
+setup -12.0 ps and hold -3.0 ps (queue 0's head[12], which the touchup had
+passed at +2.5 ps on its estimate).
+
+The mending step and a second touchup
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The setup mending step (flow/rrc_directory/mend.tcl) moved six loads
+ahead of their buffers, estimated -5.8 ps and routed to -40.6 ps. It had
+moved loads onto weak drivers whose wires it still timed with their old
+parasitics: on the worst path, u_counts/g_core[2].g_slot[35]'s clock gate
+enable, the NOR2x1 that drives increment_request[2] went from 1.2 to 5.2
+fF and from 19.0 to 40.4 ps, and the AO32x2 after it from 2.6 to 5.6 fF.
+The step is left out of the directory's ECO round (commit ae6be05), and a
+second touchup on the touched-up database, extracted again, mends the
+hold that the routed wires took back::
+
+    eco: pass 1, 12 endpoints below 2.0 ps of hold
+    eco: 7 cells swapped to their RVT twin, 5 delay cells inserted
+    eco: 5 new cells, 62 nets touched
+    eco: 0 route violations left
+    eco: after repair    worst slack max -13.1   min 1.9   tns max -90.2
+
+The setup misses that remain are the same ones that the repair rounds left:
+g_port[3]'s credits[2] from rsp_credit[3] (-13.1 ps), and the enables of
+the count registers' clock gates of core 2 (-11.5 ps and up), on a path
+from u_ring's evict_slot through port 2's acquire check and
+increment_request[2]. The clock gates take their clock 187 ps before the
+eviction register (268.0 against 454.9 ps at SS), and their setup time is
+62.2 ps. The touchup's setup mending found no move on them.
+
+Open nets after the touchup
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off of that database found three nets open, each between a
+delay cell of the first touchup and its register::
+
+    fail opens: 3 of 57417 nets open: touchup_hold_net_517915 (touchup_hold_517916/Y on M1 at 83.765 107.694 um does not reach g_queue[2].u_queue/head[8]$_DFF_P_/D), ...
+
+In the touchup's database they were the only signal nets of 57,378 with
+neither guides nor a wire: the incremental global route gave them no
+guides, and the detailed route, which counts no opens, reported 0
+violations. Each of the three endpoints had taken a second delay cell in
+a later pass. The ECO route now marks a touched net without guides for a
+second incremental route by connecting one of its pins again, and stops
+on a net still without guides or on a touched net left without a wire
+(commit e8a50f2). The directory's ECO round was run again from the
+touchup with the recipe's commands.
+
+The top on the mended RTL
+-------------------------
+
+The top was built from its synthesis on the mended RTL (06:48, reused by
+make) with the bank's views from its signed-off database and, first, a
+trial with the directory's views written from its first touchup database
+(5_3_touchup with its extraction, in a scratch folder), then with make on
+the views of the directory's final database of commit ae6be05, which
+sign-off then found with three open nets (section Open nets after the
+touchup). Every figure rests on partition views and typical-only SRAM
+models, so it is an estimate. Runs used 8 threads.
+
+Global placement first stopped in the top-level region, which holds the
+unfenced read crossbar among the fixed partitions::
+
+    [ERROR GPL-0307] RePlAce divergence detected: Current overflow is low and increasing relative to minimum,and the HPWL has significantly worsened. Consider re-running with a smaller max_phi_cof value.
+
+That region's overflow stayed at 0.99 for 170 iterations, fell to 0.60 at
+iteration 224 and rose to 0.95 with 15% more wirelength by iteration 270.
+With MAX_PLACE_STEP_COEF 1.03 (the flow's default is 1.05; commit 300bea8)
+the placement converged, the east strip's region reaching 0.10 at
+iteration 1369. The placed top's report then stopped on FLW-0958, since its
+trial global route needs the placement reach under RRC_GRT_PLACEMENT_ARGS;
+top.mk now hands it over. Before it stopped, the trial's report read, on
+placement parasitics::
+
+    wns -3.9 ps, tns -4.6 ps, 2 failing endpoints, worst hold 22.1 ps
+    slack_ps  arrival stages  start                  end
+        -3.9    885.6     12  u_directory/cancel[0]  g_write[0].u_write_port/ready$_SDFF_PP0_/D
+         0.0    888.9     11  u_bank1/rdata_valid    g_response[0].u_response_port/head[156]$_DFF_P_/D
+
+The make build's clock tree step (the trial's figures in brackets)::
+
+    clock: slow top registers 10651, arrival 506.4 to 605.2 ps, mean 550.0 ps
+    clock: slow u_directory/clk  pin 196.3 ps + insertion 335.6 ps = 531.9 ps, -17.8 ps from the top mean
+    clock: slow setup out of partitions -70.1 ps (-71.0 ps), u_directory/cancel[3] to g_write[3].u_write_port/closing_count[1]$_SDFFCE_PN0P_/D
+    clock: setup violations 986 (989), hold violations 0
+    balance: tree, slow, port registers 2681, worst offset +18.6 ps, 0 beyond 47.15 ps
+
+with 9,218 hold cells in the tree step, as in earlier passes. The global
+route ended with no overflow on any layer (M2 35.6%, M6 29.5%, M7 10.9%),
+and both builds gave the same figures around its repair::
+
+    grt repair: before   worst slack max -34.1   min 0.1   tns max -318.6
+    grt repair: after    worst slack max -47.3   min 6.5   tns max -14725.2
+    max slew: bus_repeater_676/A 373.62 ps against 320 ps, and 3 more pins
+
+The repair resized 183 cells and put 329 buffers on 229 nets for slew,
+repaired 7 of 72 setup endpoints and put in 21 hold buffers, and the route
+of every net that follows it (grt_repair.tcl) took the worst path back. On
+the rerouted wires one net decides the setup: 768 of the failing endpoints
+are response-port head registers reached from u_bank1's rdata_valid, which
+crosses the die through the read crossbar's select gates (an AO221x2 there
+drives 8 loads at 99.8 ps of slew)::
+
+    group   768 worst   -47.3 u_bank1/rdata_valid -> g_response[*].u_response_port/head[*]$_DFF_P_/D
+    group    23 worst   -30.7 u_bank0/rdata_port[*] -> g_response[*].u_response_port/head[*]$_DFF_P_/D
+    group     1 worst   -31.8 scan_in[*] -> u_bank0/scan_in[*]
+
+The detailed route was not started: setup is not near its limit, and the
+top's route (21.7 GB at its peak) and the directory's ECO route (22 GB)
+would not both have fitted in the machine's 47 GB. The picture
+runs/rrc_top_place.png shows the make build placed.

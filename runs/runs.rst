@@ -123,6 +123,13 @@ rrc_bank, mended RTL, 2 rounds  sign-off        +7.4     n/a        +2.2    0   
 rrc_bank, 91029c2               sign-off        +6.8     n/a        +2.6    0          0     1,824.2    n/a
 rrc_directory, 91029c2          global route    -33.9    -3,476.8   -30.9   0          n/a   n/a        n/a
 rrc_directory, 91029c2          ECO touchup     -13.0    -91.2      -20.8   n/a        30    n/a        n/a
+rrc_directory, 2490dda shared   ECO touchup     -12.0    -87.8      -3.0    n/a        0     n/a        n/a
+rrc_directory, ae6be05 touchup2 ECO, routed     -13.1    -90.2      +1.9    n/a        0     n/a        n/a
+rrc_directory, ae6be05          sign-off        -11.6    n/a        +2.4    0          0     9,104.4    n/a
+rrc_top, 300bea8, trial views   clock tree      -71.0    n/a        +7.6    n/a        n/a   n/a        n/a
+rrc_top, 300bea8, ae6be05 views clock tree      -70.1    n/a        +7.6    n/a        n/a   n/a        n/a
+rrc_top, same, no repair        global route    -34.1    -318.6     +0.1    0          n/a   n/a        n/a
+rrc_top, same, grt repair       global route    -47.3    -14,725.2  +6.5    0          n/a   n/a        n/a
 =============================== =============== ======== ========== ======= ========== ===== ========== =====
 
 The top's utilization is that of its free rows (strips and channels); 85.7%

@@ -1,4 +1,5 @@
-# Setup mending after the ECO touchup
+# Setup mending after the ECO touchup. The directory's ECO round no longer
+# runs it (flow/flow.mk says why); make runs it at commit 85799ae.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set results $::env(RESULTS_DIR)

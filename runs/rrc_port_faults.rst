@@ -335,8 +335,59 @@ violations. Each of the three endpoints had taken a second delay cell in
 a later pass. The ECO route now marks a touched net without guides for a
 second incremental route by connecting one of its pins again, and stops
 on a net still without guides or on a touched net left without a wire
-(commit e8a50f2). The directory's ECO round was run again from the
-touchup with the recipe's commands.
+(commit e8a50f2). Connecting a pin again did not give them guides, and
+the step stopped there as meant; such a net now gets guides on M1 to M3
+over the global-route cells that its pins span (commit 18f993b). The
+directory's ECO round was run again from the touchup with the recipe's
+commands::
+
+    eco: 343 new cells, 2291 nets touched
+    eco: 3 touched nets without guides, given guides: touchup_hold_net_517915, touchup_hold_net_117911, touchup_hold_net_1817936
+    eco: 0 route violations left
+    eco: after touchup   worst slack max -12.6   min -3.2   tns max -88.7
+    eco: pass 1, 12 endpoints below 2.0 ps of hold        (second touchup)
+    eco: 7 cells swapped to their RVT twin, 5 delay cells inserted
+    eco: 0 route violations left
+    eco: after repair    worst slack max -13.3   min -0.4   tns max -90.1
+
+Every signal net of the touchup's database then had guides and a wire.
+The first touchup touched 2,291 nets where the run before it, from the
+same database, touched 2,301, so the step did not repeat exactly at 8
+threads; where it differs was not looked into. page_req_q[2] was not
+among the second touchup's 12 endpoints below 2 ps, and after its route
+the extraction reads -0.4 ps there.
+
+The sign-off run of the final database (make directory-final's finish and
+GDS steps, then signoff run with 6 jobs) at 18f993b::
+
+    fail setup/func/SS: -0.011732 ns (at least 0), rsp_credit[3] to g_port[3].u_port/credits[2]$_SDFF_PP0_/D; 18 of 17848 endpoints miss, by 0.08703 ns in all
+    fail hold/func/FF: -0.000354 ns (at least 0), page_req[2] to page_req_q[2]$_SDFF_PP0_/D; 1 of 17846 endpoints miss, by 0.000354 ns in all
+    SIGNOFF FAIL rrc_directory (not signed off): 26 passed; failed: routing, record; open: slack
+
+The same hold miss stands in capture and shift. LVS, routing and
+parasitics pass; the routing check failed only on its pending row, which
+named the earlier build's M4 spacing and is removed. The record check
+compares with figures recorded before the mends (pending row
+rrc_directory:record).
+
+=============================== ============= ============= ============
+Figure                          0929e29       18f993b       Limit
+=============================== ============= ============= ============
+setup, SS                       -10.6 ps      -11.7 ps      0
+hold, worst mode and corner     -0.42 ps      -0.35 ps      0
+port-register skew, SS          27.9 ps       22.8 ps       47.15 ps
+clock slew, TT                  31.3 ps       34.4 ps       60 ps
+static drop                     0.54%         0.65% VSS     1.0%
+cell area                       9,072.4 um2   9,104.4 um2
+wire length                     n/a           384,490 um
+=============================== ============= ============= ============
+
+The sign-off of ae6be05's database, before the open nets were routed, had
+read setup -11.6 ps and hold +2.4 ps, and failed on the three open nets in
+LVS, routing and parasitics. make scan-shift, check-spares and check-vt on
+the final database pass: four chains of 2,142, 2,142, 2,142 and 2,139
+flops, spares at 3.06% of the cell area in 21 squares, no SLVT cell. The
+picture runs/rrc_directory_route.png is drawn from its GDS.
 
 The top on the mended RTL
 -------------------------

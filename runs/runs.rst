@@ -126,6 +126,7 @@ rrc_directory, 91029c2          ECO touchup     -13.0    -91.2      -20.8   n/a 
 rrc_directory, 2490dda shared   ECO touchup     -12.0    -87.8      -3.0    n/a        0     n/a        n/a
 rrc_directory, ae6be05 touchup2 ECO, routed     -13.1    -90.2      +1.9    n/a        0     n/a        n/a
 rrc_directory, ae6be05          sign-off        -11.6    n/a        +2.4    0          0     9,104.4    n/a
+rrc_directory, 18f993b          sign-off        -11.7    n/a        -0.35   0          0     9,104.4    n/a
 rrc_top, 300bea8, trial views   clock tree      -71.0    n/a        +7.6    n/a        n/a   n/a        n/a
 rrc_top, 300bea8, ae6be05 views clock tree      -70.1    n/a        +7.6    n/a        n/a   n/a        n/a
 rrc_top, same, no repair        global route    -34.1    -318.6     +0.1    0          n/a   n/a        n/a

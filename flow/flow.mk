@@ -34,12 +34,33 @@ ECO_HOLD_SHARE_directory := 1
 # on the mended RTL it moved loads onto weak drivers whose wires it timed
 # with their old parasitics, estimated -5.8 ps and routed to -40.6 ps,
 # against -12.0 ps before it (run record rrc_port_faults).
+# A third touchup then drives wires from 80 ps of slew rather than 100 ps,
+# and an input port's wire from a buffer at its pin, and keeps the drive
+# buffers that keep hold, since the second left core 2's count gate
+# enables and port 3's credits[2] 11.7 ps short. A fourth delays the clock
+# of the count gates whose enables still miss, where their registers allow,
+# and a fifth mends the hold that the fourth's route took back.
 define eco_mend_directory
 cp build/rrc_directory/eco/results/5_route.odb build/rrc_directory/eco/results/5_3_touchup.odb
 cp build/rrc_directory/eco/results/5_route.sdc build/rrc_directory/eco/results/5_3_touchup.sdc
 $(directory_eco_run) RUN_LOG_NAME_STEM=5_4_eco_extract5 ECO_STEP=extract ECO_ODB=5_3_touchup ECO_SPEF=5_4_eco_touchup ECO_LABEL="after touchup"
 $(directory_eco_run) RUN_LOG_NAME_STEM=5_4_eco_touchup2 ECO_STEP=touchup ECO_ODB=5_3_touchup ECO_SPEF=5_4_eco_touchup ECO_OUT=5_route
 grep -q "^eco: touchup database written" build/rrc_directory/eco/logs/5_4_eco_touchup2.log
+cp build/rrc_directory/eco/results/5_route.odb build/rrc_directory/eco/results/5_3_touchup2.odb
+cp build/rrc_directory/eco/results/5_route.sdc build/rrc_directory/eco/results/5_3_touchup2.sdc
+$(directory_eco_run) RUN_LOG_NAME_STEM=5_4_eco_extract6 ECO_STEP=extract ECO_ODB=5_3_touchup2 ECO_SPEF=5_4_eco_touchup2 ECO_LABEL="after second touchup"
+$(directory_eco_run) RUN_LOG_NAME_STEM=5_4_eco_touchup3 ECO_STEP=touchup ECO_ODB=5_3_touchup2 ECO_SPEF=5_4_eco_touchup2 ECO_OUT=5_route ECO_DRIVE_SLEW=80 ECO_DRIVE_PORTS=1 ECO_DRIVE_KEEP=1
+grep -q "^eco: touchup database written" build/rrc_directory/eco/logs/5_4_eco_touchup3.log
+cp build/rrc_directory/eco/results/5_route.odb build/rrc_directory/eco/results/5_3_touchup3.odb
+cp build/rrc_directory/eco/results/5_route.sdc build/rrc_directory/eco/results/5_3_touchup3.sdc
+$(directory_eco_run) RUN_LOG_NAME_STEM=5_4_eco_extract7 ECO_STEP=extract ECO_ODB=5_3_touchup3 ECO_SPEF=5_4_eco_touchup3 ECO_LABEL="after third touchup"
+$(directory_eco_run) RUN_LOG_NAME_STEM=5_4_eco_touchup4 ECO_STEP=touchup ECO_ODB=5_3_touchup3 ECO_SPEF=5_4_eco_touchup3 ECO_OUT=5_route ECO_GATE_DELAY=1
+grep -q "^eco: touchup database written" build/rrc_directory/eco/logs/5_4_eco_touchup4.log
+cp build/rrc_directory/eco/results/5_route.odb build/rrc_directory/eco/results/5_3_touchup4.odb
+cp build/rrc_directory/eco/results/5_route.sdc build/rrc_directory/eco/results/5_3_touchup4.sdc
+$(directory_eco_run) RUN_LOG_NAME_STEM=5_4_eco_extract8 ECO_STEP=extract ECO_ODB=5_3_touchup4 ECO_SPEF=5_4_eco_touchup4 ECO_LABEL="after fourth touchup"
+$(directory_eco_run) RUN_LOG_NAME_STEM=5_4_eco_touchup5 ECO_STEP=touchup ECO_ODB=5_3_touchup4 ECO_SPEF=5_4_eco_touchup4 ECO_OUT=5_route ECO_GATE_DELAY=1
+grep -q "^eco: touchup database written" build/rrc_directory/eco/logs/5_4_eco_touchup5.log
 endef
 
 # The platform sets DONT_USE_CELLS itself, so the full list goes on make's

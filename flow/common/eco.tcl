@@ -251,7 +251,7 @@ if {$step eq "touchup"} {
   # endpoint's hold to the goal within the setup floor. A delay cell at the
   # endpoint itself costs the floor where a long path ends there too, as at
   # the directory's queue heads, which the bank grant also reaches.
-  proc eco_branch_delay {end goal floor name} {
+  proc eco_branch_delay {end goal floor name {sizes HB1xp67}} {
     set path [lindex [find_timing_paths -path_delay min -to $end] 0]
     set pins {}
     foreach point [lrange [get_property $path points] 1 end] {
@@ -261,24 +261,33 @@ if {$step eq "touchup"} {
       }
     }
     foreach pin $pins {
-      set worst_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
-      insert_buffer -buffer_cell [lindex [get_lib_cells */HB1xp67_ASAP7_75t_R] 0] -load_pins $pin \
-        -buffer_name $name -net_name ${name}_net
-      set points [get_property [lindex [find_timing_paths -path_delay min -through $pin -to $end] 0] points]
-      set buffer {}
-      for {set index 1} {$index < [llength $points]} {incr index} {
-        if {[get_full_name [get_property [lindex $points $index] pin]] eq [get_full_name $pin]} {
-          set buffer [get_cells -of_objects [get_property [lindex $points [expr {$index - 1}]] pin]]
+      foreach size $sizes {
+        set cell ${size}_ASAP7_75t_R
+        set worst_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
+        insert_buffer -buffer_cell [lindex [get_lib_cells */$cell] 0] -load_pins $pin \
+          -buffer_name $name -net_name ${name}_net
+        set points [get_property [lindex [find_timing_paths -path_delay min -through $pin -to $end] 0] points]
+        set buffer {}
+        for {set index 1} {$index < [llength $points]} {incr index} {
+          if {[get_full_name [get_property [lindex $points $index] pin]] eq [get_full_name $pin]} {
+            set buffer [get_cells -of_objects [get_property [lindex $points [expr {$index - 1}]] pin]]
+            break
+          }
+        }
+        if {$buffer eq "" || [get_property $buffer ref_name] ne $cell} {
+          error "eco: no delay cell found ahead of [get_full_name $pin]"
+        }
+        set kept [eco_setup_kept $buffer $worst_before $floor]
+        if {[get_property $end slack_min] >= $goal && $kept} {
+          return $buffer
+        }
+        remove_buffers $buffer
+
+        # A larger delay cell costs more setup still
+        if {!$kept} {
           break
         }
       }
-      if {$buffer eq "" || [get_property $buffer ref_name] ne "HB1xp67_ASAP7_75t_R"} {
-        error "eco: no delay cell found ahead of [get_full_name $pin]"
-      }
-      if {[get_property $end slack_min] >= $goal && [eco_setup_kept $buffer $worst_before $floor]} {
-        return $buffer
-      }
-      remove_buffers $buffer
     }
     return {}
   }
@@ -297,8 +306,74 @@ if {$step eq "touchup"} {
   if {[info exists ::env(ECO_SETUP_MEND)] && $::env(ECO_SETUP_MEND) == 1} {
     set setup_target 3.0
 
-    # A wire whose slew passes this gets a drive buffer
+    # A wire whose slew passes this gets a drive buffer. The directory's
+    # last touchup lowers the bar, also drives an input port's wire from a
+    # buffer at the pin, and keeps each drive buffer that keeps hold, since
+    # core 2's count gate enables missed setup behind an AO32x2 at 91.6 ps
+    # of slew and credits[2] of port 3 behind rsp_credit[3], whose input
+    # buffer sits 57 um from the pin. This session leaves the whole wire on
+    # the driver, so it reads such a buffer as a loss, and on the AO32x2 the
+    # buffer's removal dropped the net's wire and read +15.5 ps.
     set drive_slew 100.0
+    if {[info exists ::env(ECO_DRIVE_SLEW)] && $::env(ECO_DRIVE_SLEW) ne ""} {
+      set drive_slew $::env(ECO_DRIVE_SLEW)
+    }
+    set drive_ports [expr {[info exists ::env(ECO_DRIVE_PORTS)] && $::env(ECO_DRIVE_PORTS) == 1}]
+    set drive_kept [expr {[info exists ::env(ECO_DRIVE_KEEP)] && $::env(ECO_DRIVE_KEEP) == 1}]
+    set drivers_done {}
+    set gate_delay [expr {[info exists ::env(ECO_GATE_DELAY)] && $::env(ECO_GATE_DELAY) == 1}]
+    set gates_delayed 0
+
+    # Registers clocked from a clock gate's output through the tree's buffers
+    proc eco_gated_registers {gated_clock} {
+      set found {}
+      set pending [list $gated_clock]
+      while {[llength $pending]} {
+        set driver [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach pin [get_pins -of_objects [get_nets -of_objects $driver]] {
+          if {[get_property $pin direction] ne "input"} {
+            continue
+          }
+          set cell [get_cells -of_objects $pin]
+          if {[string match */CLK [get_full_name $pin]]} {
+            lappend found $cell
+          } elseif {[regexp {^(BUF|INV)} [get_property $cell ref_name]]} {
+            foreach out [get_pins -of_objects $cell] {
+              if {[get_property $out direction] eq "output"} {
+                lappend pending $out
+              }
+            }
+          } else {
+            error "eco: [get_full_name $pin] on a gated clock is neither a clock pin nor a buffer"
+          }
+        }
+      }
+      return $found
+    }
+
+    # Worst setup at the outputs and worst hold at the data inputs of registers
+    proc eco_gated_slack {registers} {
+      set launch 1e9
+      set capture 1e9
+      foreach register $registers {
+        foreach pin [get_pins -of_objects $register] {
+          set slack {}
+          if {[get_property $pin direction] eq "output"} {
+            set slack [get_property $pin slack_max]
+            if {[string is double -strict $slack]} {
+              set launch [expr {min($launch, $slack)}]
+            }
+          } elseif {![string match */CLK [get_full_name $pin]]} {
+            set slack [get_property $pin slack_min]
+            if {[string is double -strict $slack]} {
+              set capture [expr {min($capture, $slack)}]
+            }
+          }
+        }
+      }
+      return [list $launch $capture]
+    }
 
     # Hold kept at a delayed register. This session reads the clock nets that
     # a buffer splits without their wires, and the routed wires took a
@@ -384,7 +459,8 @@ if {$step eq "touchup"} {
         set slowest $drive_slew
         foreach point [lrange $points 1 end] {
           set pin [get_property $point pin]
-          if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
+          if {[get_property $pin is_port] || [get_property $pin direction] ne "output"
+              || [get_full_name $pin] in $drivers_done} {
             continue
           }
           set slew [get_property $pin slew_max]
@@ -393,17 +469,41 @@ if {$step eq "touchup"} {
             set driver $pin
           }
         }
+        set start [get_property [lindex $points 0] pin]
+        if {$drive_ports && [get_property $start is_port] && [get_property $start direction] eq "input"
+            && [get_full_name $start] ni $drivers_done && [get_property $start slew_max] > $slowest} {
+          set slowest [get_property $start slew_max]
+          set driver $start
+        }
         if {$driver ne ""} {
           set worst_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
           set slack_before [get_property $end slack_max]
-          lassign [[sta::sta_to_db_pin $driver] getAvgXY] found x y
+          # Find a port's net through its terminal, which the timer does not
+          # give for a port's pin
+          if {[get_property $driver is_port]} {
+            set bterm [$block findBTerm [get_full_name $driver]]
+            set box [$bterm getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            set net [get_nets [[$bterm getNet] getName]]
+          } else {
+            lassign [[sta::sta_to_db_pin $driver] getAvgXY] found x y
+            set net [get_nets -of_objects $driver]
+          }
           set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
           insert_buffer -buffer_cell [lindex [get_lib_cells */$::rrc::balance::strong_cell] 0] \
-            -net [get_nets -of_objects $driver] -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -net $net -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
             -buffer_name touchup_drive_$driven -net_name touchup_drive_net_$driven
+          # Find the buffer as the load of the driver's net, which the
+          # insertion gave a new net
+          if {[get_property $driver is_port]} {
+            set net [get_nets [[$bterm getNet] getName]]
+          } else {
+            set net [get_nets -of_objects $driver]
+          }
           set buffer {}
-          foreach pin [get_pins -of_objects [get_nets -of_objects $driver]] {
-            if {[get_property $pin direction] eq "input"} {
+          foreach pin [get_pins -of_objects $net] {
+            if {![get_property $pin is_port] && [get_property $pin direction] eq "input"} {
               set buffer [get_cells -of_objects $pin]
             }
           }
@@ -411,9 +511,15 @@ if {$step eq "touchup"} {
           if {$buffer eq ""} {
             error "eco: no drive buffer found after [get_full_name $driver]"
           }
+          # A port's wire stays on the port until the next extraction, so a
+          # buffer at a pin, like any drive buffer where they are kept, stays
+          # if it keeps the hold target
+          set by_rule [expr {$drive_kept || [get_property $driver is_port]}]
           if {[get_property $buffer ref_name] eq $::rrc::balance::strong_cell
-              && [get_property $end slack_max] > $slack_before && [eco_worst_hold $buffer] >= $hold_target
-              && ($worst >= $worst_before || $worst >= $setup_target)} {
+              && [eco_worst_hold $buffer] >= $hold_target
+              && ($by_rule || ([get_property $end slack_max] > $slack_before
+                               && ($worst >= $worst_before || $worst >= $setup_target)))} {
+            lappend drivers_done [get_full_name $driver]
             lappend changes [format "%s driven by %s from %.0f ps of slew" [get_full_name $driver] [get_full_name $buffer] $slowest]
             incr driven
           } elseif {[get_property $buffer ref_name] eq $::rrc::balance::strong_cell} {
@@ -424,8 +530,88 @@ if {$step eq "touchup"} {
         }
       }
 
+      # Delay the clock of a clock gate whose enable misses setup, where the
+      # registers that it gates keep the setup floor on the paths that they
+      # start and the clock hold on the paths that they end. A gate takes
+      # its clock early by design, so the skew bar of the port registers
+      # does not apply to it.
+      set gate {}
+      if {$gate_delay && ![get_property $end is_port]
+          && [string match ICG* [get_property [get_cells -of_objects $end] ref_name]]} {
+        set gate [get_cells -of_objects $end]
+      }
+      if {$gate ne "" && [get_property $end slack_max] < $setup_target} {
+        set clock_pin {}
+        set gated_clock {}
+        foreach pin [get_pins -of_objects $gate] {
+          if {[string match */CLK [get_full_name $pin]]} {
+            set clock_pin $pin
+          }
+          if {[string match */GCLK [get_full_name $pin]]} {
+            set gated_clock $pin
+          }
+        }
+        set gated [eco_gated_registers $gated_clock]
+        lassign [eco_gated_slack $gated] launch_before capture_before
+        set worst_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
+        set slack_before [get_property $end slack_max]
+        insert_buffer -buffer_cell [lindex [get_lib_cells */$::rrc::balance::delay_cell] 0] \
+          -load_pins $clock_pin -buffer_name touchup_gate_$gates_delayed -net_name touchup_gate_net_$gates_delayed
+        set clock_iterm [sta::sta_to_db_pin $clock_pin]
+        set buffer [::rrc::balance::driver_inst [$clock_iterm getNet]]
+        lassign [eco_gated_slack $gated] launch capture
+
+        # Give a gated register's input that falls below the clock hold a
+        # delay cell on a branch, as at a delayed register, of the smallest
+        # size that reaches it. Core 2's slot 8 gate left a scan input at
+        # -6.1 ps with HB1 alone.
+        set branch {}
+        if {$capture < $clock_hold} {
+          foreach register $gated {
+            foreach pin [get_pins -of_objects $register] {
+              set hold [get_property $pin slack_min]
+              if {[get_property $pin direction] eq "input" && ![string match */CLK [get_full_name $pin]]
+                  && [string is double -strict $hold] && $hold < $clock_hold} {
+                set delay [eco_branch_delay $pin $clock_hold $setup_floor touchup_branch_[expr {$branches + [llength $branch]}] \
+                  {HB1xp67 HB2xp67 HB3xp67 HB4xp67}]
+                if {$delay ne ""} {
+                  lappend branch $delay
+                }
+              }
+            }
+          }
+          lassign [eco_gated_slack $gated] launch capture
+        }
+        set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+        if {[get_property $end slack_max] > $slack_before
+            && $launch >= min($setup_floor, $launch_before) && $capture >= min($clock_hold, $capture_before)
+            && ($worst >= $worst_before || $worst >= $setup_target)} {
+          lappend changes [format "gate clock delayed by %s, %d gated registers at %.1f ps of setup and %.1f ps of hold" \
+            [$buffer getName] [llength $gated] $launch $capture]
+          incr gates_delayed
+          foreach delay $branch {
+            lappend changes "[get_full_name $delay] inserted"
+            incr branches
+          }
+        } else {
+          lappend changes [format "gate clock not delayed, enable at %.1f ps, gated registers at %.1f ps of setup and %.1f ps of hold" \
+            [get_property $end slack_max] $launch $capture]
+          foreach delay $branch {
+            remove_buffers $delay
+          }
+          # Take the clock buffer out again and join its nets
+          set input [[$buffer findITerm A] getNet]
+          set output [[$buffer findITerm Y] getNet]
+          $clock_iterm disconnect
+          [$buffer findITerm A] disconnect
+          odb::dbInst_destroy $buffer
+          odb::dbNet_destroy $output
+          $clock_iterm connect $input
+        }
+      }
+
       # Delay the clock of the capturing register
-      if {[get_property $end slack_max] < $setup_target && ![get_property $end is_port]} {
+      if {[get_property $end slack_max] < $setup_target && ![get_property $end is_port] && $gate eq ""} {
         set register [get_cells -of_objects $end]
         set clock_pin {}
         foreach pin [get_pins -of_objects $register] {
@@ -493,6 +679,7 @@ if {$step eq "touchup"} {
         [expr {[llength $changes] ? [join $changes ", "] : "left as it is"}]]
     }
     puts "eco: $resized delay cells made smaller, $driven wires given a drive buffer, $delayed register clocks delayed,\
+      $gates_delayed gate clocks delayed,\
       $branches branch delay cells inserted"
   }
 

@@ -389,6 +389,94 @@ the final database pass: four chains of 2,142, 2,142, 2,142 and 2,139
 flops, spares at 3.06% of the cell area in 21 squares, no SLVT cell. The
 picture runs/rrc_directory_route.png is drawn from its GDS.
 
+Setup after the second touchup
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The extraction of the second touchup's database (ECO session, SS) read the
+two misses that sign-off found, and placed their causes::
+
+    eco: after second touchup   worst slack max -13.3   min -0.4   tns max -90.1
+    rsp_credit[3] (in)         12.5 fF  106.7 ps   53.4 ps    pin at (92.1, 55.6) um
+    input336/Y (BUFx12f)        1.3 fF   12.4 ps   32.1 ps    at (79.5, 112.9) um
+    u_counts/_8031_/Y (AO32x2) 12.8 fF   91.6 ps   64.7 ps    8 loads, core 2's count gate enables
+
+Port 3's credit counter takes rsp_credit[3] through an input buffer 57 um
+from the pin, so the port's wire takes 53.4 ps before the buffer. Core 2's
+count gate enables share one AO32x2 that drives eight loads, and each
+gate's setup time is 61 ps while its clock arrives 171 ps before the
+eviction register's (283.7 against 454.9 ps). The touchup's setup mending
+drove only wires over 100 ps of slew and never a port's wire.
+
+Three more touchups follow the second in the directory's ECO round, each
+on the database of the one before, extracted again:
+
+* The third drives wires from 80 ps of slew, drives an input port's wire
+  from a buffer at its pin, and keeps each drive buffer that keeps the hold
+  target. Its session leaves the whole wire on the driver until the next
+  extraction, so it read the buffer after the AO32x2 as a loss (-11.5 to
+  -25.8 ps), and in a first run the buffer's removal dropped the net's wire
+  and read +15.5 ps with nothing changed. A port's net is found through its
+  terminal, since the timer gives none for a port's pin (RSZ-3001 in the
+  first run).
+* The fourth delays the clock of a clock gate whose enable misses setup by
+  one tree buffer, where the registers that it gates keep 15 ps of setup
+  on the paths that they start and 10 ps of hold on the paths that they
+  end. A gated register's input that falls below that hold takes a delay
+  cell on a branch, the smallest of HB1 to HB4 that reaches it. With HB1
+  alone, slot 8 of core 2 left a scan input at -6.1 ps and kept its miss.
+* The fifth mends the hold that the fourth's route took back.
+
+The extractions after each (ECO session, SS for setup, FF for hold)::
+
+    touchup   changes                                          setup     hold    setup TNS
+    third     2 drive buffers, 2 delay cells, 2 twins          -3.4 ps   -4.1 ps  -15.6 ps
+    fourth    19 gate clocks delayed, 7 branch delay cells,     +0.6 ps   -1.7 ps    0.0 ps
+              1 delay cell, 2 twins
+    fifth     1 gate clock delayed, 1 branch delay cell,        +3.8 ps   +1.8 ps    0.0 ps
+              1 twin
+
+The third's hold miss came in on req_valid[2]'s paths into queue 2
+(write_pointer[0] at -4.1 ps), and the fourth's at queue 2's head_valid,
+which its twin swap had estimated at +2.5 ps. Both are input paths, whose
+budget counts from the register nearest the mean clock arrival, and the
+delayed gates move that mean.
+
+Every one of the three routes ended with 0 violations and every touched
+net with a wire. The third touchup's first try stopped on RSZ-3001, and
+its second, like two tries of the fourth, was stopped once its log showed
+the faults named above. The recipe's commands were then run again from
+the database before them.
+The sign-off run of the final database (make directory-final's finish and
+GDS steps, then signoff run with 3 jobs) at 4fc5875::
+
+    fail pending/*: nothing fails under the pending row rrc_directory:slack: remove the row
+    OPEN  record  14 of 18 items passed
+    SIGNOFF FAIL rrc_directory (not signed off): 27 passed; failed: slack; open: record
+
+Setup and hold are met in every mode and corner, and the only item that
+failed is the pending row of the misses above, now removed with the row
+of the record. LVS, routing, parasitics, DRC, IR drop, clocks, gatesim,
+mutants and the bench pass:
+
+=============================== ============= ============= ============
+Figure                          18f993b       4fc5875       Limit
+=============================== ============= ============= ============
+setup, SS                       -11.7 ps      +3.8 ps       0
+hold, worst mode and corner     -0.35 ps      +2.4 ps       0
+port-register skew, SS          22.8 ps       22.5 ps       47.15 ps
+clock slew, TT                  34.4 ps       34.4 ps       60 ps
+static drop                     0.65% VSS     0.65%         1.0%
+cell area                       9,104.4 um2   9,114.3 um2
+wire length                     384,490 um    384,733 um
+=============================== ============= ============= ============
+
+The record check still compared with figures recorded before the mends
+(3.578 segments a cycle, 8 exceptions, 53,926 timed endpoints, 23.8 mW,
+against 3.817, 7, 63,129 and 24.3 mW). make scan-shift, check-spares and
+check-vt on the final database pass: four chains of 2,142, 2,142, 2,142
+and 2,139 flops, spares at 3.06% of the cell area in 21 squares, no SLVT
+cell. The picture runs/rrc_directory_route.png is drawn from its GDS.
+
 The top on the mended RTL
 -------------------------
 
@@ -448,7 +536,47 @@ drives 8 loads at 99.8 ps of slew)::
     group    23 worst   -30.7 u_bank0/rdata_port[*] -> g_response[*].u_response_port/head[*]$_DFF_P_/D
     group     1 worst   -31.8 scan_in[*] -> u_bank0/scan_in[*]
 
-The detailed route was not started: setup is not near its limit, and the
-top's route (21.7 GB at its peak) and the directory's ECO route (22 GB)
-would not both have fitted in the machine's 47 GB. The picture
-runs/rrc_top_place.png shows the make build placed.
+The detailed route was not started on that build: setup is not near its
+limit, and the top's route (21.7 GB at its peak) and the directory's ECO
+route (22 GB) would not both have fitted in the machine's 47 GB.
+
+On the directory's views of 18f993b
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+make top-views wrote the directory's views again from its final database
+of commit 18f993b, one corner a session (mean clock arrival 335.6 ps at SS,
+261.5 ps at TT and 219.2 ps at FF), and make top-global-route built the
+top again from its floorplan on them at commit f8f330b, with 8 threads, in
+65 minutes. The views of the directory's database of 4fc5875 were not
+written, since the top's route was still running on those of 18f993b.
+The tree and the global route repeat the earlier build's figures within a
+few picoseconds::
+
+    clock: slow top registers 10651, arrival 506.4 to 605.2 ps, mean 550.0 ps
+    clock: after repair   worst slack max -66.9   min 7.6
+    grt repair: before    worst slack max -34.0   min 1.1   tns max -362.0
+    grt repair: after     worst slack max -49.1   min 7.6   tns max -15067.8
+    max slew: bus_repeater_374/A 361.68 ps against 320 ps, and 3 more pins
+
+The repair resized 184 cells, put 325 buffers on 225 nets for slew,
+repaired 6 of 65 setup endpoints and put in 92 hold buffers. The route of
+every net that follows it has no overflow (M2 34.1%, M6 30.5%, M7 12.3%)
+and 1,295,268 um of wire. runs/rrc_top_place.png shows this build placed.
+
+The detailed route was then started on this global route, although setup
+misses by 49.1 ps, to see whether the routed top on the mended RTL
+reaches no violations before the ECO round repairs the read crossbar's
+select tree on extracted wires. It ran with 12 threads after the
+directory's last touchup had routed, peaking at 22.8 GB. It was stopped
+during its ninth iteration, at 8,170 violations after the fourth and
+falling by 3 to 16% an iteration since, about ten minutes each::
+
+    iteration      0       1       2      3      4      5      6      7
+    violations 46,897  18,505  17,279  8,170  6,864  6,353  5,962  5,741
+
+The earlier build's route on the RTL before the mends had 5,398 after its
+fourth iteration and 920 after its ninth (run record
+rrc_top_second_route). The 5,741 left after the eighth lie on the lower
+layers (M2 2,218, M3 1,809, M4 753), mostly end-of-line keep-outs (2,702)
+and shorts (1,572). The router writes where they lie only when it ends, so
+their place was not read. The stop leaves no routed database.

@@ -547,8 +547,10 @@ make top-views wrote the directory's views again from its final database
 of commit 18f993b, one corner a session (mean clock arrival 335.6 ps at SS,
 261.5 ps at TT and 219.2 ps at FF), and make top-global-route built the
 top again from its floorplan on them at commit f8f330b, with 8 threads, in
-65 minutes. The views of the directory's database of 4fc5875 were not
-written, since the top's route was still running on those of 18f993b.
+65 minutes. The views of the directory's database of 4fc5875 were
+written once the top's route had been stopped (mean clock arrival 335.9
+ps at SS, 261.7 ps at TT and 219.4 ps at FF); the top has not been built
+on them.
 The tree and the global route repeat the earlier build's figures within a
 few picoseconds::
 

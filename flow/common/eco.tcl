@@ -324,6 +324,21 @@ if {$step eq "touchup"} {
     set gate_delay [expr {[info exists ::env(ECO_GATE_DELAY)] && $::env(ECO_GATE_DELAY) == 1}]
     set gates_delayed 0
 
+    # Take out a clock delay buffer with its branch delay cells, and join
+    # the clock nets again
+    proc eco_undo_clock_delay {buffer clock_iterm branch} {
+      foreach delay $branch {
+        remove_buffers $delay
+      }
+      set input [[$buffer findITerm A] getNet]
+      set output [[$buffer findITerm Y] getNet]
+      $clock_iterm disconnect
+      [$buffer findITerm A] disconnect
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+      $clock_iterm connect $input
+    }
+
     # Registers clocked from a clock gate's output through the tree's buffers
     proc eco_gated_registers {gated_clock} {
       set found {}
@@ -596,17 +611,7 @@ if {$step eq "touchup"} {
         } else {
           lappend changes [format "gate clock not delayed, enable at %.1f ps, gated registers at %.1f ps of setup and %.1f ps of hold" \
             [get_property $end slack_max] $launch $capture]
-          foreach delay $branch {
-            remove_buffers $delay
-          }
-          # Take the clock buffer out again and join its nets
-          set input [[$buffer findITerm A] getNet]
-          set output [[$buffer findITerm Y] getNet]
-          $clock_iterm disconnect
-          [$buffer findITerm A] disconnect
-          odb::dbInst_destroy $buffer
-          odb::dbNet_destroy $output
-          $clock_iterm connect $input
+          eco_undo_clock_delay $buffer $clock_iterm $branch
         }
       }
 
@@ -660,17 +665,7 @@ if {$step eq "touchup"} {
               incr branches
             }
           } else {
-            foreach delay $branch {
-              remove_buffers $delay
-            }
-            # Take the clock buffer out again and join its nets
-            set input [[$buffer findITerm A] getNet]
-            set output [[$buffer findITerm Y] getNet]
-            $clock_iterm disconnect
-            [$buffer findITerm A] disconnect
-            odb::dbInst_destroy $buffer
-            odb::dbNet_destroy $output
-            $clock_iterm connect $input
+            eco_undo_clock_delay $buffer $clock_iterm $branch
           }
         }
       }

@@ -324,6 +324,15 @@ if {$step eq "touchup"} {
     set gate_delay [expr {[info exists ::env(ECO_GATE_DELAY)] && $::env(ECO_GATE_DELAY) == 1}]
     set gates_delayed 0
 
+    # Put a tree buffer ahead of a clock pin, and give it and the pin's
+    # database terminal
+    proc eco_clock_delay {clock_pin name net_name} {
+      insert_buffer -buffer_cell [lindex [get_lib_cells */$::rrc::balance::delay_cell] 0] \
+        -load_pins $clock_pin -buffer_name $name -net_name $net_name
+      set clock_iterm [sta::sta_to_db_pin $clock_pin]
+      return [list [::rrc::balance::driver_inst [$clock_iterm getNet]] $clock_iterm]
+    }
+
     # Take out a clock delay buffer with its branch delay cells, and join
     # the clock nets again
     proc eco_undo_clock_delay {buffer clock_iterm branch} {
@@ -570,10 +579,7 @@ if {$step eq "touchup"} {
         lassign [eco_gated_slack $gated] launch_before capture_before
         set worst_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
         set slack_before [get_property $end slack_max]
-        insert_buffer -buffer_cell [lindex [get_lib_cells */$::rrc::balance::delay_cell] 0] \
-          -load_pins $clock_pin -buffer_name touchup_gate_$gates_delayed -net_name touchup_gate_net_$gates_delayed
-        set clock_iterm [sta::sta_to_db_pin $clock_pin]
-        set buffer [::rrc::balance::driver_inst [$clock_iterm getNet]]
+        lassign [eco_clock_delay $clock_pin touchup_gate_$gates_delayed touchup_gate_net_$gates_delayed] buffer clock_iterm
         lassign [eco_gated_slack $gated] launch capture
 
         # Give a gated register's input that falls below the clock hold a
@@ -633,10 +639,7 @@ if {$step eq "touchup"} {
         if {$clock_pin ne "" && $launch_before >= $setup_floor} {
           set worst_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
           set slack_before [get_property $end slack_max]
-          insert_buffer -buffer_cell [lindex [get_lib_cells */$::rrc::balance::delay_cell] 0] \
-            -load_pins $clock_pin -buffer_name touchup_clock_$delayed -net_name touchup_clock_net_$delayed
-          set clock_iterm [sta::sta_to_db_pin $clock_pin]
-          set buffer [::rrc::balance::driver_inst [$clock_iterm getNet]]
+          lassign [eco_clock_delay $clock_pin touchup_clock_$delayed touchup_clock_net_$delayed] buffer clock_iterm
           set launch 1e9
           foreach pin [get_pins -of_objects $register] {
             if {[get_property $pin direction] eq "output"} {

@@ -472,7 +472,13 @@ wire length                     384,490 um    384,733 um
 
 The record check still compared with figures recorded before the mends
 (3.578 segments a cycle, 8 exceptions, 53,926 timed endpoints, 23.8 mW,
-against 3.817, 7, 63,129 and 24.3 mW). make scan-shift, check-spares and
+against 3.817, 7, 63,129 and 24.3 mW). The run again with 5 jobs and
+--record on the same database wrote those figures to runs/signoff.csv::
+
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS rrc_directory: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+make scan-shift, check-spares and
 check-vt on the final database pass: four chains of 2,142, 2,142, 2,142
 and 2,139 flops, spares at 3.06% of the cell area in 21 squares, no SLVT
 cell. The picture runs/rrc_directory_route.png is drawn from its GDS.

@@ -134,6 +134,7 @@ rrc_top, same, grt repair       global route    -47.3    -14,725.2  +6.5    0   
 rrc_directory, 4fc5875 touchup3 ECO, routed     -3.4     -15.6      -4.1    n/a        0     n/a        n/a
 rrc_directory, 4fc5875 touchup4 ECO, routed     +0.6     0.0        -1.7    n/a        0     n/a        n/a
 rrc_directory, 4fc5875 touchup5 ECO, routed     +3.8     0.0        +1.8    n/a        0     n/a        n/a
+rrc_directory, 4fc5875          sign-off        +3.8     n/a        +2.4    0          0     9,114.3    n/a
 rrc_top, 18f993b views          clock tree      -66.9    n/a        +7.6    n/a        n/a   n/a        n/a
 rrc_top, same, no repair        global route    -34.0    -362.0     +1.1    0          n/a   n/a        n/a
 rrc_top, same, grt repair       global route    -49.1    -15,067.8  +7.6    0          n/a   n/a        n/a

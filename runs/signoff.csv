@@ -15,22 +15,22 @@ rrc_bank,setup_slack_ns,0.006762
 rrc_bank,synth_cells,7532
 rrc_bank,timed_endpoints,16484
 rrc_bank,wire_length_um,128468
-rrc_directory,bench_cycles,5178
+rrc_directory,bench_cycles,5083
 rrc_directory,bench_read_latency_cycles,10
-rrc_directory,bench_segments_per_cycle,3.578
-rrc_directory,cell_area_um2,9070.82
+rrc_directory,bench_segments_per_cycle,3.817
+rrc_directory,cell_area_um2,9114.31
 rrc_directory,core_area_um2,19455.6
 rrc_directory,die_area_um2,20121.3
 rrc_directory,excepted_endpoints,4
-rrc_directory,exceptions,8
-rrc_directory,hold_slack_ns,0.000534
+rrc_directory,exceptions,7
+rrc_directory,hold_slack_ns,0.002408
 rrc_directory,max_delays_ns,0.3
 rrc_directory,period_ns,0.943
-rrc_directory,power_mw,23.7667
-rrc_directory,setup_slack_ns,0.003851
-rrc_directory,synth_cells,47885
-rrc_directory,timed_endpoints,53926
-rrc_directory,wire_length_um,381657
+rrc_directory,power_mw,24.2907
+rrc_directory,setup_slack_ns,0.003816
+rrc_directory,synth_cells,47926
+rrc_directory,timed_endpoints,63129
+rrc_directory,wire_length_um,384733
 rrc_top,bench_cycles,5178
 rrc_top,bench_read_latency_cycles,10
 rrc_top,bench_segments_per_cycle,3.578

@@ -330,3 +330,14 @@ Found in later work
      - The capture constraints of every level leave scan_en free and give
        it an input budget.
      - Sign-off of every level in capture mode.
+   * - L12
+     - An acquire that waited in stage 3 for an answer place kept the slot
+       that its tag matched. Meanwhile its row could be marked, evicted,
+       and its slot sealed again for another producer's row; the acquire
+       then hit that slot, and its fetch unit read the other row's data
+       as its own.
+     - serious
+     - An acquire in stage 3 drops its match in any cycle in which its slot
+       is not acquirable (sealed and not marked for eviction), so it misses
+       once its row is marked.
+     - Top bench, stale_match phase of the ring_full run.

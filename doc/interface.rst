@@ -131,7 +131,8 @@ acquire a sealed row has the tag, and core N's 1 hit  row's 0    1     0
         count on it is below 15
 acquire a sealed row has the tag, count is 15  2 miss 0     0    1     1
 acquire the row with the tag is marked for     2 miss 0     0    1     0
-        eviction (Ring of pages)
+        eviction before the acquire reaches
+        the counts (Where requests meet)
 acquire no sealed row has the tag              2 miss 0     0    1     0
 read    core N's count on the slot is above 0  0 seg  slot  seg  on    ECC
                                                                  final uncorrectable
@@ -228,8 +229,12 @@ Case                              Outcome
 Acquire against eviction of the   An acquire that reaches the counts before
 same row                          the row is marked for eviction hits, and
                                   the eviction waits for its release. One
-                                  that reaches them after the mark misses.
-                                  An acquire never hits an evicted row.
+                                  that reaches them after the mark misses,
+                                  also when it found the row's tag before
+                                  the mark and then waited for an answer
+                                  place. An acquire never hits an evicted
+                                  row, nor a slot that another row has
+                                  taken since.
 Read against release of one slot  In request order on one port. A release by
                                   another port does not affect port N's
                                   reference.

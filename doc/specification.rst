@@ -302,7 +302,11 @@ bounded time could still keep the counts from being all zero at one
 examination, and the waiting producer would starve. The eviction itself
 waits for a cycle in which the mark is already set and the counts of the
 cycle before were zero with no increment since, so no acquire can raise a
-count in the cycle of the eviction.
+count in the cycle of the eviction. An acquire keeps the slot that its tag
+matched only while that slot stays acquirable: one that waits in stage 3
+for an answer place drops its match in the first cycle in which the slot is
+marked or no longer sealed, so it misses even if the slot is evicted and
+sealed again for another row before the acquire leaves.
 
 Partition ports
 ---------------

@@ -259,7 +259,17 @@ Plusargs                    What the run does and checks
                             producers stream rows of 8 to 12 segments a tile
                             while every fetch unit holds the row finished last
                             for about 100 cycles. No producer may wait for a
-                            page for more than 2,000 cycles.
+                            page for more than 2,000 cycles. Then, after a
+                            core reset, the stale_match phase: producer 0
+                            fills the ring with rows of one page again, fetch
+                            unit 1 holds the tail row, and fetch unit 2, with
+                            rspN_ready low, sends eight acquires of absent
+                            tags and one of the tail row, which waits for an
+                            answer place. Fetch unit 1 releases the row and
+                            producer 3 writes three rows of one page, which
+                            evict it and take its slot. When fetch unit 2
+                            takes its answers 600 cycles after it stopped,
+                            the acquire of the tail row must miss.
 +test=cancel +seed=6        Producers 0 and 1 stop at tiles 4 and 9 of long
                             rows while producer 2, with rows of two pages, and
                             producer 3, with rows of one page, wrap the ring.

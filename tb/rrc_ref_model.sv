@@ -554,6 +554,11 @@ package rrc_ref_model_pkg;
       rrc_row old;
       old = binding[slot];
       if (old == row) old = null;
+
+      // A slot takes its rows in the order that they open, so a hit that
+      // binds an older row over a newer one hit a row that had left
+      if (old != null && old.epoch == row.epoch && old.first_time > row.first_time)
+        fail($sformatf("%s hit slot %0d, which %s opened after it", row.name(), slot, old.name()));
       if (old != null) begin
         if (firm(slot) > 0) fail($sformatf("%s took slot %0d while %s held %0d references", row.name(), slot, old.name(), firm(slot)));
         for (int p = 0; p < PORTS; p++) begin

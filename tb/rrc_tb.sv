@@ -1461,6 +1461,139 @@ module rrc_tb;
     // Fetch units on the ring's tail row
     next_phase("tail_livelock");
     tail_livelock_phase();
+
+    // An acquire that waits for an answer place while its row is evicted
+    next_phase("stale_match");
+    stale_match_phase();
+  endtask
+
+  // Producer 0 fills the ring with rows of one page, which fetch unit 0
+  // acquires once each as they seal and releases at once. The ring is then
+  // full of sealed rows that no core holds.
+  task automatic fill_page_rows(input int count, ref rrc_plan rows[$]);
+    rrc_plan plan;
+    longint started;
+    foreach (fetch[p]) begin
+      fetch[p].share = 0;
+      fetch[p].reads_min = 0;
+      fetch[p].reads_max = 0;
+      fetch[p].poll_interval = 6;
+    end
+    auto_poll = 1;
+    fetch[0].auto_mode = 1;
+    for (int r = 0; r < count; r++) begin
+      plan = make_plan(0, LENGTHS_ONE);
+      rows.push_back(plan);
+      producers[0].plans.push_back(plan);
+    end
+    started = edges;
+    while (producers[0].busy() || !fetch[0].quiet() || fetch[0].held.size() > 0) begin
+      @(posedge clk);
+      if (edges - started > 8000) begin
+        fail($sformatf("producer 0's %0d rows of one page were not all written and seen sealed in 8000 cycles", count));
+        finish_run();
+      end
+    end
+    fetch[0].auto_mode = 0;
+    auto_poll = 0;
+    report_traffic($sformatf("%0d rows of one page written, each acquired once and released", count));
+  endtask
+
+  // Fetch unit 2 holds its answers back, so that its acquire of the ring's
+  // tail row waits in the directory for an answer place. Meanwhile fetch
+  // unit 1 releases its reference on that row, and producer 3's new rows
+  // need pages, so the row is marked, evicted and its slot given to a new
+  // row. The waiting acquire must miss: its row was marked and evicted
+  // before the acquire took a reference.
+  task automatic stale_match_phase();
+    localparam int PAGE_ROWS = 68;
+    localparam int ANSWER_PLACES = 8;
+    rrc_plan rows[$];
+    rrc_plan fresh[3];
+    rrc_item item;
+    rrc_item absent[$];
+    rrc_item waiting;
+    int tail;
+    int slot;
+    int new_slot;
+    longint started;
+    longint held_from;
+
+    fill_page_rows(PAGE_ROWS, rows);
+
+    // Fetch unit 1 acquires the oldest row still present and keeps it
+    tail = -1;
+    for (int r = 0; r < rows.size() && tail < 0; r++) begin
+      request(1, OP_ACQUIRE, rows[r].tag, 0, 0, item);
+      if (item.hit) begin
+        tail = r;
+        slot = item.answer_slot;
+      end
+    end
+    if (tail < 0) begin
+      fail("no row of producer 0 hit after the ring filled");
+      finish_run();
+    end
+    note($sformatf("fetch unit 1 holds row %0d of %0d (tag 0x%04h) in slot %0d, the oldest left in the cache",
+                   tail, PAGE_ROWS, rows[tail].tag, slot));
+
+    // Fetch unit 2 fills its answer places with misses, then acquires the
+    // held row; that acquire waits for an answer place
+    fetch[2].ready_low = 1;
+    held_from = edges;
+    wait_edges(2);
+    for (int k = 0; k < ANSWER_PLACES; k++) absent.push_back(fetch[2].send(OP_ACQUIRE, board.take_tag(), 0, 0, PURPOSE_TEST));
+    waiting = fetch[2].send(OP_ACQUIRE, rows[tail].tag, 0, 0, PURPOSE_TEST);
+    started = edges;
+    while (!waiting.sent) begin
+      @(posedge clk);
+      if (edges - started > 200) begin
+        fail("port 2 did not take its acquire of the held row within 200 cycles");
+        finish_run();
+      end
+    end
+    wait_edges(30);
+    if (waiting.done || fetch[2].answers > 0) fail("rsp2 handed out answers while not ready");
+
+    // Release the row, and let producer 3's rows need pages
+    request(1, OP_RELEASE, 0, slot, 0, item);
+    foreach (fresh[k]) begin
+      fresh[k] = make_plan(3, LENGTHS_ONE);
+      producers[3].plans.push_back(fresh[k]);
+    end
+    started = edges;
+    while (producers[3].busy()) begin
+      @(posedge clk);
+      if (edges - started > 4000) begin
+        fail("producer 3's three rows of one page were not taken in 4000 cycles");
+        finish_run();
+      end
+    end
+    acquire_until_hit(3, fresh[0].tag, item);
+    new_slot = item.hit ? item.answer_slot : -1;
+    if (item.hit) request(3, OP_RELEASE, 0, new_slot, 0, item);
+    note($sformatf("producer 3's first new row 0x%04h sealed in slot %0d; the held row's slot was %0d",
+                   fresh[0].tag, new_slot, slot));
+    if (new_slot != slot) note("the new row did not take the evicted row's slot, so this phase does not show a reused slot");
+
+    // Take the answers
+    wait_edges(600 - int'(edges - held_from));
+    fetch[2].ready_low = 0;
+    wait_item(waiting);
+    foreach (absent[k]) begin
+      if (absent[k].hit) fail($sformatf("port 2's acquire of tag 0x%04h, which no row has, hit slot %0d", absent[k].tag, absent[k].answer_slot));
+    end
+    if (waiting.hit) begin
+      fail($sformatf("port 2's acquire of tag 0x%04h, taken while its row was held in slot %0d, waited for an answer place while the row was released, evicted and slot %0d sealed for row 0x%04h, and then hit slot %0d",
+                     rows[tail].tag, slot, new_slot, fresh[0].tag, waiting.answer_slot));
+      request(2, OP_RELEASE, 0, waiting.answer_slot, 0, item);
+    end else begin
+      note($sformatf("port 2's acquire of tag 0x%04h, which waited while its row was evicted, missed (answer at edge %0d)",
+                     rows[tail].tag, waiting.time_done));
+    end
+    drain();
+    final_polls();
+    check_status("acquire waiting while its row is evicted");
   endtask
 
   // One producer fills the ring with rows of one page, which its fetch unit
@@ -2385,31 +2518,7 @@ module rrc_tb;
     longint started;
     longint phase_end;
 
-    // Fill the ring with one-page rows
-    foreach (fetch[p]) begin
-      fetch[p].share = 0;
-      fetch[p].reads_min = 0;
-      fetch[p].reads_max = 0;
-      fetch[p].poll_interval = 6;
-    end
-    auto_poll = 1;
-    fetch[0].auto_mode = 1;
-    for (int r = 0; r < PAGE_ROWS; r++) begin
-      plan = make_plan(0, LENGTHS_ONE);
-      rows.push_back(plan);
-      producers[0].plans.push_back(plan);
-    end
-    started = edges;
-    while (producers[0].busy() || !fetch[0].quiet() || fetch[0].held.size() > 0) begin
-      @(posedge clk);
-      if (edges - started > 8000) begin
-        fail($sformatf("producer 0's %0d rows of one page were not all written and seen sealed in 8000 cycles", PAGE_ROWS));
-        finish_run();
-      end
-    end
-    fetch[0].auto_mode = 0;
-    auto_poll = 0;
-    report_traffic($sformatf("%0d rows of one page written, each acquired once and released", PAGE_ROWS));
+    fill_page_rows(PAGE_ROWS, rows);
 
     // Find the tail row
     tail = -1;

@@ -273,8 +273,18 @@ module rrc_directory_port
     if (advance) begin
       request_op <= head_op;
       request_slot <= head_op == OP_ACQUIRE ? match_slot : head_slot;
-      request_found <= match_found;
       request_counted <= entry_counted;
+    end
+  end
+
+  // An acquire keeps its match only while its slot stays acquirable. While it waits here for an
+  // answer place, its row can be marked for eviction, evicted, and its slot sealed again for
+  // another row; once the slot is seen not acquirable, the acquire misses.
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      request_found <= match_found;
+    end else if (!acquirable_now) begin
+      request_found <= 1'b0;
     end
   end
 

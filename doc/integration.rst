@@ -270,8 +270,9 @@ with the 2 ns budget of the other test-mode inputs.
 The specification gives five mux-D chains: scan_in[3:0] and scan_out[3:0]
 on clk, and scan_in[4] and scan_out[4] on apb_clk. Chain k enters bank 0
 and runs through banks 1 to 3 and the directory, and the top's clk flops
-are stitched behind the directory's chains 0 to 3 to scan_out[k]. The top's
-apb_clk flops form chain 4, from scan_in[4] to scan_out[4]. The chain
+are stitched behind the directory's chains 0 to 3 to scan_out[k], the
+flops of one clock gate one after another. The top's apb_clk flops form
+chain 4, from scan_in[4] to scan_out[4]. The chain
 lengths are not listed here yet.
 
 Port timing
@@ -310,7 +311,7 @@ Outline and pins
 ----------------
 
 The outline is 2:1, long west to east. From west to east it holds a west
-strip of 16 um for the write-port units, the four banks in two columns of
+strip of 12 um for the write-port units, the four banks in two columns of
 two (bank 0 north-west, bank 1 south-west, bank 2 north-east, bank 3
 south-east, the south banks mirrored), the directory, and an east strip of
 at least 36 um for the request and response port units. Channels between

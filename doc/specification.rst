@@ -461,7 +461,7 @@ north), and the clock, reset and scan pins are on the north edge.
 
 The top's outline is derived from the partition views each time its
 floorplan runs (462.24 by 231.12 um with the views of the last run). It
-holds a west strip of 16 um for the write-port units, the four banks in two
+holds a west strip of 12 um for the write-port units, the four banks in two
 columns of two, the directory, and an east strip of at least 36 um for the
 request and response port units. Channels between partitions are at most
 12 um.

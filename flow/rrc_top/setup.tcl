@@ -3,11 +3,14 @@
 namespace eval ::rrc::level {
   variable name rrc_top
 
-  # Outline, in um
+  # Outline, in um. The die is fixed, so the west strip's width goes to the
+  # east strip: at 16 um, the placed write units filled 32% of the west
+  # strip, and the response units and the read crossbar 73% of the east,
+  # where the detailed route did not converge.
   variable aspect 2.0
   variable margin 2.16
   variable channel 12.0
-  variable west_strip 16.0
+  variable west_strip 12.0
   variable east_strip_min 36.0
 
   # Macro origins snap to sites and M5 tracks in x, and to rows in y

@@ -37,26 +37,56 @@ proc clock_port {net} {
   return ""
 }
 
-# Sort the scan flops of each clock into a serpentine of 20 um columns
+# Sort the scan flops of each clock net into a serpentine of 20 um columns,
+# and join the clock nets of a clock one after another. A clock gate's
+# flops share a branch of the tree, so their links need no hold delay; a
+# link between two gates' branches does. Taken by position alone, 8,076 of
+# the 10,739 links joined two clock nets, and hold repair put a buffer on
+# 7,653 of them, 7,129 in the east strip.
 set column [expr {20 * $dbu}]
 set domains [dict create clk {} apb_clk {}]
+set groups [dict create]
 foreach inst [$block getInsts] {
   if {![::rrc::scan::is_scan_flop $inst]} {
     continue
   }
-  set port [clock_port [[$inst findITerm CLK] getNet]]
+  set clock_net [[$inst findITerm CLK] getNet]
+  set port [clock_port $clock_net]
   if {![dict exists $domains $port]} {
     utl::error FLW 971 "Scan flop [$inst getName] is clocked from no known clock port ($port)."
   }
   lassign [::rrc::scan::center $inst] x y
   set index [expr {$x / $column}]
   set key [expr {$index % 2 ? -$y : $y}]
-  dict lappend domains $port [list $index $key $inst]
+  dict lappend groups [list $port [$clock_net getName]] [list $index $key $inst $x $y]
 }
-# Sort by column after the position in it; lsort keeps equal keys in order
+# Sort each clock net's flops by column after the position in it, and the
+# clock nets by the column and height of their flops' mean position; lsort
+# keeps equal keys in order
 foreach port [dict keys $domains] {
-  set sorted [lsort -integer -index 1 [dict get $domains $port]]
-  dict set domains $port [lmap entry [lsort -integer -index 0 $sorted] {lindex $entry 2}]
+  set ranked {}
+  dict for {group entries} $groups {
+    if {[lindex $group 0] ne $port} {
+      continue
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach entry $entries {
+      set sum_x [expr {$sum_x + [lindex $entry 3]}]
+      set sum_y [expr {$sum_y + [lindex $entry 4]}]
+    }
+    set index [expr {int($sum_x / [llength $entries] / $column)}]
+    set mean_y [expr {int($sum_y / [llength $entries])}]
+    set sorted [lsort -integer -index 1 $entries]
+    lappend ranked [list $index [expr {$index % 2 ? -$mean_y : $mean_y}] \
+      [lmap entry [lsort -integer -index 0 $sorted] {lindex $entry 2}]]
+  }
+  set order {}
+  foreach group [lsort -integer -index 0 [lsort -integer -index 1 $ranked]] {
+    lappend order {*}[lindex $group 2]
+  }
+  dict set domains $port $order
+  utl::info FLW 977 "Scan flops of $port: [llength $order] on [llength $ranked] clock nets."
 }
 
 # Keep each synchronizer's second stage right behind its first: the

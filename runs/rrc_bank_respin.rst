@@ -352,3 +352,125 @@ Open after the second respin
   already straight on M4 and feeds five other clock buffers.
 * No figures are recorded for rrc_bank_respin, so record stays open.
 * ``make respin-top`` and the top with the respun banks were not run.
+
+Respin on the mended bank
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the bank rebuilt on the mended RTL (commit 91029c2) the respin misses
+output setup at write_due by 38.4 ps at SS and hold at the write_due flop's
+D pin by 4.2 ps at FF. The question was whether another set of existing
+spares, chosen by a rule rather than by name, would meet both. None does,
+so ``eco/respin.tcl`` keeps its rule of the nearest free spares.
+
+Method
+^^^^^^
+
+All 70 spare flops of the base take clk through buffers alone, so each is
+a legal write_due register. Their clock arrivals were read at SS and FF on
+the sign-off extraction of the respun bank, which keeps the base clock
+tree. Three choices were then built in full. A copy of the respin script
+took the write_due flop by name and reconnected and routed the change with
+the script's own route. Each routed database was extracted with the
+sign-off RC rules and timed with the sign-off Liberty views and the bank's
+functional constraints. On the built choice this gives the sign-off's own
+-38.4 ps and -4.2 ps.
+
+The required time at write_due is 502.7 ps at SS. It counts from the
+reference register rdata[200], clocked at 382.7 ps, less 30 ps of
+uncertainty and the 793 ps output budget. The flop's clock arrival, its
+clock to QN delay into the port net and the port wire must fit in it.
+
+Built choices
+^^^^^^^^^^^^^
+
+============= ====== ======== ======= ========= ======== ======== ========
+write_due     to pin clock at QN load clock to  port     setup at hold at
+flop          um     SS, ps   fF      QN, ps    wire, ps SS, ps   FF, ps
+============= ====== ======== ======= ========= ======== ======== ========
+spare_54_flop 6.1    414.5    11.5    124.6     2.0      -38.4    -4.2
+spare_55_flop 19.9   411.0    14.0    133.2     9.3      -50.8    +10.3
+spare_25_flop 62.1   383.4    20.8    165.2     22.7     -68.5    +25.0
+============= ====== ======== ======= ========= ======== ======== ========
+
+The hold figure is the slack at the flop's D pin. spare_55_flop hangs on
+clkleaf_17_clknet_4_11__leaf_clk_regs and is the earliest flop within
+60 um of the pin. spare_25_flop hangs on clkbuf_4_3__f_clk_regs and is the
+nearest of the early flops. A flop on an earlier leaf mends the hold, but
+its longer port wire costs more than its clock gains.
+
+Bound on every spare flop
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+With the port wire left out, SDFHx1 took 118.5 to 121.2 ps from clock to
+QN at SS into the port's 10.5 to 10.7 fF in the trials of the nearby
+flops. Even at 118.5 ps, a flop meets setup only when its clock arrives by
+384.2 ps. Ten spare flops do, at 379.0 to 383.5 ps, and all lie 62 um or
+more from the pin. The nearest of them, spare_25_flop, misses by 68.5 ps
+once routed, and the others lie farther out with at most 4.4 ps of earlier
+clock. The twelve flops within 60 um of the pin take their clocks at
+411.3 ps or later, which leaves them at least 27 ps short before any wire.
+The bound leaves out the port wire, so it is an upper limit.
+
+================================ ========== ============== ==============
+Spare flops                      to pin, um clock, ps      bound, ps
+================================ ========== ============== ==============
+spare_52, 54, 55, 57, 59         6 to 55    411.3 to 414.9 -30.7 to -27.1
+spare_36, 37, 38, 39, 53, 56, 58 28 to 59   429.4 to 477.5 -45.2 or less
+spare_23, 25, 26, u_arbiter_0, 1 62 to 81   382.7 to 384.5 -0.3 to +1.5
+spare_16, 20, 27, 28, 31, 32     106 to 151 379.0 to 382.8 +1.4 to +5.2
+the other 47                     62 or more 384.8 or later -0.6 or less
+================================ ========== ============== ==============
+
+No spare cell is a buffer, and the gate trials of the second respin showed
+every spare gate on the pin slower than the flop's QN alone.
+
+Checks
+^^^^^^
+
+``make respin-bank-damaged`` still fails where it should. With the 18
+spare cells near u_arbiter removed, the fit names 2 NAND2x1, 1 NOR2x1 and 1
+SDFHx1 missing. With spare_u_arbiter_1_gate0 moved by a site, the final
+check reports ``FAIL frozen: 1 cells created, moved or changed``.
+
+``signoff run signoff/rrc_bank_respin.toml -j 4`` on the respun bank as
+it stood took 62 min and ended::
+
+    fail output_setup/func/SS: -0.0384 ns (at least 0), spare_54_flop/QN to write_due
+    fail output_setup/func/TT: -0.004024 ns (at least 0), spare_54_flop/QN to write_due
+    fail hold/func/FF: -0.004177 ns (at least 0), spare_u_arbiter_0_flop/QN to spare_54_flop/D
+    SIGNOFF FAIL rrc_bank_respin (not signed off): 23 passed; failed: bench, coverage, mutants, gatesim; open: slack, electrical, record; not applicable: antenna, rebuilt, levels, faults
+
+The same hold miss shows in the capture and shift modes. The bench,
+coverage, mutants and gatesim failures all come from the top bench's
+ring_full run with seed 5, where a waiting acquire hit slot 8 and the bench
+expected a miss. The patched copy of the RTL in that build predated the
+directory port mend (commit 04c0973), while the top bench already held the
+stale match phase that tests it.
+
+``make respin-bank`` then built the respin again from a fresh copy of the
+RTL in 13 min 23 s. It took the same spares and routed the same 12 nets
+with 0 violations, and ``make respin-bank-gds`` gives ``GDS BASE LAYERS
+PASS: 33 layers below M1 are the same``. A run of only the bench and slack
+checks on it (``signoff run signoff/rrc_bank_respin.toml -j 4 --only
+slack,bench``) ends::
+
+    PASS  bench        14 of 14 items passed, 543 s
+    OPEN  slack        49 of 54 items passed, 564 s
+    SIGNOFF PARTIAL rrc_bank_respin (not signed off): 1 passed; open: slack; not run: ...
+
+with the same five misses as above. The full sign-off of this build has
+not been run.
+
+Open
+^^^^
+
+* write_due needs a faster driver than any spare cell gives, which is a
+  base layer change. A buffer or a stronger flop among the spares of the
+  next base, or a spare flop on an early leaf beside the east pins, would
+  close it.
+* The hold at spare_54_flop/D comes from the same late leaf and stays
+  with the setup miss.
+* The output setup also misses at TT, by 4.0 ps, which the pending list
+  does not name.
+* The full sign-off of the rebuilt respin, to confirm that coverage,
+  mutants and gatesim pass on the fresh copy as the bench does.

@@ -586,5 +586,6 @@ The earlier build's route on the RTL before the mends had 5,398 after its
 fourth iteration and 920 after its ninth (run record
 rrc_top_second_route). The 5,741 left after the eighth lie on the lower
 layers (M2 2,218, M3 1,809, M4 753), mostly end-of-line keep-outs (2,702)
-and shorts (1,572). The router writes where they lie only when it ends, so
-their place was not read. The stop leaves no routed database.
+and shorts (1,572). The stop leaves no routed database. The router's
+report after its fifth iteration gives where they lay (run record
+rrc_top_east_strip).

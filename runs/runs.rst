@@ -139,6 +139,8 @@ rrc_top, 18f993b views          clock tree      -66.9    n/a        +7.6    n/a 
 rrc_top, same, no repair        global route    -34.0    -362.0     +1.1    0          n/a   n/a        n/a
 rrc_top, same, grt repair       global route    -49.1    -15,067.8  +7.6    0          n/a   n/a        n/a
 rrc_top, same, 8 passes         detailed route  n/a      n/a        n/a     n/a        5,741 n/a        n/a
+rrc_directory, 04c0973          global route    -58.2    -1,505.5   -48.1   0          n/a   n/a        n/a
+rrc_directory, 04c0973, 42 its  detailed route  n/a      n/a        n/a     n/a        1     n/a        n/a
 rrc_top, 914c2d9, 4fc5875 views clock tree      -166.7   n/a        +9.0    n/a        n/a   n/a        n/a
 rrc_top, same, no repair        global route    -90.9    -5,320.6   -2.0    0          n/a   n/a        n/a
 rrc_top, same, grt repair       global route    -44.0    -3,764.7   +7.6    0          n/a   8,825.3    n/a
@@ -160,6 +162,10 @@ Records:
   hold repair bounded, and why the global router saw half of M6 over the
   partitions (their M5 obstruction), the band that cut M6 at the east
   banks' edge, and the global route without overflow on trial views.
+* rrc_stale_match.rst: an acquire that waited for an answer place hit a
+  slot evicted and sealed again meanwhile, its mend and bench phase, and
+  the directory rebuilt on the mend to a detailed route that stalled at
+  one violation.
 * rrc_top_east_strip.rst: where the top's detailed route stalled, the
   cell density by region, the hold buffers on scan links between clock
   gates, and the top rebuilt with its chains stitched one clock gate at a

@@ -1,0 +1,72 @@
+Stale match of a waiting acquire
+================================
+
+An acquire in the directory's stage 3 kept the slot that its tag had
+matched until it left, and it leaves only when its port's response path
+has a place. While it waited, its row could be marked for eviction,
+evicted, and its slot sealed again for another producer's row. The
+acquire then hit that slot, and its fetch unit read the other row as the
+one it had asked for (design review, row L12).
+
+The mend
+--------
+
+Stage 3 drops the match in every cycle in which the request's slot is not
+acquirable, that is, not sealed or marked for eviction (commit 04c0973).
+A slot matches only while sealed, and once marked it stays unacquirable
+until it is evicted, so a dropped match always means that the row was
+marked after the tag look-up. The interface's answer and collision tables
+now say that such an acquire misses.
+
+Bench phase
+-----------
+
+The ring_full run of the top bench ends with the stale_match phase, after
+a core reset. Producer 0 fills the ring with 68 rows of one page, fetch
+unit 1 holds the oldest row left, and fetch unit 2 holds rsp2_ready low,
+sends eight acquires of tags that no row has and then one of the held row.
+Fetch unit 1 releases the row, producer 3 writes three rows of one page,
+and 600 cycles after it stopped, fetch unit 2 takes its answers. The
+phase fails when the waiting acquire hits. The reference model also fails
+a hit that would bind a row to a slot that a newer row opened.
+
+The bench was built with Verilator for both RTL versions and run with
+``+test=ring_full +seed=5``. On the RTL before the mend::
+
+    fetch unit 1 holds row 5 of 68 (tag 0x0605) in slot 8, the oldest left in the cache
+    producer 3's first new row 0x064c sealed in slot 8; the held row's slot was 8
+    BENCH FAIL edge 55094: port 2 acquire tag 0x0605 (request at edge 54496): got hit slot 8 error 0, expected miss slot 0 error 0
+    BENCH FAIL edge 55094: row 806 (tag 0x0605, producer 0) hit slot 8, which row 869 (tag 0x064c, producer 3) opened after it
+    BENCH FAIL test=ring_full seed=5 with 6 failures
+
+After it::
+
+    port 2's acquire of tag 0x0605, which waited while its row was evicted, missed (answer at edge 55094)
+    BENCH PASS
+
+All eleven runs pass on the mended RTL, and ``signoff run --only
+design,bench`` passes for rrc_top and rrc_directory.
+
+The directory rebuilt on the mend
+---------------------------------
+
+make directory-global-route and make directory-route at commit 04c0973,
+8 threads. The global route has no overflow. Its repair ends at setup
+-58.2 ps and hold -48.1 ps (estimate, TNS -1,505.5 ps), against -33.9 ps
+and -30.9 ps for the build of 4fc5875.
+
+The detailed route reached one violation at its 16th iteration and kept
+it until it was stopped in its 43rd, two hours after it started, when an
+iteration took 15 to 20 minutes (the top's route shared the machine for
+its last 20 minutes):
+
+=========== ====== ===== ===== === === === === === == ========
+iteration   0      1     2     3   4   5   6   10  11 16 to 42
+violations  24,807 5,829 5,527 724 322 218 149 113 51 1
+=========== ====== ===== ===== === === === === === == ========
+
+The violation is an M3 spacing between VDD and u_headers/net16018, the
+net from the hold buffer hold16019 to pin B2 of the OA222x2 u_headers/_4062_
+at (39.15, 15.39 um). The stop leaves no routed database, and the
+directory's ECO round and sign-off on the mend have not been run. Its
+signed-off database (commit 4fc5875) predates the mend.

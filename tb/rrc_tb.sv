@@ -1467,12 +1467,9 @@ module rrc_tb;
     stale_match_phase();
   endtask
 
-  // Producer 0 fills the ring with rows of one page, which fetch unit 0
-  // acquires once each as they seal and releases at once. The ring is then
-  // full of sealed rows that no core holds.
-  task automatic fill_page_rows(input int count, ref rrc_plan rows[$]);
-    rrc_plan plan;
-    longint started;
+  // Let fetch unit 0 alone poll each new row, acquire it once it hits and
+  // release it at once
+  task automatic poll_with_unit_zero();
     foreach (fetch[p]) begin
       fetch[p].share = 0;
       fetch[p].reads_min = 0;
@@ -1481,6 +1478,18 @@ module rrc_tb;
     end
     auto_poll = 1;
     fetch[0].auto_mode = 1;
+  endtask
+
+  // Rows of one page that fill the ring
+  localparam int RING_ROWS = 68;
+
+  // Producer 0 fills the ring with rows of one page, which fetch unit 0
+  // acquires once each as they seal and releases at once. The ring is then
+  // full of sealed rows that no core holds.
+  task automatic fill_page_rows(input int count, ref rrc_plan rows[$]);
+    rrc_plan plan;
+    longint started;
+    poll_with_unit_zero();
     for (int r = 0; r < count; r++) begin
       plan = make_plan(0, LENGTHS_ONE);
       rows.push_back(plan);
@@ -1499,6 +1508,26 @@ module rrc_tb;
     report_traffic($sformatf("%0d rows of one page written, each acquired once and released", count));
   endtask
 
+  // Acquire the rows oldest first on port 1 until one hits, and keep that
+  // reference or release it at once
+  task automatic find_tail_row(ref rrc_plan rows[$], input bit keep, output int tail, output int slot);
+    rrc_item item;
+    tail = -1;
+    slot = -1;
+    for (int r = 0; r < rows.size() && tail < 0; r++) begin
+      request(1, OP_ACQUIRE, rows[r].tag, 0, 0, item);
+      if (item.hit) begin
+        tail = r;
+        slot = item.answer_slot;
+        if (!keep) request(1, OP_RELEASE, 0, slot, 0, item);
+      end
+    end
+    if (tail < 0) begin
+      fail("no row of producer 0 hit after the ring filled");
+      finish_run();
+    end
+  endtask
+
   // Fetch unit 2 holds its answers back, so that its acquire of the ring's
   // tail row waits in the directory for an answer place. Meanwhile fetch
   // unit 1 releases its reference on that row, and producer 3's new rows
@@ -1506,7 +1535,6 @@ module rrc_tb;
   // row. The waiting acquire must miss: its row was marked and evicted
   // before the acquire took a reference.
   task automatic stale_match_phase();
-    localparam int PAGE_ROWS = 68;
     localparam int ANSWER_PLACES = 8;
     rrc_plan rows[$];
     rrc_plan fresh[3];
@@ -1519,23 +1547,12 @@ module rrc_tb;
     longint started;
     longint held_from;
 
-    fill_page_rows(PAGE_ROWS, rows);
+    fill_page_rows(RING_ROWS, rows);
 
     // Fetch unit 1 acquires the oldest row still present and keeps it
-    tail = -1;
-    for (int r = 0; r < rows.size() && tail < 0; r++) begin
-      request(1, OP_ACQUIRE, rows[r].tag, 0, 0, item);
-      if (item.hit) begin
-        tail = r;
-        slot = item.answer_slot;
-      end
-    end
-    if (tail < 0) begin
-      fail("no row of producer 0 hit after the ring filled");
-      finish_run();
-    end
+    find_tail_row(rows, 1, tail, slot);
     note($sformatf("fetch unit 1 holds row %0d of %0d (tag 0x%04h) in slot %0d, the oldest left in the cache",
-                   tail, PAGE_ROWS, rows[tail].tag, slot));
+                   tail, RING_ROWS, rows[tail].tag, slot));
 
     // Fetch unit 2 fills its answer places with misses, then acquires the
     // held row; that acquire waits for an answer place
@@ -2500,7 +2517,6 @@ module rrc_tb;
 
   // Producers against fetch units that keep acquiring the ring's tail row
   task automatic tail_livelock_phase();
-    localparam int PAGE_ROWS = 68;
     localparam int WAIT_LIMIT = 2000;
     rrc_plan rows[$];
     rrc_plan plan;
@@ -2518,23 +2534,11 @@ module rrc_tb;
     longint started;
     longint phase_end;
 
-    fill_page_rows(PAGE_ROWS, rows);
+    fill_page_rows(RING_ROWS, rows);
 
     // Find the tail row
-    tail = -1;
-    for (int r = 0; r < rows.size() && tail < 0; r++) begin
-      request(1, OP_ACQUIRE, rows[r].tag, 0, 0, item);
-      if (item.hit) begin
-        tail = r;
-        slot = item.answer_slot;
-        request(1, OP_RELEASE, 0, slot, 0, item);
-      end
-    end
-    if (tail < 0) begin
-      fail("no row of producer 0 hit after the ring filled");
-      finish_run();
-    end
-    note($sformatf("row %0d of %0d (tag 0x%04h, slot %0d) is the oldest left in the cache", tail, PAGE_ROWS, rows[tail].tag, slot));
+    find_tail_row(rows, 0, tail, slot);
+    note($sformatf("row %0d of %0d (tag 0x%04h, slot %0d) is the oldest left in the cache", tail, RING_ROWS, rows[tail].tag, slot));
 
     // Loop on the tail row
     tail_looping = 1;
@@ -2700,14 +2704,7 @@ module rrc_tb;
     // cannot fill the ring, producer 0 writes one row at a time and STATUS
     // is read after each, so that it stops within a row of the cancel and
     // the tail has not yet reached producer 1's spare page.
-    foreach (fetch[p]) begin
-      fetch[p].share = 0;
-      fetch[p].reads_min = 0;
-      fetch[p].reads_max = 0;
-      fetch[p].poll_interval = 6;
-    end
-    auto_poll = 1;
-    fetch[0].auto_mode = 1;
+    poll_with_unit_zero();
     for (int r = 0; r < BULK_ROWS; r++) producers[0].plans.push_back(make_plan(0, LENGTHS_ONE));
     while (producers[0].busy()) @(posedge clk);
     do begin

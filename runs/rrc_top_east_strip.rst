@@ -92,6 +92,8 @@ views (estimates):
 Figure                      before (f8f330b)   after (914c2d9)
 =========================== ================== ==================
 hold endpoints at the tree  9,056              1,699
+setup after the tree        -66.9 ps           -166.7 ps
+register clock arrival      506 to 605 ps      527 to 639 ps
 hold cells at global route  9,623              2,221
 cells at global route       62,591             55,362
 cell area at global route   9,484 um2          8,825 um2
@@ -108,8 +110,41 @@ Cell counts and fill come from each global-route database. The fill here
 counts the strip's rows without the partitions' halo, so it reads higher
 than the table above for the same cells.
 
+After the tree the worst path in a session of its own was wr0_length[0]
+into write port 0's tile_index[4], through the port's hold buffer (157 ps
+in an HB4xp67, -185.0 ps), and the worst out of the partitions u_bank1's rdata_valid
+into the response head registers (-166.7 ps). The global route's repair
+takes both back.
+
 After the global route's repair the worst paths are the response head
 registers behind the read crossbar (bank 0's rdata_port through an AO221x2
 select gate that drives 8 loads at 137.9 ps of slew, -44.0 ps at
 g_response[0] head[249]) and the directory's cancel[2] across the die into
 write port 2 (-34.3 ps at offset[4]).
+
+Detailed route of the rebuilt top
+---------------------------------
+
+make top-route on that global route, 12 threads (after 20 minutes at 8
+threads beside the directory's route, which a stop ended). It was stopped
+after the router's report of its fifth iteration:
+
+============================ ====== ====== ====== ====== ====== ======
+iteration                    0      1      2      3      4      5
+============================ ====== ====== ====== ====== ====== ======
+before (f8f330b)             46,897 18,505 17,279 8,170  6,864  6,353
+after (914c2d9)              47,794 24,600 25,067 18,014 16,376 15,107
+============================ ====== ====== ====== ====== ====== ======
+
+The route converges more slowly than before. 15,030 of the 15,107
+violations lie at x 418 to 435 um and y 68 to 168 um, the west half of the
+east strip beside the directory's edge, and the read crossbar's nets are
+named in 24,449 of their sources (answer_data 1,840, the response units'
+nets 1,495). The report of the build before gave 9,991 such names among
+6,353 violations, which lay at x 425 to 450 um and y 75 to 150 um. Both
+times the read crossbar's nets dominate, so the stall follows the
+crossbar's cluster beside the directory rather than the strip's fill as a
+whole, which the lower fill and the fewer hold buffers did not mend. The
+crossbar's placement (its fence and density) is the next thing to change.
+No routed database exists. runs/rrc_top_place.png shows this build
+placed.

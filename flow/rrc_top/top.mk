@@ -138,6 +138,16 @@ $(TOP_DIR)/reports/place.txt: $(TOP_DIR)/results/3_place.odb flow/rrc_top/report
 
 top-place: $(TOP_DIR)/reports/place.txt
 
+# Cell fill and pin density of the top by window, at placement unless
+# STAGE names another database
+TOP_DENSITY_STAGE = $(or $(STAGE),3_place)
+
+.PHONY: top-density
+top-density:
+	set -o pipefail; DENSITY_ODB=$(TOP_DIR)/results/$(TOP_DENSITY_STAGE).odb \
+	  openroad -no_splash -no_init -threads 1 -exit flow/rrc_top/density.tcl \
+	  | tee $(TOP_DIR)/reports/density_$(TOP_DENSITY_STAGE).txt
+
 # Picture of the placed top
 top-picture: $(TOP_DIR)/results/3_place.odb
 	LEVEL_DIR=$(TOP_DIR) PICTURE=runs/rrc_top_place.png QT_QPA_PLATFORM=offscreen \

@@ -315,7 +315,8 @@ strip of 12 um for the write-port units, the four banks in two columns of
 two (bank 0 north-west, bank 1 south-west, bank 2 north-east, bank 3
 south-east, the south banks mirrored), the directory, and an east strip of
 at least 36 um for the request and response port units. Channels between
-partitions are at most 12 um, and the core sits 2.16 um inside the die.
+partitions are at most 12 um (12 um between the bank rows, 8 um between
+the columns), and the core sits 2.16 um inside the die.
 No pin is on the south edge.
 
 The die and core figures are not frozen. The outline step

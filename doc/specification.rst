@@ -463,8 +463,10 @@ The top's outline is derived from the partition views each time its
 floorplan runs (462.24 by 231.12 um with the views of the last run). It
 holds a west strip of 12 um for the write-port units, the four banks in two
 columns of two, the directory, and an east strip of at least 36 um for the
-request and response port units. Channels between partitions are at most
-12 um.
+request and response port units (49.5 um with the views of the last run).
+Channels between partitions are at most 12 um: the row channel is 12 um,
+since it sets the die's height, and the two channels between the columns
+are 8 um, which gives their width to the east strip.
 
 Clocks, resets and test
 -----------------------

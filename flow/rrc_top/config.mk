@@ -73,6 +73,7 @@ export MAX_PLACE_STEP_COEF = 1.03
 # iteration once the strip fences exist, so the top places by wirelength and
 # routability, with the fences holding the port units at their pins.
 export GPL_TIMING_DRIVEN = 0
+export PRE_GLOBAL_PLACE_TCL = flow/rrc_top/crossbar_room.tcl
 export POST_GLOBAL_PLACE_TCL = flow/rrc_top/stitch.tcl
 export POST_RESIZE_TCL = flow/rrc_top/repair.tcl
 export PRE_DETAIL_PLACE_TCL = flow/rrc_top/fences.tcl

@@ -111,6 +111,13 @@ foreach entry [lrange [lsort -real -decreasing -index 3 $table] 0 14] {
   puts [format "x %5.0f y %5.0f    %7.1f %9.1f %9.1f" [expr {$i * $window}] [expr {$j * $window}] $fill $density $unit]
 }
 
+puts "\n== Windows with the most of $unit_pattern"
+puts [format "%-18s %7s %9s %9s" "window (um)" "fill %" "pins/um2" "unit %"]
+foreach entry [lrange [lsort -real -decreasing -index 4 $table] 0 9] {
+  lassign $entry i j fill density unit
+  puts [format "x %5.0f y %5.0f    %7.1f %9.1f %9.1f" [expr {$i * $window}] [expr {$j * $window}] $fill $density $unit]
+}
+
 puts "\n== Windows by pins a square um of rows"
 set bounds {10 15 20 25 30 1e9}
 set counts [lrepeat [llength $bounds] 0]

@@ -1,7 +1,10 @@
 # rrc_top fence members
 
+source $::env(RRC_SETUP)
+
 set block [ord::get_db_block]
 set partitions [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? [$inst getBBox] : [continue]}}]
+set directory [lindex [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq "rrc_directory" ? [$inst getBBox] : [continue]}}] 0]
 
 proc inside {x y box} {
   return [expr {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]}]
@@ -68,6 +71,7 @@ utl::info FLW 941 "Moved $moved port buffers to their pins."
 # inside a fence.
 set regions [$block getRegions]
 set added {}
+set moved_west 0
 foreach inst [$block getInsts] {
   if {[$inst getGroup] ne "NULL" || [$inst getPlacementStatus] ni {PLACED SUGGESTED}} {
     continue
@@ -80,6 +84,16 @@ foreach inst [$block getInsts] {
         set target $region
       }
     }
+  }
+  # Move a cell over the directory to its west edge. Repair puts wire
+  # buffers on the banks' read data there, and landed in the east fence
+  # they filled the rows beside the read crossbar's gates to 90%, where the
+  # detailed route stalled (run record rrc_top_crossbar).
+  if {$target eq "" && [inside $x $y $directory]} {
+    set west [expr {[$directory xMin] - [[$inst getMaster] getWidth] - round($::rrc::level::halo * $dbu)}]
+    $inst setLocation $west $y
+    incr moved_west
+    continue
   }
   if {$target eq ""} {
     foreach box $partitions {
@@ -97,3 +111,4 @@ foreach inst [$block getInsts] {
 dict for {name count} $added {
   utl::info FLW 940 "Added $count cells to the group of fence $name."
 }
+utl::info FLW 953 "Moved $moved_west cells over the directory to its west edge."

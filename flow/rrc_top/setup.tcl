@@ -10,6 +10,12 @@ namespace eval ::rrc::level {
   variable aspect 2.0
   variable margin 2.16
   variable channel 12.0
+  # The channels between the columns are narrower than the row channel,
+  # which sets the die's height. At 12 um they held 13% and 17% cells at
+  # global route, while the east strip held 59% of its area at global
+  # placement, more than the placement density of 55% (run record
+  # rrc_top_crossbar).
+  variable column_channel 8.0
   variable west_strip 12.0
   variable east_strip_min 36.0
 
@@ -39,6 +45,15 @@ namespace eval ::rrc::level {
     west {{^g_write\[\d\]\.u_write_port/}}
     east {{^g_request\[\d\]\.u_request_port/} {^g_response\[\d\]\.u_response_port/} {^u_read_crossbar/}}
   }
+
+  # Room for the read crossbar: a band of the east strip along the
+  # directory's edge, at mid-height, whose placement density global
+  # placement keeps to the given percentage. Without it the crossbar's
+  # AND-OR gates sat there at 20 pins a square um, the detailed route
+  # stalled on their nets, and the response units' flops kept to the rest
+  # of the strip. Detailed placement and the steps after it see no blockage.
+  # Band: width from the directory's edge, height, in um, and density in %.
+  variable crossbar_room {14.0 130.0 40}
 
   # Pin sides by interface: side layer span patterns. A span names the part
   # of the edge: edge (whole core edge), middle (the channel between the bank
@@ -104,6 +119,7 @@ proc ::rrc::level::outline {} {
   variable aspect
   variable margin
   variable channel
+  variable column_channel
   variable west_strip
   variable east_strip_min
   variable grid_x
@@ -135,8 +151,8 @@ proc ::rrc::level::outline {} {
 
   # Columns west to east
   set column0_x [snap_up [expr {$margin + $west_strip}] $grid_x]
-  set column1_x [snap_down [expr {$column0_x + $width(bank) + $channel}] $grid_x]
-  set directory_x [snap_down [expr {$column1_x + $width(bank) + $channel}] $grid_x]
+  set column1_x [snap_down [expr {$column0_x + $width(bank) + $column_channel}] $grid_x]
+  set directory_x [snap_down [expr {$column1_x + $width(bank) + $column_channel}] $grid_x]
   set directory_y [snap_down [expr {$margin + ($core_height - $height(directory)) / 2}] $grid_y]
   set core_right [expr {$die_width - $margin}]
   set east_strip [expr {$core_right - $directory_x - $width(directory)}]

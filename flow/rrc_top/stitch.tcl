@@ -5,6 +5,16 @@ source $::env(RRC_SETUP)
 source $flow_dir/common/scan.tcl
 source $flow_dir/common/spares.tcl
 
+# Drop the crossbar's room, which only global placement is meant to see
+set room 0
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
+    odb::dbBlockage_destroy $blockage
+    incr room
+  }
+}
+utl::info FLW 952 "Removed $room partial placement blockages after global placement."
+
 # Add spare cells ahead of the stitch, so that their flops join the chains
 ::rrc::spares::insert
 

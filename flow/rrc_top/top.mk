@@ -45,7 +45,7 @@ top_update_key = if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$
 TOP_RTL = $(sort $(wildcard rtl/common/*.sv rtl/top/*.sv))
 TOP_FLOORPLAN_SCRIPTS = $(addprefix flow/rrc_top/,setup.tcl outline.tcl floorplan.tcl pdn.tcl) \
   $(wildcard flow/common/floorplan.tcl flow/common/scan.tcl)
-TOP_PLACE_SCRIPTS = flow/rrc_top/stitch.tcl flow/rrc_top/fences.tcl flow/rrc_top/repair.tcl flow/rrc_top/bus_repeaters.tcl \
+TOP_PLACE_SCRIPTS = flow/rrc_top/crossbar_room.tcl flow/rrc_top/stitch.tcl flow/rrc_top/fences.tcl flow/rrc_top/repair.tcl flow/rrc_top/bus_repeaters.tcl \
   flow/rrc_top/place_repair.tcl \
   $(wildcard flow/common/connect.tcl flow/common/spares.tcl)
 

@@ -1,0 +1,100 @@
+rrc_top: room for the read crossbar
+===================================
+
+The top's detailed route at commit 914c2d9 stalled beside the directory's
+east edge, among the read crossbar's nets (run record rrc_top_east_strip).
+This record finds what crowded that part of the east strip and gives the
+three changes that followed, judged at placement and global route.
+
+Every build here ran on interim partition views written by
+flow/rrc_top/abstract.tcl from the bank's and the directory's databases
+after their clock trees (ODB and VIEWS_DIR pointed at 4_cts.odb, no
+SPEF), because no routed partition of the mended RTL existed on this
+machine. The LEFs match the final views pin for pin, so placement and
+congestion compare directly. Timing rests on placement parasitics inside
+the partitions and is an estimate.
+
+What crowded the strip
+----------------------
+
+The top placed at commit a1aa5b3 on those views (make top-density, 10 um
+windows, fill against the rows' area):
+
+* Global placement could not meet its density in the east fence. The log
+  gave a minimum feasible density of 0.59 (5,565 um2 of cells in 9,455 um2)
+  against PLACE_DENSITY 0.55.
+* The crossbar's AND-OR gates sat in a column at x 420 to 430 um, y 70
+  to 160 um, at 45% fill but 17 to 20 pins a square um.
+* Repair then put wire buffers on the banks' read data over the directory
+  (BUFx12 and BUFx10, 180 um2 in that column). The fence step landed every
+  cell over the directory in the nearest fence, the east strip's west edge,
+  so the same windows reached 62% to 92% fill and 19 to 22 pins a square
+  um, the most in the top.
+
+A partial placement blockage over the crossbar's column at 35% or 50% in
+global placement alone (two trials of 4 threads on the same database)
+emptied the column to 20% fill and 8 to 11 pins, but pushed the response
+units' flops to the strip's ends, where the fill rose to 80% to 89%. The
+strip needs more room as well.
+
+Changes
+-------
+
+* The channels between the bank columns and beside the directory are 8 um
+  rather than 12 um. The row channel stays at 12 um, since it sets the
+  die's height and so its width, and the channels held 13% and 17% cells
+  at global route. The die is unchanged, and the east strip grows from
+  41.5 um to 49.5 um.
+* Global placement keeps a band 14 um wide and 130 um tall along the
+  directory's east edge at mid-height to 40% density
+  (flow/rrc_top/crossbar_room.tcl, a partial placement blockage that the
+  scan stitch step removes again).
+* The fence step moves every cell that repair left over the directory to
+  the directory's west edge, into the channel beside it, rather than into
+  the east fence. It moved 1,365 cells.
+
+Placement
+---------
+
+=================================== ============== ==============
+Figure                              a1aa5b3        678bf96
+=================================== ============== ==============
+east fence, min. feasible density   0.59           0.55
+most pins a square um, one window   22.2           14.9
+windows with 15 pins or more        11             0
+fill of the crossbar's windows      47% to 92%     46% to 50%
+fill of the directory's channel     up to 62%      up to 84%
+=================================== ============== ==============
+
+The directory's channel now holds the wire buffers at 6 to 8 pins a square
+um. runs/rrc_top_place.png shows the new placement.
+
+Global route
+------------
+
+make top-global-route on the placement above, 8 threads. Timing on the
+interim views with the global route's parasitics at SS and FF, so an
+estimate:
+
+=============================== ================== ==================
+Figure                          914c2d9            678bf96
+=============================== ================== ==================
+cells at global route           55,362             56,882
+overflow, first route           0                  0
+setup before grt repair         -90.9 ps           -25.9 ps
+setup after grt repair          -44.0 ps           -13.3 ps
+TNS after grt repair            -3,765 ps          -13.3 ps
+hold after grt repair           +7.6 ps            +8.5 ps
+overflow after grt repair       0                  0
+most pins a square um           n/a                15.2
+=============================== ================== ==================
+
+The 914c2d9 column rests on the directory's final views of its 4fc5875
+database and the bank's final views, so the timing columns differ in their
+partition views as well as in the floorplan. The repair left 34 pins over
+the slew limit of 320 ps, 30 of them at the write-bus repeaters' inputs in
+the column channel (worst bus_repeater_385/A at 483 ps), which the ECO
+round's touchup drives from a strong buffer. After the route that followed
+repair, the parasitic estimate found no route to 71 pins (EST-0350), most of
+them clock buffers' pins in the response units, and the detailed router
+has to extend their guides.

@@ -92,7 +92,7 @@ most pins a square um           n/a                15.2
 The 914c2d9 column rests on the directory's final views of its 4fc5875
 database and the bank's final views, so the timing columns differ in their
 partition views as well as in the floorplan. The repair left 34 pins over
-the slew limit of 320 ps, 30 of them at the write-bus repeaters' inputs in
+the slew limit of 320 ps, 27 of them at the write-bus repeaters' inputs in
 the column channel (worst bus_repeater_385/A at 483 ps), which the ECO
 round's touchup drives from a strong buffer. After the route that followed
 repair, the parasitic estimate found no route to 71 pins (EST-0350), most of

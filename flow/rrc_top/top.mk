@@ -3,8 +3,9 @@
 TOP_DIR := build/rrc_top
 TOP_CONFIG := flow/rrc_top/config.mk
 TOP_CORES := 8
-# The detailed route takes 10 to 20 minutes an iteration with 12 threads
-TOP_ROUTE_CORES := 12
+# The detailed route runs with 8 threads, so that it fits beside a
+# partition's route in the machine's memory (about 20 GB each)
+TOP_ROUTE_CORES := 8
 TOP_FLOW_HOME ?= $(if $(FLOW_HOME),$(FLOW_HOME),/opt/orfs/flow)
 TOP_TECH_LEF := $(TOP_FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 

@@ -145,6 +145,9 @@ rrc_top, 914c2d9, 4fc5875 views clock tree      -166.7   n/a        +9.0    n/a 
 rrc_top, same, no repair        global route    -90.9    -5,320.6   -2.0    0          n/a    n/a        n/a
 rrc_top, same, grt repair       global route    -44.0    -3,764.7   +7.6    0          n/a    8,825.3    n/a
 rrc_top, same, 6 passes         detailed route  n/a      n/a        n/a     n/a        15,107 n/a        n/a
+rrc_top, 678bf96, CTS views     clock tree      -59.1    n/a        -7.4    n/a        n/a    n/a        n/a
+rrc_top, same, no repair        global route    -25.9    -97.0      -15.6   0          n/a    n/a        n/a
+rrc_top, same, grt repair       global route    -13.3    -13.3      +8.5    0          n/a    8,855.3    n/a
 =============================== =============== ======== ========== ======= ========== ====== ========== =====
 
 The top's utilization is that of its free rows (strips and channels); 85.7%
@@ -234,5 +237,8 @@ Records:
   partitions by hundreds of ps, and the partitions' own clock branches.
 * rrc_bank_signoff.rst: the bank's queue gates, repair after global route,
   the touched-net ECO round and the sign-off that leaves only port skew.
+* rrc_top_crossbar.rst: what crowded the east strip beside the read
+  crossbar, the narrower column channels, the crossbar's room in global
+  placement and the directory's wire buffers moved west.
 * rrc_top_route.rst: the top's global route congestion by layer and region,
   the router's M6 capacity over the partitions and the crossbar's fence.

@@ -212,9 +212,11 @@ foreach sram [dict keys $srams] {
 
 # Read the partition's SDC without its driving cells. write_timing_model
 # would count the clock port's driver into every arc and flatter hold at the
-# top by about 25 ps.
-set sdc_in [open flow/$level/func.sdc]
-set sdc_out [open $views_dir/$level.views.sdc w]
+# top by about 25 ps. SDC_MODE=capture writes the capture-mode model that
+# gives the view its scan_en arcs.
+set mode [expr {[info exists ::env(SDC_MODE)] ? $::env(SDC_MODE) : "func"}]
+set sdc_in [open flow/$level/$mode.sdc]
+set sdc_out [open $views_dir/$level.$mode.views.sdc w]
 foreach line [split [read $sdc_in] "\n"] {
   if {![regexp {^\s*set_driving_cell\s} $line]} {
     puts $sdc_out $line
@@ -225,7 +227,7 @@ close $sdc_out
 if {$routed || $tree} {
   set ::clock_tree_built 1
 }
-read_sdc $views_dir/$level.views.sdc
+read_sdc $views_dir/$level.$mode.views.sdc
 
 # Write the timing model at this corner's parasitics
 if {$routed} {
@@ -240,6 +242,13 @@ if {$routed} {
 }
 set_clock_latency -source 0 [all_clocks]
 
+# Write the capture-mode model alone
+if {$mode ne "func"} {
+  write_timing_model -library_name ${level}_$view -cell_name $level $views_dir/${level}_${view}_$mode.lib
+  puts "abstract: wrote $views_dir/${level}_${view}_$mode.lib"
+  exit
+}
+
 # Note the mean clock arrival at the registers, which the top's placement
 # takes as the partition's insertion delay while its own clock is ideal
 set insertion [mean_clock_arrival clk]
@@ -249,5 +258,54 @@ close $file
 puts "abstract: mean clock arrival [format %.1f $insertion] ps"
 
 write_timing_model -library_name ${level}_$view -cell_name $level $views_dir/${level}_$view.lib
+
+# Take scan_en's arcs from the capture-mode model. func.sdc holds scan_en at
+# 0, so the func model gives the pin no arc, and the top's capture mode
+# would time scan_en to its own flops alone.
+proc pin_group {text name} {
+  set start [string first "pin(\"$name\") \{" $text]
+  if {$start < 0} {
+    return {}
+  }
+  set depth 0
+  for {set index $start} {$index < [string length $text]} {incr index} {
+    set char [string index $text $index]
+    if {$char eq "\{"} {
+      incr depth
+    } elseif {$char eq "\}"} {
+      incr depth -1
+      if {$depth == 0} {
+        return [list $start $index]
+      }
+    }
+  }
+  return {}
+}
+set capture_lib $views_dir/${level}_${view}_capture.lib
+if {![file exists $capture_lib]} {
+  utl::error FLW 958 "No capture-mode model $capture_lib to take scan_en's arcs from."
+}
+set file [open $capture_lib]
+set capture [read $file]
+close $file
+set file [open $views_dir/${level}_$view.lib]
+set model [read $file]
+close $file
+set from [pin_group $capture scan_en]
+set to [pin_group $model scan_en]
+if {$from eq {} || $to eq {}} {
+  utl::error FLW 959 "scan_en is missing from the capture-mode or the func model of $level."
+}
+set group [string range $capture {*}$from]
+foreach type {setup_rising hold_rising} {
+  if {![string match "*timing_type : $type;*" $group]} {
+    utl::error FLW 960 "The capture-mode model of $level gives scan_en no $type arc."
+  }
+}
+set model [string replace $model {*}$to $group]
+set file [open $views_dir/${level}_$view.lib w]
+puts -nonewline $file $model
+close $file
+puts "abstract: scan_en arcs taken from [file tail $capture_lib]"
 mark_estimate $views_dir/${level}_$view.lib "/*" "*/"
 puts "abstract: wrote $views_dir/${level}_$view.lib"

@@ -54,7 +54,8 @@ TOP_PLACE_SCRIPTS = flow/rrc_top/crossbar_room.tcl flow/rrc_top/stitch.tcl flow/
 
 top-force:
 
-# Partition views from each routed partition, one corner a session. The
+# Partition views from each routed partition, one corner a session, each
+# with scan_en's arcs from a capture-mode model of the same corner. The
 # views follow a key of the routed database rather than the database itself,
 # so that the top never starts a partition's own flow.
 define top_view_rules
@@ -67,6 +68,7 @@ build/rrc_$(1)/abstract/rrc_$(1).lef: build/rrc_$(1)/abstract/routed.key flow/rr
 	LEVEL=rrc_$(1) VIEW=lef $$(top_openroad) flow/rrc_top/abstract.tcl
 
 build/rrc_$(1)/abstract/rrc_$(1)_%.lib: build/rrc_$(1)/abstract/routed.key flow/rrc_top/abstract.tcl
+	LEVEL=rrc_$(1) VIEW=$$* SDC_MODE=capture $$(top_openroad) flow/rrc_top/abstract.tcl
 	LEVEL=rrc_$(1) VIEW=$$* $$(top_openroad) flow/rrc_top/abstract.tcl
 
 top-views: $(foreach corner,SS TT FF,build/rrc_$(1)/abstract/rrc_$(1)_$(corner).lib) build/rrc_$(1)/abstract/rrc_$(1).lef

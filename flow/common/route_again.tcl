@@ -7,10 +7,11 @@
 # (run record rrc_stale_match). The router ripped that region up in every
 # iteration, so routing the net again alone would meet the same pin access.
 # This step moves each cell whose pin lies at a violation that names a
-# supply net a few sites along its row, away from the stack, and routes the
-# nets of the moved cells and the nets named in the report again. A second
-# and third round follow while violations remain. What is left is reported,
-# and sign-off's routing check decides.
+# supply net a few sites along its row, away from the stack, or mirrors it
+# in place where the row is full, and routes the nets of those cells and
+# the nets named in the report again. A second and third round follow while
+# violations remain. What is left is reported, and sign-off's routing check
+# decides.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -90,10 +91,12 @@ proc route_again_free {inst x} {
   return 1
 }
 
-set args_route [list -output_drc $drc_file -output_maze $::env(RESULTS_DIR)/maze_again.log -verbose 1]
-if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
-  lappend args_route -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
-}
+# Each iteration of the router sweeps the whole block even when few nets
+# are open (about 5 minutes on the directory), so the route of a round is
+# bounded on its own
+set end_iteration [expr {[info exists ::env(ROUTE_AGAIN_END_ITERATION)] ? $::env(ROUTE_AGAIN_END_ITERATION) : 4}]
+set args_route [list -output_drc $drc_file -output_maze $::env(RESULTS_DIR)/maze_again.log -verbose 1 \
+  -droute_end_iter $end_iteration]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set moved_names {}
 
@@ -152,7 +155,13 @@ for {set round 1} {$round <= $rounds} {incr round} {
   global_route -start_incremental
 
   # Move each cell away from the violation along its row, to the nearest
-  # free place at least 1 um off, trying the far side first
+  # free place at least 1 um off, trying the far side first. Where the row
+  # has no such place, mirror the cell in x on its own sites, which moves
+  # its pins along the row.
+  set locations {}
+  foreach inst [$block getInsts] {
+    dict set locations $inst [list [$inst getLocation] [$inst getOrient]]
+  }
   dict for {inst mid} $cells {
     lassign [$inst getLocation] x y
     set centre [expr {$x + [[$inst getMaster] getWidth] / 2}]
@@ -167,14 +176,29 @@ for {set round 1} {$round <= $rounds} {incr round} {
         }
       }
     }
-    if {$target eq ""} {
-      puts "route_again: no free place in the row for [$inst getName]"
+    if {$target ne ""} {
+      $inst setLocation $target $y
+      puts [format "route_again: moved %s (%s) by %.3f um" [$inst getName] [[$inst getMaster] getName] \
+        [expr {double($target - $x) / $dbu}]]
       continue
     }
-    $inst setLocation $target $y
+    set box [$inst getBBox]
+    set before [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set mirrored [dict get {R0 MY MY R0 MX R180 R180 MX} [$inst getOrient]]
+    $inst setOrient $mirrored
+    $inst setLocation [lindex $before 0] [lindex $before 1]
+    set box [$inst getBBox]
+    if {[list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] ne $before} {
+      error "route_again: mirroring [$inst getName] moved its box"
+    }
+    puts "route_again: mirrored [$inst getName] ([[$inst getMaster] getName]) to $mirrored, no free place in its row"
+  }
+  check_placement
+  foreach inst [$block getInsts] {
+    if {[dict exists $locations $inst] && [dict get $locations $inst] eq [list [$inst getLocation] [$inst getOrient]]} {
+      continue
+    }
     lappend moved_names [$inst getName]
-    puts [format "route_again: moved %s (%s) by %.3f um" [$inst getName] [[$inst getMaster] getName] \
-      [expr {double($target - $x) / $dbu}]]
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial] && $net ni $nets} {
@@ -182,7 +206,6 @@ for {set round 1} {$round <= $rounds} {incr round} {
       }
     }
   }
-  check_placement
 
   foreach net $nets {
     puts "route_again: route [$net getName] again"
@@ -196,4 +219,4 @@ for {set round 1} {$round <= $rounds} {incr round} {
 }
 
 set left [llength [route_again_read $drc_file]]
-puts "route_again: [llength $moved_names] cells moved, $left violations left"
+puts "route_again: [llength [lsort -unique $moved_names]] cells moved, $left violations left"

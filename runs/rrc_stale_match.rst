@@ -70,3 +70,35 @@ net from the hold buffer hold16019 to pin B2 of the OA222x2 u_headers/_4062_
 at (39.15, 15.39 um). The stop leaves no routed database, and the
 directory's ECO round and sign-off on the mend have not been run. Its
 signed-off database (commit 4fc5875) predates the mend.
+
+A bounded route and a scripted mend
+-----------------------------------
+
+The directory was built again from synthesis at commit c8ac450 with the
+same inputs, 8 threads, and gave the same global route (setup -58.2 ps,
+hold -48.1 ps). Its detailed route is now bounded at 18 iterations, and
+flow/common/route_again.tcl then mends what is left on the route's own
+database: a cell whose pin lies at a violation with a supply net moves
+along its row, or is mirrored on its own sites where the row is full, and
+its nets and the nets named in the report are routed again in rounds of
+four iterations (commit 39ae10c).
+
+The route repeated the earlier one and reached the same single violation
+in its 16th iteration. The mend then went wrong:
+
+================================ ================================
+round                            violations after its route
+================================ ================================
+route, iterations 0 to 17        1 (the VDD spacing at _4062_)
+1, _4062_ mirrored to R180,      394, 145, 80, 60, 45
+7 nets routed again
+2, _4062_ mirrored back to MX,   383 after 90% of its first
+about 40 nets                    iteration, stopped
+================================ ================================
+
+Four iterations do not bring the nets that a round opens back to zero,
+since each iteration of the router sweeps the whole block in about five
+minutes, and the VDD spacing came back beside the mirrored cell. The run
+was stopped in the second round, so again no routed database exists. A
+mend of this violation that keeps the route's other wires has still to be
+found.

@@ -98,3 +98,34 @@ round's touchup drives from a strong buffer. After the route that followed
 repair, the parasitic estimate found no route to 71 pins (EST-0350), most of
 them clock buffers' pins in the response units, and the detailed router
 has to extend their guides.
+
+Detailed route
+--------------
+
+make top-route on that global route at commit 9a3c378, 8 threads beside
+the directory's route (2 h 16 min, peak 23.9 GB). Violations after each
+iteration of the router:
+
+============================ ====== ====== ====== ====== ====== ======
+iteration                    0      1      2      3      4      5
+============================ ====== ====== ====== ====== ====== ======
+914c2d9                      47,794 24,600 25,067 18,014 16,376 15,107
+9a3c378                      35,148 10,915 10,089 2,254  1,159  786
+============================ ====== ====== ====== ====== ====== ======
+
+It fell to 15 by the 15th iteration and stayed at 2 or 3 from about the
+30th, and the router stopped after its 57th with 2. Of the 786 left after the fifth, 485 lay in
+the east strip, 199 in the west strip and 90 in the row channel. The two
+that remain are M2 spacings between u_bank1's obstruction and the net
+g_write[3].u_write_port/_0195_, whose wire runs along the bank's west edge
+at x 14.243 um (y 59.4 and 83.1 um):
+
+    violation type: Metal Spacing
+        srcs: inst:u_bank1 net:g_write\[3\].u_write_port/_0195_
+        bbox = (14.2430, 59.4360) - (14.2560, 59.4540) on Layer M2
+
+The crossbar's room thus removes the stall. The build rests on interim
+partition views, so it is a trial: the top must be built again on the
+partitions' final views of the mended RTL, and its ECO round, which routes
+again the nets that the route leaves in violation, and its sign-off follow
+there.

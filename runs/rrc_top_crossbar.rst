@@ -126,8 +126,8 @@ at x 14.243 um (y 59.4 and 83.1 um):
 
 The first step of make top-eco extracted the routed top (interim views,
 so an estimate): setup -39.6 ps (TNS -265.7 ps) and hold -0.8 ps, and
-179 pins over the slew limit of 320 ps, 109 of them the read crossbar's
-gate inputs (worst u_read_crossbar/_3623_/B3 at 427.8 ps) and 37 the
+179 pins over the slew limit of 320 ps, 109 of them on the read crossbar's
+gates, 108 inputs (worst u_read_crossbar/_3623_/B3 at 427.8 ps) and 37 the
 write-bus repeaters' inputs (worst bus_repeater_385/A at 556.5 ps). The
 crossbar's gates now spread over more of the strip, so the nets that
 reach many of them are longer than the global route's repair saw.

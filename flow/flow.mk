@@ -63,10 +63,6 @@ $(directory_eco_run) RUN_LOG_NAME_STEM=5_4_eco_touchup5 ECO_STEP=touchup ECO_ODB
 grep -q "^eco: touchup database written" build/rrc_directory/eco/logs/5_4_eco_touchup5.log
 endef
 
-# Scripts of a level's detailed route beside the flow's own
-ROUTE_SCRIPTS_bank :=
-ROUTE_SCRIPTS_directory := flow/common/route_again.tcl
-
 # The platform sets DONT_USE_CELLS itself, so the full list goes on make's
 # command line. DFFHQx4 is barred because it has no scan twin.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
@@ -203,7 +199,7 @@ build/rrc_$(1)/results/5_1_grt.odb: build/rrc_$(1)/results/4_cts.odb flow/common
 $(1)-global-route: build/rrc_$(1)/results/5_1_grt.odb
 
 # Detailed route and fill cells
-build/rrc_$(1)/results/5_route.odb: build/rrc_$(1)/results/5_1_grt.odb $$(ROUTE_SCRIPTS_$(1))
+build/rrc_$(1)/results/5_route.odb: build/rrc_$(1)/results/5_1_grt.odb
 	$$(call flow_orfs,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(1)-route: build/rrc_$(1)/results/5_route.odb

@@ -76,11 +76,11 @@ export POST_CTS_TCL = flow/common/clock.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = flow/common/grt_repair.tcl
 export PRE_GLOBAL_ROUTE_TCL = flow/common/global_route.tcl
-# Bound the detailed route and mend what it leaves on its own database.
-# Unbounded on the acquire mend, it reached one violation at its 16th
-# iteration, an M3 spacing between the power grid's VDD via stack and a
-# hold buffer's wire into an OA222x2 pin beside it, and kept it to the 43rd
-# (run record rrc_stale_match). flow/common/route_again.tcl moves the cell
-# at such a violation a few sites along its row and routes its nets again.
+# Bound the detailed route, which reaches one violation in its 16th
+# iteration and keeps it to its 43rd: an M3 spacing between the power
+# grid's VDD via stack and a hold buffer's wire into an OA222x2 pin beside it
+# (run record rrc_stale_match). The route then writes its database with
+# that violation for the ECO round. flow/common/route_again.tcl, which moved
+# or mirrored the cell and routed its nets again, left 45 violations after
+# one round and stays outside the build (make runs it at commit 39ae10c).
 export DETAILED_ROUTE_END_ITERATION = 18
-export POST_DETAIL_ROUTE_TCL = flow/common/route_again.tcl

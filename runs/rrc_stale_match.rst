@@ -102,3 +102,7 @@ minutes, and the VDD spacing came back beside the mirrored cell. The run
 was stopped in the second round, so again no routed database exists. A
 mend of this violation that keeps the route's other wires has still to be
 found.
+
+The mend was then taken out of the build (commit bf569d3). The route
+keeps its bound of 18 iterations and writes its database with the one
+violation for the ECO round, which has not been run in that form.

@@ -115,7 +115,9 @@ Constraints by mode         flow/LEVEL/func.sdc, capture.sdc,         none      
 Final partitions: database, build/rrc_bank/eco/results/6_final.*,     make bank-final,       after the ECO round
 netlist, SPEF, GDS          build/rrc_directory/eco/results/6_final.* make directory-final
 Partition LEF and Liberty   build/rrc_bank/abstract,                  make top-views         from the final partition,
-(SS, TT, FF)                build/rrc_directory/abstract                                     one corner a session
+(SS, TT, FF)                build/rrc_directory/abstract                                     one corner a session,
+                                                                                             scan_en's arcs from the
+                                                                                             capture mode
 Final top                   build/rrc_top/eco/results/6_final.*       make top-final         routed, not closed
 Respin databases            build/respin/LEVEL                        eco/eco.mk targets     from the base's routed
                                                                                              databases

@@ -106,3 +106,12 @@ found.
 The mend was then taken out of the build (commit bf569d3). The route
 keeps its bound of 18 iterations and writes its database with the one
 violation for the ECO round, which has not been run in that form.
+
+The violation's place, read from the global-route database: the OA222x2
+u_headers/_4062_ spans x 39.150 to 39.798 um in a row whose VDD rail lies
+at y 15.39 um, and the VDD M5 strap runs at x 39.312 to 39.432 um, so the
+M2 to M5 via stack stands at the cell's south edge with pins B2 (x 39.330
+to 39.348 um) and B1 (x 39.384 to 39.402 um) beneath it. The row leaves 2
+free sites west of the cell and 3 east of it. A shift of 2 sites west
+would take B1 and B2 out from under the strap. That is less than the
+1 um that route_again.tcl asked for, and it has not been tried.

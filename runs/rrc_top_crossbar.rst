@@ -132,6 +132,12 @@ write-bus repeaters' inputs (worst bus_repeater_385/A at 556.5 ps). The
 crossbar's gates now spread over more of the strip, so the nets that
 reach many of them are longer than the global route's repair saw.
 
+The ECO round's repair then mended one hold endpoint with a delay cell
+and touched 316 nets, whose route took a second start after the router
+lost a pin's access point (DRT-1231 at a response entry's SE pin) and
+was stopped in its second iteration, about 35 minutes in, to keep memory for
+the directory's route.
+
 The crossbar's room thus removes the stall. The build rests on interim
 partition views, so it is a trial: the top must be built again on the
 partitions' final views of the mended RTL, and its ECO round, which routes

@@ -105,7 +105,15 @@ found.
 
 The mend was then taken out of the build (commit bf569d3). The route
 keeps its bound of 18 iterations and writes its database with the one
-violation for the ECO round, which has not been run in that form.
+violation for the ECO round. make directory-route in that form took
+52 min with 8 threads (peak 21.0 GB) and wrote 5_route.odb with the same
+violation::
+
+    violation type: Metal Spacing
+        srcs: net:VDD net:u_headers/net16018
+        bbox = (39.4170, 15.3730) - (39.4200, 15.4070) on Layer M3
+
+The ECO round has not been run on it.
 
 The violation's place, read from the global-route database: the OA222x2
 u_headers/_4062_ spans x 39.150 to 39.798 um in a row whose VDD rail lies

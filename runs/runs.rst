@@ -149,6 +149,7 @@ rrc_top, 678bf96, CTS views     clock tree      -59.1    n/a        -7.4    n/a 
 rrc_top, same, no repair        global route    -25.9    -97.0      -15.6   0          n/a    n/a        n/a
 rrc_top, same, grt repair       global route    -13.3    -13.3      +8.5    0          n/a    8,855.3    n/a
 rrc_top, 9a3c378, 58 passes     detailed route  n/a      n/a        n/a     n/a        2      n/a        n/a
+rrc_directory, bf569d3, bound   detailed route  n/a      n/a        n/a     n/a        1      n/a        n/a
 =============================== =============== ======== ========== ======= ========== ====== ========== =====
 
 The top's utilization is that of its free rows (strips and channels); 85.7%
